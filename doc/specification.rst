@@ -1,0 +1,468 @@
+Sinu-TSP specification
+======================
+
+Sinu-TSP timestamps the leading edge of SiPM pulses on 16 channels, restores
+the time order of the resulting singles and pairs coincident singles for the
+readout link. It is hardened flat as one level, ``sinu_tsp``, in IHP SG13G2,
+with the core clock at 133 MHz (7.5 ns) at the slow corner (1.08 V, 125 C).
+This document is the reference for the RTL, the reference model in ``model/``
+and the testbench. Port and register details are in the interface document.
+
+Data flow
+---------
+
+Sixteen ADCs outside the block each deliver one 12-bit unsigned sample per
+core cycle. Each channel front end tracks its baseline, detects a rising edge
+between a low and a high threshold, accumulates least-squares sums over the
+edge samples and integrates charge over a gate. A finished pulse becomes a
+candidate held in the channel. Each of the two fitters takes the candidates
+of its eight channels in completion order, solves for the baseline crossing
+and subtracts the crystal skew and the walk correction. The sorter restores
+time order across both fitters. The coincidence unit pairs singles from
+different crystals and selects a prescaled singles stream. The event buffer
+queues the records for the 64-bit readout link.
+
+.. table:: Units
+
+   ===================  ====================  =========  ==========================================
+   Unit                 Module                Instances  Rate at full load
+   ===================  ====================  =========  ==========================================
+   Channel front end    ``tsp_channel``       16         1 candidate per 128 cycles
+   Fitter               ``tsp_fitter``        2          1 single per 16 cycles
+   Sorter               ``tsp_sorter``        1          1 pass per 8 cycles, 2 singles a pass
+   Coincidence          ``tsp_coincidence``   1          1 single per 8 cycles on average
+   Event buffer         ``tsp_event_buffer``  1          1 record in and 1 word out per cycle
+   Register bus         ``tsp_register_bus``  1
+   APB bridge           ``tsp_apb_bridge``    1
+   Time base            ``tsp_time_base``     1
+   ===================  ====================  =========  ==========================================
+
+The channel count is fixed at 16. The throughput target of 125 singles per
+1,000 cycles at one single per channel per 128 cycles is met only by 16
+channels (16 x 1000 / 128 = 125), so the sizing range of 12 to 16 channels in
+the plan is not used. Fitter f serves channels 8f to 8f+7. A channel's number
+within its fitter is its number modulo 8.
+
+Kit cells are instantiated only inside wrappers: ``tsp_sram_256x32``,
+``tsp_sram_256x64``, ``tsp_clock_gate`` (sg13g2_slgcp_1), ``tsp_reset_sync``
+and ``tsp_sync``.
+
+Time base and number formats
+----------------------------
+
+The time base is a 22-bit cycle counter. It reads 0 in the first core cycle
+after the core reset has been released (see Resets) and increments by one in
+every cycle, wrapping at 2^22. A sample that is on ``adc_data`` in the cycle
+in which the counter reads k has the coarse time k.
+
+A time is 32 bits unsigned: 22 bits of cycles over 10 bits of fraction, so
+one LSB is 1/1024 of a cycle (7.32 ps). Two times a and b are ordered by the
+sign of the 32-bit difference a - b taken as a two's complement number. This
+is exact for times less than 2^31 LSB (2^21 cycles, 15.7 ms) apart. Every
+comparison that the block makes is between times that are close, because
+old state is dropped (see Quiet periods).
+
+Channel front end
+-----------------
+
+Baseline
+~~~~~~~~
+
+Each channel keeps an 18-bit baseline accumulator ``B`` that holds 64 times
+the baseline. While the channel is disabled, ``B`` is loaded with the sample
+times 64 in every cycle. While it is enabled and in the idle state, every
+sample ``x`` updates it as ``B = B + x - floor(B / 64)``. In every other state
+``B`` holds. The baseline is ``b = floor(B / 64)``, and the pulse height of a
+sample is ``y = x - b``, a signed 13-bit value.
+
+Edge and gate
+~~~~~~~~~~~~~
+
+The thresholds ``LOW`` and ``HIGH`` (12 bits unsigned, shared by all
+channels) are compared with ``y``. The gate length ``G`` is 1 to 64 samples.
+A channel has four states, and each sample is handled as follows.
+
+.. table:: Channel states
+
+   =========  ============================================================
+   State      Action on a sample with height y
+   =========  ============================================================
+   idle       If y > LOW, the sample starts a pulse: its coarse time is
+              Tc, the gate counter is set to 1 and the charge to y. If also
+              y <= HIGH, it is edge sample t = 0 and the state becomes edge.
+              If y > HIGH, the pulse has no edge samples and the state
+              becomes gate (or done when G = 1). Otherwise the baseline is
+              updated.
+   edge       If LOW < y <= HIGH and fewer than 6 edge samples are held,
+              the sample is the next edge sample. Otherwise the edge ends
+              and the state becomes gate. In both cases y is added to the
+              charge and the gate counter advances.
+   gate       y is added to the charge and the gate counter advances.
+   done       Wait until y <= LOW, then return to idle with that sample
+              (which does not update the baseline).
+   =========  ============================================================
+
+The pulse is finished with the sample that brings the gate counter to G, in
+whichever state that happens, and the state becomes done. The gate length in
+force when a pulse starts applies to the whole pulse. The edge sums are
+``n`` (the number of edge samples, 0 to 6), ``Sy`` (sum of y) and ``Sty``
+(sum of t times y), with t counted from 0 at the first edge sample. The
+charge ``Q`` is the sum of y over the gate, taken as 0 if negative; it needs
+at most 18 bits.
+
+When a pulse finishes, ``{Tc, n, Sy, Sty, Q}`` is loaded into the channel's
+candidate register and marked valid. If the register still holds a valid
+candidate that the fitter has not taken, the older candidate is replaced and
+the lost-singles counter advances. A disabled channel stays idle and finishes
+no pulse. A channel that is disabled in the middle of a pulse returns to
+idle and drops the pulse without counting it.
+
+Fitter
+------
+
+Queue and schedule
+~~~~~~~~~~~~~~~~~~
+
+Each fitter keeps the order in which its channels' candidates became valid.
+Candidates that become valid in the same cycle are ordered by channel number,
+lowest first. The fitter starts one candidate every 16 cycles at most, and
+starts the oldest waiting one as soon as its divider is free. A started
+candidate leaves the channel's candidate register in the cycle it is started.
+
+Fit
+~~~
+
+With ``St = n(n-1)/2`` and ``Stt = (n-1)n(2n-1)/6``::
+
+    num = St * Sty - Sy * Stt          (signed, 22 bits)
+    den = n * Sty - St * Sy            (signed, 20 bits)
+    t0  = trunc(num * 1024 / den)      (quotient truncated toward zero)
+
+If n < 2 or den <= 0, t0 = 0 and the single carries the no-fit flag. If
+``|num| >= 8 * den``, the quotient lies outside [-8192, 8191] and t0 is set to
+-8192 for a negative num and to 8191 otherwise. t0 is in LSB.
+
+Skew
+~~~~
+
+Each channel has a 14-bit signed skew register, in LSB, so the skew lies in
+[-8192, 8191] by its width.
+
+Walk correction
+~~~~~~~~~~~~~~~
+
+The walk shift ``S`` (0 to 15) selects the charge bin
+``bin = min(31, floor(Q / 2^S))``. The walk SRAM word at address
+``{channel modulo 8 (3 bits), bin (5 bits)}`` holds a signed 16-bit offset
+in bits 15:0 and a signed 16-bit slope in bits 31:16, both in LSB. The
+fraction ``F`` is a 16-bit unsigned number::
+
+    F = (Q mod 2^S) * 2^(16-S)    if floor(Q / 2^S) <= 31
+    F = 65535                      if floor(Q / 2^S) > 31
+
+so the walk stays flat above the top bin. The walk is::
+
+    p    = slope * F                           (signed, 33 bits)
+    w    = offset + round_half_even(p / 65536)
+    walk = clamp(w, -8192, 8191)
+
+where ``round_half_even(p / 65536)`` is ``floor(p / 65536)``, plus one if
+the remainder ``p mod 65536`` exceeds 32768, or if it equals 32768 and the
+floor is odd.
+
+Corrected time
+~~~~~~~~~~~~~~
+
+::
+
+    T = (Tc * 1024 + t0 - skew[c] - walk) mod 2^32
+
+Each of t0, skew and walk lies in [-8192, 8191], so T lies within 24 cycles
+of ``Tc * 1024``. The single that the fitter delivers carries T, the channel
+number c, Q and the no-fit flag.
+
+Pipeline
+~~~~~~~~
+
+The divider is a restoring divider on magnitudes that produces one quotient
+bit per cycle for 16 cycles and loads the next operands in the cycle in which
+it finishes. The walk depends only on Q, so the SRAM read and the two-stage
+16 x 16 walk multiply run beside the divide. The fitter delivers a single to
+the sorter through a one-entry output register with valid and ready. While
+that register is full and the sorter has not taken it, the fitter starts no
+new candidate.
+
+Walk SRAM access
+~~~~~~~~~~~~~~~~
+
+The register bus reads and writes each fitter's walk SRAM. A fitter read and
+a bus access in the same cycle meet on the single port: the fitter read goes
+first and the bus access waits. Because the fitter reads at most once per 16
+cycles, a bus access waits at most two cycles.
+
+Sorter
+------
+
+Window and network
+~~~~~~~~~~~~~~~~~~
+
+The sorter holds up to eight singles. A lane carries the 32-bit time, the
+4-bit channel, a 3-bit slot number and a valid bit. The rest of each single
+(Q, no-fit flag) stays in an 8-slot register file addressed by the slot.
+Lanes are ordered by time, and singles of equal time by channel number,
+lowest first. Empty lanes sort last.
+
+A pass loads the held entries and every waiting single into the input
+register, runs the six layers of Batcher's odd-even merge network for eight
+inputs (19 compare-exchange elements), one layer per cycle, and ends in the
+sorted output register. The sorted output register is loaded at most seven
+cycles after the input register (the sorter latency). Passes do not overlap.
+The input queue holds one single from each fitter. A pass starts when at
+least one single waits and either no held entry can leave at once, or a
+fitter has a further single ready behind a full slot.
+
+Watermark and release
+~~~~~~~~~~~~~~~~~~~~~
+
+The watermark ``M`` is a time below which no single can still arrive. For
+each fitter, a term is formed as the least of:
+
+- ``(now - 64 - L) * 1024 - 24 * 1024`` for pulses still integrating, where
+  64 is the longest gate (whatever gate is programmed) and L the front end's
+  latency from sample pin to candidate register, with the margin that the
+  RTL's pipeline needs;
+- ``Tc * 1024 - 24 * 1024`` for each candidate of its channels that is valid
+  in a candidate register or is inside the fitter before its time is
+  complete;
+- ``T`` for each single whose time is complete, from the fitter's output
+  register until the pass that loads it has ended.
+
+``M`` is the lesser of the two fitters' terms, compared as times. Between
+passes, the earliest held entry leaves as soon as its time is below ``M``
+and the coincidence unit is ready. No entry leaves while a pass runs.
+
+Forced release
+~~~~~~~~~~~~~~
+
+When the held entries and the waiting singles together would exceed eight
+lanes, entries leave before the pass, one a cycle, until they fit: each time
+the earliest of the held entries and the waiting singles leaves, and a
+waiting single that is the earliest leaves directly without entering a lane.
+Each such forced release advances the forced-release counter.
+
+Late flag
+~~~~~~~~~
+
+A released single whose time is below that of the single released before it
+is flagged late, and the late-singles counter advances. In the absence of a
+forced release, released times never decrease; an RTL assertion checks this.
+
+Quiet periods
+~~~~~~~~~~~~~
+
+When ``M`` exceeds the time of the most recently released single by more
+than 2,048 LSB (two cycles), the late-flag reference and the coincidence
+history are invalidated, because no single that can still arrive can be
+late against them or pair with them. Their clocks stay enabled until this is
+done. This keeps every comparison within the range where the modular
+difference is exact, after any quiet period.
+
+Coincidence unit
+----------------
+
+The unit takes released singles from the sorter with valid and ready. It
+compares each with the seven singles released before it (the history), in
+one cycle, and writes one pair record for each history entry that is valid,
+comes from another channel and lies within the window, that is
+``0 <= T_new - T_old <= WINDOW``. The window is programmable from 0 to 546
+LSB (3.999 ns). If the oldest of the seven entries is valid and within the
+window, more than seven earlier singles may be in the window and the
+multiplicity counter advances.
+
+Every Nth released single also gives a single record, where N is the
+prescale setting (0 turns the singles stream off, 1 selects every single).
+The prescale count starts at 0 after reset and counts released singles; the
+single that brings it to N gives the record and returns it to 0.
+
+Records of one single are written one per cycle: first the pair records in
+order of the history entry, most recent first, then the single record. While
+they are written, ready is low, so the sorter waits. A single with no record
+to write takes one cycle.
+
+Records
+-------
+
+.. table:: Record formats (64 bits)
+
+   ======  ==========  ===================================================
+   Record  Bits        Field
+   ======  ==========  ===================================================
+   pair    63:62       01
+           61:58       channel of the earlier single
+           57:54       channel of the later single
+           53:44       time difference, later minus earlier, in LSB
+           43:32       0
+           31:0        time of the earlier single
+   single  63:62       10
+           61:58       channel
+           57          late flag
+           56          no-fit flag
+           55:50       0
+           49:32       charge Q
+           31:0        time T
+   loss    63:62       11
+           61:32       0
+           31:0        number of records dropped since the last loss
+                       record, saturating at 2^32 - 1
+   ======  ==========  ===================================================
+
+Event buffer and link
+---------------------
+
+The buffer holds 1,024 records in four single-port SRAM banks, record i in
+bank i mod 4. A write and a read proceed together when their banks differ.
+When both need one bank in the same cycle, the write goes first and the read
+waits one cycle.
+
+When a record arrives while the buffer is full, it is dropped and counted in
+the dropped-records counter and in the pending loss count. In the first cycle
+in which the buffer has room and the pending loss count is not zero, one loss
+record with that count is written and the count returns to zero. A record
+that arrives in that cycle is dropped and counted in the next loss record.
+
+A four-entry output queue feeds the link stage. ``link_valid`` and
+``link_data`` come straight from flops. A word is transferred in each cycle
+in which ``link_valid`` and ``link_ready`` are both high at the rising edge.
+``link_ready`` selects in the same cycle whether the 65 output flops hold or
+load. A registered copy of ``link_ready`` pops the queue and starts the SRAM
+reads, and one skid entry covers the cycle between them. With ``link_ready``
+held high, the link carries one record per cycle while the buffer is not
+empty. Once ``link_valid`` is high, ``link_data`` holds until the word is
+taken.
+
+Register bus and APB bridge
+---------------------------
+
+The APB3 slave runs on ``pclk``. It passes each access to the core clock by
+a four-phase request and acknowledge handshake through two-flop
+synchronizers, and holds address, write data and direction stable while the
+core samples them. The core side (``tsp_register_bus``) performs the access
+and returns read data and an error flag. Only the request, the acknowledge
+and their synchronizers are reset. The address, write data, direction and
+read data registers have no reset, so a reset of one side never changes a
+value that the other side is still sampling.
+
+Configuration registers sit in the register bus behind a clock gate that
+opens only for a write. Counters sit in the units that count; the register
+bus reads them and clears a counter with a one-cycle pulse when it is
+written. Each counter is 16 bits wide and saturates at 65535.
+
+A configuration write takes effect in the cycle after the core side performs
+it. It may arrive at any time, also during traffic: a pulse that has started
+keeps its gate length, and a single uses the walk shift, window and prescale
+setting in force when it passes the stage that uses them.
+
+Clocks
+------
+
+.. table:: Clocks
+
+   =========  ======  ========  ========  =======================================
+   Clock      Port    ``func``  ``shift`` Logic
+   =========  ======  ========  ========  =======================================
+   ``clk``    clk     7.5 ns    40 ns     everything but the APB side of the bridge
+   ``pclk``   pclk    20 ns     40 ns     APB side of ``tsp_apb_bridge``
+   =========  ======  ========  ========  =======================================
+
+The two clocks are asynchronous and meet only in the bridge. Each crossing
+is bounded by ``set_max_delay 7.5 -ignore_clock_latency`` with a false hold
+path, which is safe because every crossing goes through a synchronizer or is
+data held stable by the handshake.
+
+Each unit instance has one clock gate at its clock root: the 16 channel
+accumulators, both fitters, the sorter, the coincidence unit, the buffer
+write side and the buffer read side. Each SRAM and its capture register have
+a gate of their own, enabled by any of its users' requests for the next
+cycle. The configuration registers have their own gate. Only the sample
+registers, the baseline trackers, threshold comparisons and channel states,
+the time base, the idle state of the register bus and the gate enable flops
+run on the free clock. Each gate's enable is a single flop, computed one
+cycle ahead and placed beside its gate, because the gate's clock arrives
+early and the enable is launched from a late leaf clock.
+
+Resets
+------
+
+``rst_n`` resets the core clock domain and ``presetn`` the APB domain. Each is
+asserted asynchronously and released through ``tsp_reset_sync``, a two-flop
+synchronizer: the core reset is released after the second rising edge of
+``clk`` that sees ``rst_n`` high, and the time base reads 0 in the cycle that
+follows that edge.
+
+.. table:: Reset lengths and effects
+
+   ==========  ==========  =================================================
+   Reset       Minimum     Effect
+   ==========  ==========  =================================================
+   rst_n       160 ns      Every core register with a reset returns to its
+                           reset value. While the core is in reset, and until
+                           its release has been seen on the APB side, the
+                           bridge answers every APB access at once with
+                           PSLVERR and writes nothing, and ``link_valid`` is
+                           low. A core that leaves reset ignores a request
+                           that was already high.
+   presetn     160 ns      The APB side returns to idle. An access cut short
+                           by the reset is not answered. The core side
+                           finishes an access that it had started and its
+                           acknowledge is discarded. Traffic in the core is
+                           not affected.
+   ==========  ==========  =================================================
+
+160 ns is eight ``pclk`` cycles and more than 21 ``clk`` cycles, which covers
+the two-flop synchronizers on both sides and the four phases of one
+handshake. Both resets may be asserted together or alone, at any time. While
+the APB side is in reset, including the two cycles of its synchronizer,
+``apb_pready`` is low, so an access that starts then waits.
+
+Scan and test
+-------------
+
+Scan is full, with eight chains: chains 0 to 6 on ``clk``, balanced within
+10%, and chain 7 on ``pclk``. The RTL has the ports ``scan_in[7:0]``,
+``scan_en``, ``test_mode`` and ``scan_out[7:0]``, whose outputs are tied low
+until the flow stitches the chains. Clock gates are transparent while
+``scan_en`` is high (their test enable), ``test_mode`` bypasses the reset
+synchronizers, and ``scan_en`` holds every SRAM enable off. No chain ends on
+the first stage of a synchronizer.
+
+Floorplan
+---------
+
+The outline is a rectangle of about 1.5:1. ADC buses enter on the long south
+edge, and the readout link, APB, clocks and resets sit on the north edge. The
+scan inputs are on the west edge and the scan outputs on the east edge.
+
+The four buffer SRAMs sit in two stacks at the north-west and north-east
+corners, flush with the north and side edges. In each stack the upper bank
+faces its pins south and the lower bank faces them north, across a 100 um
+channel that holds their capture registers. The walk SRAMs sit under the
+stacks, facing their pins south toward their fitters. No macro is rotated,
+so the Metal2 pins keep their preferred direction. The front ends fill a band
+along the south edge in channel order, west to east, each above its own ADC
+pins. The fitters sit above their channels, the sorter compactly in the
+centre below the coincidence unit, and the buffer, link and bridge logic in
+the centre column below the north pins.
+
+The core is sized at RTL freeze so that the standard cells of the
+scan-inserted netlist plus 471,699 um2 of macros (four 784.48 x 118.78 and
+two 416.64 x 118.78) fill 46% of it.
+
+Power grid
+----------
+
+Metal1 rails are strapped by Metal5 horizontally and by TopMetal1
+vertically, and the TopMetal1 straps are the block's supply pins. Metal5
+stripes cross each SRAM's Metal4 supply pins (VDD!, VDDARRAY!, VSS!).
+TopMetal2 is left to the chip. Static drop stays within 3% per rail with the
+supply fed where the chip's TopMetal2 straps cross the block's TopMetal1
+straps.

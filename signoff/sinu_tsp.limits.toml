@@ -1,0 +1,58 @@
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 64000
+
+[timing]
+max_delay_ns = 7.5
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 7.5
+uncertainty_ns = [0.05, 0.225]
+
+[[timing.clock]]
+name = "pclk"
+modes = ["func"]
+period_ns = 20.0
+uncertainty_ns = [0.05, 0.225]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.225]
+
+[[timing.port]]
+name = "adc_data*"
+modes = ["func"]
+input_ns = [0.0, 2.6]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "link_*"
+modes = ["func"]
+input_ns = [0.0, 3.75]
+output_ns = [0.0, 3.75]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "apb_*"
+modes = ["func"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+[[goal]]
+figure = "bench_singles_per_kcycle"
+min = 125
