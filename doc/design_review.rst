@@ -1,0 +1,134 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements, by
+working concrete cases through it. Each row gives the failing case, its
+severity, the fix now in the specification (or the reason for none) and the
+test or run that covers it. Rows P1 to P4 come from a second reading of the
+plan, done after the first specification was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Two channels of an idle fitter hit at one cycle fit to 999.6 and
+       999.3 cycles; when the first single's divide ends, the fitter's
+       watermark term falls back to the current cycle and the single still
+       in the walk stages leaves late. The same holds for a single in the
+       sorter's input queue and after a gate change.
+     - serious
+     - A single counts in its fitter's term from its candidate register
+       until the pass that loads it has ended, the idle term uses the
+       longest gate, and no entry leaves during a pass. The idle term is
+       also included while the fitter holds singles, so a pulse still
+       integrating is never overtaken.
+     - bench run ``r1``; sorter assertion on release order
+   * - R2
+     - A registered ``link_ready`` cannot tell the 65 output flops whether
+       the word of the current edge was taken, so a word is repeated or
+       lost, or the link runs at half rate.
+     - serious
+     - ``link_ready`` selects hold or load of the output flops in the same
+       cycle; a registered copy pops the queue, with one skid entry.
+     - bench run ``link``
+   * - R3
+     - With one new single per pass, 16 channels exactly fill the sorter and
+       20 channels lose singles.
+     - serious
+     - Two fitters and 16 channels; a pass admits every waiting single, one
+       per fitter, which doubles the capacity.
+     - bench runs ``workload`` (figure 125) and ``r3``
+   * - R4
+     - Buffer banks clocked from the write side's gate give stale reads
+       after the last write; clocked from the read side's gate the first
+       write after idle is lost; a walk-table write while the fitters idle
+       is lost with OKAY.
+     - serious
+     - Each macro and its capture register have their own gate, enabled by
+       any user's request for the next cycle.
+     - bench runs ``link`` (drain after traffic stops under a stalled link)
+       and ``walk`` (write and read-back of every walk word while idle)
+   * - R5
+     - A core reset clears the loaded read data and the acknowledge before
+       the APB side sees the reset, so the APB side returns 0 with OKAY; an
+       APB reset during a write clears address and data that the core still
+       samples.
+     - serious
+     - Only request, acknowledge and their synchronizers are reset; the
+       holding registers are not.
+     - bench run ``apb_resets`` (each reset in every cycle of a read and a
+       write handshake)
+   * - R6
+     - About 500 configuration flops on the free clock raise idle power to
+       about 22% of full load.
+     - serious
+     - Configuration registers sit behind a gate that opens only for a bus
+       write.
+     - idle and full-load power on the placed netlist
+   * - R7
+     - Four crystals within 1.1 ns give six pairs; a search two singles back
+       writes five.
+     - minor
+     - The search covers the seven singles before each one; a larger
+       multiplicity is counted.
+     - bench run ``coincidence``
+   * - R8
+     - With the bin limited to 31, the fraction bits keep cycling, so the
+       walk repeats a step every 1,024 charge units above the top bin.
+     - minor
+     - The fraction saturates to all ones above the top bin.
+     - model test and bench run ``coincidence``
+   * - R9
+     - Seven register ranks of eight 36-bit lanes are about 2,000 flops, so
+       the sorter estimate of the first plan was too low.
+     - minor
+     - Estimate raised to about 5,200 cells and the centre region resized.
+     - per-unit cell counts of the first synthesis
+   * - R10
+     - The SRAM read budget used the smallest clock-to-output of the table
+       (5.15 ns) instead of the value with a real clock slew and load.
+     - minor
+     - Budget restated as about 1.45 ns of wire after 5.49 ns derated; the
+       capture register stays at the macro pins.
+     - SRAM read paths in the placed timing report
+   * - P1
+     - After a quiet period of more than 2^21 cycles the modular comparison
+       with the last released single has the wrong sign, so a correct
+       single is flagged late; after exactly 2^22 cycles the coarse times
+       match and singles 31.5 ms apart pair.
+     - serious
+     - The late-flag reference and the coincidence history are invalidated
+       once the watermark is more than 2,048 LSB past the last released
+       time, with the clocks on until that is done.
+     - bench run ``quiet``, outside the short bench set because it needs
+       over seven million cycles
+   * - P2
+     - Eight crystals within 4 ns with a prescale of 1 give eight records
+       for one single, but the coincidence unit had four cycles and no way
+       to stall the sorter.
+     - serious
+     - Valid and ready between sorter and coincidence unit; ready stays low
+       until every record of the single is written.
+     - bench runs ``coincidence`` and ``overflow``
+   * - P3
+     - At legal full-rate traffic (fitter 0's channels at 0.1, fitter 1's at
+       0.4, 16, ... 112 cycles of each frame) the plan forced out the two
+       earliest held entries before loading a waiting single of 0.1, which
+       then left late in every frame.
+     - serious
+     - A forced release takes the earliest of the held entries and the
+       waiting singles, and a waiting single may leave directly.
+     - bench run ``r3``; sorter unit test ``forced``
+   * - P4
+     - The plan's reduction to 14 channels gives 109.4 singles per 1,000
+       cycles at the held per-channel rate, against a target of 125 that
+       only 16 channels reach.
+     - serious
+     - The channel count is fixed at 16 and the outline is sized for it.
+     - bench run ``workload``

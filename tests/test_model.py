@@ -1,0 +1,369 @@
+import sys
+from pathlib import Path
+
+import pytest
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[1] / "model"))
+import tsp_model as model
+
+
+def configuration(low=32, high=512, gate=8, enable=0xFFFF):
+    setup = model.Configuration()
+    setup.low = low
+    setup.high = high
+    setup.gate = gate
+    setup.channel_enable = enable
+    return setup
+
+
+def run_channel(samples, setup, first=None):
+    channel = model.Channel(0, samples[0] if first is None else first)
+    candidates = []
+    for cycle, sample in enumerate(samples):
+        candidate = channel.step(sample, cycle, setup)
+        if candidate:
+            candidates.append(candidate)
+    return channel, candidates
+
+
+def single(time, channel, charge=100, nofit=False):
+    return model.Single(time, channel, charge, nofit, time // 1024)
+
+
+# fit
+
+def test_fit_straight_edge():
+    # y = 100 + 200 t crosses zero at t = -0.5
+    assert model.fit(3, 900, 1300) == (-512, False)
+
+
+def test_fit_truncates_toward_zero():
+    # y = 100 + 150 t gives -682.67 LSB, and y = 10, 10, 100 gives +113.78
+    assert model.fit(3, 750, 1050) == (-682, False)
+    assert model.fit(3, 120, 210) == (113, False)
+
+
+def test_fit_needs_two_samples():
+    assert model.fit(0, 0, 0) == (0, True)
+    assert model.fit(1, 300, 0) == (0, True)
+
+
+def test_fit_needs_positive_denominator():
+    assert model.fit(2, 200, 100) == (0, True)
+    assert model.fit(2, 400, 100) == (0, True)
+
+
+def test_fit_negative_clamp():
+    # y = 7, 8 crosses at -7 cycles and stays inside, y = 8, 9 reaches -8
+    assert model.fit(2, 15, 8) == (-7168, False)
+    assert model.fit(2, 17, 9) == (-8192, False)
+    assert model.fit(2, 21, 11) == (-8192, False)
+
+
+def test_fit_positive_clamp():
+    # Edge heights are always positive, so this crossing at +9 cycles needs
+    # sums that the front end never produces (y = -9, -8).
+    assert model.fit(2, -17, -8) == (8191, False)
+
+
+# walk correction
+
+def walk_word(offset, slope):
+    return (slope & 0xFFFF) << 16 | (offset & 0xFFFF)
+
+
+def test_walk_shift_zero():
+    word = walk_word(-40, 300)
+    assert model.walk_bin(20, 0) == 20
+    assert model.walk_fraction(20, 0) == 0
+    assert model.walk_correction(20, 0, word) == -40
+    assert model.walk_bin(40, 0) == 31
+    assert model.walk_fraction(40, 0) == 0xFFFF
+    assert model.walk_correction(40, 0, word) == 260
+
+
+def test_walk_shift_fifteen():
+    # 100000 = 3 * 32768 + 1696, fraction 3392, 1000 * 3392 / 65536 = 51.76
+    assert model.walk_bin(100000, 15) == 3
+    assert model.walk_fraction(100000, 15) == 3392
+    assert model.walk_correction(100000, 15, walk_word(-100, 1000)) == -48
+
+
+def test_walk_flat_above_top_bin():
+    word = walk_word(50, -2000)
+    assert model.walk_fraction(8191, 8) == 65280
+    assert model.walk_correction(8191, 8, word) == -1942
+    for charge in (8192, 9000, 262143):
+        assert model.walk_bin(charge, 8) == 31
+        assert model.walk_fraction(charge, 8) == 0xFFFF
+        assert model.walk_correction(charge, 8, word) == -1950
+
+
+def test_round_half_even_ties():
+    assert model.round_half_even(32768, 16) == 0
+    assert model.round_half_even(98304, 16) == 2
+    assert model.round_half_even(-32768, 16) == 0
+    assert model.round_half_even(-98304, 16) == -2
+    assert model.round_half_even(32769, 16) == 1
+    assert model.round_half_even(-32769, 16) == -1
+
+
+def test_walk_rounds_half_to_even():
+    # charge 128 at shift 8 gives the fraction 32768, exactly half of the slope
+    assert model.walk_fraction(128, 8) == 32768
+    assert model.walk_correction(128, 8, walk_word(10, 1)) == 10
+    assert model.walk_correction(128, 8, walk_word(10, 3)) == 12
+    assert model.walk_correction(128, 8, walk_word(10, -3)) == 8
+
+
+def test_walk_clamps():
+    assert model.walk_correction(9000, 8, walk_word(8000, 32767)) == 8191
+    assert model.walk_correction(9000, 8, walk_word(-8000, -32768)) == -8192
+    assert model.walk_correction(9000, 8, walk_word(8000, 191)) == 8191
+    assert model.walk_correction(9000, 8, walk_word(8000, 189)) == 8189
+
+
+# corrected time
+
+def test_corrected_time():
+    assert model.corrected_time(1000, -300, 100, -50) == 1023650
+
+
+def test_time_field_wraps():
+    assert model.single_record(single(-512, 0)) & model.TIME_MASK == 0xFFFFFE00
+    late_start = (1 << 22) - 1
+    time = model.corrected_time(late_start, 2000, 0, 0)
+    assert model.single_record(single(time, 0)) & model.TIME_MASK == 976
+
+
+def test_single_of_uses_channel_tables():
+    setup = model.Configuration()
+    setup.walk_shift = 4
+    setup.skew[11] = -30
+    setup.walk[1][3 << 5 | 2] = walk_word(7, 0)
+    candidate = model.Candidate(11, 500, 563, 3, 900, 1300, 40)
+    assert model.single_of(candidate, setup) == model.Single(500 * 1024 - 512 + 30 - 7, 11, 40, False, 500)
+    setup.walk[1][3 << 5 | 2] = None
+    with pytest.raises(ValueError):
+        model.single_of(candidate, setup)
+
+
+# channel front end
+
+def test_baseline_tracks_quiet_samples():
+    channel, candidates = run_channel([310] * 7, configuration(), first=300)
+    assert candidates == []
+    assert channel.baseline == 19270
+    channel.step(310, 7, configuration())
+    assert channel.baseline == 19279
+
+
+def test_disabled_channel_follows_sample():
+    channel, candidates = run_channel([100, 900, 2000, 50], configuration(enable=0))
+    assert candidates == []
+    assert channel.baseline == 50 * 64
+    assert channel.state == model.IDLE
+
+
+def test_pulse_edge_gate_and_done():
+    samples = [100, 150, 300, 500, 700, 400, 300, 200, 150, 140, 120, 100]
+    channel, candidates = run_channel(samples, configuration())
+    assert candidates == [model.Candidate(0, 1, 8, 3, 650, 1000, 1900)]
+    assert channel.state == model.IDLE
+    assert channel.baseline == 6400
+
+
+def test_threshold_boundaries():
+    # y = LOW starts nothing, y = HIGH is still an edge sample, y = LOW ends done
+    samples = [100, 132, 612, 700, 500, 300, 200, 150, 150, 140, 132]
+    channel, candidates = run_channel(samples, configuration())
+    assert candidates == [model.Candidate(0, 2, 9, 1, 512, 0, 1952)]
+    assert channel.state == model.IDLE
+    assert channel.baseline == 6432
+
+
+def test_done_waits_below_low():
+    samples = [100, 150, 300, 500, 700, 400, 300, 200, 150, 140, 133, 150]
+    channel, candidates = run_channel(samples, configuration())
+    assert len(candidates) == 1
+    assert channel.state == model.DONE
+
+
+def test_edge_holds_six_samples():
+    samples = [100] + [150 + 20 * k for k in range(8)]
+    _, candidates = run_channel(samples, configuration())
+    assert candidates[0].count == 6
+    assert candidates[0].sum_y == sum(50 + 20 * k for k in range(6))
+    assert candidates[0].sum_ty == sum(k * (50 + 20 * k) for k in range(6))
+    assert candidates[0].charge == sum(50 + 20 * k for k in range(8))
+
+
+def test_start_above_high_has_no_edge():
+    samples = [100, 700, 900, 500, 300, 200, 150, 160, 170]
+    _, candidates = run_channel(samples, configuration())
+    assert candidates[0][3:6] == (0, 0, 0)
+    assert candidates[0].start == 1
+
+
+def test_gate_of_one_sample():
+    _, candidates = run_channel([100, 200, 300, 100, 240], configuration(gate=1))
+    assert candidates == [model.Candidate(0, 1, 1, 1, 100, 0, 100), model.Candidate(0, 4, 4, 1, 140, 0, 140)]
+
+
+def test_negative_charge_is_zero():
+    _, candidates = run_channel([1000, 1040, 0, 0, 0], configuration(gate=4))
+    assert candidates[0].charge == 0
+
+
+def test_gate_fixed_at_pulse_start():
+    quiet = 100 | 100 << 12
+    pulse = 300 | 300 << 12
+    stretches = [(4, quiet), (1, pulse), (30, quiet)]
+    changes = [(57, model.ADDRESS_GATE, 1)]
+    candidates = model.front_end(stretches, 50, configuration(gate=16, enable=3), changes)
+    assert [(c.channel, c.start, c.finish) for c in candidates] == [(0, 54, 69), (1, 54, 69)]
+    candidates = model.front_end(stretches, 50, configuration(gate=16, enable=3), [(54, model.ADDRESS_GATE, 1)])
+    assert [(c.channel, c.finish) for c in candidates] == [(0, 55), (1, 55)]
+
+
+# coincidence unit
+
+def test_window_is_inclusive():
+    records, _ = model.coincidence([single(5000, 3), single(5546, 9), single(6093, 4)], 546, 0)
+    assert records == [model.pair_record(single(5000, 3), single(5546, 9))]
+
+
+def test_same_channel_never_pairs():
+    records, _ = model.coincidence([single(5000, 3), single(5100, 3)], 546, 0)
+    assert records == []
+
+
+def test_seven_previous_singles_most_recent_first():
+    singles = [single(1000 + 10 * k, k) for k in range(9)]
+    records, multiplicity = model.coincidence(singles, 546, 0)
+    assert len(records) == 0 + 1 + 2 + 3 + 4 + 5 + 6 + 7 + 7
+    assert multiplicity == 2
+    assert records[-7:] == [model.pair_record(singles[k], singles[8]) for k in range(7, 0, -1)]
+
+
+def test_multiplicity_needs_oldest_inside_window():
+    singles = [single(0, 15)] + [single(600 + 10 * k, k) for k in range(7)]
+    _, multiplicity = model.coincidence(singles, 546, 0)
+    assert multiplicity == 0
+    singles[0] = single(120, 15)
+    _, multiplicity = model.coincidence(singles, 546, 0)
+    assert multiplicity == 1
+
+
+def test_ideal_order_by_time_then_channel():
+    singles = [single(9000, 2), single(7000, 5), single(7000, 1)]
+    records, _ = model.coincidence(singles, 546, 1)
+    assert records == [
+        model.single_record(single(7000, 1)),
+        model.pair_record(single(7000, 1), single(7000, 5)),
+        model.single_record(single(7000, 5)),
+        model.single_record(single(9000, 2)),
+    ]
+
+
+def test_prescale():
+    singles = [single(10000 * k, k % 16) for k in range(7)]
+    records, _ = model.coincidence(singles, 546, 3)
+    assert records == [model.single_record(singles[2]), model.single_record(singles[5])]
+    assert model.coincidence(singles, 546, 0)[0] == []
+    assert len(model.coincidence(singles, 546, 1)[0]) == 7
+
+
+# records and registers
+
+def test_record_formats():
+    earlier = single(0x12345678, 3)
+    later = single(0x12345678 + 500, 12)
+    assert model.pair_record(earlier, later) == 0x4F1F400012345678
+    assert model.single_record(model.Single(0xDEADBEEF, 10, 0x3FFFF, True, 0)) == 0xA903FFFFDEADBEEF
+
+
+def test_register_writes():
+    setup = model.Configuration()
+    assert (setup.low, setup.high, setup.gate, setup.walk_shift, setup.window, setup.prescale) == (32, 512, 64, 8, 546, 0)
+    setup.write(model.ADDRESS_THRESHOLD, 0xF0FFF123)
+    setup.write(model.ADDRESS_GATE, 0xFFFFFFCF)
+    setup.write(model.ADDRESS_WALK_SHIFT, 0x1F)
+    setup.write(model.ADDRESS_WINDOW, 0x3FF)
+    setup.write(model.ADDRESS_PRESCALE, 0x1FF)
+    setup.write(model.ADDRESS_CHANNEL_ENABLE | 2, 0xFFFF8001)
+    assert (setup.low, setup.high, setup.gate, setup.walk_shift, setup.window, setup.prescale) == (0x123, 0x0FF, 16, 15, 546, 255)
+    assert setup.enabled(15) and setup.enabled(0) and not setup.enabled(1)
+    setup.write(model.ADDRESS_WINDOW, 300)
+    assert setup.window == 300
+
+
+def test_skew_and_walk_addresses():
+    setup = model.Configuration()
+    setup.write(0x040, 0x3FFF)
+    setup.write(0x07C, 0x12000)
+    setup.write(0x044, 0x1FFF)
+    assert setup.skew[0] == -1 and setup.skew[15] == -8192 and setup.skew[1] == 8191
+    setup.write(0x400 + 4 * 37, 0x11112222)
+    setup.write(0xBFC, 0x33334444)
+    setup.write(0xC00, 0x55556666)
+    assert setup.walk[0][37] == 0x11112222
+    assert setup.walk[1][255] == 0x33334444
+    assert sum(word is not None for table in setup.walk for word in table) == 2
+
+
+# case files
+
+def vector(samples):
+    return sum(sample << (12 * channel) for channel, sample in enumerate(samples))
+
+
+def write_case(directory, timed):
+    quiet = vector([300] * model.CHANNELS)
+    pulse = vector([300] * 4 + [900] + [300] * 8 + [880] + [300] * 2)
+    (directory / "adc.hex").write_text(
+        "// test case\n"
+        f"{10:04x}{quiet:048x}\n"
+        f"{1:04x}{pulse:048x}\n"
+        f"{200:04x}{quiet:048x}\n"
+        f"{0:04x}{quiet:048x}\n"
+    )
+    words = [(0, 0x00C, 15), (0, 0x010, 2), (0, 0x018, 1)]
+    words += [(0, 0x400 + 4 * (4 << 5 | b), 0x00010005) for b in range(32)]
+    words += [(0, 0x800 + 4 * (5 << 5 | b), 0x00000003) for b in range(32)]
+    words += [(0, 0x050, 0x3FF0), (0, 0x004, 0xFFFF)] + timed
+    lines = [f"{time:06x}{address:03x}{data:08x}" for time, address, data in words]
+    (directory / "config.hex").write_text("\n".join(["// test case"] + lines + ["F" * 17]) + "\n")
+    (directory / "start.hex").write_text("// test case\n001000\n")
+
+
+def test_run_case(tmp_path):
+    write_case(tmp_path, [(0x1000 + 40, model.ADDRESS_GATE, 3)])
+    result = model.run_case(tmp_path)
+
+    # both pulses are one sample above HIGH, and charge 600 lies above the top bin
+    first = model.Single(0x100A * 1024 + 16 - 6, 4, 600, True, 0x100A)
+    second = model.Single(0x100A * 1024 - 3, 13, 580, True, 0x100A)
+    assert result.singles == [first, second]
+    assert result.records == [
+        model.single_record(second),
+        model.pair_record(second, first),
+        model.single_record(first),
+    ]
+
+    model.write_expected(tmp_path, result.records, ["test case"])
+    lines = (tmp_path / "expected.hex").read_text().splitlines()
+    assert lines[-1] == "F" * 16
+    assert [int(line, 16) for line in lines[1:-1]] == result.records
+
+
+def test_timed_write_outside_front_end_is_refused(tmp_path):
+    write_case(tmp_path, [(0x1000 + 40, model.ADDRESS_WINDOW, 3)])
+    with pytest.raises(ValueError):
+        model.run_case(tmp_path)
+
+
+def test_stimulus_needs_end_line(tmp_path):
+    (tmp_path / "adc.hex").write_text(f"// no end\n{1:04x}{0:048x}\n")
+    with pytest.raises(ValueError):
+        model.read_stimulus(tmp_path / "adc.hex")
