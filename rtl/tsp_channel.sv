@@ -1,0 +1,178 @@
+module tsp_channel #(
+  // CHANNEL names the instance and does not change the logic
+  /* verilator lint_off UNUSEDPARAM */
+  parameter int CHANNEL = 0
+  /* verilator lint_on UNUSEDPARAM */
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic [11:0] adc_sample,
+  input  logic [21:0] now,
+  input  logic        enable,
+  input  logic [11:0] low_threshold,
+  input  logic [11:0] high_threshold,
+  input  logic [5:0]  gate_minus_one,
+  output logic        candidate_valid,
+  output logic [21:0] candidate_tc,
+  output logic [2:0]  candidate_n,
+  output logic [14:0] candidate_sum_y,
+  output logic [15:0] candidate_sum_ty,
+  output logic [17:0] candidate_charge,
+  input  logic        candidate_take,
+  output logic        lost
+);
+
+  localparam int FRONT_END_LATENCY = 3;
+
+  // bit 1 is set in the states whose sample is accumulated in the next cycle, so it
+  // also serves as the enable flop of the accumulator clock gate
+  typedef enum logic [1:0] {
+    IDLE = 2'b00,
+    DONE = 2'b01,
+    GATE = 2'b10,
+    EDGE = 2'b11
+  } state_t;
+
+  state_t state;
+  state_t state_next;
+  logic starting;
+
+  logic [11:0] sample;
+  logic [17:0] baseline_sum;
+  logic [11:0] baseline;
+  logic signed [12:0] pulse_height;
+  logic signed [12:0] height;
+  logic above_low;
+  logic within_high;
+
+  logic accumulate_clk;
+  logic [5:0] gate_count;
+  logic [5:0] gate_length;
+  logic [5:0] samples_before;
+  logic [5:0] pulse_gate;
+  logic [21:0] start_time;
+  logic [21:0] pulse_time;
+  logic edge_room;
+  logic finishing;
+
+  logic edge_sample;
+  logic [2:0] edge_index;
+  logic [2:0] edge_count;
+  logic [14:0] edge_sum_y;
+  logic [15:0] edge_sum_ty;
+  logic signed [18:0] charge_sum;
+  logic [2:0] edge_count_next;
+  logic [14:0] edge_sum_y_next;
+  logic [15:0] edge_sum_ty_next;
+  logic signed [18:0] charge_sum_next;
+  logic [11:0] edge_height;
+
+  // sample and baseline
+  always_ff @(posedge clk) begin
+    sample <= adc_sample;
+  end
+
+  assign baseline = baseline_sum[17:6];
+  assign pulse_height = $signed({1'b0, sample}) - $signed({1'b0, baseline});
+  assign above_low = pulse_height > $signed({1'b0, low_threshold});
+  assign within_high = pulse_height <= $signed({1'b0, high_threshold});
+
+  always_ff @(posedge clk) begin
+    if (!enable) begin
+      baseline_sum <= {sample, 6'd0};
+    end else if (state == IDLE && !above_low) begin
+      baseline_sum <= baseline_sum + 18'(sample) - 18'(baseline);
+    end
+  end
+
+  // pulse state
+  always_comb begin
+    state_next = state;
+    if (!enable) begin
+      state_next = IDLE;
+    end else if (finishing || state == DONE) begin
+      state_next = DONE;
+      if (!above_low) begin
+        state_next = IDLE;
+      end
+    end else if (state == IDLE && above_low) begin
+      state_next = GATE;
+      if (within_high) begin
+        state_next = EDGE;
+      end
+    end else if (state == EDGE && !(above_low && within_high && edge_room)) begin
+      state_next = GATE;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      starting <= 1'b0;
+    end else begin
+      state <= state_next;
+      starting <= state == IDLE && above_low;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state_next[1]) begin
+      height <= pulse_height;
+    end
+  end
+
+  // accumulators, one sample behind the state
+  tsp_clock_gate u_clock_gate (
+    .clk       (clk),
+    .enable    (state[1]),
+    .scan_en   (scan_en),
+    .gated_clk (accumulate_clk)
+  );
+
+  assign samples_before = starting ? 6'd0 : gate_count;
+  assign pulse_gate = starting ? gate_minus_one : gate_length;
+  assign pulse_time = starting ? now - 22'(FRONT_END_LATENCY - 1) : start_time;
+  assign finishing = state[1] && samples_before == pulse_gate;
+  assign edge_room = samples_before < 6'd5;
+
+  assign edge_sample = state == EDGE;
+  assign edge_index = starting ? 3'd0 : edge_count;
+  assign edge_height = edge_sample ? height[11:0] : 12'd0;
+  assign edge_count_next = edge_index + 3'(edge_sample);
+  assign edge_sum_y_next = (starting ? 15'd0 : edge_sum_y) + 15'(edge_height);
+  assign edge_sum_ty_next = (starting ? 16'd0 : edge_sum_ty) + 16'(edge_index) * 16'(edge_height);
+  assign charge_sum_next = (starting ? 19'sd0 : charge_sum) + 19'(height);
+
+  always_ff @(posedge accumulate_clk) begin
+    gate_count <= samples_before + 6'd1;
+    gate_length <= pulse_gate;
+    start_time <= pulse_time;
+    edge_count <= edge_count_next;
+    edge_sum_y <= edge_sum_y_next;
+    edge_sum_ty <= edge_sum_ty_next;
+    charge_sum <= charge_sum_next;
+  end
+
+  // candidate register
+  always_ff @(posedge accumulate_clk) begin
+    if (finishing) begin
+      candidate_tc <= pulse_time;
+      candidate_n <= edge_count_next;
+      candidate_sum_y <= edge_sum_y_next;
+      candidate_sum_ty <= edge_sum_ty_next;
+      candidate_charge <= charge_sum_next[18] ? 18'd0 : charge_sum_next[17:0];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      candidate_valid <= 1'b0;
+      lost <= 1'b0;
+    end else begin
+      candidate_valid <= finishing || (candidate_valid && !candidate_take);
+      lost <= finishing && candidate_valid && !candidate_take;
+    end
+  end
+
+endmodule
