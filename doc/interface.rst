@@ -52,8 +52,10 @@ APB
 
 Accesses follow APB3: a setup cycle with ``apb_psel`` high and
 ``apb_penable`` low, then access cycles with both high until ``apb_pready``
-is high. An access to the core takes about eight ``pclk`` cycles, because the
-request and its acknowledge each cross two synchronizers. An access to an
+is high. An access to the core takes nine or ten ``pclk`` cycles from the
+setup cycle at the nominal clocks, because the request and its acknowledge
+each cross two synchronizers. The bridge starts an access in its setup
+cycle. An access to an
 address that no register uses is refused with ``apb_pslverr`` and has no
 effect, and reads 0.
 

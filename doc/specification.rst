@@ -102,6 +102,10 @@ A channel has four states, and each sample is handled as follows.
               (which does not update the baseline).
    =========  ============================================================
 
+Note that the baseline moves only in the idle state. A rise of the input's
+DC level by more than LOW therefore holds the channel in the done state until
+it is disabled and enabled again, which loads the new level.
+
 The pulse is finished with the sample that brings the gate counter to G, in
 whichever state that happens, and the state becomes done. The gate length in
 force when a pulse starts applies to the whole pulse. The edge sums are
@@ -141,6 +145,13 @@ With ``St = n(n-1)/2`` and ``Stt = (n-1)n(2n-1)/6``::
 If n < 2 or den <= 0, t0 = 0 and the single carries the no-fit flag. If
 ``|num| >= 8 * den``, the quotient lies outside [-8192, 8191] and t0 is set to
 -8192 for a negative num and to 8191 otherwise. t0 is in LSB.
+
+Every edge sample is above LOW, so the sums that a channel can produce
+restrict these cases. A candidate with n < 2 always has den = 0, so the RTL
+tests den alone. A positive num never reaches ``8 * den``, because the fitted
+crossing of rising positive samples lies before their mean time, so the RTL
+has no branch for the upper clamp and the reference model keeps it for
+completeness.
 
 Skew
 ~~~~
@@ -186,7 +197,9 @@ Pipeline
 
 The divider is a restoring divider on magnitudes that produces one quotient
 bit per cycle for 16 cycles and loads the next operands in the cycle in which
-it finishes. The walk depends only on Q, so the SRAM read and the two-stage
+it finishes. The numerator and denominator are formed by shift and add over
+six cycles ahead of the divide. From the cycle in which a candidate is taken,
+its single reaches the output register 26 cycles later. The walk depends only on Q, so the SRAM read and the two-stage
 16 x 16 walk multiply run beside the divide. The fitter delivers a single to
 the sorter through a one-entry output register with valid and ready. While
 that register is full and the sorter has not taken it, the fitter starts no
@@ -198,7 +211,8 @@ Walk SRAM access
 The register bus reads and writes each fitter's walk SRAM. A fitter read and
 a bus access in the same cycle meet on the single port: the fitter read goes
 first and the bus access waits. Because the fitter reads at most once per 16
-cycles, a bus access waits at most two cycles.
+cycles, a bus access waits at most two cycles. A bus access is performed four
+cycles after its request, or five when it meets a fitter read.
 
 Sorter
 ------
@@ -213,10 +227,10 @@ Lanes are ordered by time, and singles of equal time by channel number,
 lowest first. Empty lanes sort last.
 
 A pass loads the held entries and every waiting single into the input
-register, runs the six layers of Batcher's odd-even merge network for eight
+register, which is the held-entry register itself, runs the six layers of Batcher's odd-even merge network for eight
 inputs (19 compare-exchange elements), one layer per cycle, and ends in the
 sorted output register. The sorted output register is loaded at most seven
-cycles after the input register (the sorter latency). Passes do not overlap.
+cycles after the input register (the sorter latency); the RTL takes six. Passes do not overlap.
 The input queue holds one single from each fitter. A pass starts when at
 least one single waits and either no held entry can leave at once, or a
 fitter has a further single ready behind a full slot.
@@ -237,6 +251,11 @@ each fitter, a term is formed as the least of:
 - ``T`` for each single whose time is complete, from the fitter's output
   register until the pass that loads it has ended.
 
+The RTL leaves out the singles inside a running pass, because the watermark
+is not used while a pass runs, and the pass has ended before the next
+release is decided. It allows five cycles beyond the channel latency for the
+lag of the fitter's term behind its candidate registers.
+
 ``M`` is the lesser of the two fitters' terms, compared as times. Between
 passes, the earliest held entry leaves as soon as its time is below ``M``
 and the coincidence unit is ready. No entry leaves while a pass runs.
@@ -248,7 +267,10 @@ When the held entries and the waiting singles together would exceed eight
 lanes, entries leave before the pass, one a cycle, until they fit: each time
 the earliest of the held entries and the waiting singles leaves, and a
 waiting single that is the earliest leaves directly without entering a lane.
-Each such forced release advances the forced-release counter.
+Each such forced release advances the forced-release counter, also when the
+entry that leaves was already below the watermark. At full load with random
+channel phases, forced releases are normal (about one per 128 cycles in the
+workload case) and leave the order intact.
 
 Late flag
 ~~~~~~~~~
@@ -264,8 +286,10 @@ When ``M`` exceeds the time of the most recently released single by more
 than 2,048 LSB (two cycles), the late-flag reference and the coincidence
 history are invalidated, because no single that can still arrive can be
 late against them or pair with them. Their clocks stay enabled until this is
-done. This keeps every comparison within the range where the modular
-difference is exact, after any quiet period.
+done. The invalidation waits until no entry is held, no pass runs and no
+single waits for the coincidence unit, so that a single still inside the
+window of the last one keeps its pair. This keeps every comparison within
+the range where the modular difference is exact, after any quiet period.
 
 Coincidence unit
 ----------------
@@ -282,7 +306,9 @@ multiplicity counter advances.
 Every Nth released single also gives a single record, where N is the
 prescale setting (0 turns the singles stream off, 1 selects every single).
 The prescale count starts at 0 after reset and counts released singles; the
-single that brings it to N gives the record and returns it to 0.
+single that brings it to N or above gives the record and returns it to 0, so
+that lowering N gives a record at the next single. The count holds while N
+is 0.
 
 Records of one single are written one per cycle: first the pair records in
 order of the history entry, most recent first, then the single record. While
@@ -388,7 +414,10 @@ registers, the baseline trackers, threshold comparisons and channel states,
 the time base, the idle state of the register bus and the gate enable flops
 run on the free clock. Each gate's enable is a single flop, computed one
 cycle ahead and placed beside its gate, because the gate's clock arrives
-early and the enable is launched from a late leaf clock.
+early and the enable is launched from a late leaf clock. The event buffer's
+record register is the exception: a record gives no notice a cycle ahead, so
+its gate opens from ``record_valid``, which is itself a flop in the
+coincidence unit.
 
 Resets
 ------
@@ -420,7 +449,8 @@ follows that edge.
 
 160 ns is eight ``pclk`` cycles and more than 21 ``clk`` cycles, which covers
 the two-flop synchronizers on both sides and the four phases of one
-handshake. Both resets may be asserted together or alone, at any time. While
+handshake. At the nominal clocks the bridge needs about 70 ns of ``rst_n`` and
+75 ns of ``presetn``. Both resets may be asserted together or alone, at any time. While
 the APB side is in reset, including the two cycles of its synchronizer,
 ``apb_pready`` is low, so an access that starts then waits.
 

@@ -41,7 +41,8 @@ Port                     Dir   Bits  Function
 candidate that finishes in the cycle of a take is loaded, and is not lost.
 The channel latency ``FRONT_END_LATENCY``, from the cycle in which the last
 gate sample is on ``adc_data`` to the cycle in which ``candidate_valid`` is
-high, is a localparam of the channel that the sorter's idle term uses.
+high, is a localparam of the channel (3 cycles), which the sorter's idle term
+repeats with a margin for the lag of the fitter's term.
 
 Fitter
 ------
@@ -132,7 +133,7 @@ Register bus
 ------------
 
 ``tsp_register_bus``: from the bridge ``access_valid`` (pulse),
-``access_write``, ``access_address[11:0]``, ``access_write_data[31:0]``
+``access_write``, ``access_address[11:2]``, ``access_write_data[31:0]``
 (stable from the pulse until done); to the bridge ``access_done`` (pulse),
 ``access_read_data[31:0]`` and ``access_error``. It holds the configuration
 registers (``channel_enable[15:0]``, ``low_threshold``, ``high_threshold``,

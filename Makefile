@@ -1,0 +1,144 @@
+DESIGN_JSON ?= design.json
+export FLOW_DIR ?= build/flow
+LOG_DIR = $(FLOW_DIR)/logs
+REPORT_DIR = $(FLOW_DIR)/reports
+
+PYTHON_EXE ?= python3
+YOSYS ?= yosys
+OPENROAD ?= openroad
+THREADS ?= 4
+OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
+
+design_field = $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)")).get("$(1)") or []))')
+export RTL_FILES := $(call design_field,files)
+export RTL_INCLUDES := $(call design_field,inc)
+
+CONSTRAINTS = constraints/clocks.tcl constraints/func.sdc constraints/shift.sdc
+TIMING_INPUTS = $(CONSTRAINTS) flow/settings.tcl flow/report_timing.tcl
+
+.PHONY: synth synth-units scan FORCE
+.DELETE_ON_ERROR:
+
+# synthesis
+SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) flow/settings.tcl flow/synth.tcl
+
+synth: $(FLOW_DIR)/1_synth.v $(REPORT_DIR)/1_synth/timing.txt
+
+$(FLOW_DIR)/1_synth.sha256: $(SYNTH_INPUTS)
+$(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/1_synth.sha256
+	@mkdir -p $(LOG_DIR)
+	$(YOSYS) -q -l $(LOG_DIR)/1_synth.log -c flow/synth.tcl
+
+$(FLOW_DIR)/1_synth_timing.sha256: $(FLOW_DIR)/1_synth.v $(TIMING_INPUTS)
+$(REPORT_DIR)/1_synth/timing.txt: TIMING_DESIGN = $(FLOW_DIR)/1_synth.v
+
+# Flat synthesis leaves no trace of the unit in a combinational cell, so the unit counts come from a
+# second synthesis that keeps the units apart.
+synth-units: $(REPORT_DIR)/1_synth/units.txt
+
+$(FLOW_DIR)/1_synth_units.sha256: $(SYNTH_INPUTS)
+$(REPORT_DIR)/1_synth/units.txt: $(FLOW_DIR)/1_synth_units.sha256
+	@mkdir -p $(LOG_DIR)
+	SYNTH_UNITS=1 $(YOSYS) -q -l $(LOG_DIR)/1_synth_units.log -c flow/synth.tcl
+
+# scan replacement
+scan: $(FLOW_DIR)/2_scan.odb $(REPORT_DIR)/2_scan/timing.txt
+
+$(FLOW_DIR)/2_scan.sha256: $(FLOW_DIR)/1_synth.v flow/settings.tcl flow/scan.tcl
+$(FLOW_DIR)/2_scan.odb: $(FLOW_DIR)/2_scan.sha256
+	@mkdir -p $(LOG_DIR)
+	$(OPENROAD_RUN) -log $(LOG_DIR)/2_scan.log flow/scan.tcl > /dev/null
+
+$(FLOW_DIR)/2_scan_timing.sha256: $(FLOW_DIR)/2_scan.odb $(TIMING_INPUTS)
+$(REPORT_DIR)/2_scan/timing.txt: TIMING_DESIGN = $(FLOW_DIR)/2_scan.odb
+
+# timing reports
+$(REPORT_DIR)/%/timing.txt: $(FLOW_DIR)/%_timing.sha256
+	@mkdir -p $(LOG_DIR) $(@D)
+	TIMING_DESIGN=$(TIMING_DESIGN) REPORT_DIR=$(@D) $(OPENROAD_RUN) -log $(LOG_DIR)/$*_timing.log flow/report_timing.tcl > /dev/null
+
+# stage stamps
+# A stamp holds the sha256 of its stage's inputs and is rewritten only when one of them changes, so a
+# stage is redone for new content and never for a newer date alone.
+$(FLOW_DIR)/%.sha256: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE:
+
+.PHONY: floorplan pdn place check-floorplan
+
+# floorplan
+floorplan: $(FLOW_DIR)/3_floorplan.odb
+
+$(FLOW_DIR)/3_floorplan.sha256: $(FLOW_DIR)/2_scan.odb flow/settings.tcl flow/floorplan.tcl
+$(FLOW_DIR)/3_floorplan.odb: $(FLOW_DIR)/3_floorplan.sha256
+	@mkdir -p $(LOG_DIR)
+	$(OPENROAD_RUN) -log $(LOG_DIR)/3_floorplan.log flow/floorplan.tcl > /dev/null
+
+# power grid
+pdn: $(FLOW_DIR)/4_pdn.odb
+
+$(FLOW_DIR)/4_pdn.sha256: $(FLOW_DIR)/3_floorplan.odb flow/settings.tcl flow/pdn.tcl
+$(FLOW_DIR)/4_pdn.odb: $(FLOW_DIR)/4_pdn.sha256
+	@mkdir -p $(LOG_DIR)
+	$(OPENROAD_RUN) -log $(LOG_DIR)/4_pdn.log flow/pdn.tcl > /dev/null
+
+# placement
+# save_image needs a Qt platform, and offscreen works without a display.
+place: $(FLOW_DIR)/5_place.odb $(REPORT_DIR)/5_place/timing.txt
+
+$(FLOW_DIR)/5_place.sha256: $(FLOW_DIR)/4_pdn.odb constraints/clocks.tcl constraints/func.sdc \
+  flow/settings.tcl flow/place.tcl
+$(FLOW_DIR)/5_place.odb: $(FLOW_DIR)/5_place.sha256
+	@mkdir -p $(LOG_DIR)
+	QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) -log $(LOG_DIR)/5_place.log flow/place.tcl > /dev/null
+
+$(FLOW_DIR)/5_place_timing.sha256: $(FLOW_DIR)/5_place.odb $(TIMING_INPUTS)
+$(REPORT_DIR)/5_place/timing.txt: TIMING_DESIGN = $(FLOW_DIR)/5_place.odb
+
+check-floorplan: $(FLOW_DIR)/5_place.odb
+	$(PYTHON_EXE) scripts/check_floorplan.py $(FLOW_DIR)/5_place.def
+
+# verification
+.PHONY: test pytest bench mutants bench-quiet model ci early signoff
+
+SIGNOFF_CONFIG = signoff/sinu_tsp.toml
+SIGNOFF_JOBS ?= 4
+SIM_DIR = build/sim
+SRAM_VERILOG = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+SIM_MODELS = $(SRAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(SRAM_VERILOG)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+  $(SRAM_VERILOG)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+  tb/models/sg13g2_slgcp_1.v
+
+pytest:
+	/usr/bin/python3 -m pytest -q -p no:cacheprovider tests
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/bench
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/mutants
+
+# The quiet-period run needs over seven million cycles, so it stays out of the short bench set and is
+# built here with the same bench.
+$(SIM_DIR)/bench: $(RTL_FILES) tb/sinu_tsp_tb.sv tb/models/sg13g2_slgcp_1.v
+	@mkdir -p $(SIM_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  -DFUNCTIONAL --top-module sinu_tsp_tb -o bench --Mdir $(SIM_DIR) -j $(THREADS) \
+	  $(SIM_MODELS) $(RTL_FILES) tb/sinu_tsp_tb.sv > $(SIM_DIR)/build.log 2>&1
+
+bench-quiet: $(SIM_DIR)/bench
+	$(SIM_DIR)/bench +test=quiet +period_ns=7.5 > $(SIM_DIR)/quiet.log 2>&1; test "$$(tail -1 $(SIM_DIR)/quiet.log)" = "BENCH PASS"
+
+model:
+	$(PYTHON_EXE) model/gen_cases.py
+
+early: $(FLOW_DIR)/5_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/5_place.odb -j $(SIGNOFF_JOBS) --out build/signoff/early
+
+test: pytest mutants bench-quiet
+
+ci: test place check-floorplan early

@@ -1,0 +1,136 @@
+set design_top sinu_tsp
+
+# kit views
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set stdcell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set stdcell_lib(slow) $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set stdcell_lib(typical) $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+set stdcell_lib(fast) $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+set wire_rc_tcl $platform_dir/setRC.tcl
+
+# The platform folder has no 256x32 view, and its 256x64 Liberty gives A_DOUT a max_capacitance in
+# farads in a file whose unit is the picofarad. Both macros are read from the PDK's SRAM folder instead.
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set sram_macros {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
+set macro_lefs [lmap macro $sram_macros {string cat $sram_dir/lef/$macro.lef}]
+set macro_libs(slow) [lmap macro $sram_macros {string cat $sram_dir/lib/${macro}_slow_1p08V_125C.lib}]
+set macro_libs(typical) [lmap macro $sram_macros {string cat $sram_dir/lib/${macro}_typ_1p20V_25C.lib}]
+set macro_libs(fast) [lmap macro $sram_macros {string cat $sram_dir/lib/${macro}_fast_1p32V_m55C.lib}]
+
+# The kit's make_tracks.tcl puts Metal1 to Metal5 off the cells' pin grid, so those tracks follow the
+# site (0.48 um) across and the nine tracks of a row (0.42 um) up. TopMetal1 and TopMetal2 keep the kit's.
+set routing_tracks {
+  Metal1    {0.0 0.48 0.0 0.42}
+  Metal2    {0.0 0.48 0.0 0.42}
+  Metal3    {0.0 0.48 0.0 0.42}
+  Metal4    {0.0 0.48 0.0 0.42}
+  Metal5    {0.0 0.48 0.0 0.42}
+  TopMetal1 {1.46 2.28 1.46 2.28}
+  TopMetal2 {2.0 4.0 2.0 4.0}
+}
+
+# synthesis
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set buffer_cells sg13g2_buf_*
+set tie_high {sg13g2_tiehi L_HI}
+set tie_low {sg13g2_tielo L_LO}
+set abc_driver sg13g2_buf_4
+set abc_load_ff 6.0
+
+# This is the script of the stock flow's ABC_AREA option, which in fact maps for delay. After placement
+# and repair it left the design 0.8 ns and a third of the negative slack better off than Yosys's own
+# script with a 7 ns target, for 8,000 more cells. Its buffers are removed again in the scan stage.
+set abc_script {strash dch {map -B 0.9} topo {stime -c} {buffer -c} {upsize -c} {dnsize -c}}
+
+set unit_modules {
+  tsp_channel tsp_fitter tsp_sorter tsp_coincidence tsp_event_buffer
+  tsp_register_bus tsp_apb_bridge tsp_time_base
+}
+
+# scan chains
+set scan_chain_count 8
+set scan_core_chains {0 1 2 3 4 5 6}
+set scan_apb_chain 7
+set scan_core_balance 0.10
+
+# A chain that ends on the first stage of a synchronizer gives that flop the scan_out port as a second
+# load, and the synchronizer then fails the crossing check.
+set scan_chain_end_excluded {*.stage1_reg}
+
+# floorplan
+# The core is 4,621 sites by 391 rows, so the scan-inserted cells (1,036,772 um2) and the macros
+# (471,699 um2) fill 46% of it at 1.5:1. The margins hold the ring and are whole sites and rows, which
+# keeps the core corner on the Metal2 and Metal1 tracks.
+set place_site CoreSite
+set core_width 2218.08
+set core_height 1477.98
+set core_margin {25.44 26.46}
+
+set bank_macro RM_IHPSG13_1P_256x64_c2_bm_bist
+set walk_macro RM_IHPSG13_1P_256x32_c2_bm_bist
+set bank_pattern {^u_event_buffer[./]}
+set walk_pattern {^g_fitter}
+set bank_channel 100
+set walk_gap 10
+set macro_pin_halo 20
+set macro_side_halo 5
+
+set channel_count 16
+set pin_layer_vertical Metal2
+set pin_layer_horizontal Metal3
+set pin_size_vertical {0.2 0.8}
+set pin_size_horizontal {0.8 0.2}
+set adc_pin_pitch 7.68
+set north_pin_pitch 1.92
+set north_pin_order {
+  apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* apb_prdata* apb_pready apb_pslverr
+  pclk presetn clk rst_n link_ready link_valid link_data*
+}
+set west_pin_order {scan_en test_mode scan_in*}
+set east_pin_order {scan_out*}
+set side_pin_start 300
+set side_pin_pitch 10.08
+
+# power grid
+set pdn_ring_width 5.0
+set pdn_ring_spacing 2.0
+set pdn_ring_offset 4.0
+set pdn_rail_width 0.44
+# pdngen drops a rail's stacks to TopMetal1 where a Metal5 strap covers or nears the rail, and then
+# stops with PDN-0179. The Metal5 straps therefore run along the middle of a row, 1.89 um above a row
+# boundary, at a pitch of whole row pairs.
+set pdn_metal5_width 1.8
+set pdn_metal5_pitch 98.28
+set pdn_metal5_offset 51.03
+# The TopMetal1 straps are the block's supply pins, a VDD and a VSS strap in every 33 tracks.
+set pdn_topmetal1_width 4.0
+set pdn_topmetal1_pitch 75.24
+set pdn_topmetal1_offset 24.0
+set pdn_sram_width 2.0
+set pdn_sram_pitch 20.0
+set pdn_sram_offset 5.0
+
+# placement
+set signal_layers Metal1-Metal5
+set place_density 0.70
+set place_timing_driven 1
+set place_padding 1
+set place_setup_margin 0.0
+set place_image_resolution 2.0
+
+# clock tree
+# The kit's Liberty limits every pin to a fanout of 8, clock nets included, so leaf clusters hold at
+# most 8 sinks and the root gets buffers at a fixed distance.
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set cts_root_buffer sg13g2_buf_8
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_buffer_distance 100
+set clock_gate_cell sg13g2_slgcp_1
+set clock_gate_pattern {*u_*gate*.u_cell}
+set clock_gate_drop 120.0
+set clock_gate_columns 6
+set clock_gate_pitch {36.0 7.56}
+set cts_setup_margin 0.0
+set cts_hold_margin 0.05

@@ -1,0 +1,41 @@
+import subprocess
+import sys
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parents[1]
+CASES = ROOT / "tests" / "cases" / "floorplan"
+
+
+def check(def_name):
+    return subprocess.run(
+        [sys.executable, str(ROOT / "scripts" / "check_floorplan.py"),
+         "--settings", str(CASES / "settings.tcl"), str(CASES / def_name)],
+        capture_output=True, text=True, cwd=ROOT)
+
+
+def test_plan_floorplan_passes():
+    result = check("good.def")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "57 checks, 0 failed" in result.stdout
+
+
+@pytest.mark.parametrize("def_name, message", [
+    ("rotated.def", "FAIL rotation g_fitter[1].u_fitter.u_walk_table.u_memory.u_macro: orientation E"),
+    ("pin_edge.def", "adc_data[0] on the north edge, plan south"),
+])
+def test_broken_floorplan_fails(def_name, message):
+    result = check(def_name)
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert message in result.stdout
+
+
+def test_missing_settings_stop_the_check(tmp_path):
+    settings = tmp_path / "settings.tcl"
+    settings.write_text("set signal_layers Metal1-Metal5\n")
+    result = subprocess.run(
+        [sys.executable, str(ROOT / "scripts" / "check_floorplan.py"), "--settings", str(settings),
+         str(CASES / "good.def")], capture_output=True, text=True, cwd=ROOT)
+    assert result.returncode == 1
+    assert "does not set" in result.stderr
