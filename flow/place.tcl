@@ -39,6 +39,9 @@ check_placement -verbose -report_file_name $report_dir/check_placement.txt
 # The port and repair buffers come without supply connections, and the rules of the power grid stage
 # are kept in the database.
 global_connect
+foreach net {VDD VSS} {
+  check_power_grid -net $net -error_file $report_dir/$net.rpt
+}
 
 # reports
 tee -quiet -file $report_dir/area.txt {report_design_area}

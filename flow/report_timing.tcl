@@ -60,3 +60,25 @@ report_checks -path_delay max -from $sorter_layers -to $sorter_layers -group_pat
 # clock gate enables
 set gate_enables [get_pins -of_objects [get_cells -filter "ref_name == sg13g2_slgcp_1"] -filter "lib_pin_name == GATE"]
 report_checks -path_delay max -to $gate_enables -group_path_count 10 -endpoint_path_count 1 {*}$path_format > $report_dir/gate_enable_paths.txt
+
+# port budgets
+set port_report [open $report_dir/port_paths.txt w]
+foreach {interface direction pattern} {
+  adc in {adc_data*}
+  link in {link_ready}
+  link out {link_data* link_valid}
+  apb in {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}
+  apb out {apb_prdata* apb_pready apb_pslverr}
+} {
+  set ports [get_ports $pattern]
+  if {$direction eq "in"} {
+    set paths [find_timing_paths -from $ports -path_delay max -group_path_count 1]
+  } else {
+    set paths [find_timing_paths -to $ports -path_delay max -group_path_count 1]
+  }
+  foreach path $paths {
+    puts $port_report [format "%-5s %-4s slack %7.3f ns  %s" $interface $direction \
+      [expr {[$path slack] * 1e9}] [get_full_name [[$path path] pin]]]
+  }
+}
+close $port_report

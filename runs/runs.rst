@@ -1,0 +1,47 @@
+Runs
+====
+
+Each run that decided something has a record of its own beside this table.
+Slacks are at the slow corner in ``func`` with OCV and uncertainty, and
+before the clock tree they use ideal clocks. Hold before the clock tree is
+not meaningful and is given only for completeness.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - synth-1
+     - 6a20757
+     - synthesis
+     - -0.65
+     - n/a
+     - -0.64
+     - n/a
+     - n/a
+     - 1,671,358 (907,316 without buffers)
+   * - place-1
+     - before 3dca524
+     - placement, plan outline (62.6%)
+     - -0.42
+     - -10.45
+     - n/a
+     - 0 (trial global route)
+     - n/a
+     - n/a
+   * - place-2
+     - 3dca524
+     - placement, 46% outline
+     - +0.02
+     - 0.00
+     - -0.43
+     - n/a
+     - n/a
+     - 1,076,315

@@ -1,0 +1,79 @@
+# Sinu-TSP
+
+Sinu-TSP is the timestamp and coincidence sorting block of a 16-channel PET
+detector digitizer. Each channel front end finds the leading edge of a SiPM
+pulse in its ADC samples, two fitters compute the baseline crossing with skew
+and walk correction, a sorter restores time order, and a coincidence unit
+pairs singles from different crystals for a 64-bit readout link. The block is
+hardened flat as `sinu_tsp` in IHP SG13G2 at 133 MHz, with six SRAM macros
+and an APB3 configuration port on its own clock.
+
+![placed layout](runs/place.png)
+
+The picture is the placed design of run place-2 (commit 3dca524): the four
+event-buffer banks in the north corners, the walk SRAMs below them, and the
+front ends above the ADC pins on the south edge.
+
+## Status
+
+The design is not signed off. It is placed on its floorplan, with the RTL,
+reference model and testbench complete. The clock tree, routing, GDS and the
+whole sign-off run are open, and the RTL is not frozen yet.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Core clock, slow corner, `func` | 7.5 ns, setup slack >= 0 | +0.02 ns placed, ideal clocks | place-2 |
+| Hold, fast corner | >= 0 | not measured (no clock tree yet) | |
+| APB clock | 20 ns | +10.38 ns placed | place-2 |
+| Scan shift | 40 ns | not measured | |
+| ADC input budget | 2.6 ns | +3.98 ns placed | place-2 |
+| Link budgets | 3.75 ns | +0.99 ns in, +2.59 ns out, placed | place-2 |
+| APB budgets | 8 ns | +10.38 ns in, +11.07 ns out, placed | place-2 |
+| Throughput | 125 singles per 1,000 cycles | 125.0 | bench, commit 6a20757 |
+| Sorter latency | at most 7 cycles | 6 cycles by design; unit test open | |
+| Outline | about 1.5:1 | 2,218.08 x 1,477.98 um core, 1.5007:1 | place-2 |
+| Utilization | 46% | 46.0% scan netlist, 47% placed | place-2 |
+| Signal layers | Metal1 to Metal5 | set in the flow; not routed yet | |
+| Static IR drop | 3% per rail | not measured | |
+| Idle power | at most 18% of full load | not measured | |
+| Size | about 32,000 cells | 59,492 logic cells (123,894 with buffers) | synth-1 |
+
+Runs are recorded in [runs/runs.rst](runs/runs.rst). Open items stand in
+`signoff/pending` and `tb/pending`.
+
+## Tools
+
+The project needs the installed `signoff` command, which is its sign-off:
+only `SIGNOFF PASS` signs the design off. The flow uses Yosys (with its
+built-in `read_slang`), OpenROAD, Verilator, Icarus Verilog, KLayout and
+Python 3 with pytest, and the IHP SG13G2 PDK in `$PDK_ROOT` with the
+OpenROAD flow scripts' platform in `$FLOW_HOME`.
+
+## Test command
+
+    make ci
+
+This runs the project's pytest suites, `signoff run signoff/sinu_tsp.toml
+--only lock,design,bench,coverage,mutants`, the quiet-period bench run that
+needs over seven million cycles, the flow through placement, the floorplan
+check and `signoff run --early` on the placed database. `.ci/run` calls it
+after installing what the machine lacks.
+
+Other targets: `make synth`, `make place` (each stage after the one before),
+`make model` (regenerates `tests/cases` from `model/gen_cases.py`) and
+`make bench`.
+
+## Contents
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog RTL, one module per file |
+| `tb/` | top-level testbench and unit benches |
+| `model/` | bit-exact reference model and the case generator |
+| `tests/` | pytest suites and the generated cases |
+| `constraints/` | SDC for the `func` and `shift` modes |
+| `flow/` | Yosys and OpenROAD scripts, one per stage, and their settings |
+| `scripts/` | the project's own checks |
+| `signoff/` | sign-off configuration, locked limits and open items |
+| `doc/` | specification, interface, unit interfaces and design review |
+| `runs/` | run table and records |
