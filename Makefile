@@ -102,7 +102,7 @@ check-floorplan: $(FLOW_DIR)/5_place.odb
 	$(PYTHON_EXE) scripts/check_floorplan.py $(FLOW_DIR)/5_place.def
 
 # verification
-.PHONY: test pytest bench mutants bench-quiet model ci early signoff
+.PHONY: test pytest bench mutants bench-quiet model ci early signoff xcheck
 
 SIGNOFF_CONFIG = signoff/sinu_tsp.toml
 SIGNOFF_JOBS ?= 4
@@ -139,6 +139,76 @@ model:
 early: $(FLOW_DIR)/5_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/5_place.odb -j $(SIGNOFF_JOBS) --out build/signoff/early
 
-test: pytest mutants bench-quiet
+test: pytest xcheck mutants bench-quiet
 
 ci: test place check-floorplan early
+
+.PHONY: chains scan-shift
+
+# scan chains
+chains: $(FLOW_DIR)/6_chains.odb $(REPORT_DIR)/6_chains/timing.txt
+
+$(FLOW_DIR)/6_chains.sha256: $(FLOW_DIR)/5_place.odb constraints/clocks.tcl constraints/shift.sdc \
+  flow/settings.tcl flow/chains.tcl
+$(FLOW_DIR)/6_chains.odb: $(FLOW_DIR)/6_chains.sha256
+	@mkdir -p $(LOG_DIR)
+	$(OPENROAD_RUN) -log $(LOG_DIR)/6_chains.log flow/chains.tcl > /dev/null
+
+$(FLOW_DIR)/6_chains_timing.sha256: $(FLOW_DIR)/6_chains.odb $(TIMING_INPUTS)
+$(REPORT_DIR)/6_chains/timing.txt: TIMING_DESIGN = $(FLOW_DIR)/6_chains.odb
+
+scan-shift: $(FLOW_DIR)/6_chains.odb
+	$(PYTHON_EXE) scripts/scan_shift.py $(FLOW_DIR)/6_chains.v --work $(FLOW_DIR)/scan_shift \
+	  --threads $(THREADS) --cut-stage
+
+.PHONY: cts groute route finish power-sources
+
+# clock tree
+# The routing stages run one OpenROAD session at a time, at ROUTE_THREADS.
+ROUTE_THREADS ?= 8
+ROUTE_RUN = $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit
+SDC_FILES = constraints/clocks.tcl constraints/func.sdc constraints/shift.sdc
+
+cts: $(FLOW_DIR)/7_cts.odb
+
+$(FLOW_DIR)/7_cts.sha256: $(FLOW_DIR)/6_chains.odb $(SDC_FILES) flow/settings.tcl flow/cts.tcl
+$(FLOW_DIR)/7_cts.odb: $(FLOW_DIR)/7_cts.sha256
+	@mkdir -p $(LOG_DIR)
+	$(ROUTE_RUN) -log $(LOG_DIR)/7_cts.log flow/cts.tcl > /dev/null
+
+# global route
+groute: $(FLOW_DIR)/8_groute.odb
+
+$(FLOW_DIR)/8_groute.sha256: $(FLOW_DIR)/7_cts.odb $(SDC_FILES) flow/settings.tcl flow/global_route.tcl
+$(FLOW_DIR)/8_groute.odb: $(FLOW_DIR)/8_groute.sha256
+	@mkdir -p $(LOG_DIR)
+	QT_QPA_PLATFORM=offscreen $(ROUTE_RUN) -log $(LOG_DIR)/8_groute.log flow/global_route.tcl > /dev/null
+
+# detailed route
+route: $(FLOW_DIR)/9_route.odb
+
+$(FLOW_DIR)/9_route.sha256: $(FLOW_DIR)/8_groute.odb $(SDC_FILES) flow/settings.tcl flow/detail_route.tcl
+$(FLOW_DIR)/9_route.odb: $(FLOW_DIR)/9_route.sha256
+	@mkdir -p $(LOG_DIR)
+	$(ROUTE_RUN) -log $(LOG_DIR)/9_route.log flow/detail_route.tcl > /dev/null
+
+# fill, views and stream
+FINAL_VIEWS = $(FLOW_DIR)/10_final.odb $(FLOW_DIR)/10_final.def $(FLOW_DIR)/10_final.v $(FLOW_DIR)/10_final.gds
+
+finish: $(FINAL_VIEWS)
+
+$(FLOW_DIR)/10_final.sha256: $(FLOW_DIR)/9_route.odb flow/settings.tcl flow/finish.tcl flow/stream_gds.py
+$(FINAL_VIEWS) &: $(FLOW_DIR)/10_final.sha256
+	@mkdir -p $(LOG_DIR)
+	QT_QPA_PLATFORM=offscreen PYTHON_EXE=$(PYTHON_EXE) $(ROUTE_RUN) -log $(LOG_DIR)/10_final.log flow/finish.tcl > /dev/null
+
+# supply feed points for the IR-drop check
+TOPMETAL2_PITCH ?= 100
+
+power-sources: signoff/power_sources.toml
+
+signoff/power_sources.toml: $(FLOW_DIR)/10_final.def scripts/power_sources.py
+	$(PYTHON_EXE) scripts/power_sources.py $< $@ --pitch $(TOPMETAL2_PITCH)
+
+xcheck:
+	$(PYTHON_EXE) scripts/reset_xcheck.py

@@ -43,6 +43,13 @@ channels (16 x 1000 / 128 = 125), so the sizing range of 12 to 16 channels in
 the plan is not used. Fitter f serves channels 8f to 8f+7. A channel's number
 within its fitter is its number modulo 8.
 
+The first synthesis at full size (run synth-1) gave 59,492 logic cells and
+8,978 flops, against the plan's estimate of about 32,000 cells, and within
+the planned size of 64,000 cells in the sign-off limits. The largest units
+are the 16 channels (24,412 cells together), the sorter (15,349) and the two
+fitters (15,011 together). The channel count stays at 16 regardless, for the
+throughput reason above.
+
 Kit cells are instantiated only inside wrappers: ``tsp_sram_256x32``,
 ``tsp_sram_256x64``, ``tsp_clock_gate`` (sg13g2_slgcp_1), ``tsp_reset_sync``
 and ``tsp_sync``.

@@ -33,6 +33,8 @@ module sinu_tsp_tb;
   localparam logic [11:0] ADDRESS_SKEW = 12'h040;
   localparam logic [11:0] ADDRESS_WALK0 = 12'h400;
   localparam logic [11:0] ADDRESS_WALK1 = 12'h800;
+  localparam int CLAMP_OFFSETS [16] = '{-8195, -8193, -8192, -8191, -8190, -8189, -8188, -8187,
+                                        8187, 8188, 8189, 8190, 8191, 8192, 8193, 8195};
 
   localparam logic [31:0] ID_VALUE = 32'h5453_5031;
   localparam logic [31:0] THRESHOLD_RESET = 32'h0200_0020;
@@ -1410,7 +1412,7 @@ module sinu_tsp_tb;
     end
     received_count = 0;
     expected_count = 0;
-    for (int segment = 0; segment < 5; segment++) begin
+    for (int segment = 0; segment < 6; segment++) begin
       case (segment)
         0: shift = 1;
         1: shift = 6;
@@ -1420,6 +1422,11 @@ module sinu_tsp_tb;
       endcase
       write_control(3, 32'(shift));
       write_control(2, segment == 3 ? 32'd1 : 32'd0);
+
+      // bin 0 offsets on both sides of each walk clamp, with no slope
+      if (segment == 5)
+        for (int c = 0; c < CHANNELS; c++)
+          write_walk(c / 8, (c % 8) * 32, {16'd0, 16'(CLAMP_OFFSETS[c])});
       wait_cycles(100);
       for (int i = 0; i < CHANNELS; i++) begin
         channel = (5 * i + segment) % CHANNELS;
