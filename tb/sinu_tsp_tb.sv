@@ -33,8 +33,8 @@ module sinu_tsp_tb;
   localparam logic [11:0] ADDRESS_SKEW = 12'h040;
   localparam logic [11:0] ADDRESS_WALK0 = 12'h400;
   localparam logic [11:0] ADDRESS_WALK1 = 12'h800;
-  localparam int CLAMP_OFFSETS [16] = '{-8195, -8193, -8192, -8191, -8190, -8189, -8188, -8187,
-                                        8187, 8188, 8189, 8190, 8191, 8192, 8193, 8195};
+  localparam int CLAMP_OFFSETS [16] = '{-8195, 8195, -8193, 8193, -8192, 8192, -8191, 8191,
+                                        -8190, 8190, -8189, 8189, -8188, 8188, -8187, 8187};
 
   localparam logic [31:0] ID_VALUE = 32'h5453_5031;
   localparam logic [31:0] THRESHOLD_RESET = 32'h0200_0020;
