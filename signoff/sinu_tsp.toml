@@ -86,3 +86,30 @@ plusargs = ["+test=latency", "+test=order", "+test=forced"]
 
 [power]
 workload = "test=workload"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.u_apb_side.request_reg", "u_apb_bridge.u_core_side.acknowledge_reg", "u_apb_bridge.u_core_side.core_ready_reg"]
+reason = "the four-phase request and acknowledge and the core's reset state each enter a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.u_apb_side.hold_write_reg", "u_apb_bridge.u_apb_side.hold_write_data[*]_reg", "u_apb_bridge.u_apb_side.hold_address[*]_reg"]
+reason = "held by the APB side from the request until the acknowledge, and captured by the core only after its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_bus.access_error_reg", "u_register_bus.access_read_data[*]_reg"]
+reason = "held by the core from its acknowledge until the next access, and captured by the APB side only after its synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "both resets are asserted at any time and released through tsp_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "test_mode takes both resets straight from their pins, and the tester holds them released through shift and capture"

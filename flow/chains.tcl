@@ -1,0 +1,183 @@
+source flow/settings.tcl
+
+set flow_dir $::env(FLOW_DIR)
+set report_dir $flow_dir/reports/6_chains
+file mkdir $report_dir
+
+read_db $flow_dir/5_place.odb
+read_liberty $stdcell_lib(slow)
+foreach lib $macro_libs(slow) {
+  read_liberty $lib
+}
+source constraints/shift.sdc
+source $wire_rc_tcl
+set_routing_layers -signal $signal_layers
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+
+proc placed_flops {registers} {
+  set flops {}
+  foreach cell [get_cells $registers] {
+    set inst [sta::sta_to_db_inst $cell]
+    # all_registers also returns the SRAM macros, which have no scan pins
+    if {[[$inst getMaster] findMTerm SCD] eq "NULL"} {
+      continue
+    }
+    set box [$inst getBBox]
+    lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] \
+      [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  return $flops
+}
+
+proc without {flops excluded} {
+  set kept {}
+  foreach flop $flops {
+    if {$flop ni $excluded} {
+      lappend kept $flop
+    }
+  }
+  return $kept
+}
+
+proc next_stage {inst} {
+  foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+    if {[[$iterm getMTerm] getName] eq "D"} {
+      return [$iterm getInst]
+    }
+  }
+  error "synchronizer stage [$inst getName] drives no flop"
+}
+
+# The columns run west to east, up and down in turn. For flops spread evenly over a region of area A,
+# a column width w costs about A / w of wire up and down and n w / 3 across, which is least at
+# w = sqrt(3 A / n).
+proc serpentine {flops} {
+  set xs [lmap flop $flops {lindex $flop 1}]
+  set ys [lmap flop $flops {lindex $flop 2}]
+  set west [tcl::mathfunc::min {*}$xs]
+  set area [expr {double([tcl::mathfunc::max {*}$xs] - $west) *
+    ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+  set column_width [expr {sqrt(3.0 * $area / [llength $flops])}]
+  set keyed {}
+  foreach flop $flops {
+    lassign $flop inst x y
+    set column [expr {int(($x - $west) / $column_width)}]
+    lappend keyed [list $inst $x $y $column [expr {$column % 2 ? -$y : $y}]]
+  }
+  set keyed [lsort -integer -index 3 [lsort -integer -index 4 $keyed]]
+  return [lmap flop $keyed {lrange $flop 0 2}]
+}
+
+proc port_center {name} {
+  set box [[sta::sta_to_db_port [get_ports $name]] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# flops by clock
+# The clock gates are transparent while scan_en is high, so a flop behind a gate shifts on the clock
+# at the gate's root and joins that clock's chains. Synchronizer first stages are stitched in last.
+set first_stages [placed_flops [get_cells $scan_chain_end_excluded]]
+set core_flops [without [placed_flops [all_registers -clock clk -edge_triggered]] $first_stages]
+set apb_flops [without [placed_flops [all_registers -clock pclk -edge_triggered]] $first_stages]
+
+# chain plan
+# The core flops are cut into bands of equal count from south to north, which balances the chains to
+# one flop and lets each run from the west scan inputs to the east scan outputs. Every chain holds
+# the flops of one clock, so none needs a lockup latch.
+set core_flops [lsort -integer -index 2 $core_flops]
+set core_count [llength $core_flops]
+set band_count [llength $scan_core_chains]
+set chains {}
+for {set band 0} {$band < $band_count} {incr band} {
+  set first [expr {$band * $core_count / $band_count}]
+  set last [expr {($band + 1) * $core_count / $band_count - 1}]
+  lappend chains [list [lindex $scan_core_chains $band] clk [serpentine [lrange $core_flops $first $last]]]
+}
+lappend chains [list $scan_apb_chain pclk [serpentine $apb_flops]]
+
+# synchronizer stages
+# Each first stage goes just ahead of the stage that it feeds, so that its output reaches that flop
+# alone, in shift mode too, and no chain ends on it.
+foreach stage $first_stages {
+  set follower [next_stage [lindex $stage 0]]
+  set chains [lmap chain $chains {
+    lassign $chain index clock flops
+    set position [lsearch -exact -index 0 $flops $follower]
+    if {$position >= 0} {
+      set flops [linsert $flops $position $stage]
+    }
+    list $index $clock $flops
+  }]
+}
+
+# chain totals
+set scan_flop_count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
+    incr scan_flop_count
+  }
+}
+set planned 0
+foreach chain $chains {
+  incr planned [llength [lindex $chain 2]]
+}
+if {$planned != $scan_flop_count} {
+  error "the chains hold $planned flops, but the design has $scan_flop_count scan flops"
+}
+
+# stitching
+# The scan outputs leave the shared tie-low net that synthesis gave them, and the tie cell stays for
+# its other loads.
+set scan_enable [$block findNet scan_en]
+foreach chain $chains {
+  lassign $chain index clock flops
+  set net [[sta::sta_to_db_port [get_ports "scan_in\[$index\]"]] getNet]
+  foreach flop $flops {
+    set inst [lindex $flop 0]
+    [$inst findITerm SCD] connect $net
+    [$inst findITerm SCE] connect $scan_enable
+    set net [[$inst findITerm Q] getNet]
+  }
+  set scan_out [sta::sta_to_db_port [get_ports "scan_out\[$index\]"]]
+  $scan_out disconnect
+  $scan_out connect $net
+}
+
+# chain report
+set report [open $report_dir/chains.txt w]
+puts $report [format "%-6s %-6s %7s %9s  %s" chain clock length wire_um "first flop, last flop"]
+foreach chain $chains {
+  lassign $chain index clock flops
+  lassign [port_center "scan_in\[$index\]"] x y
+  set wire 0
+  foreach flop [concat $flops [list [list {} {*}[port_center "scan_out\[$index\]"]]]] {
+    lassign $flop inst next_x next_y
+    set wire [expr {$wire + abs($next_x - $x) + abs($next_y - $y)}]
+    set x $next_x
+    set y $next_y
+  }
+  set names [lmap flop [list [lindex $flops 0] [lindex $flops end]] {
+    string map {\\ {}} [[lindex $flop 0] getName]
+  }]
+  puts $report [format "%-6d %-6s %7d %9.0f  %s" $index $clock [llength $flops] \
+    [ord::dbu_to_microns $wire] [join $names ", "]]
+}
+close $report
+
+# electrical repair
+# scan_en now reaches every flop, and the last flop of a chain may sit far from its scan_out pin.
+# Both get their buffers here, where the shift SDC leaves scan_en free.
+estimate_parasitics -placement
+repair_design
+
+# legalization
+set_placement_padding -global -left $place_padding -right $place_padding
+detailed_placement
+check_placement -verbose -report_file_name $report_dir/check_placement.txt
+global_connect
+
+tee -quiet -file $report_dir/cells.txt {report_cell_usage}
+
+write_db $flow_dir/6_chains.odb
+write_verilog $flow_dir/6_chains.v
