@@ -212,3 +212,9 @@ signoff/power_sources.toml: $(FLOW_DIR)/10_final.def scripts/power_sources.py
 
 xcheck:
 	$(PYTHON_EXE) scripts/reset_xcheck.py
+
+.PHONY: power
+
+# idle over full-load power
+power: $(FLOW_DIR)/5_place.odb
+	$(PYTHON_EXE) scripts/power_ratio.py $(FLOW_DIR)/5_place.odb --work build/power --threads $(THREADS)

@@ -132,3 +132,29 @@ plan, done after the first specification was written.
      - serious
      - The channel count is fixed at 16 and the outline is sized for it.
      - bench run ``workload``
+
+Open weaknesses
+---------------
+
+The following were found while building and testing the design and are not
+fixed.
+
+- The baseline moves only while a channel is idle, so a rise of the input's
+  DC level by more than LOW holds the channel in the done state until it is
+  disabled and enabled again.
+- At full load with random channel phases the sorter's eight lanes fill, so
+  forced releases are normal (80 in the 10,240 cycles of the workload run).
+  They kept the time order there, but a single that waits in a fitter queue
+  for longer than the sorter can hold the later singles would still leave
+  late. Such a single is flagged and counted.
+- A record that arrives in the cycle in which a loss record is written is
+  dropped and counted in the next loss record, so the end of an overflow
+  gives a short run of loss records with a count of 1 (the overflow run
+  shows five).
+- Mutants that the short bench does not catch: bit 20 of a candidate time
+  in the fitter's oldest-time search (the short runs end before the time
+  base reaches 2^20), the core side's test for a request that was already
+  high after reset (only reachable with resets shorter than the specified
+  minimum), bit 11 of the multiplicity counter (the runs count at most 110
+  events), and an ordering term of the fitter queue. The sorter unit test
+  runs the sorter alone, so it cannot catch a mutant of the whole design.
