@@ -45,3 +45,12 @@ not meaningful and is given only for completeness.
      - n/a
      - n/a
      - 1,076,315
+   * - power-1
+     - d0d8735
+     - power on the placed netlist
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - idle 29.97% of full load
