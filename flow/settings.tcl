@@ -126,7 +126,7 @@ set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set cts_root_buffer sg13g2_buf_8
 set cts_cluster_size 8
 set cts_cluster_diameter 60
-set cts_buffer_distance 100
+set cts_buffer_distance 200
 set clock_gate_cell sg13g2_slgcp_1
 set clock_gate_pattern {*u_*gate*.u_cell}
 set clock_gate_drop 120.0
@@ -134,3 +134,29 @@ set clock_gate_columns 6
 set clock_gate_pitch {36.0 7.56}
 set cts_setup_margin 0.0
 set cts_hold_margin 0.05
+
+# global route
+# Metal1 holds the rails and the cell pins, so signal wires start on Metal2 and the router reaches the
+# pins from there. Derating Metal2 and Metal3 hard keeps room for pin access, which is where detailed
+# routing spends its time on this kit.
+set route_signal_layers Metal2-Metal5
+set route_clock_layers Metal2-Metal5
+set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set route_congestion_iterations 100
+set antenna_diode sg13g2_antennanp
+set antenna_iterations 5
+set antenna_ratio_margin 10
+set groute_setup_margin 0.0
+
+# detailed route
+set droute_end_iteration 64
+set droute_antenna_rounds 2
+
+# finishing
+# Decap cells are kept out because their Metal1 breaks M1.b next to some cells.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set final_image_resolution 4.0
+set gds_layer_map $platform_dir/sg13g2.map
+set klayout_tech $platform_dir/sg13g2.lyt
+set stdcell_gds $platform_dir/gds/sg13g2_stdcell.gds
+set macro_gds [lmap macro $sram_macros {string cat $sram_dir/gds/$macro.gds}]

@@ -1,4 +1,4 @@
-include = "signoff/sinu_tsp.limits.toml"
+include = ["signoff/sinu_tsp.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 [files]
