@@ -220,3 +220,23 @@ xcheck:
 # idle over full-load power
 power: $(FLOW_DIR)/5_place.odb
 	$(PYTHON_EXE) scripts/power_ratio.py $(FLOW_DIR)/5_place.odb --work build/power --threads $(THREADS)
+
+# whole sign-off
+# The command and the project's own checks all run, and the target fails if any of them fails.
+.PHONY: signoff-checks
+
+signoff: finish signoff/power_sources.toml
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/sinu_tsp || status=1; \
+	$(MAKE) signoff-checks || status=1; \
+	exit $$status
+
+signoff-checks: finish
+	status=0; \
+	$(PYTHON_EXE) scripts/scan_shift.py $(FLOW_DIR)/10_final.v --chains $(REPORT_DIR)/6_chains/chains.txt \
+	  --work $(FLOW_DIR)/scan_shift_final --threads $(THREADS) || status=1; \
+	$(PYTHON_EXE) scripts/reset_xcheck.py || status=1; \
+	$(PYTHON_EXE) scripts/power_ratio.py $(FLOW_DIR)/10_final.odb --work build/power_final --threads $(THREADS) || status=1; \
+	$(PYTHON_EXE) scripts/check_floorplan.py $(FLOW_DIR)/10_final.def --chains || status=1; \
+	$(MAKE) bench-quiet || status=1; \
+	exit $$status

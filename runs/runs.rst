@@ -45,6 +45,15 @@ not meaningful and is given only for completeness.
      - n/a
      - n/a
      - 1,076,315
+   * - chains-1
+     - 7665349
+     - scan chains stitched on place-2
+     - -0.05
+     - -0.21
+     - n/a
+     - n/a
+     - n/a
+     - n/a
    * - power-1
      - d0d8735
      - power on the placed netlist
@@ -54,3 +63,12 @@ not meaningful and is given only for completeness.
      - n/a
      - n/a
      - idle 29.97% of full load
+   * - route-1
+     - 4d123db
+     - detailed route and GDS, no scan chains
+     - +1.02
+     - 0.00
+     - -0.30 (fast)
+     - 0
+     - 0
+     - 1,205,696

@@ -8,38 +8,42 @@ pairs singles from different crystals for a 64-bit readout link. The block is
 hardened flat as `sinu_tsp` in IHP SG13G2 at 133 MHz, with six SRAM macros
 and an APB3 configuration port on its own clock.
 
-![placed layout](runs/place.png)
+![routed layout](runs/route.png)
 
-The picture is the placed design of run place-2 (commit 3dca524): the four
-event-buffer banks in the north corners, the walk SRAMs below them, and the
-front ends above the ADC pins on the south edge.
+The picture is the routed design of run route-1: the four event-buffer banks
+in the north corners, the walk SRAMs below them, and the front ends above the
+ADC pins on the south edge.
 
 ## Status
 
-The design is not signed off. It is placed on its floorplan, with the RTL,
-reference model and testbench complete. The clock tree, routing, GDS and the
-whole sign-off run are open, and the RTL is not frozen yet.
+The design is not signed off, and the RTL is not frozen. The RTL, reference
+model and testbench are complete, and the full bench set, coverage and
+mutants pass. The flow reaches a routed GDS with no overflow and no router
+or antenna violation (route-1), but hold at the fast corner still misses
+after routing, the idle-power target is missed, and the whole sign-off run
+has not been made yet. Open items stand in `signoff/pending`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, `func` | 7.5 ns, setup slack >= 0 | +0.02 ns placed, ideal clocks | place-2 |
-| Hold, fast corner | >= 0 | not measured (no clock tree yet) | |
-| APB clock | 20 ns | +10.38 ns placed | place-2 |
-| Scan shift | 40 ns | not measured | |
+| Core clock, slow corner, `func` | 7.5 ns, setup slack >= 0 | +1.02 ns routed and extracted | route-1 |
+| Hold, fast corner | >= 0 | -0.30 ns, 750 endpoints (open) | route-1 |
+| APB clock | 20 ns | +10.59 ns routed | route-1 |
+| Scan shift | 40 ns | not timed after routing; 8 chains flush in simulation | chains-1 |
 | ADC input budget | 2.6 ns | +3.98 ns placed | place-2 |
 | Link budgets | 3.75 ns | +0.99 ns in, +2.59 ns out, placed | place-2 |
 | APB budgets | 8 ns | +10.38 ns in, +11.07 ns out, placed | place-2 |
-| Throughput | 125 singles per 1,000 cycles | 125.0 | bench, commit 6a20757 |
-| Sorter latency | at most 7 cycles | 6 cycles by design; unit test open | |
+| Throughput | 125 singles per 1,000 cycles | 125.0 | bench, commit 683a6fc |
+| Sorter latency | at most 7 cycles | 6 cycles | sorter unit test, commit f1fbb93 |
 | Outline | about 1.5:1 | 2,218.08 x 1,477.98 um core, 1.5007:1 | place-2 |
 | Utilization | 46% | 46.0% scan netlist, 47% placed | place-2 |
-| Signal layers | Metal1 to Metal5 | set in the flow; not routed yet | |
+| Signal layers | Metal1 to Metal5 | Metal2 to Metal5, Metal1 for pin access | route-1 |
 | Static IR drop | 3% per rail | not measured | |
-| Idle power | at most 18% of full load | not measured | |
-| Size | about 32,000 cells | 59,492 logic cells (123,894 with buffers) | synth-1 |
+| Idle power | at most 18% of full load | 29.97% (estimate, placed netlist; open) | power-1 |
+| Size | about 32,000 cells | 59,492 logic cells (open) | synth-1 |
 
-Runs are recorded in [runs/runs.rst](runs/runs.rst). Open items stand in
-`signoff/pending` and `tb/pending`.
+Runs are recorded in [runs/runs.rst](runs/runs.rst). Figures of bench,
+coverage and mutants are from `make mutants` at commit 683a6fc: coverage
+100% of lines and 99.7% of branches, mutants 26 of 30 and 14 of 20 caught.
 
 ## Tools
 
