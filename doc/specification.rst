@@ -490,15 +490,35 @@ pins. The fitters sit above their channels, the sorter compactly in the
 centre below the coincidence unit, and the buffer, link and bridge logic in
 the centre column below the north pins.
 
-The core is sized at RTL freeze so that the standard cells of the
-scan-inserted netlist plus 471,699 um2 of macros (four 784.48 x 118.78 and
-two 416.64 x 118.78) fill 46% of it.
+The core is sized so that the standard cells of the scan-inserted netlist
+plus 471,699 um2 of macros (four 784.48 x 118.78 and two 416.64 x 118.78)
+fill 46% of it, and it is fixed at RTL freeze. With the present netlist
+(1,036,772 um2 of cells after scan replacement) that is
+(1,036,772 + 471,699) / 0.46 = 3,279,285 um2, or 2,217.9 x 1,478.6 um at
+1.5:1, rounded to whole sites and rows: 4,621 sites of 0.48 um by 391 rows
+of 3.78 um, 2,218.08 x 1,477.98 um (46.0%). The margins of 25.44 um and
+26.46 um around the core hold the ring, so the die is 2,268.96 x
+1,530.90 um.
+
+The buffer banks sit flush with the north edge and the core's side edges,
+the lower bank of each stack 100 um below the upper one, and the walk SRAMs
+10 um below the lower banks. Halos are 20 um on the pin side of each macro
+and 5 um elsewhere, because the SRAM's Metal1 blockage covers its whole
+outline. The ADC pins of channel c sit at a pitch of 7.68 um in the middle
+of the channel's column, which is 1/16 of the core width. The north pins
+are in the order APB, ``pclk``, ``presetn``, ``clk``, ``rst_n``, link, from
+west to east, at a pitch of 1.92 um.
 
 Power grid
 ----------
 
 Metal1 rails are strapped by Metal5 horizontally and by TopMetal1
-vertically, and the TopMetal1 straps are the block's supply pins. Metal5
+vertically, and the TopMetal1 straps are the block's supply pins. The
+TopMetal1 straps are 4.0 um wide at a pitch of 75.24 um, and the Metal5
+straps 1.8 um wide at a pitch of 98.28 um, each along the middle of a row,
+because the grid generator stops when a Metal5 strap lies over a rail. The
+ring is 5 um wide on Metal5 and TopMetal1. Over the SRAMs, Metal5 stripes of
+2 um at a pitch of 20 um cross the macros' Metal4 supply pins. Metal5
 stripes cross each SRAM's Metal4 supply pins (VDD!, VDDARRAY!, VSS!).
 TopMetal2 is left to the chip. Static drop stays within 3% per rail with the
 supply fed where the chip's TopMetal2 straps cross the block's TopMetal1
