@@ -72,3 +72,12 @@ not meaningful and is given only for completeness.
      - 0
      - 0
      - 1,205,696
+   * - route-2
+     - 13a3056
+     - GDS with scan chains
+     - +1.02
+     - 0.00
+     - -0.36 (fast)
+     - 0
+     - 0
+     - 1,220,024

@@ -10,7 +10,7 @@ and an APB3 configuration port on its own clock.
 
 ![routed layout](runs/route.png)
 
-The picture is the routed design of run route-1: the four event-buffer banks
+The picture is the routed design of run route-2: the four event-buffer banks
 in the north corners, the walk SRAMs below them, and the front ends above the
 ADC pins on the south edge.
 
@@ -19,15 +19,15 @@ ADC pins on the south edge.
 The design is not signed off, and the RTL is not frozen. The RTL, reference
 model and testbench are complete, and the full bench set, coverage and
 mutants pass. The flow reaches a routed GDS with no overflow and no router
-or antenna violation (route-1), but hold at the fast corner still misses
+or antenna violation (route-2), but hold at the fast corner still misses
 after routing, the idle-power target is missed, and the whole sign-off run
 has not been made yet. Open items stand in `signoff/pending`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, `func` | 7.5 ns, setup slack >= 0 | +1.02 ns routed and extracted | route-1 |
-| Hold, fast corner | >= 0 | -0.30 ns, 750 endpoints (open) | route-1 |
-| APB clock | 20 ns | +10.59 ns routed | route-1 |
+| Core clock, slow corner, `func` | 7.5 ns, setup slack >= 0 | +1.02 ns routed and extracted | route-2 |
+| Hold, fast corner | >= 0 | -0.36 ns (open) | route-2 |
+| APB clock | 20 ns | +10.77 ns routed | route-2 |
 | Scan shift | 40 ns | not timed after routing; 8 chains flush in simulation | chains-1 |
 | ADC input budget | 2.6 ns | +3.98 ns placed | place-2 |
 | Link budgets | 3.75 ns | +0.99 ns in, +2.59 ns out, placed | place-2 |
@@ -36,7 +36,7 @@ has not been made yet. Open items stand in `signoff/pending`.
 | Sorter latency | at most 7 cycles | 6 cycles | sorter unit test, commit f1fbb93 |
 | Outline | about 1.5:1 | 2,218.08 x 1,477.98 um core, 1.5007:1 | place-2 |
 | Utilization | 46% | 46.0% scan netlist, 47% placed | place-2 |
-| Signal layers | Metal1 to Metal5 | Metal2 to Metal5, Metal1 for pin access | route-1 |
+| Signal layers | Metal1 to Metal5 | Metal2 to Metal5, Metal1 for pin access | route-2 |
 | Static IR drop | 3% per rail | not measured | |
 | Idle power | at most 18% of full load | 29.97% (estimate, placed netlist; open) | power-1 |
 | Size | about 32,000 cells | 59,492 logic cells (open) | synth-1 |
