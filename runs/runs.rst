@@ -81,3 +81,12 @@ not meaningful and is given only for completeness.
      - 0
      - 0
      - 1,220,024
+   * - signoff-1
+     - 8fd10f7
+     - sign-off of route-2, layout and timing groups
+     - -0.291
+     - -2.599
+     - -0.313 (slow)
+     - 0
+     - 0
+     - 1,220,000

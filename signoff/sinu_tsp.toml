@@ -79,6 +79,13 @@ driver = "sg13g2_buf_4"
 name = "presetn"
 driver = "sg13g2_buf_4"
 
+# The byte-address bits and PENABLE carry nothing that the bridge needs: accesses are word-wide, and
+# the bridge starts an access in its setup cycle.
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
+reason = "word-wide registers ignore the byte address, and the APB bridge starts each access in its setup cycle"
+
 [[extra_bench]]
 top = "tsp_sorter_tb"
 files = ["tb/tsp_sorter_tb.sv"]

@@ -19,14 +19,18 @@ ADC pins on the south edge.
 The design is not signed off, and the RTL is not frozen. The RTL, reference
 model and testbench are complete, and the full bench set, coverage and
 mutants pass. The flow reaches a routed GDS with no overflow and no router
-or antenna violation (route-2), but hold at the fast corner still misses
-after routing, the idle-power target is missed, and the whole sign-off run
-has not been made yet. Open items stand in `signoff/pending`.
+or antenna violation (route-2). A sign-off run of its layout and timing
+groups (signoff-1) passed placement, macros, grid, routing, antennas,
+corners, parasitics, SDC, constraints and exceptions, and failed on setup
+and hold slack, clock-pin slew and electrical limits. The idle-power target
+is missed, and gate-level simulation, equivalence, crossings, power, IR
+drop, DRC and LVS have not been run on the routed design. Open items stand
+in `signoff/pending`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, `func` | 7.5 ns, setup slack >= 0 | +1.02 ns routed and extracted | route-2 |
-| Hold, fast corner | >= 0 | -0.36 ns (open) | route-2 |
+| Core clock, slow corner, `func` | 7.5 ns, setup slack >= 0 | -0.291 ns in sign-off (+1.02 ns in the flow's own extraction; open) | signoff-1 |
+| Hold, slow and fast corners | >= 0 | -0.313 ns slow, -0.181 ns fast in sign-off (open) | signoff-1 |
 | APB clock | 20 ns | +10.77 ns routed | route-2 |
 | Scan shift | 40 ns | not timed after routing; 8 chains flush in simulation | chains-1 |
 | ADC input budget | 2.6 ns | +3.98 ns placed | place-2 |
