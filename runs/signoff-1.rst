@@ -42,8 +42,9 @@ The tool's lines::
 The flow's own report gave +1.02 ns of setup slack on the same database.
 The sign-off extracts with the kit's rules at 1.12 times the nominal
 capacitance at the slow corner, and the flow with the nominal rules alone,
-so the flow reads about 1.3 ns too optimistic on the long wires of the
-sorter's release path to the coincidence unit. The hold misses at the slow
+which is the likely cause of the difference of 1.3 ns on the long wires of
+the sorter's release path to the coincidence unit; the paths of the two
+reports have not been compared stage by stage yet. The hold misses at the slow
 corner are the walk SRAMs' address and data pins, whose hold requirement
 the repair at the clock tree did not meet once the wires were in. The slew
 misses are the write-data nets of the event buffer's banks, which run long
