@@ -32,7 +32,7 @@ in `signoff/pending`.
 | Core clock, slow corner, `func` | 7.5 ns, setup slack >= 0 | -0.291 ns in sign-off (+1.02 ns in the flow's own extraction; open) | signoff-1 |
 | Hold, slow and fast corners | >= 0 | -0.313 ns slow, -0.181 ns fast in sign-off (open) | signoff-1 |
 | APB clock | 20 ns | +10.77 ns routed | route-2 |
-| Scan shift | 40 ns | not timed after routing; 8 chains flush in simulation | chains-1 |
+| Scan shift | 40 ns | setup +1.709 ns in sign-off, hold as in `func` (open); 8 chains flush in simulation | signoff-1, chains-1 |
 | ADC input budget | 2.6 ns | +3.98 ns placed | place-2 |
 | Link budgets | 3.75 ns | +0.99 ns in, +2.59 ns out, placed | place-2 |
 | APB budgets | 8 ns | +10.38 ns in, +11.07 ns out, placed | place-2 |
