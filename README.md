@@ -67,9 +67,16 @@ needs over seven million cycles, the flow through placement, the floorplan
 check and `signoff run --early` on the placed database. `.ci/run` calls it
 after installing what the machine lacks.
 
-Other targets: `make synth`, `make place` (each stage after the one before),
-`make model` (regenerates `tests/cases` from `model/gen_cases.py`) and
-`make bench`.
+`make signoff` builds every stage from synthesis to the GDS (`make finish`)
+and runs the whole `signoff run signoff/sinu_tsp.toml`, then the project's
+own checks on the final database: scan shift through every chain, the
+four-state reset check, the idle-power ratio, the floorplan check with the
+chains, and the quiet-period run. It takes hours and runs outside CI.
+
+Other targets: `make synth`, `make place`, `make chains`, `make cts`,
+`make route` (each stage after the ones before it), `make model`
+(regenerates `tests/cases` from `model/gen_cases.py`), `make mutants` and
+`make power`.
 
 ## Contents
 
