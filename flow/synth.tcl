@@ -54,7 +54,7 @@ set script "+[join [lmap step $abc_script {join $step ,}] {;}]"
 abc -script $script -constr $constraints -liberty $stdcell_lib(slow) {*}$dont_use_args
 file delete $constraints
 
-splitnets -ports
+splitnets
 opt_clean -purge
 hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
 
