@@ -14,7 +14,7 @@ export RTL_FILES := $(call design_field,files)
 export RTL_INCLUDES := $(call design_field,inc)
 
 CONSTRAINTS = constraints/clocks.tcl constraints/func.sdc constraints/shift.sdc
-TIMING_INPUTS = $(CONSTRAINTS) flow/settings.tcl flow/report_timing.tcl
+TIMING_INPUTS = $(CONSTRAINTS) flow/settings.tcl flow/wire_rc.tcl flow/report_timing.tcl
 
 .PHONY: synth synth-units scan FORCE
 .DELETE_ON_ERROR:
@@ -90,7 +90,7 @@ $(FLOW_DIR)/4_pdn.odb: $(FLOW_DIR)/4_pdn.sha256
 place: $(FLOW_DIR)/5_place.odb $(REPORT_DIR)/5_place/timing.txt
 
 $(FLOW_DIR)/5_place.sha256: $(FLOW_DIR)/4_pdn.odb constraints/clocks.tcl constraints/func.sdc \
-  flow/settings.tcl flow/place.tcl
+  flow/settings.tcl flow/wire_rc.tcl flow/place.tcl
 $(FLOW_DIR)/5_place.odb: $(FLOW_DIR)/5_place.sha256
 	@mkdir -p $(LOG_DIR)
 	QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) -log $(LOG_DIR)/5_place.log flow/place.tcl > /dev/null
@@ -151,7 +151,7 @@ ci: test place check-floorplan early
 chains: $(FLOW_DIR)/6_chains.odb $(REPORT_DIR)/6_chains/timing.txt
 
 $(FLOW_DIR)/6_chains.sha256: $(FLOW_DIR)/5_place.odb constraints/clocks.tcl constraints/shift.sdc \
-  flow/settings.tcl flow/chains.tcl
+  flow/settings.tcl flow/wire_rc.tcl flow/chains.tcl
 $(FLOW_DIR)/6_chains.odb: $(FLOW_DIR)/6_chains.sha256
 	@mkdir -p $(LOG_DIR)
 	$(OPENROAD_RUN) -log $(LOG_DIR)/6_chains.log flow/chains.tcl > /dev/null
@@ -163,7 +163,7 @@ scan-shift: $(FLOW_DIR)/6_chains.odb
 	$(PYTHON_EXE) scripts/scan_shift.py $(FLOW_DIR)/6_chains.v --work $(FLOW_DIR)/scan_shift \
 	  --threads $(THREADS) --cut-stage
 
-.PHONY: cts groute route finish power-sources
+.PHONY: cts groute route eco finish power-sources
 
 # clock tree
 # The routing stages run one OpenROAD session at a time, at ROUTE_THREADS.
@@ -173,7 +173,8 @@ SDC_FILES = constraints/clocks.tcl constraints/func.sdc constraints/shift.sdc
 
 cts: $(FLOW_DIR)/7_cts.odb
 
-$(FLOW_DIR)/7_cts.sha256: $(FLOW_DIR)/6_chains.odb $(SDC_FILES) flow/settings.tcl flow/cts.tcl
+$(FLOW_DIR)/7_cts.sha256: $(FLOW_DIR)/6_chains.odb $(SDC_FILES) flow/settings.tcl flow/wire_rc.tcl \
+  flow/clock_report.tcl flow/cts.tcl
 $(FLOW_DIR)/7_cts.odb: $(FLOW_DIR)/7_cts.sha256
 	@mkdir -p $(LOG_DIR)
 	$(ROUTE_RUN) -log $(LOG_DIR)/7_cts.log flow/cts.tcl > /dev/null
@@ -181,7 +182,8 @@ $(FLOW_DIR)/7_cts.odb: $(FLOW_DIR)/7_cts.sha256
 # global route
 groute: $(FLOW_DIR)/8_groute.odb
 
-$(FLOW_DIR)/8_groute.sha256: $(FLOW_DIR)/7_cts.odb $(SDC_FILES) flow/settings.tcl flow/global_route.tcl
+$(FLOW_DIR)/8_groute.sha256: $(FLOW_DIR)/7_cts.odb $(SDC_FILES) flow/settings.tcl flow/wire_rc.tcl \
+  flow/global_route.tcl
 $(FLOW_DIR)/8_groute.odb: $(FLOW_DIR)/8_groute.sha256
 	@mkdir -p $(LOG_DIR)
 	QT_QPA_PLATFORM=offscreen $(ROUTE_RUN) -log $(LOG_DIR)/8_groute.log flow/global_route.tcl > /dev/null
@@ -189,20 +191,52 @@ $(FLOW_DIR)/8_groute.odb: $(FLOW_DIR)/8_groute.sha256
 # detailed route
 route: $(FLOW_DIR)/9_route.odb
 
-$(FLOW_DIR)/9_route.sha256: $(FLOW_DIR)/8_groute.odb $(SDC_FILES) flow/settings.tcl flow/detail_route.tcl
+$(FLOW_DIR)/9_route.sha256: $(FLOW_DIR)/8_groute.odb $(SDC_FILES) flow/settings.tcl flow/extract.tcl \
+  flow/detail_route.tcl
 $(FLOW_DIR)/9_route.odb: $(FLOW_DIR)/9_route.sha256
 	@mkdir -p $(LOG_DIR)
 	$(ROUTE_RUN) -log $(LOG_DIR)/9_route.log flow/detail_route.tcl > /dev/null
+
+# repair on extracted parasitics
+eco: $(FLOW_DIR)/9_eco.odb
+
+$(FLOW_DIR)/9_eco.sha256: $(FLOW_DIR)/9_route.odb $(SDC_FILES) flow/settings.tcl flow/wire_rc.tcl \
+  flow/extract.tcl flow/clock_report.tcl flow/eco.tcl
+$(FLOW_DIR)/9_eco.odb: $(FLOW_DIR)/9_eco.sha256
+	@mkdir -p $(LOG_DIR)
+	$(ROUTE_RUN) -log $(LOG_DIR)/9_eco.log flow/eco.tcl > /dev/null
 
 # fill, views and stream
 FINAL_VIEWS = $(FLOW_DIR)/10_final.odb $(FLOW_DIR)/10_final.def $(FLOW_DIR)/10_final.v $(FLOW_DIR)/10_final.gds
 
 finish: $(FINAL_VIEWS)
 
-$(FLOW_DIR)/10_final.sha256: $(FLOW_DIR)/9_route.odb flow/settings.tcl flow/finish.tcl flow/stream_gds.py
+$(FLOW_DIR)/10_final.sha256: $(FLOW_DIR)/9_eco.odb flow/settings.tcl flow/finish.tcl flow/stream_gds.py
 $(FINAL_VIEWS) &: $(FLOW_DIR)/10_final.sha256
 	@mkdir -p $(LOG_DIR)
 	QT_QPA_PLATFORM=offscreen PYTHON_EXE=$(PYTHON_EXE) $(ROUTE_RUN) -log $(LOG_DIR)/10_final.log flow/finish.tcl > /dev/null
+
+# hand-off views
+# Each corner's timing model is written in a session of its own, and the scan shift SDC in a third.
+VIEW_DIR = build/views
+VIEW_INPUTS = $(FINAL_VIEWS) $(SDC_FILES) flow/settings.tcl flow/views.tcl
+VIEW_RUN = VIEW_DIR=$(VIEW_DIR) $(OPENROAD_RUN)
+
+.PHONY: views
+
+views: $(VIEW_DIR)/sinu_tsp_slow.lib $(VIEW_DIR)/sinu_tsp_fast.lib $(VIEW_DIR)/sinu_tsp_shift.sdc
+	cp $(FLOW_DIR)/10_final.gds $(VIEW_DIR)/sinu_tsp.gds
+	cp $(FLOW_DIR)/10_final.v $(VIEW_DIR)/sinu_tsp.v
+	for corner in slow typical fast; do cp $(FLOW_DIR)/9_eco.$$corner.spef $(VIEW_DIR)/sinu_tsp_$$corner.spef; done
+	ls -l $(VIEW_DIR)
+
+$(VIEW_DIR)/sinu_tsp_%.lib: $(VIEW_INPUTS)
+	@mkdir -p $(VIEW_DIR) $(LOG_DIR)
+	VIEW_CORNER=$* VIEW_MODE=func $(VIEW_RUN) -log $(LOG_DIR)/views_$*.log flow/views.tcl > /dev/null
+
+$(VIEW_DIR)/sinu_tsp_shift.sdc: $(VIEW_INPUTS)
+	@mkdir -p $(VIEW_DIR) $(LOG_DIR)
+	VIEW_CORNER=slow VIEW_MODE=shift $(VIEW_RUN) -log $(LOG_DIR)/views_shift.log flow/views.tcl > /dev/null
 
 # supply feed points for the IR-drop check
 TOPMETAL2_PITCH ?= 100
@@ -225,7 +259,7 @@ power: $(FLOW_DIR)/5_place.odb
 # The command and the project's own checks all run, and the target fails if any of them fails.
 .PHONY: signoff-checks
 
-signoff: finish signoff/power_sources.toml
+signoff: finish views signoff/power_sources.toml
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/sinu_tsp || status=1; \
 	$(MAKE) signoff-checks || status=1; \
@@ -236,7 +270,8 @@ signoff-checks: finish
 	$(PYTHON_EXE) scripts/scan_shift.py $(FLOW_DIR)/10_final.v --chains $(REPORT_DIR)/6_chains/chains.txt \
 	  --work $(FLOW_DIR)/scan_shift_final --threads $(THREADS) || status=1; \
 	$(PYTHON_EXE) scripts/reset_xcheck.py || status=1; \
-	$(PYTHON_EXE) scripts/power_ratio.py $(FLOW_DIR)/10_final.odb --work build/power_final --threads $(THREADS) || status=1; \
+	$(PYTHON_EXE) scripts/power_ratio.py $(FLOW_DIR)/10_final.odb --spef $(FLOW_DIR)/9_eco.typical.spef \
+	  --work build/power_final --threads $(THREADS) || status=1; \
 	$(PYTHON_EXE) scripts/check_floorplan.py $(FLOW_DIR)/10_final.def --chains || status=1; \
 	$(MAKE) bench-quiet || status=1; \
 	exit $$status

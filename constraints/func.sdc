@@ -9,7 +9,10 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
 # drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# A timing model of the block is written without the driving cell, which the chip top supplies.
+if {![info exists ::timing_model_view]} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.010 [get_ports adc_data*]
 set_load 0.020 [get_ports link_*]
 set_load 0.020 [get_ports apb_*]

@@ -169,7 +169,7 @@ close $report
 # scan_en now reaches every flop, and the last flop of a chain may sit far from its scan_out pin.
 # Both get their buffers here, where the shift SDC leaves scan_en free.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 
 # legalization
 set_placement_padding -global -left $place_padding -right $place_padding

@@ -121,6 +121,41 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -apply_ndr none -repair_clock_nets -dont_use_dummy_load
 set_gate_status $gates PLACED
 
+# fanout of the trees
+# On the small trees behind the channels' accumulator gates the first buffer drove 32 buffers, while the
+# kit limits every pin to 8. Loads over the limit are split, in order of position, among new buffers
+# at the middle of each group.
+set split_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm X] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] load_x load_y
+      lappend loads [list [$iterm getInst] [[$iterm getMTerm] getName] $load_x $load_y]
+    }
+  }
+  if {[llength $loads] <= $cts_max_fanout} {
+    continue
+  }
+  set loads [lsort -real -index 2 $loads]
+  set group_size [expr {int(ceil([llength $loads] / double((([llength $loads] + $cts_max_fanout - 1) / $cts_max_fanout))))}]
+  for {set first 0} {$first < [llength $loads]} {incr first $group_size} {
+    set group [lrange $loads $first [expr {$first + $group_size - 1}]]
+    set pins [lmap load $group {get_pins [[lindex $load 0] getName]/[lindex $load 1]}]
+    set centre_x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
+    set centre_y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 3}]] / [llength $group]}]
+    insert_buffer -buffer_cell $cts_root_buffer -load_pins $pins \
+      -location [list [ord::dbu_to_microns [expr {round($centre_x)}]] [ord::dbu_to_microns [expr {round($centre_y)}]]] \
+      -buffer_name clock_split_$split_buffers -net_name clock_split_net_$split_buffers
+    incr split_buffers
+  }
+}
+puts "clock loads split among $split_buffers buffers"
+
 set_placement_padding -global -left $place_padding -right $place_padding
 detailed_placement
 
@@ -155,31 +190,10 @@ report_tns > $report_dir/timing.txt
 report_checks -path_delay max -scenes slow -format slack_only >> $report_dir/timing.txt
 report_checks -path_delay min -scenes fast -format slack_only >> $report_dir/timing.txt
 
-# clock arrivals
-# The spread is read from the arrival at every register clock pin rather than from report_clock_skew,
-# which gives the skew of timed paths only. With both corners loaded, the late arrival is the slow
-# corner's and the early arrival the fast corner's.
-set report [open $report_dir/clock.txt w]
-puts $report [format "%-6s %-6s %6s %8s %8s %8s %8s" clock corner pins earliest mean latest spread]
-foreach clock {clk pclk} {
-  set pins [all_registers -clock $clock -clock_pins]
-  foreach {corner property} {slow arrival_max_rise fast arrival_min_rise} {
-    set arrivals [lmap pin $pins {get_property $pin $property}]
-    set earliest [tcl::mathfunc::min {*}$arrivals]
-    set latest [tcl::mathfunc::max {*}$arrivals]
-    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-    puts $report [format "%-6s %-6s %6d %8.3f %8.3f %8.3f %8.3f" $clock $corner [llength $pins] \
-      $earliest $mean $latest [expr {$latest - $earliest}]]
-  }
-}
-close $report
-
-# gating checks
-set gate_enables [get_pins -of_objects [get_cells -filter "ref_name == $clock_gate_cell"] -filter "lib_pin_name == GATE"]
-report_checks -path_delay max -scenes slow -to $gate_enables -group_path_count 100 -endpoint_path_count 1 \
-  -format end > $report_dir/gating_setup.txt
-report_checks -path_delay max -scenes slow -to $gate_enables -format full_clock_expanded \
-  -fields {slew cap fanout} -digits 3 > $report_dir/gating_worst.txt
+# clock arrivals and gating checks
+source flow/clock_report.tcl
+report_clock_arrivals $report_dir/clock.txt
+report_gating $report_dir/gating
 
 tee -quiet -file $report_dir/area.txt {report_design_area}
 tee -quiet -file $report_dir/cells.txt {report_cell_usage}

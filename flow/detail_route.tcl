@@ -26,7 +26,6 @@ global_connect
 write_db $flow_dir/9_route.odb
 
 # extracted timing
-# Extraction drops the router's patches from the database, so it follows the write.
 define_corners slow fast
 foreach corner {slow fast} {
   read_liberty -corner $corner $stdcell_lib($corner)
@@ -36,10 +35,11 @@ foreach corner {slow fast} {
 }
 set ::clock_tree_built 1
 source constraints/func.sdc
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+source flow/extract.tcl
+extract_corners $flow_dir/9_route {slow fast}
 report_tns > $report_dir/timing.txt
 report_checks -path_delay max -scenes slow -format slack_only >> $report_dir/timing.txt
 report_checks -path_delay min -scenes fast -format slack_only >> $report_dir/timing.txt
+report_checks -path_delay min -scenes slow -format slack_only >> $report_dir/timing.txt
 tee -quiet -file $report_dir/area.txt {report_design_area}
 tee -quiet -file $report_dir/cells.txt {report_cell_usage}

@@ -4,7 +4,7 @@ set flow_dir $::env(FLOW_DIR)
 set report_dir $flow_dir/reports/10_final
 file mkdir $report_dir
 
-read_db $flow_dir/9_route.odb
+read_db $flow_dir/9_eco.odb
 
 # fill
 filler_placement $fill_cells

@@ -33,16 +33,18 @@ global_route -congestion_iterations $route_congestion_iterations \
 utl::redirectFileEnd
 
 # incremental repair
-# Only setup is repaired here. Hold repair on routed parasitics reroutes the grid after every buffer
-# that it inserts and had not ended after ten minutes, so hold is left to the margin of the tree stage.
+# Slew, load and setup are repaired here. Hold repair on routed parasitics reroutes the grid after every
+# buffer that it inserts and had not ended after ten minutes, so hold waits for the repair on extracted
+# parasitics after detailed routing.
 estimate_parasitics -global_routing
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 if {[worst_slack -max] < 0} {
   repair_timing -setup -setup_margin $groute_setup_margin
-  global_route -start_incremental
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
-  estimate_parasitics -global_routing
 }
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
+estimate_parasitics -global_routing
 
 # antennas
 repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin

@@ -25,7 +25,7 @@ global_placement -density $place_density -pad_left $place_padding -pad_right $pl
 # electrical repair
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 
 # timing repair
 repair_timing -setup -setup_margin $place_setup_margin

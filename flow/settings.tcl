@@ -7,7 +7,7 @@ set stdcell_lef $platform_dir/lef/sg13g2_stdcell.lef
 set stdcell_lib(slow) $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 set stdcell_lib(typical) $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 set stdcell_lib(fast) $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-set wire_rc_tcl $platform_dir/setRC.tcl
+set wire_rc_tcl flow/wire_rc.tcl
 
 # The platform folder has no 256x32 view, and its 256x64 Liberty gives A_DOUT a max_capacitance in
 # farads in a file whose unit is the picofarad. Both macros are read from the PDK's SRAM folder instead.
@@ -31,7 +31,9 @@ set routing_tracks {
 }
 
 # synthesis
-set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+# The weakest buffer is kept out as well, because repair built the reset tree of 9,000 pins from chains
+# of it, with edges of 1.8 ns at the slow corner.
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_buf_1}
 set buffer_cells sg13g2_buf_*
 set tie_high {sg13g2_tiehi L_HI}
 set tie_low {sg13g2_tielo L_LO}
@@ -117,6 +119,10 @@ set place_density 0.70
 set place_timing_driven 1
 set place_padding 1
 set place_setup_margin 0.0
+# Extraction finds more resistance and coupling than the estimates before routing, so slew and load
+# are repaired with a margin in percent.
+set repair_slew_margin 20
+set repair_cap_margin 20
 set place_image_resolution 2.0
 
 # clock tree
@@ -127,6 +133,7 @@ set cts_root_buffer sg13g2_buf_8
 set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_buffer_distance 200
+set cts_max_fanout 8
 set clock_gate_cell sg13g2_slgcp_1
 set clock_gate_pattern {*u_*gate*.u_cell}
 set clock_gate_drop 120.0
@@ -151,6 +158,22 @@ set groute_setup_margin 0.0
 # detailed route
 set droute_end_iteration 64
 set droute_antenna_rounds 2
+
+# engineering change
+# The routed design is repaired on extracted parasitics, so hold gets its margin at every corner and the
+# long nets that only routing shows get buffers.
+set eco_setup_margin 0.05
+# The sign-off limits clock pin slew to 150 ps at the typical corner, about 200 ps at the slow one.
+set eco_clock_pin_slew 0.16
+set eco_hold_margin 0.05
+
+# extraction
+# The technology LEF gives a cut resistance for Via1 alone, and the rule deck is nominal. Every cut layer
+# takes the resistance that the sign-off extraction uses, and the slow and fast corners scale the
+# capacitance by 1.12 and 0.88 as it does.
+set extraction_rules $platform_dir/rcx_patterns.rules
+set extraction_cut_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+set extraction_capacitance_scale {slow 1.12 typical 1.0 fast 0.88}
 
 # finishing
 # Decap cells are kept out because their Metal1 breaks M1.b next to some cells.

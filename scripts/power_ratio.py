@@ -32,7 +32,11 @@ foreach lib $macro_libs($::env(POWER_CORNER)) {
 }
 source constraints/func.sdc
 source $wire_rc_tcl
-estimate_parasitics -placement
+if {$::env(POWER_SPEF) ne ""} {
+  read_spef $::env(POWER_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 # ports from the trace
 read_vcd -scope $::env(POWER_SCOPE) $::env(POWER_VCD)
@@ -380,9 +384,10 @@ def trace_window(binary, name, period_ns, work, timeout):
     return vcd, window
 
 
-def power_session(name, odb, corner, work, threads, timeout):
+def power_session(name, odb, spef, corner, work, threads, timeout):
     script = work / "session.tcl"
     environment = dict(os.environ, POWER_ODB=str(Path(odb).resolve()), POWER_CORNER=corner,
+                       POWER_SPEF=str(Path(spef).resolve()) if spef else "",
                        POWER_SCOPE=VCD_SCOPE, POWER_VCD=str(work / f"{name}.vcd"),
                        POWER_ACTIVITY=str(work / f"{name}_activity.tcl"),
                        POWER_REPORT=str(work / f"{name}.rpt"),
@@ -398,6 +403,7 @@ def main():
                                                                "5_place.odb"))
     parser.add_argument("--work", default="build/power")
     parser.add_argument("--corner", default="typical", choices=["slow", "typical", "fast"])
+    parser.add_argument("--spef", help="extracted parasitics of the corner, in place of placement estimates")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=1800)
     parser.add_argument("--reports", help="judge the reports in this folder and run nothing")
@@ -413,6 +419,8 @@ def main():
             odb = Path(arguments.odb)
             if not (REPOSITORY / odb).is_file():
                 raise ReportError(f"{odb} is missing")
+            if arguments.spef and not (REPOSITORY / arguments.spef).is_file():
+                raise ReportError(f"{arguments.spef} is missing")
             design = json.loads((REPOSITORY / "design.json").read_text())
             period_ns = design["clocks"][0]["period_ns"]
             binary = build_simulation(work, arguments.threads, arguments.timeout)
@@ -427,7 +435,8 @@ def main():
             # both windows at once, each session on half of the threads
             session_threads = max(1, arguments.threads // len(WINDOWS))
             with concurrent.futures.ThreadPoolExecutor(len(WINDOWS)) as pool:
-                sessions = [pool.submit(power_session, name, REPOSITORY / odb, arguments.corner, work,
+                sessions = [pool.submit(power_session, name, REPOSITORY / odb,
+                                        arguments.spef and REPOSITORY / arguments.spef, arguments.corner, work,
                                         session_threads, arguments.timeout) for name in WINDOWS]
                 for session in sessions:
                     session.result()

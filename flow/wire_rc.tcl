@@ -1,0 +1,9 @@
+source $platform_dir/setRC.tcl
+
+# The kit's estimate gives each cut a tenth of the resistance that extraction finds, so the cuts take
+# the extraction's values in kilohms.
+foreach {layer ohms} $extraction_cut_resistance {
+  if {$layer ne "Cont"} {
+    set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+  }
+}
