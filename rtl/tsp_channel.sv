@@ -41,7 +41,9 @@ module tsp_channel #(
   logic [11:0] sample;
   logic [17:0] baseline_sum;
   logic [11:0] baseline;
-  logic signed [12:0] pulse_height;
+  logic [12:0] low_level;
+  logic [12:0] high_level;
+  logic [11:0] held_sample;
   logic signed [12:0] height;
   logic above_low;
   logic within_high;
@@ -73,10 +75,13 @@ module tsp_channel #(
     sample <= adc_sample;
   end
 
+  // The thresholds are added to the baseline and compared with the raw sample, so only the
+  // comparators follow the sample noise at idle.
   assign baseline = baseline_sum[17:6];
-  assign pulse_height = $signed({1'b0, sample}) - $signed({1'b0, baseline});
-  assign above_low = pulse_height > $signed({1'b0, low_threshold});
-  assign within_high = pulse_height <= $signed({1'b0, high_threshold});
+  assign low_level = 13'(baseline) + 13'(low_threshold);
+  assign high_level = 13'(baseline) + 13'(high_threshold);
+  assign above_low = 13'(sample) > low_level;
+  assign within_high = 13'(sample) <= high_level;
 
   always_ff @(posedge clk) begin
     if (!enable) begin
@@ -116,11 +121,15 @@ module tsp_channel #(
     end
   end
 
+  // The baseline holds from the cycle that keeps a sample until that sample is used, so the height
+  // is taken after the register and the subtractor stays still at idle.
   always_ff @(posedge clk) begin
     if (state_next[1]) begin
-      height <= pulse_height;
+      held_sample <= sample;
     end
   end
+
+  assign height = $signed({1'b0, held_sample}) - $signed({1'b0, baseline});
 
   // accumulators, one sample behind the state
   tsp_clock_gate u_clock_gate (
