@@ -5,7 +5,8 @@ The plan was reviewed before design work against the requirements, by
 working concrete cases through it. Each row gives the failing case, its
 severity, the fix now in the specification (or the reason for none) and the
 test or run that covers it. Rows P1 to P4 come from a second reading of the
-plan, done after the first specification was written.
+plan, done after the first specification was written. Row P5 comes from the
+idle power measured on the placed netlist.
 
 .. list-table::
    :header-rows: 1
@@ -132,6 +133,17 @@ plan, done after the first specification was written.
      - serious
      - The channel count is fixed at 16 and the outline is sized for it.
      - bench run ``workload``
+   * - P5
+     - The placed netlist draws 29.97% of full-load power at idle (run
+       power-1). With the threshold comparison moved onto the raw sample,
+       which changes no behaviour, 19.85% remains, and the 16 baseline
+       accumulators clocked in every cycle draw about 2.1 mW of it.
+     - serious
+     - Each baseline accumulator has its own clock gate and takes one
+       sample in 16, at a phase given by the channel number. Its time
+       constant grows from 64 to 1,024 cycles.
+     - run power-2; model tests of the baseline steps; every bench case,
+       regenerated from the model
 
 Open weaknesses
 ---------------
@@ -141,7 +153,7 @@ fixed.
 
 - The baseline moves only while a channel is idle, so a rise of the input's
   DC level by more than LOW holds the channel in the done state until it is
-  disabled and enabled again.
+  disabled for at least 16 cycles and enabled again.
 - At full load with random channel phases the sorter's eight lanes fill, so
   forced releases are normal (80 in the 10,240 cycles of the workload run).
   They kept the time order there, but a single that waits in a fitter queue

@@ -76,11 +76,20 @@ Baseline
 ~~~~~~~~
 
 Each channel keeps an 18-bit baseline accumulator ``B`` that holds 64 times
-the baseline. While the channel is disabled, ``B`` is loaded with the sample
-times 64 in every cycle. While it is enabled and in the idle state, every
-sample ``x`` updates it as ``B = B + x - floor(B / 64)``. In every other state
-``B`` holds. The baseline is ``b = floor(B / 64)``, and the pulse height of a
-sample is ``y = x - b``, a signed 13-bit value.
+the baseline. ``B`` changes only with the channel's step samples, which are
+the samples whose coarse time k satisfies k mod 16 = c mod 16 for channel c.
+While the channel is disabled, each step sample times 64 is loaded into
+``B``. While it is enabled and in the idle state, each step sample ``x``
+updates it as ``B = B + x - floor(B / 64)``. Every other sample, and every
+sample in the other states, leaves ``B`` as it is. The baseline is
+``b = floor(B / 64)``, and the pulse height of a sample is ``y = x - b``, a
+signed 13-bit value.
+
+The baseline therefore follows the input with a time constant of 1,024
+cycles (7.7 us). It is updated at one sample in 16 because its 18 flops would
+otherwise be clocked in every cycle at idle, which alone kept the idle power
+above 18% of full load. The phases differ by channel, so the channels step
+in turn.
 
 Edge and gate
 ~~~~~~~~~~~~~
@@ -98,8 +107,8 @@ A channel has four states, and each sample is handled as follows.
               Tc, the gate counter is set to 1 and the charge to y. If also
               y <= HIGH, it is edge sample t = 0 and the state becomes edge.
               If y > HIGH, the pulse has no edge samples and the state
-              becomes gate (or done when G = 1). Otherwise the baseline is
-              updated.
+              becomes gate (or done when G = 1). Otherwise a step sample
+              updates the baseline.
    edge       If LOW < y <= HIGH and fewer than 6 edge samples are held,
               the sample is the next edge sample. Otherwise the edge ends
               and the state becomes gate. In both cases y is added to the
@@ -111,7 +120,8 @@ A channel has four states, and each sample is handled as follows.
 
 Note that the baseline moves only in the idle state. A rise of the input's
 DC level by more than LOW therefore holds the channel in the done state until
-it is disabled and enabled again, which loads the new level.
+it is disabled for at least 16 cycles and enabled again, which loads the new
+level.
 
 The pulse is finished with the sample that brings the gate counter to G, in
 whichever state that happens, and the state becomes done. The gate length in
@@ -416,8 +426,9 @@ Each unit instance has one clock gate at its clock root: the 16 channel
 accumulators, both fitters, the sorter, the coincidence unit, the buffer
 write side and the buffer read side. Each SRAM and its capture register have
 a gate of their own, enabled by any of its users' requests for the next
-cycle. The configuration registers have their own gate. Only the sample
-registers, the baseline trackers, threshold comparisons and channel states,
+cycle. The configuration registers have their own gate, and each channel's
+baseline accumulator has one that opens for its step samples. Only the
+sample and held-sample registers, threshold comparisons and channel states,
 the time base, the idle state of the register bus and the gate enable flops
 run on the free clock. Each gate's enable is a single flop, computed one
 cycle ahead and placed beside its gate, because the gate's clock arrives

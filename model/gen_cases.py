@@ -518,7 +518,7 @@ def quiet(detector):
 
 
 def overflow(detector, events):
-    case = Case("overflow", detector, 17)
+    case = Case("overflow", detector, 21)
     groups = ([0, 1, 2, 3, 8, 9, 10, 11], [4, 5, 6, 7, 12, 13, 14, 15])
     for number in range(events):
         time = 100 + FRAME * number

@@ -15,6 +15,7 @@ TIME_MASK = (1 << 32) - 1
 CORRECTION_MIN = -8192
 CORRECTION_MAX = 8191
 EDGE_SAMPLES = 6
+BASELINE_PERIOD = 16
 HISTORY = 7
 WINDOW_MAX = 546
 
@@ -174,8 +175,11 @@ class Channel:
         return self.state == DONE and height > configuration.low
 
     def step(self, sample, cycle, configuration):
+        # the baseline moves only with the samples of the channel's own phase
+        baseline_step = cycle % BASELINE_PERIOD == self.number % BASELINE_PERIOD
         if not configuration.enabled(self.number):
-            self.baseline = sample * 64
+            if baseline_step:
+                self.baseline = sample * 64
             self.state = IDLE
             return None
 
@@ -186,7 +190,8 @@ class Channel:
 
         if self.state == IDLE:
             if height <= low:
-                self.baseline += sample - baseline
+                if baseline_step:
+                    self.baseline += sample - baseline
                 return None
             self.start = cycle
             self.gate = configuration.gate

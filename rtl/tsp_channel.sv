@@ -1,8 +1,5 @@
 module tsp_channel #(
-  // CHANNEL names the instance and does not change the logic
-  /* verilator lint_off UNUSEDPARAM */
   parameter int CHANNEL = 0
-  /* verilator lint_on UNUSEDPARAM */
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -24,6 +21,7 @@ module tsp_channel #(
 );
 
   localparam int FRONT_END_LATENCY = 3;
+  localparam int BASELINE_PERIOD = 16;
 
   // bit 1 is set in the states whose sample is accumulated in the next cycle, so it
   // also serves as the enable flop of the accumulator clock gate
@@ -40,6 +38,8 @@ module tsp_channel #(
 
   logic [11:0] sample;
   logic [17:0] baseline_sum;
+  logic baseline_step;
+  logic baseline_clk;
   logic [11:0] baseline;
   logic [12:0] low_level;
   logic [12:0] high_level;
@@ -83,7 +83,26 @@ module tsp_channel #(
   assign above_low = 13'(sample) > low_level;
   assign within_high = 13'(sample) <= high_level;
 
-  always_ff @(posedge clk) begin
+  // baseline steps
+  // The sample of coarse time k sits in the sample register while the time base reads k + 1, so the
+  // enable is set one cycle after the time base matches the channel's phase. Phases differ by
+  // channel, which also keeps synthesis from merging the enable flops of their gates.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      baseline_step <= 1'b0;
+    end else begin
+      baseline_step <= now[3:0] == 4'(CHANNEL % BASELINE_PERIOD);
+    end
+  end
+
+  tsp_clock_gate u_baseline_gate (
+    .clk       (clk),
+    .enable    (baseline_step),
+    .scan_en   (scan_en),
+    .gated_clk (baseline_clk)
+  );
+
+  always_ff @(posedge baseline_clk) begin
     if (!enable) begin
       baseline_sum <= {sample, 6'd0};
     end else if (state == IDLE && !above_low) begin

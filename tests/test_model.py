@@ -150,19 +150,32 @@ def test_single_of_uses_channel_tables():
 
 # channel front end
 
-def test_baseline_tracks_quiet_samples():
-    channel, candidates = run_channel([310] * 7, configuration(), first=300)
+def test_baseline_steps_once_a_period():
+    channel, candidates = run_channel([310] * 16, configuration(), first=300)
     assert candidates == []
-    assert channel.baseline == 19270
-    channel.step(310, 7, configuration())
-    assert channel.baseline == 19279
+    assert channel.baseline == 19210
+    channel.step(310, 16, configuration())
+    assert channel.baseline == 19220
 
 
-def test_disabled_channel_follows_sample():
-    channel, candidates = run_channel([100, 900, 2000, 50], configuration(enable=0))
+def test_baseline_step_phase_follows_channel():
+    channel = model.Channel(5, 300)
+    channel.step(310, 4, configuration())
+    assert channel.baseline == 19200
+    channel.step(310, 5, configuration())
+    assert channel.baseline == 19210
+    channel.step(310, 21, configuration())
+    assert channel.baseline == 19220
+
+
+def test_disabled_channel_loads_sample_on_its_steps():
+    samples = [100, 900, 2000, 50] + [50] * 13
+    channel, candidates = run_channel(samples[:16], configuration(enable=0))
     assert candidates == []
-    assert channel.baseline == 50 * 64
+    assert channel.baseline == 100 * 64
     assert channel.state == model.IDLE
+    channel.step(samples[16], 16, configuration(enable=0))
+    assert channel.baseline == 50 * 64
 
 
 def test_pulse_edge_gate_and_done():
@@ -179,7 +192,7 @@ def test_threshold_boundaries():
     channel, candidates = run_channel(samples, configuration())
     assert candidates == [model.Candidate(0, 2, 9, 1, 512, 0, 1952)]
     assert channel.state == model.IDLE
-    assert channel.baseline == 6432
+    assert channel.baseline == 6400
 
 
 def test_done_waits_below_low():
