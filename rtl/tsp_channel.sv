@@ -40,6 +40,7 @@ module tsp_channel #(
   logic [17:0] baseline_sum;
   logic baseline_step;
   logic baseline_clk;
+  logic [11:0] step_sample;
   logic [11:0] baseline;
   logic [12:0] low_level;
   logic [12:0] high_level;
@@ -102,11 +103,15 @@ module tsp_channel #(
     .gated_clk (baseline_clk)
   );
 
+  // The adder sees the baseline instead of the sample between steps, so it holds still while
+  // its register is gated.
+  assign step_sample = baseline_step ? sample : baseline;
+
   always_ff @(posedge baseline_clk) begin
     if (!enable) begin
       baseline_sum <= {sample, 6'd0};
     end else if (state == IDLE && !above_low) begin
-      baseline_sum <= baseline_sum + 18'(sample) - 18'(baseline);
+      baseline_sum <= baseline_sum + 18'(step_sample) - 18'(baseline);
     end
   end
 
