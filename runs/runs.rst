@@ -90,3 +90,12 @@ not meaningful and is given only for completeness.
      - 0
      - 0
      - 1,220,000
+   * - power-2
+     - 34307e2
+     - power on the placed netlist after the front-end changes
+     - -0.006
+     - -0.01
+     - n/a
+     - n/a
+     - n/a
+     - idle 14.64% of full load; 1,089,533 in the scan netlist

@@ -23,8 +23,9 @@ or antenna violation (route-2). A sign-off run of its layout and timing
 groups (signoff-1) passed placement, macros, grid, routing, antennas,
 corners, parasitics, SDC, constraints and exceptions, and failed on setup
 and hold slack, clock-pin slew and electrical limits. The idle-power target
-is missed, and gate-level simulation, equivalence, crossings, power, IR
-drop, DRC and LVS have not been run on the routed design. Open items stand
+is met on the placed netlist but not yet measured with a clock tree, and
+gate-level simulation, equivalence, crossings, power, IR drop, DRC and LVS
+have not been run on the routed design. Open items stand
 in `signoff/pending`.
 
 | Target | Limit | Measured | Run |
@@ -36,17 +37,17 @@ in `signoff/pending`.
 | ADC input budget | 2.6 ns | +3.98 ns placed | place-2 |
 | Link budgets | 3.75 ns | +0.99 ns in, +2.59 ns out, placed | place-2 |
 | APB budgets | 8 ns | +10.38 ns in, +11.07 ns out, placed | place-2 |
-| Throughput | 125 singles per 1,000 cycles | 125.0 | bench, commit 683a6fc |
+| Throughput | 125 singles per 1,000 cycles | 125.0 | bench, commit 34307e2 |
 | Sorter latency | at most 7 cycles | 6 cycles | sorter unit test, commit f1fbb93 |
 | Outline | about 1.5:1 | 2,218.08 x 1,477.98 um core, 1.5007:1 | place-2 |
 | Utilization | 46% | 46.0% scan netlist, 47% placed | place-2 |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5, Metal1 for pin access | route-2 |
 | Static IR drop | 3% per rail | not measured | |
-| Idle power | at most 18% of full load | 29.97% (estimate, placed netlist; open) | power-1 |
+| Idle power | at most 18% of full load | 14.64% (estimate, placed netlist, no clock tree; open until measured on the final netlist) | power-2 |
 | Size | about 32,000 cells | 59,492 logic cells (open) | synth-1 |
 
 Runs are recorded in [runs/runs.rst](runs/runs.rst). Figures of bench,
-coverage and mutants are from `make mutants` at commit 683a6fc: coverage
+coverage and mutants are from `make mutants` at commit 34307e2: coverage
 100% of lines and 99.7% of branches, mutants 26 of 30 and 14 of 20 caught.
 
 ## Tools
