@@ -1,8 +1,5 @@
 module tsp_channel #(
-  // CHANNEL names the instance and does not change the logic
-  /* verilator lint_off UNUSEDPARAM */
   parameter int CHANNEL = 0
-  /* verilator lint_on UNUSEDPARAM */
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -24,6 +21,7 @@ module tsp_channel #(
 );
 
   localparam int FRONT_END_LATENCY = 3;
+  localparam int BASELINE_PERIOD = 16;
 
   // bit 1 is set in the states whose sample is accumulated in the next cycle, so it
   // also serves as the enable flop of the accumulator clock gate
@@ -40,8 +38,13 @@ module tsp_channel #(
 
   logic [11:0] sample;
   logic [17:0] baseline_sum;
+  logic baseline_step;
+  logic baseline_clk;
+  logic [11:0] step_sample;
   logic [11:0] baseline;
-  logic signed [12:0] pulse_height;
+  logic [12:0] low_level;
+  logic [12:0] high_level;
+  logic [11:0] held_sample;
   logic signed [12:0] height;
   logic above_low;
   logic within_high;
@@ -73,16 +76,42 @@ module tsp_channel #(
     sample <= adc_sample;
   end
 
+  // The thresholds are added to the baseline and compared with the raw sample, so only the
+  // comparators follow the sample noise at idle.
   assign baseline = baseline_sum[17:6];
-  assign pulse_height = $signed({1'b0, sample}) - $signed({1'b0, baseline});
-  assign above_low = pulse_height > $signed({1'b0, low_threshold});
-  assign within_high = pulse_height <= $signed({1'b0, high_threshold});
+  assign low_level = 13'(baseline) + 13'(low_threshold);
+  assign high_level = 13'(baseline) + 13'(high_threshold);
+  assign above_low = 13'(sample) > low_level;
+  assign within_high = 13'(sample) <= high_level;
 
-  always_ff @(posedge clk) begin
+  // baseline steps
+  // The sample of coarse time k sits in the sample register while the time base reads k + 1, so the
+  // enable is set one cycle after the time base matches the channel's phase. Phases differ by
+  // channel, which also keeps synthesis from merging the enable flops of their gates.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      baseline_step <= 1'b0;
+    end else begin
+      baseline_step <= now[3:0] == 4'(CHANNEL % BASELINE_PERIOD);
+    end
+  end
+
+  tsp_clock_gate u_baseline_gate (
+    .clk       (clk),
+    .enable    (baseline_step),
+    .scan_en   (scan_en),
+    .gated_clk (baseline_clk)
+  );
+
+  // The adder sees the baseline instead of the sample between steps, so it holds still while
+  // its register is gated.
+  assign step_sample = baseline_step ? sample : baseline;
+
+  always_ff @(posedge baseline_clk) begin
     if (!enable) begin
       baseline_sum <= {sample, 6'd0};
     end else if (state == IDLE && !above_low) begin
-      baseline_sum <= baseline_sum + 18'(sample) - 18'(baseline);
+      baseline_sum <= baseline_sum + 18'(step_sample) - 18'(baseline);
     end
   end
 
@@ -116,11 +145,15 @@ module tsp_channel #(
     end
   end
 
+  // The baseline holds from the cycle that keeps a sample until that sample is used, so the height
+  // is taken after the register and the subtractor stays still at idle.
   always_ff @(posedge clk) begin
     if (state_next[1]) begin
-      height <= pulse_height;
+      held_sample <= sample;
     end
   end
+
+  assign height = $signed({1'b0, held_sample}) - $signed({1'b0, baseline});
 
   // accumulators, one sample behind the state
   tsp_clock_gate u_clock_gate (
