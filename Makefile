@@ -90,7 +90,7 @@ $(FLOW_DIR)/4_pdn.odb: $(FLOW_DIR)/4_pdn.sha256
 place: $(FLOW_DIR)/5_place.odb $(REPORT_DIR)/5_place/timing.txt
 
 $(FLOW_DIR)/5_place.sha256: $(FLOW_DIR)/4_pdn.odb constraints/clocks.tcl constraints/func.sdc \
-  flow/settings.tcl flow/wire_rc.tcl flow/place.tcl
+  flow/settings.tcl flow/wire_rc.tcl flow/fanout_tree.tcl flow/place.tcl
 $(FLOW_DIR)/5_place.odb: $(FLOW_DIR)/5_place.sha256
 	@mkdir -p $(LOG_DIR)
 	QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) -log $(LOG_DIR)/5_place.log flow/place.tcl > /dev/null
@@ -151,7 +151,7 @@ ci: test place check-floorplan early
 chains: $(FLOW_DIR)/6_chains.odb $(REPORT_DIR)/6_chains/timing.txt
 
 $(FLOW_DIR)/6_chains.sha256: $(FLOW_DIR)/5_place.odb constraints/clocks.tcl constraints/shift.sdc \
-  flow/settings.tcl flow/wire_rc.tcl flow/chains.tcl
+  flow/settings.tcl flow/wire_rc.tcl flow/fanout_tree.tcl flow/chains.tcl
 $(FLOW_DIR)/6_chains.odb: $(FLOW_DIR)/6_chains.sha256
 	@mkdir -p $(LOG_DIR)
 	$(OPENROAD_RUN) -log $(LOG_DIR)/6_chains.log flow/chains.tcl > /dev/null

@@ -166,8 +166,11 @@ foreach chain $chains {
 close $report
 
 # electrical repair
-# scan_en now reaches every flop, and the last flop of a chain may sit far from its scan_out pin.
-# Both get their buffers here, where the shift SDC leaves scan_en free.
+# scan_en now reaches every flop and gets its tree, and the last flop of a chain may sit far from its
+# scan_out pin. Both get their buffers here, where the shift SDC leaves scan_en free.
+source flow/fanout_tree.tcl
+build_fanout_trees chains $tree_fanout_threshold $tree_leaf_buffer $tree_branch_buffer $tree_max_fanout \
+  $tree_control_pins
 estimate_parasitics -placement
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 

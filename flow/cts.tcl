@@ -166,6 +166,14 @@ estimate_parasitics -placement
 
 # timing repair
 repair_timing -setup -setup_margin $cts_setup_margin
+
+# A hold delay on an input port's own net would delay every path from that port, so the port nets
+# are kept as they are and hold is repaired behind the input buffers.
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] eq "INPUT" && [$bterm getName] ni {clk pclk}} {
+    [$bterm getNet] setDoNotTouch 1
+  }
+}
 repair_timing -hold -hold_margin $cts_hold_margin
 
 # In shift mode the clock gates are open and every scan input is a short path from the flop before
@@ -177,6 +185,9 @@ repair_timing -hold -hold_margin $cts_hold_margin
 
 source constraints/func.sdc
 estimate_parasitics -placement
+foreach bterm [$block getBTerms] {
+  [$bterm getNet] setDoNotTouch 0
+}
 
 # legalization
 detailed_placement

@@ -46,6 +46,28 @@ foreach {layer adjustment} $route_layer_adjustments {
 }
 global_route -start_incremental
 
+# hold buffers on failing setup paths
+# Hold repair before routing judged on estimates and put delay cells on shared nets, such as the link's
+# ready input, that setup cannot afford once extracted. Those on a path that fails setup are removed,
+# and hold is repaired again below on the extracted parasitics.
+set removed_nets {}
+set removed_buffers {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match hold* $name] && [get_property [get_pins $name/X] slack_max] < 0} {
+    lappend removed_buffers $name
+    foreach iterm [$inst getITerms] {
+      if {([$iterm isInputSignal] || [$iterm isOutputSignal]) && [$iterm getNet] ne "NULL"} {
+        lappend removed_nets [[$iterm getNet] getName]
+      }
+    }
+  }
+}
+if {[llength $removed_buffers] > 0} {
+  remove_buffers {*}$removed_buffers
+}
+puts "eco: [llength $removed_buffers] hold buffers removed from failing setup paths"
+
 # clock pin slew
 # A register far from the rest of its cluster sees a slow edge through the wire alone. Such a pin gets a
 # buffer half way along that wire, so that its edge meets the sign-off limit at the typical corner.
@@ -76,6 +98,14 @@ puts "eco: [llength $slow_pins] clock pins over $eco_clock_pin_slew ns at the sl
 # repair
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin
+
+# A hold delay on an input port's own net would delay every path from that port, so the port nets
+# are kept as they are and hold is repaired behind the input buffers.
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] eq "INPUT" && [$bterm getName] ni {clk pclk}} {
+    [$bterm getNet] setDoNotTouch 1
+  }
+}
 repair_timing -hold -hold_margin $eco_hold_margin
 
 # In shift mode the clock gates are open and every scan input is a short path from the flop before
@@ -84,6 +114,10 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 source constraints/shift.sdc
 repair_timing -hold -hold_margin $eco_hold_margin
 source constraints/func.sdc
+repair_timing -setup -setup_margin $eco_setup_margin
+foreach bterm [$block getBTerms] {
+  [$bterm getNet] setDoNotTouch 0
+}
 
 # legalization
 # Only new and resized cells may move, so the untouched cells are locked while the placer runs.
@@ -116,6 +150,12 @@ foreach inst [$block getInsts] {
         dict set changed_nets [$net getName] $net
       }
     }
+  }
+}
+foreach name $removed_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    dict set changed_nets $name $net
   }
 }
 dict for {name net} $changed_nets {

@@ -25,6 +25,9 @@ global_placement -density $place_density -pad_left $place_padding -pad_right $pl
 # electrical repair
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+source flow/fanout_tree.tcl
+build_fanout_trees place $tree_fanout_threshold $tree_leaf_buffer $tree_branch_buffer $tree_max_fanout \
+  $tree_control_pins
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 
 # timing repair
