@@ -61,12 +61,12 @@ set scan_core_balance 0.10
 set scan_chain_end_excluded {*.stage1_reg}
 
 # floorplan
-# The core is 4,621 sites by 391 rows, so the scan-inserted cells (1,036,772 um2) and the macros
-# (471,699 um2) fill 46% of it at 1.5:1. The margins hold the ring and are whole sites and rows, which
-# keeps the core corner on the Metal2 and Metal1 tracks.
+# The outline is fixed at RTL freeze. The core is 4,701 sites by 398 rows, so the scan-inserted cells
+# (1,089,525 um2) and the macros (471,699 um2) fill 46% of it at 1.5:1. The margins hold the ring and
+# are whole sites and rows, which keeps the core corner on the Metal2 and Metal1 tracks.
 set place_site CoreSite
-set core_width 2218.08
-set core_height 1477.98
+set core_width 2256.48
+set core_height 1504.44
 set core_margin {25.44 26.46}
 
 set bank_macro RM_IHPSG13_1P_256x64_c2_bm_bist
@@ -123,6 +123,13 @@ set place_setup_margin 0.0
 # are repaired with a margin in percent.
 set repair_slew_margin 20
 set repair_cap_margin 20
+# Repair split the core reset into a chain of buffers nine deep, with edges of 1 ns after routing. The
+# reset and scan enable nets get balanced trees before repair instead.
+set tree_fanout_threshold 32
+set tree_control_pins {RESET_B SCE}
+set tree_max_fanout 8
+set tree_leaf_buffer sg13g2_buf_4
+set tree_branch_buffer sg13g2_buf_8
 set place_image_resolution 2.0
 
 # clock tree
