@@ -106,6 +106,8 @@ check-floorplan: $(FLOW_DIR)/5_place.odb
 
 SIGNOFF_CONFIG = signoff/sinu_tsp.toml
 SIGNOFF_JOBS ?= 4
+# The release run adds --record, which renews runs/signoff.csv.
+SIGNOFF_ARGS ?=
 SIM_DIR = build/sim
 SRAM_VERILOG = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 SIM_MODELS = $(SRAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
@@ -261,7 +263,7 @@ power: $(FLOW_DIR)/5_place.odb
 
 signoff: finish views signoff/power_sources.toml
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/sinu_tsp || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/sinu_tsp || status=1; \
 	$(MAKE) signoff-checks || status=1; \
 	exit $$status
 
