@@ -73,6 +73,19 @@ foreach entry $gates {
   $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $gate setPlacementStatus PLACED
 
+  # An enable flop that also drives logic far away may reach its gate through repair buffers, which
+  # are removed so that the flop drives the gate directly. Repair buffers the far branch again.
+  set enable_buffers {}
+  set net [[$gate findITerm GATE] getNet]
+  while {[set driver [$net getFirstOutput]] ne "NULL" &&
+         [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    lappend enable_buffers [[$driver getInst] getName]
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  if {[llength $enable_buffers] > 0} {
+    remove_buffers {*}$enable_buffers
+  }
+
   foreach iterm [[[$gate findITerm GATE] getNet] getITerms] {
     set driver [$iterm getInst]
     if {[$iterm isOutputSignal] && [dict exists $registers [string map {\\ {}} [$driver getName]]]} {
