@@ -8,25 +8,27 @@ interface document.
 Views
 -----
 
-The Makefile builds the hand-off views from the routed database: the GDS,
-a LEF abstract, Liberty timing models at the slow (1.08 V, 125 C) and fast
-(1.32 V, -40 C) corners, the gate-level netlist, the SPEF and the SDC of each
-mode. Each timing model is written in an OpenROAD session of its own, with
-one corner loaded, because a session with several corners gives the fast
-model the slow clock-to-output. The measured idle and full-load power come
-with the views. The views are not built yet, because the block is not
-routed.
+``make views`` builds the hand-off views from the final database into
+``build/views``: the GDS, a LEF abstract, Liberty timing models at the slow
+(1.08 V, 125 C) and fast (1.32 V, -40 C) corners, the gate-level netlist, the
+SPEF of the slow, typical and fast corners and the SDC of each mode. Each
+timing model is written in an OpenROAD session of its own, with one corner
+loaded, because a session with several corners gives the fast model the
+slow clock-to-output. The models are written without the SDC's driving
+cells, which the chip top supplies. The measured idle and full-load power
+come with the views (see the README for the run that measured them).
 
 Outline and pins
 ----------------
 
-The core is 2,218.08 x 1,477.98 um with a margin of about 25 um for the core
-ring. The ADC buses enter on the south edge, channel c's twelve bits under
-its own front-end column, channel 0 at the west. The readout link, APB,
-clocks and resets sit on the north edge between the buffer SRAM stacks. The
-scan inputs, ``scan_en`` and ``test_mode`` are on the west edge and the scan
-outputs on the east edge. Signal pins are on Metal2 (north and south edges)
-and Metal3 (east and west edges).
+The die is 2,307.36 x 1,557.36 um (3,593,390 um2), fixed at RTL freeze, and
+the core 2,256.48 x 1,504.44 um inside a margin of about 25 um for the core
+ring. The ADC buses enter on the south edge, channel c's twelve bits under its
+own front-end column, channel 0 at the west. The readout link, APB, clocks and
+resets sit on the north edge between the buffer SRAM stacks. The scan inputs,
+``scan_en`` and ``test_mode`` are on the west edge and the scan outputs on the
+east edge. Signal pins are on Metal2 (north and south edges) and Metal3 (east
+and west edges).
 
 Power
 -----

@@ -503,13 +503,29 @@ the centre column below the north pins.
 
 The core is sized so that the standard cells of the scan-inserted netlist
 plus 471,699 um2 of macros (four 784.48 x 118.78 and two 416.64 x 118.78)
-fill 46% of it, and it is fixed at RTL freeze. With the present netlist
-(1,036,772 um2 of cells after scan replacement) that is
-(1,036,772 + 471,699) / 0.46 = 3,279,285 um2, or 2,217.9 x 1,478.6 um at
-1.5:1, rounded to whole sites and rows: 4,621 sites of 0.48 um by 391 rows
-of 3.78 um, 2,218.08 x 1,477.98 um (46.0%). The margins of 25.44 um and
-26.46 um around the core hold the ring, so the die is 2,268.96 x
-1,530.90 um.
+fill 46% of it. The outline was fixed at RTL freeze (commit 55d5e75) from the
+frozen RTL's scan-inserted netlist, which has 64,231 cells and 1,089,525 um2
+of standard cells:
+
+.. table:: Outline at RTL freeze
+
+   ==========================  ===========================================
+   Quantity                    Value
+   ==========================  ===========================================
+   cells and macros            1,089,525 + 471,699 = 1,561,225 um2
+   core area at 46%            1,561,225 / 0.46 = 3,393,966 um2
+   core at 1.5:1               2,256.3 x 1,504.2 um
+   sites and rows              4,701 sites of 0.48 um, 398 rows of 3.78 um
+   core                        2,256.48 x 1,504.44 um, 1.4999:1, 45.99%
+   margins for the core ring   25.44 um east and west, 26.46 um north and south
+   die                         2,307.36 x 1,557.36 um
+   die area                    3,593,390 um2
+   ==========================  ===========================================
+
+Sites and rows are rounded up, and the margins are whole sites and rows, so
+the core corner stays on the Metal2 and Metal1 tracks. The die area is a
+locked goal from RTL freeze on, and a later RTL change needs a reason from a
+report, a review or a failing test.
 
 The buffer banks sit flush with the north edge and the core's side edges,
 the lower bank of each stack 100 um below the upper one, and the walk SRAMs
@@ -534,3 +550,60 @@ stripes cross each SRAM's Metal4 supply pins (VDD!, VDDARRAY!, VSS!).
 TopMetal2 is left to the chip. Static drop stays within 3% per rail with the
 supply fed where the chip's TopMetal2 straps cross the block's TopMetal1
 straps.
+
+Clock trees
+-----------
+
+Each clock has one tree. The root gates, 52 on ``clk`` (the 16 channel
+accumulators and 16 baseline trackers, the two fitters and their walk
+tables, the sorter, the coincidence unit, the event buffer's banks, queue
+entries and write, read and record sides, the bridge's capture register and
+the register bus) and one on ``pclk``, are placed in rows of six just below
+their clock's pin, each with its enable flop against its west side, and held
+there while the trees are built. The tree builder then clusters the leaves in groups of
+at most eight registers within 60 um, because the kit's Liberty limits every
+pin to a fanout of eight, and puts root buffers at most 200 um apart. A
+buffer that the builder leaves with more than eight loads has its loads
+split, in order of position, among new buffers at the middle of each group.
+
+The clock reports of each stage give the earliest, mean and latest arrival at
+every register clock pin, per clock and corner, and the setup slack at every
+gate's enable at the slow corner. The skew figure of the timing tool covers
+the registers of timed paths only, so the spread of arrivals is the figure
+to read. The SDC sets no clock-path transition limit, so clock slew is judged
+by the sign-off's limit at the register clock pins.
+
+Reset and scan enable
+---------------------
+
+The synchronized core reset and ``scan_en`` each reach thousands of pins. Both
+get balanced buffer trees before electrical repair, built from the loads
+upward: each level halves the set of loads along its longer side until a
+group holds at most eight pins, and puts a buffer at the group's centre.
+``sg13g2_buf_4`` drives the leaves and ``sg13g2_buf_8`` the levels above.
+The core reset reaches its flops in three levels. Logic nets keep the
+timing-driven buffering of placement and repair, because a balanced tree
+would put the critical loads behind as many buffers as the rest.
+
+Timing closure
+--------------
+
+The design is hardened flat, so the block is timed as one netlist and no
+hierarchical or flat-across-boundary timing run is needed. Setup is
+repaired at the slow corner and hold at the slow and fast corners, in
+``func`` and again in ``shift`` with the clock gates open. Hold repair does
+not buffer an input port's own net, because a delay there would be added
+to every path from the port.
+
+Estimates before routing and the extraction after it use the same per-layer
+resistance and capacitance as the sign-off: every cut layer gets its via
+resistance (20 ohms for Via1 to Via4, 4 and 2.2 ohms for the TopVias, 22 for
+contacts), and the extracted capacitance is scaled by 1.12 at the slow
+corner and 0.88 at the fast corner, since the rule deck is nominal. Slew and
+load are repaired with a 20% margin.
+
+The routed design then passes through an engineering-change stage on its
+extracted parasitics: clock pins with an edge over 160 ps at the slow corner
+get a buffer halfway along their wire, hold buffers on a failing setup path
+are removed, design rules, setup and hold are repaired, and only the new and
+resized cells are legalized and their nets routed again.

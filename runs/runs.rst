@@ -99,3 +99,21 @@ not meaningful and is given only for completeness.
      - n/a
      - n/a
      - idle 14.64% of full load; 1,089,533 in the scan netlist
+   * - route-3
+     - aee154c
+     - GDS with sign-off extraction and the ECO stage
+     - -0.36
+     - -3.38
+     - -0.04 (fast)
+     - 0
+     - 0
+     - 1,717,775
+   * - trees-1
+     - aee154c with the tree script
+     - placement and chains, reset and scan enable trees
+     - +0.20
+     - 0.00
+     - n/a
+     - n/a
+     - n/a
+     - 1,560,849 (placement)
