@@ -39,6 +39,7 @@ module tsp_channel #(
   logic [11:0] sample;
   logic [17:0] baseline_sum;
   logic baseline_step;
+  logic baseline_select;
   logic baseline_clk;
   logic [11:0] step_sample;
   logic [11:0] baseline;
@@ -104,8 +105,14 @@ module tsp_channel #(
   );
 
   // The adder sees the baseline instead of the sample between steps, so it holds still while
-  // its register is gated.
-  assign step_sample = baseline_step ? sample : baseline;
+  // its register is gated. The enable flop sits beside its gate near the clock root, so the
+  // select comes from a copy inside the channel. The copy has no reset, which keeps synthesis
+  // from merging the two.
+  always_ff @(posedge clk) begin
+    baseline_select <= now[3:0] == 4'(CHANNEL % BASELINE_PERIOD);
+  end
+
+  assign step_sample = baseline_select ? sample : baseline;
 
   always_ff @(posedge baseline_clk) begin
     if (!enable) begin
