@@ -99,10 +99,12 @@ puts "eco: [llength $slow_pins] clock pins over $eco_clock_pin_slew ns at the sl
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin
 
-# A hold delay on an input port's own net would delay every path from that port, so the port nets
-# are kept as they are and hold is repaired behind the input buffers.
+# A hold delay on an input port's own net would delay every path from that port, so the nets from
+# ports to their input buffers are kept as they are and hold is repaired behind the buffers. Ports
+# without an input buffer, such as the scan inputs, are repaired on their own nets.
 foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] eq "INPUT" && [$bterm getName] ni {clk pclk}} {
+  set loads [lmap iterm [[$bterm getNet] getITerms] {[$iterm getInst] getName}]
+  if {[$bterm getIoType] eq "INPUT" && [llength $loads] == 1 && [string match input* [lindex $loads 0]]} {
     [$bterm getNet] setDoNotTouch 1
   }
 }

@@ -169,7 +169,8 @@ set droute_antenna_rounds 2
 # engineering change
 # The routed design is repaired on extracted parasitics, so hold gets its margin at every corner and the
 # long nets that only routing shows get buffers.
-set eco_setup_margin 0.05
+# A margin of 0.05 ns left -0.01 ns after rerouting in the first release run.
+set eco_setup_margin 0.1
 # The sign-off limits clock pin slew to 150 ps at the typical corner, about 200 ps at the slow one.
 set eco_clock_pin_slew 0.16
 set eco_hold_margin 0.05
