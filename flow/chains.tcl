@@ -168,6 +168,36 @@ close $report
 # electrical repair
 # scan_en now reaches every flop and gets its tree, and the last flop of a chain may sit far from its
 # scan_out pin. Both get their buffers here, where the shift SDC leaves scan_en free.
+# port buffers
+# The chains reach their ports only now, so the scan ports get the buffers that the other ports got
+# at placement, and test_mode, which buffer_ports passed over under case analysis, gets one too.
+set port_buffer [[ord::get_db] findMaster $port_buffer_cell]
+set port_index 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![string match scan_in* $name] && ![string match scan_out* $name] && $name ne "test_mode"} {
+    continue
+  }
+  set net [$bterm getNet]
+  set port_net [odb::dbNet_create $block port_net_$port_index]
+  set buffer [odb::dbInst_create $block $port_buffer port_buffer_$port_index]
+  $bterm disconnect
+  $bterm connect $port_net
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm X] connect $net
+  } else {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $port_net
+  }
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  $buffer setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] \
+    [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
+  incr port_index
+}
+puts "port buffers: $port_index"
+
 source flow/fanout_tree.tcl
 build_fanout_trees chains $tree_fanout_threshold $tree_leaf_buffer $tree_branch_buffer $tree_max_fanout \
   $tree_control_pins

@@ -97,6 +97,25 @@ puts "eco: [llength $slow_pins] clock pins over $eco_clock_pin_slew ns at the sl
 
 # repair
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+
+# loads that repair leaves
+# Repair buffers neither clock nets nor macro outputs, so a root clock gate or an SRAM output that
+# still drives more than its limit gets a buffer against its pin, which then drives the wire.
+with_output_to_variable load_report {report_check_types -max_capacitance -violators}
+set load_index 0
+foreach line [split $load_report "\n"] {
+  if {[regexp {^(\S+/\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+    set pin [get_pins $pin_name]
+    set iterm [[sta::sta_to_db_inst [$pin instance]] findITerm [get_property $pin lib_pin_name]]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    insert_buffer -buffer_cell $cts_root_buffer -net [get_nets -of_objects $pin] \
+      -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]] \
+      -buffer_name load_buffer_$load_index -net_name load_net_$load_index
+    incr load_index
+  }
+}
+puts "eco: $load_index drivers over their load limit buffered"
+
 repair_timing -setup -setup_margin $eco_setup_margin
 
 # A hold delay on an input port's own net would delay every path from that port, so the nets from

@@ -126,6 +126,7 @@ set repair_cap_margin 20
 # Repair split the core reset into a chain of buffers nine deep, with edges of 1 ns after routing. The
 # reset and scan enable nets get balanced trees before repair instead.
 set tree_fanout_threshold 32
+set port_buffer_cell sg13g2_buf_2
 set tree_control_pins {RESET_B SCE}
 set tree_max_fanout 8
 set tree_leaf_buffer sg13g2_buf_4
