@@ -274,6 +274,7 @@ signoff-checks: finish
 	$(PYTHON_EXE) scripts/reset_xcheck.py || status=1; \
 	$(PYTHON_EXE) scripts/power_ratio.py $(FLOW_DIR)/10_final.odb --spef $(FLOW_DIR)/9_eco.typical.spef \
 	  --work build/power_final --threads $(THREADS) || status=1; \
-	$(PYTHON_EXE) scripts/check_floorplan.py $(FLOW_DIR)/10_final.def --chains || status=1; \
+	$(PYTHON_EXE) scripts/check_floorplan.py $(FLOW_DIR)/10_final.def --final \
+	  --chains $(REPORT_DIR)/6_chains/chains.txt || status=1; \
 	$(MAKE) bench-quiet || status=1; \
 	exit $$status

@@ -20,6 +20,10 @@ SUPPLY_PIN_LAYER = "TopMetal1"
 CHIP_LAYERS = ["TopMetal2"]
 SCAN_CHAINS = 8
 SCAN_CORE_CHAINS = 7
+SCAN_BALANCE = 0.10
+FILL_MASTER = re.compile(r"^sg13g2_(fill|decap)_")
+# DEF coordinates are whole database units, so edges that touch may differ by rounding
+EDGE_TOLERANCE = 1e-6
 CHANNELS = 16
 ADC_BITS = 12
 
@@ -46,7 +50,7 @@ PLAN_PIN_EDGE = {"upper": "south", "lower": "north", "walk": "south"}
 SETTINGS_NAMES = [
     "tech_lef", "stdcell_lef", "macro_lefs", "bank_macro", "walk_macro", "macro_side_halo",
     "macro_pin_halo", "signal_layers", "pin_layer_vertical", "pin_layer_horizontal",
-    "scan_chain_count", "scan_core_chains", "scan_apb_chain",
+    "scan_chain_count", "scan_core_chains", "scan_apb_chain", "scan_chain_end_excluded",
 ]
 
 
@@ -211,14 +215,40 @@ def pin_edge(component, master):
 
 
 def overlaps(a, b):
-    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+    return (a[0] < b[2] - EDGE_TOLERANCE and b[0] < a[2] - EDGE_TOLERANCE
+            and a[1] < b[3] - EDGE_TOLERANCE and b[1] < a[3] - EDGE_TOLERANCE)
+
+
+def check_chains(report, path, settings):
+    chains = []
+    for line in path.read_text().splitlines()[1:]:
+        fields = line.split(None, 4)
+        if len(fields) != 5 or not fields[0].isdigit() or not fields[2].isdigit():
+            sys.exit(f"check_floorplan: unreadable line in {path}: {line!r}")
+        last = fields[4].split(", ")[-1]
+        chains.append({"index": int(fields[0]), "clock": fields[1], "length": int(fields[2]), "last": last})
+    core = [c for c in chains if c["clock"] == "clk"]
+    apb = [c for c in chains if c["clock"] == "pclk"]
+    report.check(len(chains) == SCAN_CHAINS and len(core) == SCAN_CORE_CHAINS and len(apb) == 1,
+                 "scan chains", f"{len(core)} on clk and {len(apb)} on pclk, plan {SCAN_CORE_CHAINS} and 1")
+    lengths = [c["length"] for c in core]
+    spread = (max(lengths) - min(lengths)) / min(lengths) if lengths and min(lengths) else 1.0
+    report.check(spread <= SCAN_BALANCE, "scan balance",
+                 f"clk chains of {min(lengths, default=0)} to {max(lengths, default=0)} flops, "
+                 f"{spread:.1%} apart, plan within {SCAN_BALANCE:.0%}")
+    excluded = [re.escape(p).replace(r"\*", ".*") for p in tcl_list(settings["scan_chain_end_excluded"])]
+    wrong = [c["last"] for c in chains if any(re.fullmatch(p, c["last"]) for p in excluded)]
+    report.check(not wrong, "scan chain ends", "no chain ends on a synchronizer's first stage"
+                 if not wrong else f"{', '.join(wrong)} end a chain")
 
 
 def main():
     parser = argparse.ArgumentParser(description="Hold a placed DEF and the flow settings to the floorplan targets.")
     parser.add_argument("def_file")
     parser.add_argument("--settings", default="flow/settings.tcl")
-    parser.add_argument("--chains", action="store_true", help="require stitched scan chains in the DEF")
+    parser.add_argument("--chains", help="the flow's chain report, whose chains are then held to the plan")
+    parser.add_argument("--final", action="store_true",
+                        help="a final layout, whose utilization is reported but not judged")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -247,13 +277,17 @@ def main():
         sys.exit(f"check_floorplan: no LEF view of {', '.join(unknown[:5])}")
     unplaced = [c["name"] for c in design["components"] if c["x"] is None]
     report.check(not unplaced, "placement", f"{len(unplaced)} of {len(design['components'])} instances unplaced")
-    placed = [c for c in design["components"] if c["x"] is not None]
+    placed = [c for c in design["components"] if c["x"] is not None and not FILL_MASTER.match(c["master"])]
 
     area = sum(masters[c["master"]]["width"] * masters[c["master"]]["height"] for c in placed)
     utilization = area / (core_width * core_height)
-    report.check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE, "utilization",
-                 f"{utilization:.1%} of the core (cells and macros), target {UTILIZATION:.0%} "
-                 f"+/- {UTILIZATION_TOLERANCE:.0%}")
+    if args.final:
+        report.skip("utilization", f"{utilization:.1%} of the core (cells and macros, no fill); the "
+                    f"target of {UTILIZATION:.0%} is the starting utilization, judged on the placed design")
+    else:
+        report.check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE, "utilization",
+                     f"{utilization:.1%} of the core (cells and macros), target {UTILIZATION:.0%} "
+                     f"+/- {UTILIZATION_TOLERANCE:.0%}")
 
     # macros
     macros = [c for c in placed if masters[c["master"]]["block"]]
@@ -395,12 +429,10 @@ def main():
                  and settings["scan_apb_chain"] not in tcl_list(settings["scan_core_chains"]),
                  "scan plan", f"{settings['scan_chain_count']} chains, {core_chains} on clk, "
                  f"chain {settings['scan_apb_chain']} on pclk")
-    if design["chains"] is not None:
-        report.check(design["chains"] == SCAN_CHAINS, "scan chains", f"{design['chains']} in the DEF")
-    elif args.chains:
-        report.check(False, "scan chains", "the DEF holds no stitched chain")
+    if args.chains:
+        check_chains(report, Path(args.chains), settings)
     else:
-        report.skip("scan chains", "not stitched in this DEF")
+        report.skip("scan chains", "no chain report given, the chains are stitched after placement")
 
     print(f"check_floorplan: {report.checks} checks, {report.failures} failed")
     return 1 if report.failures else 0

@@ -466,7 +466,8 @@ def main():
         for unit in sorted(units[0], key=lambda key: -units[1].get(key, 0.0)):
             print(f"{unit:<18}{units[0][unit]:>10.3f}{units[1].get(unit, 0.0):>10.3f}")
     print(f"estimate: register, clock gate and macro outputs take RTL activity by name, combinational "
-          f"nets take propagated activity, {arguments.corner} corner, placement parasitics")
+          f"nets take propagated activity, {arguments.corner} corner, "
+          f"{'extracted parasitics from ' + arguments.spef if arguments.spef else 'placement parasitics'}")
     if ratio is not None:
         print(f"FIGURE idle_power_ratio_pct {ratio:.2f}")
     print(f"run time {time.time() - started:.0f} s")

@@ -8,10 +8,10 @@ ROOT = Path(__file__).resolve().parents[1]
 CASES = ROOT / "tests" / "cases" / "floorplan"
 
 
-def check(def_name):
+def check(def_name, *options):
     return subprocess.run(
         [sys.executable, str(ROOT / "scripts" / "check_floorplan.py"),
-         "--settings", str(CASES / "settings.tcl"), str(CASES / def_name)],
+         "--settings", str(CASES / "settings.tcl"), str(CASES / def_name), *options],
         capture_output=True, text=True, cwd=ROOT)
 
 
@@ -39,3 +39,25 @@ def test_missing_settings_stop_the_check(tmp_path):
          str(CASES / "good.def")], capture_output=True, text=True, cwd=ROOT)
     assert result.returncode == 1
     assert "does not set" in result.stderr
+
+
+def test_chain_report_passes():
+    result = check("good.def", "--chains", str(CASES / "chains.txt"))
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "ok   scan balance" in result.stdout
+
+
+@pytest.mark.parametrize("report, message", [
+    ("chains_unbalanced.txt", "FAIL scan balance: clk chains of 1269 to 1500 flops"),
+    ("chains_first_stage.txt", "FAIL scan chain ends: u_apb_reset.stage1_reg end a chain"),
+])
+def test_broken_chains_fail(report, message):
+    result = check("good.def", "--chains", str(CASES / report))
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert message in result.stdout
+
+
+def test_final_layout_reports_utilization_only():
+    result = check("good.def", "--final")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "skip utilization" in result.stdout

@@ -14,3 +14,4 @@ set pin_layer_horizontal Metal3
 set scan_chain_count 8
 set scan_core_chains {0 1 2 3 4 5 6}
 set scan_apb_chain 7
+set scan_chain_end_excluded {*.stage1_reg}
