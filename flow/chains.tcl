@@ -178,17 +178,22 @@ foreach bterm [$block getBTerms] {
   if {![string match scan_in* $name] && ![string match scan_out* $name] && $name ne "test_mode"} {
     continue
   }
+  # An input's loads move to the new net, because the netlist names the port's net after the port.
   set net [$bterm getNet]
-  set port_net [odb::dbNet_create $block port_net_$port_index]
+  set new_net [odb::dbNet_create $block port_net_$port_index]
   set buffer [odb::dbInst_create $block $port_buffer port_buffer_$port_index]
-  $bterm disconnect
-  $bterm connect $port_net
   if {[$bterm getIoType] eq "INPUT"} {
-    [$buffer findITerm A] connect $port_net
-    [$buffer findITerm X] connect $net
-  } else {
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $new_net
+    }
     [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $port_net
+    [$buffer findITerm X] connect $new_net
+  } else {
+    $bterm disconnect
+    $bterm connect $new_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $new_net
   }
   set pin_box [[lindex [$bterm getBPins] 0] getBBox]
   $buffer setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] \

@@ -99,19 +99,40 @@ puts "eco: [llength $slow_pins] clock pins over $eco_clock_pin_slew ns at the sl
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 
 # loads that repair leaves
-# Repair buffers neither clock nets nor macro outputs, so a root clock gate or an SRAM output that
-# still drives more than its limit gets a buffer against its pin, which then drives the wire.
-with_output_to_variable load_report {report_check_types -max_capacitance -violators}
+# Repair buffers neither clock nets nor macro outputs. A root clock gate or an SRAM output whose load
+# comes within the margin of its limit gets a buffer against its pin, which then drives the wire.
 set load_index 0
-foreach line [split $load_report "\n"] {
-  if {[regexp {^(\S+/\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
-    set pin [get_pins $pin_name]
-    set iterm [[sta::sta_to_db_inst [$pin instance]] findITerm [get_property $pin lib_pin_name]]
-    lassign [$iterm getAvgXY] found pin_x pin_y
-    insert_buffer -buffer_cell $cts_root_buffer -net [get_nets -of_objects $pin] \
-      -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]] \
-      -buffer_name load_buffer_$load_index -net_name load_net_$load_index
-    incr load_index
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne $clock_gate_cell} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set limit ""
+    foreach {pattern value} $eco_load_limits {
+      if {[string match $pattern [[$iterm getMTerm] getName]]} {
+        set limit $value
+      }
+    }
+    if {$limit eq ""} {
+      continue
+    }
+    set net [get_nets [[$iterm getNet] getName]]
+    sta::redirect_string_begin
+    report_net -digits 4 [get_full_name $net]
+    set net_report [sta::redirect_string_end]
+    if {![regexp {Total capacitance: *[0-9.]+-([0-9.]+)} $net_report -> load]} {
+      error "no load in the report of [[$iterm getNet] getName]"
+    }
+    if {$load > $limit * (1.0 - $repair_cap_margin / 100.0)} {
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      insert_buffer -buffer_cell $cts_root_buffer -net $net \
+        -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]] \
+        -buffer_name load_buffer_$load_index -net_name load_net_$load_index
+      incr load_index
+    }
   }
 }
 puts "eco: $load_index drivers over their load limit buffered"

@@ -175,6 +175,8 @@ set eco_setup_margin 0.1
 # The sign-off limits clock pin slew to 150 ps at the typical corner, about 200 ps at the slow one.
 set eco_clock_pin_slew 0.16
 set eco_hold_margin 0.05
+# Load limits in pF of the pins that repair leaves alone: the SRAM outputs and the clock gates' outputs.
+set eco_load_limits {A_DOUT* 0.064 GCLK 0.3}
 
 # extraction
 # The technology LEF gives a cut resistance for Via1 alone, and the rule deck is nominal. Every cut layer
