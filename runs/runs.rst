@@ -117,3 +117,30 @@ not meaningful and is given only for completeness.
      - n/a
      - n/a
      - 1,560,849 (placement)
+   * - signoff-3
+     - 3183297
+     - release run 1 of the frozen RTL, whole sign-off
+     - -0.011
+     - -0.011
+     - -0.020 (fast)
+     - 0
+     - 0
+     - 1,789,824
+   * - release run 2
+     - 37a64b7
+     - stopped at global route for run 3
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - signoff-4
+     - aa0bc38
+     - release run 3, stopped in the sign-off after the timing groups
+     - +0.06
+     - 0.00
+     - +0.01 (fast)
+     - 0
+     - 0
+     - 1,793,049
