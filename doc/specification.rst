@@ -432,7 +432,10 @@ sample and held-sample registers, threshold comparisons and channel states,
 the time base, the idle state of the register bus and the gate enable flops
 run on the free clock. Each gate's enable is a single flop, computed one
 cycle ahead and placed beside its gate, because the gate's clock arrives
-early and the enable is launched from a late leaf clock. The event buffer's
+early and the enable is launched from a late leaf clock. Logic of the unit
+that needs the same signal takes it from a copy of the flop inside the unit,
+as the baseline adder's select does, because the enable flop itself sits
+near the clock root. The event buffer's
 record register is the exception: a record gives no notice a cycle ahead, so
 its gate opens from ``record_valid``, which is itself a flop in the
 coincidence unit.
@@ -525,7 +528,11 @@ of standard cells:
 Sites and rows are rounded up, and the margins are whole sites and rows, so
 the core corner stays on the Metal2 and Metal1 tracks. The die area is a
 locked goal from RTL freeze on, and a later RTL change needs a reason from a
-report, a review or a failing test.
+report, a review or a failing test. One change has followed the freeze: the
+copy of each baseline gate's enable flop for the adder select (commit
+9981683), because the global-route report of the first release run showed a
+setup miss of 0.137 ns on the wire from the enable flop at the clock root to
+its channel. It adds 16 flops and leaves the outline as it is.
 
 The buffer banks sit flush with the north edge and the core's side edges,
 the lower bank of each stack 100 um below the upper one, and the walk SRAMs
