@@ -612,5 +612,7 @@ load are repaired with a 20% margin.
 The routed design then passes through an engineering-change stage on its
 extracted parasitics: clock pins with an edge over 160 ps at the slow corner
 get a buffer halfway along their wire, hold buffers on a failing setup path
-are removed, design rules, setup and hold are repaired, and only the new and
-resized cells are legalized and their nets routed again.
+are removed, design rules are repaired, every SRAM output and clock gate
+output whose load is within 20% of its limit gets a buffer against its pin
+(repair leaves both alone), setup and hold are repaired, and only the new
+and resized cells are legalized and their nets routed again.

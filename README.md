@@ -10,45 +10,54 @@ and an APB3 configuration port on its own clock.
 
 ![routed layout](runs/route.png)
 
-The picture is the routed design of run route-2: the four event-buffer banks
-in the north corners, the walk SRAMs below them, and the front ends above the
-ADC pins on the south edge.
+The picture is the routed design of release run 4 (signoff-5): the four
+event-buffer banks in the north corners, the walk SRAMs below them, the
+clock gates in rows under the north pins, and the front ends above the ADC
+pins on the south edge.
 
 ## Status
 
-The design is not signed off, and the RTL is not frozen. The RTL, reference
-model and testbench are complete, and the full bench set, coverage and
-mutants pass. The flow reaches a routed GDS with no overflow and no router
-or antenna violation (route-2). A sign-off run of its layout and timing
-groups (signoff-1) passed placement, macros, grid, routing, antennas,
-corners, parasitics, SDC, constraints and exceptions, and failed on setup
-and hold slack, clock-pin slew and electrical limits. The idle-power target
-is met on the placed netlist but not yet measured with a clock tree, and
-gate-level simulation, equivalence, crossings, power, IR drop, DRC and LVS
-have not been run on the routed design. Open items stand
-in `signoff/pending`.
+The RTL is frozen at commit 55d5e75, and the outline is fixed from its
+scan-inserted netlist: a die of 2,307.36 x 1,557.36 um (3,593,390 um2), the
+arithmetic in the specification's Floorplan section. One RTL change has
+followed, with the report that called for it (commit 9981683).
+
+The design is not signed off. The release run `make signoff` from a clean
+checkout of commit 9e6ddd1 (release run 4, record signoff-5) reached a
+routed GDS with no router, DRC or LVS violation and ran every sign-off group
+in `func` and `shift` at the slow, typical and fast corners. Every group
+passed except `slack`, which misses setup by 0.023 ns on 4 endpoints and
+hold by 0.046 ns on 10 endpoints. That miss stands in `signoff/pending`,
+together with the cell count, which is over the specification's estimate.
+The pending list was rewritten after the run, so the run's own verdict was
+FAIL on those rows. Figures below are from signoff-5 unless a run is named.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, `func` | 7.5 ns, setup slack >= 0 | -0.291 ns in sign-off (+1.02 ns in the flow's own extraction; open) | signoff-1 |
-| Hold, slow and fast corners | >= 0 | -0.313 ns slow, -0.181 ns fast in sign-off (open) | signoff-1 |
-| APB clock | 20 ns | +10.77 ns routed | route-2 |
-| Scan shift | 40 ns | setup +1.709 ns in sign-off, hold as in `func` (open); 8 chains flush in simulation | signoff-1, chains-1 |
-| ADC input budget | 2.6 ns | +3.98 ns placed | place-2 |
-| Link budgets | 3.75 ns | +0.99 ns in, +2.59 ns out, placed | place-2 |
-| APB budgets | 8 ns | +10.38 ns in, +11.07 ns out, placed | place-2 |
-| Throughput | 125 singles per 1,000 cycles | 125.0 | bench, commit 34307e2 |
+| Core clock, slow corner, `func` | 7.5 ns, setup slack >= 0 | -0.023 ns, 4 of 18,425 endpoints (open) | signoff-5 |
+| Hold, slow, typical and fast corners | >= 0 | -0.003, -0.028 and -0.046 ns, 10 endpoints (open) | signoff-5 |
+| APB clock | 20 ns | met | signoff-5 |
+| Scan shift | 40 ns | setup met, hold as in `func`; 8 chains flush in the final netlist | signoff-5 |
+| Port budgets (ADC 2.6 ns, link 3.75 ns, APB 8 ns) | met at the mean clock arrival | met, port skew 0.475 ns | signoff-3 |
+| Throughput | 125 singles per 1,000 cycles | 125.0 | signoff-5 bench |
 | Sorter latency | at most 7 cycles | 6 cycles | sorter unit test, commit f1fbb93 |
-| Outline | about 1.5:1 | 2,218.08 x 1,477.98 um core, 1.5007:1 | place-2 |
-| Utilization | 46% | 46.0% scan netlist, 47% placed | place-2 |
-| Signal layers | Metal1 to Metal5 | Metal2 to Metal5, Metal1 for pin access | route-2 |
-| Static IR drop | 3% per rail | not measured | |
-| Idle power | at most 18% of full load | 14.64% (estimate, placed netlist, no clock tree; open until measured on the final netlist) | power-2 |
-| Size | about 32,000 cells | 59,492 logic cells (open) | synth-1 |
+| Outline | about 1.5:1 | 2,256.48 x 1,504.44 um core, 1.4999:1 | signoff-5 |
+| Utilization | 46% at RTL freeze | 45.99% scan netlist, 52.7% routed | commit 55d5e75, signoff-3 |
+| Signal layers | Metal1 to Metal5 | Metal2 to Metal5, Metal1 for pin access | signoff-5 routing |
+| Static IR drop | 3% per rail | 0.043% | signoff-3 |
+| Idle power | at most 18% of full load | 14.76% of 23.8 mW, final netlist with extracted parasitics (estimate) | signoff-3 |
+| Size | about 32,000 cells | 64,229 logic cells (open) | signoff-3 |
 
-Runs are recorded in [runs/runs.rst](runs/runs.rst). Figures of bench,
-coverage and mutants are from `make mutants` at commit 34307e2: coverage
-100% of lines and 99.7% of branches, mutants 26 of 30 and 14 of 20 caught.
+Closed: scan with eight chains, clock trees with the gating checks, hold
+repair in both modes, routing with no overflow on Metal1 to Metal5, antenna
+repair, fill, GDS and views, the power grid fed at the chip's TopMetal2
+crossings, equivalence, crossings, gate-level simulation, DRC, LVS, IR drop,
+power, coverage (100% of lines, 99.7% of branches), mutants (86.7% and 70%),
+the four-state reset check and the idle-power target. Open: the slack miss
+above and the cell count. The idle and full-load power are estimates at the
+typical corner with activity from the RTL workload.
+
+Runs are recorded in [runs/runs.rst](runs/runs.rst).
 
 ## Tools
 
@@ -62,20 +71,26 @@ OpenROAD flow scripts' platform in `$FLOW_HOME`.
 
     make ci
 
-This runs the project's pytest suites, `signoff run signoff/sinu_tsp.toml
---only lock,design,bench,coverage,mutants`, the quiet-period bench run that
-needs over seven million cycles, the flow through placement, the floorplan
-check and `signoff run --early` on the placed database. `.ci/run` calls it
-after installing what the machine lacks.
+This runs the project's pytest suites, the four-state reset check,
+`signoff run signoff/sinu_tsp.toml --only lock,design,bench,coverage,mutants`,
+the quiet-period bench run that needs over seven million cycles, the flow
+through placement, the floorplan check and `signoff run --early` on the
+placed database. `.ci/run` calls it after installing what the machine lacks.
 
 `make signoff` builds every stage from synthesis to the GDS (`make finish`)
-and runs the whole `signoff run signoff/sinu_tsp.toml`, then the project's
-own checks on the final database: scan shift through every chain, the
-four-state reset check, the idle-power ratio, the floorplan check with the
-chains, and the quiet-period run. It takes hours and runs outside CI.
+and the hand-off views (`make views`: GDS, LEF, Liberty at the slow and fast
+corners, netlist, SPEF, SDC of each mode), runs the whole `signoff run
+signoff/sinu_tsp.toml`, then the project's own checks on the final
+database: scan shift through every chain, the four-state reset check, the
+idle-power ratio with extracted parasitics, the floorplan check with the
+chain report, and the quiet-period run. The SDC sets no clock-path
+transition limit, so no own clock-slew check runs. `make signoff
+SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. It takes about two hours
+and runs outside CI.
 
 Other targets: `make synth`, `make place`, `make chains`, `make cts`,
-`make route` (each stage after the ones before it), `make model`
+`make groute`, `make route`, `make eco`, `make finish` (each stage after the
+ones before it), `make model`
 (regenerates `tests/cases` from `model/gen_cases.py`), `make mutants` and
 `make power`.
 
