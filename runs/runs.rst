@@ -4,7 +4,10 @@ Runs
 Each run that decided something has a record of its own beside this table.
 Slacks are at the slow corner in ``func`` with OCV and uncertainty, and
 before the clock tree they use ideal clocks. Hold before the clock tree is
-not meaningful and is given only for completeness.
+not meaningful and is given only for completeness. ``runs/signoff.csv`` holds
+the main figures of signoff-5 and is written by the sign-off itself
+(``make signoff SIGNOFF_ARGS=--record``). The eco-round-2 run was not
+streamed or signed off, so its figures are the flow's own extraction.
 
 .. list-table::
    :header-rows: 1
@@ -144,3 +147,21 @@ not meaningful and is given only for completeness.
      - 0
      - 0
      - 1,793,049
+   * - signoff-5
+     - 9e6ddd1
+     - release run 4, whole sign-off and own checks
+     - -0.023
+     - -0.056
+     - -0.046 (fast)
+     - 0
+     - 0
+     - 1,795,761
+   * - eco-round-2
+     - 9e6ddd1, database of signoff-5
+     - a second ECO round on the routed database, flow only
+     - +0.04
+     - 0.00
+     - -0.01 (fast)
+     - 0
+     - 0
+     - n/a

@@ -38,15 +38,15 @@ FAIL on those rows. Figures below are from signoff-5 unless a run is named.
 | Hold, slow, typical and fast corners | >= 0 | -0.003, -0.028 and -0.046 ns, 10 endpoints (open) | signoff-5 |
 | APB clock | 20 ns | met | signoff-5 |
 | Scan shift | 40 ns | setup met, hold as in `func`; 8 chains flush in the final netlist | signoff-5 |
-| Port budgets (ADC 2.6 ns, link 3.75 ns, APB 8 ns) | met at the mean clock arrival | met, port skew 0.475 ns | signoff-3 |
+| Port budgets (ADC 2.6 ns, link 3.75 ns, APB 8 ns) | met at the mean clock arrival | met, port skew 0.942 ns | signoff-5 |
 | Throughput | 125 singles per 1,000 cycles | 125.0 | signoff-5 bench |
 | Sorter latency | at most 7 cycles | 6 cycles | sorter unit test, commit f1fbb93 |
 | Outline | about 1.5:1 | 2,256.48 x 1,504.44 um core, 1.4999:1 | signoff-5 |
-| Utilization | 46% at RTL freeze | 45.99% scan netlist, 52.7% routed | commit 55d5e75, signoff-3 |
+| Utilization | 46% at RTL freeze | 45.99% scan netlist, 52.9% routed | commit 55d5e75, signoff-5 |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5, Metal1 for pin access | signoff-5 routing |
-| Static IR drop | 3% per rail | 0.043% | signoff-3 |
-| Idle power | at most 18% of full load | 14.76% of 23.8 mW, final netlist with extracted parasitics (estimate) | signoff-3 |
-| Size | about 32,000 cells | 64,229 logic cells (open) | signoff-3 |
+| Static IR drop | 3% per rail | 0.044% (0.53 mV) | signoff-5 |
+| Idle power | at most 18% of full load | 14.60%, 10.90 of 74.65 mW standard-cell power, final netlist with extracted parasitics (estimate) | signoff-5 |
+| Size | about 32,000 cells | 64,620 logic cells (open) | signoff-5 |
 
 Closed: scan with eight chains, clock trees with the gating checks, hold
 repair in both modes, routing with no overflow on Metal1 to Metal5, antenna
@@ -55,7 +55,9 @@ crossings, equivalence, crossings, gate-level simulation, DRC, LVS, IR drop,
 power, coverage (100% of lines, 99.7% of branches), mutants (86.7% and 70%),
 the four-state reset check and the idle-power target. Open: the slack miss
 above and the cell count. The idle and full-load power are estimates at the
-typical corner with activity from the RTL workload.
+typical corner with activity from the RTL workload. The sign-off's own power
+group reads 23.5 mW for the workload window, with activity taken its own
+way.
 
 Runs are recorded in [runs/runs.rst](runs/runs.rst).
 
