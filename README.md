@@ -10,10 +10,10 @@ and an APB3 configuration port on its own clock.
 
 ![routed layout](runs/route.png)
 
-The picture is the routed design of release run 4 (signoff-5): the four
-event-buffer banks in the north corners, the walk SRAMs below them, the
-clock gates in rows under the north pins, and the front ends above the ADC
-pins on the south edge.
+The picture is the routed design of release run 4 (signoff-5), with every
+signal wire drawn: the four event-buffer banks in the north corners, the
+walk SRAMs below them, the link and APB pins on the north edge and the ADC
+pins of the 16 channels along the south edge.
 
 ## Status
 
