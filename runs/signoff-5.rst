@@ -14,7 +14,9 @@ the project's own checks. It wrote ``runs/signoff.csv``.
 Every group but ``slack`` passed, among them structure, equiv, rtl,
 crossings, gatesim, electrical, clocks, power, ir, drc, lvs, coverage and
 mutants. The pending list of the run held only the cell count, so the slack
-miss counted as a failure. It is listed in ``signoff/pending`` now::
+miss counted as a failure. It is listed in ``signoff/pending`` now, and
+``signoff run --only lock,slack`` on the same build with that list gave
+``open: slack`` (``SIGNOFF PARTIAL``, as any run with ``--only``)::
 
     FAIL  slack        35 of 42 items passed, 348 s
             fail setup/func/slow_1p08V_125C: -0.023173 ns (at least 0), u_register_bus.low_threshold[5]_reg/Q to g_channel[8].u_channel.baseline_sum[2]_reg/D; 4 of 18425 endpoints miss, by 0.05626 ns in all
