@@ -56,3 +56,8 @@ top_supply_layer = "TopMetal1"
 [[goal]]
 figure = "bench_singles_per_kcycle"
 min = 125
+
+# outline fixed at RTL freeze: die 2,307.36 x 1,557.36 um
+[[goal]]
+figure = "die_area_um2"
+max = 3593391

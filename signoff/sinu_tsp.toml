@@ -120,8 +120,3 @@ scheme = "other"
 from = ["rst_n", "presetn"]
 modes = ["shift"]
 reason = "test_mode takes both resets straight from their pins, and the tester holds them released through shift and capture"
-
-# The die was fixed at RTL freeze: 2,307.36 x 1,557.36 um.
-[[goal]]
-figure = "die_area_um2"
-max = 3593391
