@@ -204,9 +204,20 @@ eco: $(FLOW_DIR)/9_eco.odb
 
 $(FLOW_DIR)/9_eco.sha256: $(FLOW_DIR)/9_route.odb $(SDC_FILES) flow/settings.tcl flow/wire_rc.tcl \
   flow/extract.tcl flow/clock_report.tcl flow/eco.tcl
+# Rounds run until one meets setup and hold at every corner in both modes, or ECO_ROUNDS have run,
+# and the last round's database and parasitics become the stage's result.
+ECO_ROUNDS ?= 3
 $(FLOW_DIR)/9_eco.odb: $(FLOW_DIR)/9_eco.sha256
 	@mkdir -p $(LOG_DIR)
-	$(ROUTE_RUN) -log $(LOG_DIR)/9_eco.log flow/eco.tcl > /dev/null
+	rm -f $(FLOW_DIR)/9_eco_*
+	round=1; while :; do \
+	  ECO_ROUND=$$round $(ROUTE_RUN) -log $(LOG_DIR)/9_eco_$$round.log flow/eco.tcl > /dev/null || exit 1; \
+	  if [ -f $(FLOW_DIR)/9_eco_$$round.met ] || [ $$round -ge $(ECO_ROUNDS) ]; then break; fi; \
+	  round=$$((round + 1)); \
+	done; \
+	for suffix in slow.spef typical.spef fast.spef odb; do \
+	  cp $(FLOW_DIR)/9_eco_$$round.$$suffix $(FLOW_DIR)/9_eco.$$suffix || exit 1; \
+	done
 
 # fill, views and stream
 FINAL_VIEWS = $(FLOW_DIR)/10_final.odb $(FLOW_DIR)/10_final.def $(FLOW_DIR)/10_final.v $(FLOW_DIR)/10_final.gds

@@ -49,9 +49,10 @@ proc next_stage {inst} {
   error "synchronizer stage [$inst getName] drives no flop"
 }
 
-# The columns run west to east, up and down in turn. For flops spread evenly over a region of area A,
-# a column width w costs about A / w of wire up and down and n w / 3 across, which is least at
-# w = sqrt(3 A / n).
+# The columns run west to east. For flops spread evenly over a region of area A, a column width w costs
+# about A / w of wire up and down and n w / 3 across, which is least at w = sqrt(3 A / n).
+# Inside a column the flops of one clock tree are kept together, nearest tree first, because a chain
+# that steps between trees meets their skew on a short path and needs hold buffers there.
 proc serpentine {flops} {
   set xs [lmap flop $flops {lindex $flop 1}]
   set ys [lmap flop $flops {lindex $flop 2}]
@@ -59,14 +60,45 @@ proc serpentine {flops} {
   set area [expr {double([tcl::mathfunc::max {*}$xs] - $west) *
     ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
   set column_width [expr {sqrt(3.0 * $area / [llength $flops])}]
-  set keyed {}
+  set columns {}
   foreach flop $flops {
     lassign $flop inst x y
-    set column [expr {int(($x - $west) / $column_width)}]
-    lappend keyed [list $inst $x $y $column [expr {$column % 2 ? -$y : $y}]]
+    dict lappend columns [expr {int(($x - $west) / $column_width)}] $flop
   }
-  set keyed [lsort -integer -index 3 [lsort -integer -index 4 $keyed]]
-  return [lmap flop $keyed {lrange $flop 0 2}]
+
+  set ordered {}
+  set here [tcl::mathfunc::min {*}$ys]
+  set tree ""
+  foreach column [lsort -integer [dict keys $columns]] {
+    set trees {}
+    foreach flop [dict get $columns $column] {
+      dict lappend trees [clock_tree [lindex $flop 0]] $flop
+    }
+    while {[dict size $trees] > 0} {
+      if {![dict exists $trees $tree]} {
+        set best ""
+        foreach {name members} $trees {
+          set distance [tcl::mathfunc::min {*}[lmap flop $members {expr {abs([lindex $flop 2] - $here)}}]]
+          if {$best eq "" || $distance < $best} {
+            set best $distance
+            set tree $name
+          }
+        }
+      }
+      set members [lsort -integer -index 2 [dict get $trees $tree]]
+      if {abs([lindex $members end 2] - $here) < abs([lindex $members 0 2] - $here)} {
+        set members [lreverse $members]
+      }
+      lappend ordered {*}$members
+      set here [lindex $members end 2]
+      dict unset trees $tree
+    }
+  }
+  return $ordered
+}
+
+proc clock_tree {inst} {
+  return [[[$inst findITerm CLK] getNet] getName]
 }
 
 proc port_center {name} {
@@ -143,6 +175,24 @@ foreach chain $chains {
   $scan_out disconnect
   $scan_out connect $net
 }
+
+# tree crossings
+set report [open $report_dir/crossings.txt w]
+puts $report [format "%-6s %7s %9s" chain flops crossings]
+foreach chain $chains {
+  lassign $chain index clock flops
+  set crossings 0
+  set previous ""
+  foreach flop $flops {
+    set tree [clock_tree [lindex $flop 0]]
+    if {$previous ne "" && $tree ne $previous} {
+      incr crossings
+    }
+    set previous $tree
+  }
+  puts $report [format "%-6d %7d %9d" $index [llength $flops] $crossings]
+}
+close $report
 
 # chain report
 set report [open $report_dir/chains.txt w]

@@ -172,6 +172,37 @@ puts "clock loads split among $split_buffers buffers"
 set_placement_padding -global -left $place_padding -right $place_padding
 detailed_placement
 
+# clock pin slew
+# A register far from the rest of its cluster sees a slow edge through the wire alone. Such a pin gets a
+# buffer half way along that wire, so that its edge meets the sign-off limit at the typical corner.
+estimate_parasitics -placement
+set slow_pins {}
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] > $cts_clock_pin_slew} {
+    lappend slow_pins $pin
+  }
+}
+set pin_index 0
+foreach pin $slow_pins {
+  set sink [sta::sta_to_db_inst [$pin instance]]
+  set iterm [$sink findITerm [get_property $pin lib_pin_name]]
+  foreach driver [[$iterm getNet] getITerms] {
+    if {[$driver isOutputSignal]} {
+      lassign [[$driver getInst] getLocation] driver_x driver_y
+    }
+  }
+  lassign [$sink getLocation] sink_x sink_y
+  insert_buffer -buffer_cell $cts_root_buffer -load_pins $pin \
+    -location [list [ord::dbu_to_microns [expr {($driver_x + $sink_x) / 2}]] \
+    [ord::dbu_to_microns [expr {($driver_y + $sink_y) / 2}]]] \
+    -buffer_name clock_pin_buffer_$pin_index -net_name clock_pin_net_$pin_index
+  incr pin_index
+}
+puts "[llength $slow_pins] clock pins over $cts_clock_pin_slew ns at the slow corner"
+if {[llength $slow_pins] > 0} {
+  detailed_placement
+}
+
 # The port budgets count from the mean clock arrival at the registers, which exists only now.
 set ::clock_tree_built 1
 source constraints/func.sdc

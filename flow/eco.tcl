@@ -5,9 +5,19 @@ set flow_dir $::env(FLOW_DIR)
 set report_dir $flow_dir/reports/9_eco
 file mkdir $report_dir
 
-read_db $flow_dir/9_route.odb
-define_corners slow fast
-foreach corner {slow fast} {
+# Each round is a session of its own, because extraction drops the router's patches from the database.
+# Round 1 starts from the routed database and every later round from the one before it.
+set round $::env(ECO_ROUND)
+if {$round == 1} {
+  set source $flow_dir/9_route
+} else {
+  set source $flow_dir/9_eco_[expr {$round - 1}]
+}
+set target $flow_dir/9_eco_$round
+
+read_db $source.odb
+define_corners {*}$eco_corners
+foreach corner $eco_corners {
   read_liberty -corner $corner $stdcell_lib($corner)
   foreach lib $macro_libs($corner) {
     read_liberty -corner $corner $lib
@@ -21,21 +31,36 @@ set_dont_use $dont_use_cells
 # The repair estimates the nets that it changes, so it needs the placement estimate of every net, which
 # the extracted parasitics then replace.
 estimate_parasitics -placement
-foreach corner {slow fast} {
-  read_spef -corner $corner $flow_dir/9_route.$corner.spef
+foreach corner $eco_corners {
+  read_spef -corner $corner $source.$corner.spef
 }
 
 proc report_stage {file} {
   report_tns > $file
-  report_checks -path_delay max -scenes slow -format slack_only >> $file
-  report_checks -path_delay min -scenes slow -format slack_only >> $file
-  report_checks -path_delay min -scenes fast -format slack_only >> $file
+  foreach corner $::eco_corners {
+    report_checks -path_delay max -scenes $corner -format slack_only >> $file
+    report_checks -path_delay min -scenes $corner -format slack_only >> $file
+  }
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
 }
-report_stage $report_dir/timing_before.txt
+report_stage $report_dir/timing_before_$round.txt
+
+# clock nets
+# The trees were balanced at the clock tree stage, so no repair here adds, removes or resizes a cell
+# on a clock net.
+set block [ord::get_db_block]
+set clock_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    $net setDoNotTouch 1
+    incr clock_nets
+  }
+}
+if {$clock_nets == 0} {
+  error "no clock nets in $source.odb"
+}
 
 # cells before the change
-set block [ord::get_db_block]
 set placed_before {}
 foreach inst [$block getInsts] {
   dict set placed_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
@@ -68,55 +93,21 @@ if {[llength $removed_buffers] > 0} {
 }
 puts "eco: [llength $removed_buffers] hold buffers removed from failing setup paths"
 
-# clock pin slew
-# A register far from the rest of its cluster sees a slow edge through the wire alone. Such a pin gets a
-# buffer half way along that wire, so that its edge meets the sign-off limit at the typical corner.
-set slow_pins {}
-foreach pin [all_registers -clock_pins] {
-  if {[get_property $pin slew_max] > $eco_clock_pin_slew} {
-    lappend slow_pins $pin
-  }
-}
-set pin_index 0
-foreach pin $slow_pins {
-  set sink [sta::sta_to_db_inst [$pin instance]]
-  set iterm [$sink findITerm [get_property $pin lib_pin_name]]
-  foreach driver [[$iterm getNet] getITerms] {
-    if {[$driver isOutputSignal]} {
-      lassign [[$driver getInst] getLocation] driver_x driver_y
-    }
-  }
-  lassign [$sink getLocation] sink_x sink_y
-  insert_buffer -buffer_cell $cts_root_buffer -load_pins $pin \
-    -location [list [ord::dbu_to_microns [expr {($driver_x + $sink_x) / 2}]] \
-    [ord::dbu_to_microns [expr {($driver_y + $sink_y) / 2}]]] \
-    -buffer_name clock_pin_buffer_$pin_index -net_name clock_pin_net_$pin_index
-  incr pin_index
-}
-puts "eco: [llength $slow_pins] clock pins over $eco_clock_pin_slew ns at the slow corner"
-
 # repair
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 
-# loads that repair leaves
-# Repair buffers neither clock nets nor macro outputs. A root clock gate or an SRAM output whose load
-# comes within the margin of its limit gets a buffer against its pin, which then drives the wire.
-set load_index 0
+# SRAM outputs
+# Repair buffers no macro output. An SRAM output whose load comes within the margin of its limit gets
+# a buffer against its pin, which then drives the wire.
+set load_index [llength [lsearch -all [lmap inst [$block getInsts] {$inst getName}] load_buffer_*]]
+set buffered 0
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne $clock_gate_cell} {
+  if {![[$inst getMaster] isBlock]} {
     continue
   }
   foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    set limit ""
-    foreach {pattern value} $eco_load_limits {
-      if {[string match $pattern [[$iterm getMTerm] getName]]} {
-        set limit $value
-      }
-    }
-    if {$limit eq ""} {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" ||
+        ![string match $eco_macro_output_pins [[$iterm getMTerm] getName]]} {
       continue
     }
     set net [get_nets [[$iterm getNet] getName]]
@@ -126,26 +117,30 @@ foreach inst [$block getInsts] {
     if {![regexp {Total capacitance: *[0-9.]+-([0-9.]+)} $net_report -> load]} {
       error "no load in the report of [[$iterm getNet] getName]"
     }
-    if {$load > $limit * (1.0 - $repair_cap_margin / 100.0)} {
+    if {$load > $eco_macro_output_limit * (1.0 - $repair_cap_margin / 100.0)} {
       lassign [$iterm getAvgXY] found pin_x pin_y
-      insert_buffer -buffer_cell $cts_root_buffer -net $net \
+      insert_buffer -buffer_cell $eco_macro_output_buffer -net $net \
         -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]] \
         -buffer_name load_buffer_$load_index -net_name load_net_$load_index
       incr load_index
+      incr buffered
     }
   }
 }
-puts "eco: $load_index drivers over their load limit buffered"
+puts "eco: $buffered SRAM outputs over their load limit buffered"
 
 repair_timing -setup -setup_margin $eco_setup_margin
 
 # A hold delay on an input port's own net would delay every path from that port, so the nets from
 # ports to their input buffers are kept as they are and hold is repaired behind the buffers. Ports
 # without an input buffer, such as the scan inputs, are repaired on their own nets.
+set port_nets {}
 foreach bterm [$block getBTerms] {
   set loads [lmap iterm [[$bterm getNet] getITerms] {[$iterm getInst] getName}]
-  if {[$bterm getIoType] eq "INPUT" && [llength $loads] == 1 && [string match input* [lindex $loads 0]]} {
+  if {[$bterm getIoType] eq "INPUT" && [llength $loads] == 1 && [string match input* [lindex $loads 0]] &&
+      ![[$bterm getNet] isDoNotTouch]} {
     [$bterm getNet] setDoNotTouch 1
+    lappend port_nets [$bterm getNet]
   }
 }
 repair_timing -hold -hold_margin $eco_hold_margin
@@ -157,8 +152,8 @@ source constraints/shift.sdc
 repair_timing -hold -hold_margin $eco_hold_margin
 source constraints/func.sdc
 repair_timing -setup -setup_margin $eco_setup_margin
-foreach bterm [$block getBTerms] {
-  [$bterm getNet] setDoNotTouch 0
+foreach net $port_nets {
+  $net setDoNotTouch 0
 }
 
 # legalization
@@ -178,7 +173,7 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-check_placement -verbose -report_file_name $report_dir/check_placement.txt
+check_placement -verbose -report_file_name $report_dir/check_placement_$round.txt
 
 # Every net on a new, resized or moved cell loses its wires and is routed again.
 set changed_nets {}
@@ -201,32 +196,55 @@ foreach name $removed_nets {
   }
 }
 dict for {name net} $changed_nets {
+  if {[$net getSigType] eq "CLOCK"} {
+    error "eco: clock net $name changed"
+  }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
 puts "eco: [expr {[llength [$block getInsts]] - [dict size $placed_before]}] cells added, [dict size $changed_nets] nets rerouted"
-global_route -end_incremental -congestion_report_file $report_dir/congestion.rpt
+global_route -end_incremental -congestion_report_file $report_dir/congestion_$round.rpt
 
 # detailed route
-set route_args [list -output_drc $report_dir/drc.rpt -droute_end_iter $droute_end_iteration \
+set route_args [list -output_drc $report_dir/drc_$round.rpt -droute_end_iter $droute_end_iteration \
   -drc_report_iter_step 5 -verbose 1]
 detailed_route {*}$route_args
-for {set round 0} {$round < $droute_antenna_rounds && [check_antennas]} {incr round} {
+for {set antenna_round 0} {$antenna_round < $droute_antenna_rounds && [check_antennas]} {incr antenna_round} {
   repair_antennas $antenna_diode
   detailed_route {*}$route_args
 }
-check_antennas -report_file $report_dir/antennas.txt
+check_antennas -report_file $report_dir/antennas_$round.txt
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    $net setDoNotTouch 0
+  }
+}
 global_connect
 
-write_db $flow_dir/9_eco.odb
+write_db $target.odb
 
 # extracted timing
-extract_corners $flow_dir/9_eco {slow fast}
-report_stage $report_dir/timing.txt
+# The round is met when setup and hold hold at every corner in both modes. The next round, if any,
+# starts from this database.
+extract_corners $target $eco_corners
+report_stage $report_dir/timing_$round.txt
+set worst_setup [sta::worst_slack_cmd max]
+set worst_hold [sta::worst_slack_cmd min]
+unset_case_analysis [get_ports {scan_en test_mode}]
+source constraints/shift.sdc
+set shift_hold [sta::worst_slack_cmd min]
+source constraints/func.sdc
+set status [open $report_dir/round_$round.txt w]
+puts $status [format "setup %.4f hold %.4f shift_hold %.4f" $worst_setup $worst_hold $shift_hold]
+close $status
+if {$worst_setup >= 0 && $worst_hold >= 0 && $shift_hold >= 0} {
+  close [open $target.met w]
+}
+
 source flow/clock_report.tcl
-report_clock_arrivals $report_dir/clock.txt
-report_gating $report_dir/gating
-tee -quiet -file $report_dir/area.txt {report_design_area}
-tee -quiet -file $report_dir/cells.txt {report_cell_usage}
+report_clock_arrivals $report_dir/clock_$round.txt
+report_gating $report_dir/gating_$round
+tee -quiet -file $report_dir/area_$round.txt {report_design_area}
+tee -quiet -file $report_dir/cells_$round.txt {report_cell_usage}

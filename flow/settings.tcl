@@ -147,6 +147,8 @@ set clock_gate_pattern {*u_*gate*.u_cell}
 set clock_gate_drop 120.0
 set clock_gate_columns 6
 set clock_gate_pitch {36.0 7.56}
+# The sign-off limits clock pin slew to 150 ps at the typical corner, about 200 ps at the slow one.
+set cts_clock_pin_slew 0.16
 set cts_setup_margin 0.0
 set cts_hold_margin 0.05
 
@@ -172,11 +174,12 @@ set droute_antenna_rounds 2
 # long nets that only routing shows get buffers.
 # A margin of 0.05 ns left -0.01 ns after rerouting in the first release run.
 set eco_setup_margin 0.1
-# The sign-off limits clock pin slew to 150 ps at the typical corner, about 200 ps at the slow one.
-set eco_clock_pin_slew 0.16
 set eco_hold_margin 0.05
-# Load limits in pF of the pins that repair leaves alone: the SRAM outputs and the clock gates' outputs.
-set eco_load_limits {A_DOUT* 0.064 GCLK 0.3}
+set eco_corners {slow typical fast}
+# The SRAMs' outputs are limited to 64 fF, which repair leaves alone.
+set eco_macro_output_pins A_DOUT*
+set eco_macro_output_limit 0.064
+set eco_macro_output_buffer sg13g2_buf_8
 
 # extraction
 # The technology LEF gives a cut resistance for Via1 alone, and the rule deck is nominal. Every cut layer
