@@ -257,6 +257,14 @@ xcheck:
 power: $(FLOW_DIR)/5_place.odb
 	$(PYTHON_EXE) scripts/power_ratio.py $(FLOW_DIR)/5_place.odb --work build/power --threads $(THREADS)
 
+# TopMetal2 is left to the chip
+KIT_LAYER_MAP = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+
+.PHONY: check-topmetal2
+
+check-topmetal2: $(FLOW_DIR)/10_final.gds
+	$(PYTHON_EXE) scripts/check_topmetal2.py $< --layer-map $(KIT_LAYER_MAP)
+
 # whole sign-off
 # The command and the project's own checks all run, and the target fails if any of them fails.
 .PHONY: signoff-checks
@@ -277,4 +285,5 @@ signoff-checks: finish
 	$(PYTHON_EXE) scripts/check_floorplan.py $(FLOW_DIR)/10_final.def --final \
 	  --chains $(REPORT_DIR)/6_chains/chains.txt || status=1; \
 	$(MAKE) bench-quiet || status=1; \
+	$(MAKE) check-topmetal2 || status=1; \
 	exit $$status
