@@ -257,6 +257,18 @@ xcheck:
 power: $(FLOW_DIR)/5_place.odb
 	$(PYTHON_EXE) scripts/power_ratio.py $(FLOW_DIR)/5_place.odb --work build/power --threads $(THREADS)
 
+# layout picture of the README
+# PICTURE_DEF may name the final DEF of another build, which is then drawn as it is.
+PICTURE_DEF ?= $(FLOW_DIR)/10_final.def
+SRAM_LEF_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+
+.PHONY: picture
+
+picture: $(PICTURE_DEF) flow/picture.py
+	$(PYTHON_EXE) flow/picture.py $< --out runs/floorplan.png \
+	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	  $(SRAM_LEF_DIR)/RM_IHPSG13_1P_256x32_c2_bm_bist.lef $(SRAM_LEF_DIR)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+
 # TopMetal2 is left to the chip
 KIT_LAYER_MAP = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 

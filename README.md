@@ -8,12 +8,17 @@ pairs singles from different crystals for a 64-bit readout link. The block is
 hardened flat as `sinu_tsp` in IHP SG13G2 at 133 MHz, with six SRAM macros
 and an APB3 configuration port on its own clock.
 
-![routed layout](runs/route.png)
+![floorplan of the final layout](runs/floorplan.png)
 
-The picture is the routed design of release run 4 (signoff-5), with every
-signal wire drawn: the four event-buffer banks in the north corners, the
-walk SRAMs below them, the link and APB pins on the north edge and the ADC
-pins of the 16 channels along the south edge.
+The picture is drawn by `make picture` from the final DEF of release
+run 4 (signoff-5). Synthesis flattens the design, so only the registers,
+clock gates and macros keep their unit's instance name: they are drawn in
+the unit's color, and the unnamed logic in grey. The four event-buffer
+banks (B0 to B3) fill the north corners with the walk SRAMs below them, the
+16 front ends lie in channel order along the south edge above their ADC
+pins, the fitters beside and above them, and the sorter, coincidence unit
+and event-buffer logic in the centre column under the north pins. Red bars
+mark the pin groups.
 
 ## Status
 
@@ -92,7 +97,8 @@ and runs outside CI.
 
 Other targets: `make synth`, `make place`, `make chains`, `make cts`,
 `make groute`, `make route`, `make eco`, `make finish` (each stage after the
-ones before it), `make model`
+ones before it), `make picture` (the picture above, from the final DEF or
+the one that `PICTURE_DEF` names), `make model`
 (regenerates `tests/cases` from `model/gen_cases.py`), `make mutants` and
 `make power`.
 
