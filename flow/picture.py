@@ -8,7 +8,7 @@ import klayout.lay as lay
 
 # units by instance name
 # Synthesis flattens the design, so only registers, clock gates and macros keep the name of their
-# unit. The unnamed logic is drawn in grey around them.
+# unit. The unnamed logic is drawn in gray around them.
 UNITS = [(rf"g_channel\[{c}\]\.", f"ch{c}", "#6baed6" if c % 2 else "#08519c") for c in range(16)] + [
     (r"g_fitter\[0\]\.", "fitter 0", "#2ca25f"),
     (r"g_fitter\[1\]\.", "fitter 1", "#2ca25f"),

@@ -30,6 +30,15 @@ streamed or signed off, so its figures are the flow's own extraction.
      - n/a
      - n/a
      - 1,671,358 (907,316 without buffers)
+   * - synth-2
+     - e2178a1
+     - unit counts of the frozen RTL, each unit kept apart
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 67,132 cells without buffers by unit
    * - place-1
      - before 3dca524
      - placement, plan outline (62.6%)
