@@ -22,40 +22,314 @@ Outline and pins
 ----------------
 
 The die is 2,307.36 x 1,557.36 um (3,593,390 um2), fixed at RTL freeze, and
-the core 2,256.48 x 1,504.44 um inside a margin of about 25 um for the core
-ring. The ADC buses enter on the south edge, channel c's twelve bits under its
-own front-end column, channel 0 at the west. The readout link, APB, clocks and
-resets sit on the north edge between the buffer SRAM stacks. The scan inputs,
-``scan_en`` and ``test_mode`` are on the west edge and the scan outputs on the
-east edge. Signal pins are on Metal2 (north and south edges) and Metal3 (east
-and west edges).
+the core 2,256.48 x 1,504.44 um inside a margin of about 25 um that holds the
+core ring. Coordinates are from the die's south-west corner. Every signal pin
+is a 0.2 x 0.8 um rectangle at the edge of the outline, and the LEF abstract
+gives its exact position.
+
+.. table:: Signal pins by side
+
+   ======  ===================================================  =======  ===================  ========
+   Side    Pins, in order from west to east or south to north   Layer    Span (um)            Pitch
+   ======  ===================================================  =======  ===================  ========
+   south   ``adc_data[191:0]``, bit 0 first                     Metal2   x 53.76 to 2,253.60  7.68 um
+   north   ``apb_psel``, ``apb_penable``, ``apb_pwrite``,       Metal2   x 1,009.44 to        1.92 um
+           ``apb_paddr[11:0]``, ``apb_pwdata[31:0]``,                    1,297.44
+           ``apb_prdata[31:0]``, ``apb_pready``,
+           ``apb_pslverr``, ``pclk``, ``presetn``, ``clk``,
+           ``rst_n``, ``link_ready``, ``link_valid``,
+           ``link_data[63:0]``
+   west    ``scan_en``, ``test_mode``, ``scan_in[7:0]``         Metal3   y 326.34 to 417.06   10.08 um
+   east    ``scan_out[7:0]``                                    Metal3   y 326.34 to 396.90   10.08 um
+   ======  ===================================================  =======  ===================  ========
+
+The twelve ADC bits of channel c (bits 12c to 12c+11) sit in the middle of
+the channel's front-end column, which is 1/16 of the core width, so channel 0
+is at the west end. Buses run from bit 0 upward.
+
+The supply pins are the TopMetal1 straps of the power grid, which run the
+full height of the core ring from y = 10.46 to 1,546.90 um. The ring's two
+vertical sides are part of the same pins.
+
+.. table:: Supply pins
+
+   =====  =========  ===========================  ==========  ================================
+   Net    Layer      Straps                       Width       Centres (x, um)
+   =====  =========  ===========================  ==========  ================================
+   VDD    TopMetal1  29 straps and 2 ring sides   4.0 um      88.10 + 77.52k, k = 0 to 28
+                                                  5.0 um      11.94 and 2,295.42 (ring)
+   VSS    TopMetal1  29 straps and 2 ring sides   4.0 um      49.34 + 77.52k, k = 0 to 28
+                                                  5.0 um      18.94 and 2,288.42 (ring)
+   =====  =========  ===========================  ==========  ================================
 
 Power
 -----
 
-The block's supply pins are its TopMetal1 straps, VDD and VSS, 4 um wide at
-a pitch of 75.24 um. TopMetal2 is left entirely to the chip, which feeds the
-block where its TopMetal2 straps cross these straps. The block meets its
-static IR-drop target of 3% per rail with the supply fed at those crossings,
-so the chip's own drop down to TopMetal2 adds to it and must be budgeted
-separately.
+The block is fed only through its TopMetal1 straps. The static IR drop of
+the sign-off was computed with an ideal supply at the points where the
+chip's TopMetal2 straps are expected to cross them, and the figure holds only
+for that feed. ``signoff/power_sources.toml`` lists the points and is written
+by ``make power-sources`` (``scripts/power_sources.py``) from the final DEF.
+The chip's TopMetal2 straps run east to west at a pitch of 100 um, VDD at
+y = 25 + 100n um (16 straps, 25 to 1,525 um) and VSS at y = 75 + 100n um (15
+straps, 75 to 1,475 um). Each of them crosses all 31 TopMetal1 pins of its
+net, which gives 496 feed points on VDD and 465 on VSS. The analysis takes
+each feed point as a square of the TopMetal1 strap's width (4 x 4 um, or
+5 x 5 um on the ring), so the TopVia2 array at each crossing and the
+TopMetal2 strap itself belong to the chip's part of the drop. A chip grid
+with a larger pitch or another offset needs a new ``make power-sources``
+(``TOPMETAL2_PITCH``) and a new IR-drop run before the figure applies.
 
-Clocks and resets
------------------
+The currents below were summed from the branch currents of the sign-off's
+static analysis in release run 4 (signoff-5), at the typical corner
+(1.2 V) with the power of its workload run (23.52 mW in all). Each rail
+carries 19.60 mA. The highest currents are on the feed points of the centre
+strap columns between x = 1,018 and 1,291 um, 1,325 to 1,475 um up, below the
+north pins, where the clock tree roots, the event-buffer logic and the
+coincidence unit lie.
 
-``clk`` (7.5 ns) and ``pclk`` (20 ns) are asynchronous to each other and need
-no relation at the chip level. ``rst_n`` and ``presetn`` are asynchronous
-active-low resets, each held for at least 160 ns. They are synchronized
-inside the block. In scan test, ``test_mode`` high bypasses both reset
-synchronizers and ``scan_en`` high makes every clock gate transparent and
-holds every SRAM enable off.
+.. table:: Current by TopMetal2 strap (signoff-5, typical corner)
 
-Timing budgets
---------------
+   ====  ==========  ===========  =============  =================================
+   Net   Strap (y)   Feed points  Strap current  Largest feed point
+   ====  ==========  ===========  =============  =================================
+   VDD   25 um       31           1.34 mA        63 uA at x = 1,638.50 um
+   VDD   125 um      31           1.93 mA        87 uA at x = 553.22 um
+   VDD   225 um      31           1.59 mA        84 uA at x = 1,095.86 um
+   VDD   325 um      31           1.03 mA        47 uA at x = 1,638.50 um
+   VDD   425 um      31           1.55 mA        85 uA at x = 1,095.86 um
+   VDD   525 um      31           1.28 mA        68 uA at x = 1,793.54 um
+   VDD   625 um      31           1.00 mA        87 uA at x = 1,173.38 um
+   VDD   725 um      31           1.23 mA        131 uA at x = 1,173.38 um
+   VDD   825 um      31           1.30 mA        90 uA at x = 1,173.38 um
+   VDD   925 um      31           1.55 mA        89 uA at x = 1,173.38 um
+   VDD   1,025 um    31           1.67 mA        91 uA at x = 630.74 um
+   VDD   1,125 um    31           0.95 mA        70 uA at x = 1,018.34 um
+   VDD   1,225 um    31           0.61 mA        78 uA at x = 1,173.38 um
+   VDD   1,325 um    31           0.97 mA        180 uA at x = 1,173.38 um
+   VDD   1,425 um    31           1.38 mA        267 uA at x = 1,173.38 um
+   VDD   1,525 um    31           0.23 mA        44 uA at x = 1,095.86 um
+   VSS   75 um       31           2.18 mA        97 uA at x = 514.46 um
+   VSS   175 um      31           2.12 mA        94 uA at x = 1,134.62 um
+   VSS   275 um      31           1.04 mA        55 uA at x = 1,057.10 um
+   VSS   375 um      31           1.22 mA        58 uA at x = 1,212.14 um
+   VSS   475 um      31           1.62 mA        88 uA at x = 591.98 um
+   VSS   575 um      31           1.00 mA        62 uA at x = 1,212.14 um
+   VSS   675 um      31           1.14 mA        118 uA at x = 1,212.14 um
+   VSS   775 um      31           1.28 mA        113 uA at x = 1,212.14 um
+   VSS   875 um      31           1.36 mA        82 uA at x = 1,057.10 um
+   VSS   975 um      31           1.66 mA        90 uA at x = 669.50 um
+   VSS   1,075 um    31           1.39 mA        89 uA at x = 1,134.62 um
+   VSS   1,175 um    31           0.74 mA        73 uA at x = 1,134.62 um
+   VSS   1,275 um    31           0.55 mA        85 uA at x = 1,134.62 um
+   VSS   1,375 um    31           1.60 mA        311 uA at x = 1,134.62 um
+   VSS   1,475 um    31           0.70 mA        141 uA at x = 1,134.62 um
+   ====  ==========  ===========  =============  =================================
 
-The port budgets assume the converters abut the block (ADC input delay
-2.6 ns) and the serializer sits across the die (link input and output delay
-3.75 ns). The APB ports have 8 ns input and output delay against ``pclk``.
-Budgets are counted from the mean clock arrival at the block's registers, so
-the chip's clock tree must deliver ``clk`` to the block pin with the latency
-that the Liberty model states.
+The mean feed point carries 39.5 uA on VDD and 42.1 uA on VSS. Some points
+on the ring carry next to nothing, since the straps beside them supply the
+cells nearby.
+
+.. table:: Static IR drop inside the block (signoff-5)
+
+   ====  ==================  ============================================
+   Net   Worst drop          Where
+   ====  ==================  ============================================
+   VDD   0.528 mV, 0.044%    ``delaybuf_6_clk`` at (1,201.40, 1,383.03)
+   VSS   0.435 mV, 0.036%    ``ANTENNA_63`` at (1,242.96, 1,394.82)
+   ====  ==================  ============================================
+
+The block's drop adds to the chip's own drop from its supply down to the
+feed points, and the sum must stay within 3% of the supply on each rail. A
+static drop scales with the current. The project's own power script gave
+74.65 mW of standard-cell power at full load in signoff-5, 3.2 times the
+sign-off's workload figure, which would raise the block's drop to about 0.14%
+(an estimate). The block's share is therefore set at 0.2% (2.4 mV at 1.2 V),
+which leaves 2.8% (33.6 mV) for the chip's grid, TopMetal2 straps and
+TopVia2 arrays down to the feed points.
+
+Clocks
+------
+
+.. table:: Clocks
+
+   =========  =========  =========  ======================================================
+   Clock      ``func``   ``shift``  Drives
+   =========  =========  =========  ======================================================
+   ``clk``    7.5 ns     40 ns      the core and every port but APB, scan chains 0 to 6
+   ``pclk``   20 ns      40 ns      the APB side of the bridge and its ports, scan chain 7
+   =========  =========  =========  ======================================================
+
+``clk`` and ``pclk`` are asynchronous to each other and need no phase or
+frequency relation at the chip level. The setup uncertainty is 225 ps and the
+hold uncertainty 50 ps on both. Each clock has one tree inside the block. Its
+insertion delay below is the mean arrival at the block's registers from the
+clock pin, and the Liberty models include it in their arcs from the clock
+pins.
+
+.. table:: Clock insertion delay (pending: not yet entered from the release run)
+
+   =========  ======================  ======================
+   Clock      Slow, 1.08 V, 125 C     Fast, 1.32 V, -40 C
+   =========  ======================  ======================
+   ``clk``    pending                 pending
+   ``pclk``   pending                 pending
+   =========  ======================  ======================
+
+Resets
+------
+
+``rst_n`` and ``presetn`` are active low and asserted asynchronously. Each is
+released inside the block through a two-flop synchronizer on its own clock.
+Both must be held low for at least the length below, with their clock
+running, so that every synchronizer and the bridge handshake are cleared.
+
+.. table:: Resets
+
+   ===========  ========  ==============  =====================================================
+   Reset        Clock     Minimum length  Released
+   ===========  ========  ==============  =====================================================
+   ``rst_n``    ``clk``   160 ns          at the second ``clk`` edge that sees it high, and the
+                                          time base reads 0 in the cycle after
+   ``presetn``  ``pclk``  160 ns          at the second ``pclk`` edge that sees it high, with
+                                          ``apb_pready`` low until then
+   ===========  ========  ==============  =====================================================
+
+Either reset may be asserted alone at any time, and they may be released in
+either order or together. While the core is in reset, and until the APB side
+has seen its release, every APB access is refused at once with
+``apb_pslverr`` and writes nothing, and ``link_valid`` stays low. An access
+that starts within eight ``pclk`` cycles after ``rst_n`` rises may be refused
+in the same way, so configuration should start after that time. In scan test
+``test_mode`` bypasses both synchronizers, and the tester holds both resets
+released through shift and capture.
+
+Port budgets
+------------
+
+Delays are counted at the block's pins from the mean arrival of the clock at
+the block's registers. The minimum delay of every port is 0 ns, so data at an
+input may change right at that arrival. The block was closed against these
+budgets with a ``sg13g2_buf_4`` driving each input and the loads below. The
+Liberty models give the resulting setup, hold and clock-to-output arcs at the
+pins, without the driving cells, which the chip supplies.
+
+.. table:: Port budgets
+
+   ===============================  =======  ======  ============  ============  ==========
+   Ports                            Clock    Mode    Input delay   Output delay  Load
+   ===============================  =======  ======  ============  ============  ==========
+   ``adc_data``                     clk      both    2.6 ns                      10 fF
+   ``link_ready``                   clk      both    3.75 ns                     20 fF
+   ``link_data``, ``link_valid``    clk      both                  3.75 ns       20 fF
+   ``apb_psel`` to ``apb_pwdata``   pclk     both    8.0 ns                      20 fF
+   ``apb_prdata``, ``apb_pready``,  pclk     both                  8.0 ns        20 fF
+   ``apb_pslverr``
+   ``scan_in[6:0]``                 clk      both    2.0 ns
+   ``scan_out[6:0]``                clk      both                  2.0 ns        20 fF
+   ``scan_in[7]``                   pclk     both    2.0 ns
+   ``scan_out[7]``                  pclk     both                  2.0 ns        20 fF
+   ``scan_en``, ``test_mode``       both     shift   2.0 ns
+   ===============================  =======  ======  ============  ============  ==========
+
+In ``func`` the chip holds ``scan_en`` and ``test_mode`` low, and the block
+is timed with both at 0. The ADC budget assumes that the converters abut the
+south edge, and the link budget that the serializer sits across the die.
+
+Scan
+----
+
+Scan is full, with every flop in one of eight chains. Chain i runs from
+``scan_in[i]`` to ``scan_out[i]``. Shift runs at 25 MHz (40 ns) on both
+clocks, and the lengths below are from the chain report of release run 4
+(signoff-5).
+
+.. table:: Scan chains
+
+   =====  ========  ======  =============================================
+   Chain  Clock     Flops   First and last flop
+   =====  ========  ======  =============================================
+   0      ``clk``   1,271   channel 0 sample, channel 15 baseline sum
+   1      ``clk``   1,272   channel 0 edge sum, channel 15 edge sum
+   2      ``clk``   1,271   channel 0 edge sum, channel 15 edge sum
+   3      ``clk``   1,272   fitter 0 walk multiplier, fitter 1 walk multiplier
+   4      ``clk``   1,271   fitter 0 walk multiplier, fitter 1 walk multiplier
+   5      ``clk``   1,272   fitter 0 walk multiplier, fitter 1 walk multiplier
+   6      ``clk``   1,274   event-buffer bank 0 read data, bank 1 read data
+   7      ``pclk``  91      APB bridge, APB side
+   =====  ========  ======  =============================================
+
+A pattern needs 1,274 shift cycles for the longest chain. ``test_mode`` is
+held high for the whole test and takes both resets straight from their pins.
+``scan_en`` high selects shift, makes every clock gate transparent and holds
+every SRAM enable off, so the macros are neither read nor written during
+shift. ``scan_en`` low with ``test_mode`` high gives a capture cycle. The
+macros are not scanned, and their BIST inputs are tied low inside the block.
+
+Left to the chip
+----------------
+
+.. table:: Items left to the chip
+
+   ===================  ====================================================  ================================================
+   Item                 Block                                                 Chip
+   ===================  ====================================================  ================================================
+   Metal density and    No metal fill on any layer, only filler cells. The    Fill over the block's outline and check the
+   fill                 sign-off's DRC did not check density.                 kit's density rules, Metal1 to TopMetal2, on
+                                                                              the whole chip.
+   TopMetal2            Draws no shape on it (``make check-topmetal2`` on     Power straps and routes over the block, keeping
+                        the signoff-5 GDS).                                   5 um between lines where one is over 5 um wide
+                                                                              and they run side by side for over 50 um (the
+                                                                              kit's TM2.bR), in straps and rings too.
+   Keep-out             The LEF blocks Metal1 to TopMetal1 over the whole     No cell inside the outline and no route over it
+                        outline. Signal metal reaches the edge on Metal2      below TopMetal2. Along the edges the chip keeps
+                        (north and south) and Metal3 (east and west), and     its wires at minimum spacing from the block's
+                        Metal4 comes within 0.7 um of the north and south     pins and wires, which only the chip's DRC
+                        edges. Metal1, Metal5 and TopMetal1 stay at least     checks, since the block was checked alone.
+                        9.44 um inside.
+   Antenna              The block's own nets pass the antenna check from      Long nets into the block's inputs (``link_ready``
+                        the pin inward. The LEF carries no antenna gate       and the APB inputs from across the die) get a
+                        area for its pins.                                    diode at the pin or a layer change near it, on
+                                                                              the chip's side.
+   ===================  ====================================================  ================================================
+
+Power figures
+-------------
+
+The idle and full-load power are measured with the project's own power
+script on the final netlist with extracted parasitics. It annotates the
+registers and clock gates with the activity of the RTL benches, the idle run
+(baseline noise on every channel, no crossing) and the sustained full-load
+workload, and propagates the rest. Standard cells and SRAM macros are given
+apart, because the idle target of the specification counts the standard
+cells alone.
+
+.. table:: Idle and full-load power (pending: figures, corner and run not yet entered)
+
+   ==========  ===============  ===========  ===========  ===========
+   Workload    Standard cells   Macros       Corner       Run
+   ==========  ===============  ===========  ===========  ===========
+   idle        pending          pending      pending      pending
+   full load   pending          pending      pending      pending
+   ==========  ===============  ===========  ===========  ===========
+
+Make targets
+------------
+
+.. table:: Targets that build the hand-off
+
+   ========================  ======================================================================
+   Target                    Builds
+   ========================  ======================================================================
+   ``make finish``           the final database, DEF, netlist and GDS in ``build/flow``
+                             (``10_final``), after every stage before it
+   ``make views``            the hand-off views in ``build/views``: ``sinu_tsp.gds``,
+                             ``sinu_tsp.lef``, ``sinu_tsp_slow.lib``, ``sinu_tsp_fast.lib``,
+                             ``sinu_tsp.v``, ``sinu_tsp_slow.spef``, ``sinu_tsp_typical.spef``,
+                             ``sinu_tsp_fast.spef``, ``sinu_tsp_func.sdc`` and
+                             ``sinu_tsp_shift.sdc``
+   ``make power-sources``    ``signoff/power_sources.toml``, the feed points of the IR-drop run
+   ``make signoff``          all of the above, the sign-off run and the project's own checks,
+                             among them ``make check-topmetal2``
+   ``make signoff-checks``   the project's own checks on the final database alone
+   ========================  ======================================================================

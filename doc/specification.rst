@@ -596,8 +596,10 @@ Power grid
 
 Metal1 rails are strapped by Metal5 horizontally and by TopMetal1
 vertically, and the TopMetal1 straps are the block's supply pins. The
-TopMetal1 straps are 4.0 um wide at a pitch of 75.24 um, and the Metal5
-straps 1.8 um wide at a pitch of 98.28 um, each along the middle of a row,
+TopMetal1 straps are 4.0 um wide and drawn at a pitch of 77.52 um (34
+TopMetal1 tracks), where the setting asks for 75.24 um, because the grid
+generator snaps the straps to the track grid. The Metal5 straps are
+1.8 um wide at a pitch of 98.28 um, each along the middle of a row,
 because the grid generator stops when a Metal5 strap lies over a rail. The
 ring is 5 um wide on Metal5 and TopMetal1. Over the SRAMs, Metal5 stripes of
 2 um at a pitch of 20 um cross the macros' Metal4 supply pins. Metal5
