@@ -63,38 +63,39 @@ cell was added or removed to meet either figure.
 The unit counts below come from ``make synth-units`` (run synth-2), which
 synthesizes the same RTL with every unit instance kept apart. It gives 67,132
 cells, 3.8% above the 64,697 that the flat synthesis gives when counted the
-same way, since logic can no longer be simplified across unit boundaries. The flops are counted by name in the final netlist of
-signoff-5.
+same way, since logic can no longer be simplified across unit boundaries.
+The flops are counted by name in the final netlist of signoff-5.
 
 .. table:: Cells by unit against the first estimates
 
-   =================  =========  ===========  ===================  ======  ===============================================
-   Unit               Instances  Estimate     Frozen RTL           Flops   Reason for the difference
-   =================  =========  ===========  ===================  ======  ===============================================
-   Channel front end  16         1,100 each   1,761 each (28,183)  210     Each front end holds its own sample, held
-                                                                           sample, baseline, edge sums, charge, start
-                                                                           time and a 75-bit candidate register, and has
-                                                                           adders for the baseline, charge, Sy and Sty.
-   Fitter             2          3,500 each   7,550 each (15,100)  723     The two-stage walk multiply (about 2,900
-                                                                           cells) and the oldest-time search over the
-                                                                           candidates of eight channels (about 2,100)
-                                                                           were left out of the estimate.
-   Sorter             1          5,200        15,074               2,446   The 19 compare-exchange elements take about
-                                                                           8,100 cells, 430 each for a 32-bit compare
-                                                                           with the channel tie-break and a 40-bit lane
-                                                                           swap mapped for delay. The lanes are 40 bits
-                                                                           wide, where the estimate took 36.
-   Coincidence        1          1,200        3,832                415     The seven history entries are compared with
-                                                                           the window in one cycle.
-   Event buffer       1          1,500        2,883                803     The capture registers of the four banks, the
-                                                                           four-entry queue and the record, skid and
-                                                                           link registers hold 704 flops.
+   =================  =========  ===========  ===================  =========  ===============================================
+   Unit               Instances  Estimate     Frozen RTL           Flops      Reason for the difference
+   =================  =========  ===========  ===================  =========  ===============================================
+   Channel front end  16         1,100 each   1,761 each (28,183)  210 each   Each front end holds its own sample, held
+                                                                              sample, baseline, edge sums, charge, start
+                                                                              time and a 75-bit candidate register, and has
+                                                                              adders for the baseline, charge, Sy and Sty.
+   Fitter             2          3,500 each   7,550 each (15,100)  723 each   The two-stage walk multiply (about 2,900
+                                                                              cells) and the oldest-time search over the
+                                                                              eight channels' candidates and the singles
+                                                                              in flight (about 2,100) were left out of
+                                                                              the estimate.
+   Sorter             1          5,200        15,074               2,446      The 19 compare-exchange elements take about
+                                                                              8,100 cells, 430 each for a 36-bit compare
+                                                                              of time and channel and a 40-bit lane
+                                                                              swap mapped for delay. The lanes are 40 bits
+                                                                              wide, where the estimate took 36.
+   Coincidence        1          1,200        3,832                415        The seven history entries are compared with
+                                                                              the window in one cycle.
+   Event buffer       1          1,500        2,883                803        The capture registers of the four banks, the
+                                                                              four-entry queue and the record, skid and
+                                                                              link registers hold 704 flops.
    Register bus       1          1,500        1,710                357
    APB bridge         1          500          247                  141
    Time base          1          100          90                   22
-   Top level                                  13                   4       reset synchronizers
+   Top level                                  13                   4          reset synchronizers
    Total                         34,600       67,132               8,994
-   =================  =========  ===========  ===================  ======  ===============================================
+   =================  =========  ===========  ===================  =========  ===============================================
 
 The part figures of the fitter and sorter are from a further run of the same
 synthesis that also kept the walk multiplier, oldest-time search, divider,
