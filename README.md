@@ -61,10 +61,9 @@ repair, fill, GDS and views, the power grid fed at the chip's TopMetal2
 crossings, equivalence, crossings, gate-level simulation, DRC, LVS, IR drop,
 power, coverage (100% of lines, 99.7% of branches), mutants (86.7% and 70%),
 the four-state reset check and the idle-power target. Open: the slack miss
-above. The idle and full-load power are estimates at the
-typical corner with activity from the RTL workload. The sign-off's own power
-group reads 23.5 mW for the workload window, with activity taken its own
-way.
+above. The idle and full-load power are estimates at the typical corner with
+activity from the RTL workload. The sign-off's own power group reads 23.5 mW
+for the workload window, with activity taken its own way.
 
 Runs are recorded in [runs/runs.rst](runs/runs.rst).
 
@@ -89,14 +88,13 @@ placed database. `.ci/run` calls it after installing what the machine lacks.
 `make signoff` builds every stage from synthesis to the GDS (`make finish`)
 and the hand-off views (`make views`: GDS, LEF, Liberty at the slow and fast
 corners, netlist, SPEF, SDC of each mode), runs the whole `signoff run
-signoff/sinu_tsp.toml`, then the project's own checks on the final
-database: scan shift through every chain, the four-state reset check, the
-idle-power ratio with extracted parasitics, the floorplan check with the
-chain report, the quiet-period run, and a check that the GDS draws no shape
-on TopMetal2. The SDC sets no clock-path
-transition limit, so no own clock-slew check runs. `make signoff
-SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. It takes about two hours
-and runs outside CI.
+signoff/sinu_tsp.toml`, then the project's own checks on the final database:
+scan shift through every chain, the four-state reset check, the idle-power
+ratio with extracted parasitics, the floorplan check with the chain report,
+the quiet-period run, and a check that the GDS draws no shape on TopMetal2.
+The SDC sets no clock-path transition limit, so no own clock-slew check
+runs. `make signoff SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. It
+takes about two hours and runs outside CI.
 
 Other targets: `make synth`, `make place`, `make chains`, `make cts`,
 `make groute`, `make route`, `make eco`, `make finish` (each stage after the
