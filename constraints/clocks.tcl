@@ -6,6 +6,18 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
+# sign-off helpers
+# The port budgets use the sign-off's own SDC procedures, which lie in its installation beside the
+# folder of its command.
+set signoff_sdc [lindex [auto_execok signoff] 0]
+if {$signoff_sdc eq ""} {
+  error "the signoff command is not on PATH"
+}
+while {[file type $signoff_sdc] eq "link"} {
+  set signoff_sdc [file join [file dirname $signoff_sdc] [file readlink $signoff_sdc]]
+}
+set signoff_sdc [file join [file dirname [file dirname $signoff_sdc]] sdc.tcl]
+
 # margins
 set_clock_uncertainty -setup 0.225 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]

@@ -9,7 +9,7 @@ set_load 0.020 [get_ports link_*]
 set_load 0.020 [get_ports apb_*]
 set_load 0.020 [get_ports scan_out*]
 
-source /opt/signoff/sdc.tcl
+source $signoff_sdc
 set core_clock [at_mean_arrival clk]
 set apb_clock [at_mean_arrival pclk]
 
