@@ -165,3 +165,12 @@ streamed or signed off, so its figures are the flow's own extraction.
      - 0
      - 0
      - n/a
+   * - clock-1
+     - eaf2a8a, databases of signoff-5
+     - clock tree report on the tree, routed and final databases, no flow run
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
