@@ -173,13 +173,35 @@ ROUTE_THREADS ?= 8
 ROUTE_RUN = $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit
 SDC_FILES = constraints/clocks.tcl constraints/func.sdc constraints/shift.sdc
 
-cts: $(FLOW_DIR)/7_cts.odb
+cts: $(FLOW_DIR)/7_cts.odb $(CTS_CLOCK_REPORTS)
 
 $(FLOW_DIR)/7_cts.sha256: $(FLOW_DIR)/6_chains.odb $(SDC_FILES) flow/settings.tcl flow/wire_rc.tcl \
   flow/clock_report.tcl flow/cts.tcl
 $(FLOW_DIR)/7_cts.odb: $(FLOW_DIR)/7_cts.sha256
 	@mkdir -p $(LOG_DIR)
 	$(ROUTE_RUN) -log $(LOG_DIR)/7_cts.log flow/cts.tcl > /dev/null
+
+# clock tree reports
+# Each corner is timed in a session of its own, on the placement estimate after the tree and on its own
+# extracted SPEF on the final layout. The report fails on a root gate without registers.
+CLOCK_TREE_INPUTS = $(SDC_FILES) flow/settings.tcl flow/wire_rc.tcl flow/clock_tree.tcl
+CLOCK_CORNERS = slow fast
+CTS_CLOCK_REPORTS = $(foreach corner,$(CLOCK_CORNERS),$(REPORT_DIR)/7_cts/clock_tree_$(corner).txt)
+FINAL_CLOCK_REPORTS = $(foreach corner,$(CLOCK_CORNERS),$(REPORT_DIR)/10_final/clock_tree_$(corner).txt)
+
+.PHONY: clock-tree
+
+clock-tree: $(FINAL_CLOCK_REPORTS)
+
+$(REPORT_DIR)/7_cts/clock_tree_%.txt: $(FLOW_DIR)/7_cts.odb $(CLOCK_TREE_INPUTS)
+	@mkdir -p $(LOG_DIR) $(@D)
+	CLOCK_DESIGN=$< CLOCK_CORNER=$* CLOCK_REPORT=$@ \
+	  $(OPENROAD_RUN) -log $(LOG_DIR)/7_cts_clock_tree_$*.log flow/clock_tree.tcl > /dev/null
+
+$(REPORT_DIR)/10_final/clock_tree_%.txt: $(FLOW_DIR)/10_final.odb $(CLOCK_TREE_INPUTS)
+	@mkdir -p $(LOG_DIR) $(@D)
+	CLOCK_DESIGN=$< CLOCK_CORNER=$* CLOCK_SPEF=$(FLOW_DIR)/9_eco.$*.spef CLOCK_REPORT=$@ \
+	  $(OPENROAD_RUN) -log $(LOG_DIR)/10_final_clock_tree_$*.log flow/clock_tree.tcl > /dev/null
 
 # global route
 groute: $(FLOW_DIR)/8_groute.odb
@@ -277,4 +299,5 @@ signoff-checks: finish
 	$(PYTHON_EXE) scripts/check_floorplan.py $(FLOW_DIR)/10_final.def --final \
 	  --chains $(REPORT_DIR)/6_chains/chains.txt || status=1; \
 	$(MAKE) bench-quiet || status=1; \
+	$(MAKE) $(CTS_CLOCK_REPORTS) $(FINAL_CLOCK_REPORTS) || status=1; \
 	exit $$status

@@ -580,6 +580,18 @@ the registers of timed paths only, so the spread of arrivals is the figure
 to read. The SDC sets no clock-path transition limit, so clock slew is judged
 by the sign-off's limit at the register clock pins.
 
+The clock tree report (``flow/clock_tree.tcl``) is written after the tree on
+the placement estimate and on the final layout with its extracted
+parasitics, in one session for each of the slow and fast corners. It walks
+every tree from its clock port and gives the same arrivals for each clock,
+for the registers behind each root gate, for the ungated registers and for
+each SRAM clock pin, read late at the slow corner and early at the fast one.
+Each group also carries the arrival at its gate's input and output, its
+depth in buffers, the number of those that the tree builder added to
+balance latency, the wire distance along the tree and the distance from the
+clock pin. The report fails when a root gate has no register behind it or a
+register clock pin is not reached from a clock port.
+
 Reset and scan enable
 ---------------------
 

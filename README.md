@@ -85,14 +85,17 @@ corners, netlist, SPEF, SDC of each mode), runs the whole `signoff run
 signoff/sinu_tsp.toml`, then the project's own checks on the final
 database: scan shift through every chain, the four-state reset check, the
 idle-power ratio with extracted parasitics, the floorplan check with the
-chain report, and the quiet-period run. The SDC sets no clock-path
+chain report, the quiet-period run and the clock tree report
+(`flow/clock_tree.tcl`) after the tree and on the final layout at the slow
+and fast corners. The SDC sets no clock-path
 transition limit, so no own clock-slew check runs. `make signoff
 SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. It takes about two hours
 and runs outside CI.
 
 Other targets: `make synth`, `make place`, `make chains`, `make cts`,
 `make groute`, `make route`, `make eco`, `make finish` (each stage after the
-ones before it), `make model`
+ones before it), `make clock-tree` (the clock tree report of the final
+layout, which `make cts` also writes for the tree), `make model`
 (regenerates `tests/cases` from `model/gen_cases.py`), `make mutants` and
 `make power`.
 
