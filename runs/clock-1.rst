@@ -302,6 +302,55 @@ at 2.368 ns. After extraction the six pins range from 2.557 to 3.185 ns at
 the slow corner and 0.913 to 1.099 ns at the fast corner, inside the
 register range. Bank 0, the latest at 3.185 ns, is behind 9 delay buffers.
 
+Earlier release runs
+--------------------
+
+The same script read the final layouts of release runs 1 (signoff-3, commit
+3183297) and 3 (signoff-4, commit aa0bc38) with their own slow SPEF. It ran
+with the SDC and settings of commit eaf2a8a, which time the clocks as those
+runs did (propagated, with the same derates). Neither ECO buffered a gate
+output.
+
+.. list-table:: ``clk`` at the slow corner on the final layout (ns)
+   :header-rows: 1
+
+   * - Run
+     - Earliest
+     - Mean
+     - Latest
+     - Spread
+     - Sign-off skew
+   * - signoff-3
+     - 2.626
+     - 3.124
+     - 3.547
+     - 0.921
+     - 0.877
+   * - signoff-4
+     - 2.273
+     - 2.915
+     - 3.340
+     - 1.067
+     - not run
+   * - signoff-5, before the ECO
+     - 2.262
+     - 2.890
+     - 3.346
+     - 1.084
+     - not run
+   * - signoff-5
+     - 1.829
+     - 2.818
+     - 3.350
+     - 1.522
+     - 1.449
+
+In signoff-3 the earliest pin was again in channel 0's baseline group
+(``g_channel[0].u_channel.baseline_sum[16]_reg/CLK``) and the latest in the
+register bus (``u_register_bus.skew_register[46]_reg/CLK``). Of the growth to
+signoff-5, about 0.15 ns came before the ECO, between release runs 1 and 3,
+and was not traced further. The rest is the ECO's gate buffers.
+
 Fix
 ---
 
@@ -321,6 +370,7 @@ Not checked
   them, so it is below the spread of all pins (1.449 against 1.522 ns).
   That figure was not recomputed here.
 * Only rise arrivals were read, and the typical corner was not run.
-* The databases of signoff-3 (skew 0.877 ns) were not read.
+* The 0.15 ns by which the spread grew from signoff-3 to signoff-4 was not
+  traced to a change.
 * Path and reach are distances. The routed wire length of the tree was not
   summed.
