@@ -281,7 +281,7 @@ carries the 1.12 capacitance scale of that corner, and routed wires are
 longer than the distance, so not all of the difference is an error of the
 estimate. This split was not measured.
 
-The event queues set the latest arrival in every database. Their 256
+The event queues set the latest arrival in every database of this run. Their 256
 registers lie 487 to 537 um from the clock pin, and the tree builder held
 them back with 15 to 17 delay buffers (21 to 23 buffers in all) to match the
 channel trees, which reach 2,600 um to the south edge. The register bus and
@@ -347,9 +347,10 @@ output.
 
 In signoff-3 the earliest pin was again in channel 0's baseline group
 (``g_channel[0].u_channel.baseline_sum[16]_reg/CLK``) and the latest in the
-register bus (``u_register_bus.skew_register[46]_reg/CLK``). Of the growth to
-signoff-5, about 0.15 ns came before the ECO, between release runs 1 and 3,
-and was not traced further. The rest is the ECO's gate buffers.
+register bus (``u_register_bus.skew_register[46]_reg/CLK``). Of the 0.60 ns
+by which the spread grew to signoff-5, about 0.16 ns came before the ECO,
+most of it between release runs 1 and 3, and 0.44 ns is the ECO's gate
+buffers.
 
 Fix
 ---
@@ -358,8 +359,8 @@ The next tree must be balanced around the gate drive that the layout
 keeps. Every root gate with a long output wire, which is every channel gate
 and the fitter gates, should get its buffer against the ``GCLK`` pin at the
 tree stage, before ``clock_tree_synthesis``, and the ECO's load buffers
-should then stay on the SRAM outputs, as signoff-5 concluded. That removes
-the 0.44 ns of the ECO and the gate-delay error of the estimate. The
+should then stay on the SRAM outputs, as signoff-5 concluded. That should
+remove the 0.44 ns of the ECO and the gate-delay error of the estimate. The
 near-unit chains of delay buffers remain, and they carry the rest of the
 drift. This fix was not run.
 
