@@ -24,115 +24,17 @@ repair_tie_fanout [join $tie_high /]
 repair_tie_fanout [join $tie_low /]
 
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-
-# root clock gates
-# Each unit gate is moved a short way below the pin of its clock, with its enable flop against its
-# west side. The gate sees an early, barely buffered clock, while the flop is a leaf of the free
-# tree, so the enable path loses the difference and must be kept to a short wire.
-
-# STA and odb escape the brackets of flat names differently, so both are compared without escapes.
-set registers {}
-foreach cell [all_registers -cells] {
-  dict set registers [string map {\\ {}} [get_full_name $cell]] 1
-}
-
-set gates {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $clock_gate_cell && [string match $clock_gate_pattern [$inst getName]]} {
-    set port [lindex [[[$inst findITerm CLK] getNet] getBTerms] 0]
-    if {$port eq ""} {
-      error "clock gate [$inst getName] is not driven straight from a clock port"
-    }
-    lappend gates [list [$port getName] [$inst getName]]
-  }
-}
-set gates [lsort -index 0 [lsort -dictionary -index 1 $gates]]
-
-lassign $clock_gate_pitch pitch_x pitch_y
-set top_y [expr {[ord::dbu_to_microns [[$block getCoreArea] yMax]] - $clock_gate_drop}]
-set row 0
-set column 0
-set previous_port ""
-set moved_flops 0
-foreach entry $gates {
-  lassign $entry port_name gate_name
-  if {$port_name ne $previous_port} {
-    set pin_box [[lindex [[$block findBTerm $port_name] getBPins] 0] getBBox]
-    set centre_x [expr {[ord::dbu_to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]}]
-    if {$column != 0} {
-      incr row
-    }
-    set column 0
-    set previous_port $port_name
-  }
-  set x [expr {$centre_x + ($column - ($clock_gate_columns - 1) / 2.0) * $pitch_x}]
-  set y [expr {$top_y - $row * $pitch_y}]
-
-  set gate [$block findInst $gate_name]
-  $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-  $gate setPlacementStatus PLACED
-
-  # An enable flop that also drives logic far away may reach its gate through repair buffers, which
-  # are removed so that the flop drives the gate directly. Repair buffers the far branch again.
-  set enable_buffers {}
-  set net [[$gate findITerm GATE] getNet]
-  while {[set driver [$net getFirstOutput]] ne "NULL" &&
-         [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
-    lappend enable_buffers [[$driver getInst] getName]
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-  if {[llength $enable_buffers] > 0} {
-    remove_buffers {*}$enable_buffers
-  }
-
-  foreach iterm [[[$gate findITerm GATE] getNet] getITerms] {
-    set driver [$iterm getInst]
-    if {[$iterm isOutputSignal] && [dict exists $registers [string map {\\ {}} [$driver getName]]]} {
-      set flop_x [expr {$x - [ord::dbu_to_microns [[$driver getMaster] getWidth]]}]
-      $driver setLocation [expr {round($flop_x * $dbu)}] [expr {round($y * $dbu)}]
-      $driver setPlacementStatus PLACED
-      incr moved_flops
-    }
-  }
-
-  incr column
-  if {$column == $clock_gate_columns} {
-    set column 0
-    incr row
-  }
-}
-if {$moved_flops != [llength $gates]} {
-  error "found [llength $gates] root clock gates but only $moved_flops enable flops"
-}
-
-set_placement_padding -global -left $place_padding -right $place_padding
-detailed_placement
-
-# The tree builder moves clock gates to the middle of their sinks, which undoes the placement above,
-# so the gates and their enable flops are held in place while the trees are built.
-proc set_gate_status {gates status} {
-  set block [ord::get_db_block]
-  foreach entry $gates {
-    set gate [$block findInst [lindex $entry 1]]
-    $gate setPlacementStatus $status
-    foreach iterm [[[$gate findITerm GATE] getNet] getITerms] {
-      if {[$iterm isOutputSignal]} {
-        [$iterm getInst] setPlacementStatus $status
-      }
-    }
-  }
-}
-set_gate_status $gates FIRM
-
 # clock trees
+# The tree builder places each root clock gate among its registers, with the first buffer of the gated
+# tree beside it, and balances the gated trees against the free one with delay buffers. A gate held at
+# the clock pin instead drove up to 1.3 mm of wire to its tree, close to its 0.3 pF limit, which the
+# ECO later had to buffer after the trees were balanced.
 # Dummy loads are left out because the tree builder finds no layout master for the inverter that it
 # picks once two corners are loaded (CTS-0118).
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter -distance_between_buffers $cts_buffer_distance \
   -apply_ndr none -repair_clock_nets -dont_use_dummy_load
-set_gate_status $gates PLACED
 
 # fanout of the trees
 # On the small trees behind the channels' accumulator gates the first buffer drove 32 buffers, while the

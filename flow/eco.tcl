@@ -47,18 +47,36 @@ report_stage $report_dir/timing_before_$round.txt
 
 # clock nets
 # The trees were balanced at the clock tree stage, so no repair here adds, removes or resizes a cell
-# on a clock net.
+# on a clock net, registers included.
+# The tree's buffers are held, and registers get no other size because the sequential cells are left out
+# of repair, so that no clock pin moves.
 set block [ord::get_db_block]
-set clock_nets 0
+set clock_nets {}
+set clock_cells {}
 foreach net [$block getNets] {
   if {[$net getSigType] eq "CLOCK"} {
-    $net setDoNotTouch 1
-    incr clock_nets
+    lappend clock_nets $net
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] in $clock_tree_cells} {
+      dict set clock_cells [[$driver getInst] getName] [$driver getInst]
+    }
   }
 }
-if {$clock_nets == 0} {
+if {[llength $clock_nets] == 0} {
   error "no clock nets in $source.odb"
 }
+foreach net $clock_nets {
+  $net setDoNotTouch 1
+}
+dict for {name inst} $clock_cells {
+  $inst setDoNotTouch 1
+}
+set sequential_cells [get_lib_cells $eco_sequential_cells]
+if {[llength $sequential_cells] == 0} {
+  error "no sequential cells in the libraries"
+}
+set_dont_use $sequential_cells
+puts "eco: [llength $clock_nets] clock nets, [dict size $clock_cells] tree cells and [llength $sequential_cells] sequential cells kept out of repair"
 
 # cells before the change
 set placed_before {}
@@ -216,10 +234,11 @@ for {set antenna_round 0} {$antenna_round < $droute_antenna_rounds && [check_ant
   detailed_route {*}$route_args
 }
 check_antennas -report_file $report_dir/antennas_$round.txt
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK"} {
-    $net setDoNotTouch 0
-  }
+foreach net $clock_nets {
+  $net setDoNotTouch 0
+}
+dict for {name inst} $clock_cells {
+  $inst setDoNotTouch 0
 }
 global_connect
 

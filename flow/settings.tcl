@@ -143,10 +143,6 @@ set cts_cluster_diameter 60
 set cts_buffer_distance 200
 set cts_max_fanout 8
 set clock_gate_cell sg13g2_slgcp_1
-set clock_gate_pattern {*u_*gate*.u_cell}
-set clock_gate_drop 120.0
-set clock_gate_columns 6
-set clock_gate_pitch {36.0 7.56}
 # The sign-off limits clock pin slew to 150 ps at the typical corner, about 200 ps at the slow one.
 set cts_clock_pin_slew 0.16
 set cts_setup_margin 0.0
@@ -176,6 +172,8 @@ set droute_antenna_rounds 2
 set eco_setup_margin 0.1
 set eco_hold_margin 0.05
 set eco_corners {slow typical fast}
+set clock_tree_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
+set eco_sequential_cells {*/sg13g2_*df* */sg13g2_dlh* */sg13g2_dll* */sg13g2_*lgcp* */sg13g2_sighold}
 # The SRAMs' outputs are limited to 64 fF, which repair leaves alone.
 set eco_macro_output_pins A_DOUT*
 set eco_macro_output_limit 0.064
