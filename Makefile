@@ -254,8 +254,10 @@ xcheck:
 .PHONY: power
 
 # idle over full-load power
-power: $(FLOW_DIR)/5_place.odb
-	$(PYTHON_EXE) scripts/power_ratio.py $(FLOW_DIR)/5_place.odb --work build/power --threads $(THREADS)
+# Both workloads run on the final netlist, and every pin takes its activity from the trace of its window.
+power: $(FINAL_VIEWS)
+	$(PYTHON_EXE) scripts/power_ratio.py $(FLOW_DIR)/10_final.odb --netlist $(FLOW_DIR)/10_final.v \
+	  --spef $(FLOW_DIR)/9_eco.typical.spef --work build/power_final --threads $(THREADS)
 
 # whole sign-off
 # The command and the project's own checks all run, and the target fails if any of them fails.
@@ -272,8 +274,7 @@ signoff-checks: finish
 	$(PYTHON_EXE) scripts/scan_shift.py $(FLOW_DIR)/10_final.v --chains $(REPORT_DIR)/6_chains/chains.txt \
 	  --work $(FLOW_DIR)/scan_shift_final --threads $(THREADS) || status=1; \
 	$(PYTHON_EXE) scripts/reset_xcheck.py || status=1; \
-	$(PYTHON_EXE) scripts/power_ratio.py $(FLOW_DIR)/10_final.odb --spef $(FLOW_DIR)/9_eco.typical.spef \
-	  --work build/power_final --threads $(THREADS) || status=1; \
+	$(MAKE) power || status=1; \
 	$(PYTHON_EXE) scripts/check_floorplan.py $(FLOW_DIR)/10_final.def --final \
 	  --chains $(REPORT_DIR)/6_chains/chains.txt || status=1; \
 	$(MAKE) bench-quiet || status=1; \

@@ -12,49 +12,79 @@ sys.path.insert(0, str(ROOT / "scripts"))
 import power_ratio  # noqa: E402
 
 
-def run_script(folder):
-    return subprocess.run([sys.executable, str(ROOT / "scripts" / "power_ratio.py"), "--reports", str(folder)],
+def run_script(*arguments):
+    return subprocess.run([sys.executable, str(ROOT / "scripts" / "power_ratio.py"), *map(str, arguments)],
                           capture_output=True, text=True, timeout=60)
 
 
-def test_idle_over_limit_fails():
-    reports, ratio, failures = power_ratio.evaluate(CASES / "over_limit")
-    assert ratio == pytest.approx(41.3, abs=0.1)
-    assert any("above 18%" in failure for failure in failures)
+def test_measured_reports_pass():
+    reports, ratios, failures = power_ratio.evaluate(CASES / "within_limit")
+    assert power_ratio.standard_cell_mw(reports["workload"]) == pytest.approx(65.9306, abs=1e-3)
+    assert ratios["standard cells"] == pytest.approx(14.83, abs=0.01)
+    assert ratios["with macros"] == pytest.approx(14.77, abs=0.01)
+    assert failures == []
 
-    result = run_script(CASES / "over_limit")
+    result = run_script("--reports", CASES / "within_limit")
+    assert result.returncode == 0
+    assert "FIGURE idle_power_ratio_pct 14.83" in result.stdout
+    assert "idle annotated: 266435 of 266435 pins from the trace (100.00%)" in result.stdout
+    assert result.stdout.rstrip().endswith("POWER PASS")
+
+
+def test_idle_over_limit_fails():
+    _, ratios, failures = power_ratio.evaluate(CASES / "over_limit")
+    assert ratios["standard cells"] == pytest.approx(20.29, abs=0.01)
+    assert "idle power (standard cells) is 20.29% of full load, above 18%" in failures
+
+    result = run_script("--reports", CASES / "over_limit")
     assert result.returncode == 1
-    assert "FIGURE idle_power_ratio_pct 41.3" in result.stdout
+    assert "FIGURE idle_power_ratio_pct 20.29" in result.stdout
     assert result.stdout.rstrip().endswith("POWER FAIL")
 
 
-def test_missing_section_fails():
-    with pytest.raises(power_ratio.ReportError, match="Combinational"):
+def test_idle_macro_power_counts():
+    reports, _, _ = power_ratio.evaluate(CASES / "within_limit")
+    reports = copy.deepcopy(reports)
+    reports["idle"]["groups"]["Macro"][3] += 2.5
+    reports["idle"]["groups"]["Total"][3] += 2.5
+    ratios, failures = power_ratio.judge(reports)
+    assert ratios["standard cells"] == pytest.approx(14.83, abs=0.01)
+    assert failures == [f"idle power (with macros) is {ratios['with macros']:.2f}% of full load, above 18%"]
+
+
+def test_low_annotation_fails():
+    _, _, failures = power_ratio.evaluate(CASES / "low_annotation")
+    assert failures == ["idle: 240000 of 266435 pins annotated from the trace, below 95%"]
+
+    result = run_script("--reports", CASES / "low_annotation")
+    assert result.returncode == 1
+    assert "(90.08%)" in result.stdout
+
+
+def test_missing_row_fails():
+    with pytest.raises(power_ratio.ReportError, match="no Combinational row"):
         power_ratio.evaluate(CASES / "missing_section")
 
-    result = run_script(CASES / "missing_section")
+    result = run_script("--reports", CASES / "missing_section")
     assert result.returncode == 1
     assert "FIGURE" not in result.stdout
 
 
-def test_missing_report_fails():
-    result = run_script(CASES)
+def test_unparsed_line_fails():
+    result = run_script("--reports", CASES / "unparsed_line")
     assert result.returncode == 1
-    assert "missing" in result.stdout
+    assert "unparsed report line: Clock" in result.stdout
+    assert "FIGURE" not in result.stdout
 
 
-def test_ratio_within_limit_passes():
-    reports, _, _ = power_ratio.evaluate(CASES / "over_limit")
-    quiet = copy.deepcopy(reports)
-    quiet["idle"]["groups"]["Total"][3] = 10.0
-    ratio, failures = power_ratio.judge(quiet)
-    assert ratio == pytest.approx(100.0 * (10.0 - 2.611) / 42.86343, abs=0.01)
-    assert failures == []
+def test_missing_report_fails():
+    result = run_script("--reports", CASES)
+    assert result.returncode == 1
+    assert "workload.rpt is missing" in result.stdout
 
 
-def test_unannotated_registers_fail():
-    reports, _, _ = power_ratio.evaluate(CASES / "over_limit")
-    reports["idle"]["groups"]["Total"][3] = 10.0
-    reports["workload"]["annotation"]["registers"] = (8000, 8978)
-    _, failures = power_ratio.judge(reports)
-    assert failures == ["workload: 8000 of 8978 register outputs annotated, below 95%"]
+def test_missing_database_fails(tmp_path):
+    result = run_script(tmp_path / "10_final.odb", "--work", tmp_path / "work")
+    assert result.returncode == 1
+    assert "10_final.odb is missing" in result.stdout
+    assert result.stdout.rstrip().endswith("POWER FAIL")
