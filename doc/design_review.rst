@@ -71,7 +71,8 @@ idle power measured on the placed netlist.
      - serious
      - Configuration registers sit behind a gate that opens only for a bus
        write.
-     - idle and full-load power on the placed netlist
+     - idle and full-load power on the placed netlist (run power-2) and
+       from gate-level activity of the final netlist (run power-3)
    * - R7
      - Four crystals within 1.1 ns give six pairs; a search two singles back
        writes five.

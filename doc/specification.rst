@@ -616,3 +616,31 @@ are removed, design rules are repaired, every SRAM output and clock gate
 output whose load is within 20% of its limit gets a buffer against its pin
 (repair leaves both alone), setup and hold are repaired, and only the new
 and resized cells are legalized and their nets routed again.
+
+Idle power
+----------
+
+At idle the block's standard cells must draw at most 18% of their power under
+the sustained full-load workload. The macros draw little at idle, because
+every SRAM gate stays closed, so the sum of standard cells and macros is held
+to the same 18% as well. Both windows are measured on the final netlist at
+the typical corner (1.20 V, 25 C) with the extracted parasitics of that
+corner.
+
+.. table:: Power windows
+
+   ==========  ====================  ================================================
+   Window      Bench run             Span
+   ==========  ====================  ================================================
+   full load   ``+test=workload``    the 80 frames of the workload case, 10,240 cycles
+   idle        ``+test=idle``        the stream of the idle case, 11,024 cycles of
+                                     baseline noise on every channel
+   ==========  ====================  ================================================
+
+The bench prints the start and end of each window (``FIGURE workload_start_ns``
+and the like). The testbench then runs on the final netlist, with every kit
+cell modelled from the function in its Liberty file and without delays, and
+dumps a VCD of the window alone. The timing tool reads that trace with the
+extracted parasitics and reports power by group. At least 95% of the pins
+must take their activity from the trace. A simulation without delays has no
+glitches, so glitch power is left out of both windows.

@@ -45,7 +45,7 @@ FAIL on those rows. Figures below are from signoff-5 unless a run is named.
 | Utilization | 46% at RTL freeze | 45.99% scan netlist, 52.9% routed | commit 55d5e75, signoff-5 |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5, Metal1 for pin access | signoff-5 routing |
 | Static IR drop | 3% per rail | 0.044% (0.53 mV) | signoff-5 |
-| Idle power | at most 18% of full load | 14.60%, 10.90 of 74.65 mW standard-cell power, final netlist with extracted parasitics (estimate) | signoff-5 |
+| Idle power | at most 18% of full load | 14.83%, 9.78 of 65.93 mW standard-cell power (14.77% with macros), gate-level activity of the final netlist, typical corner | power-3 on the signoff-5 database |
 | Size | about 32,000 cells | 64,620 logic cells (open) | signoff-5 |
 
 Closed: scan with eight chains, clock trees with the gating checks, hold
@@ -54,10 +54,12 @@ repair, fill, GDS and views, the power grid fed at the chip's TopMetal2
 crossings, equivalence, crossings, gate-level simulation, DRC, LVS, IR drop,
 power, coverage (100% of lines, 99.7% of branches), mutants (86.7% and 70%),
 the four-state reset check and the idle-power target. Open: the slack miss
-above and the cell count. The idle and full-load power are estimates at the
-typical corner with activity from the RTL workload. The sign-off's own power
-group reads 23.5 mW for the workload window, with activity taken its own
-way.
+above and the cell count. The idle and full-load power come from the
+testbench's idle and workload runs on the final netlist, traced over each
+window and read by the timing tool with the typical corner's extracted
+parasitics. The sign-off's own power group reads 23.5 mW because it averages
+over the whole workload run, most of which is reset and setup, and the same
+method over that span gives 23.7 mW (record power-3).
 
 Runs are recorded in [runs/runs.rst](runs/runs.rst).
 
@@ -84,8 +86,8 @@ and the hand-off views (`make views`: GDS, LEF, Liberty at the slow and fast
 corners, netlist, SPEF, SDC of each mode), runs the whole `signoff run
 signoff/sinu_tsp.toml`, then the project's own checks on the final
 database: scan shift through every chain, the four-state reset check, the
-idle-power ratio with extracted parasitics, the floorplan check with the
-chain report, and the quiet-period run. The SDC sets no clock-path
+idle-power ratio (`make power`), the floorplan check with the chain report,
+and the quiet-period run. The SDC sets no clock-path
 transition limit, so no own clock-slew check runs. `make signoff
 SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. It takes about two hours
 and runs outside CI.
@@ -94,7 +96,13 @@ Other targets: `make synth`, `make place`, `make chains`, `make cts`,
 `make groute`, `make route`, `make eco`, `make finish` (each stage after the
 ones before it), `make model`
 (regenerates `tests/cases` from `model/gen_cases.py`), `make mutants` and
-`make power`.
+`make power`. The power check builds a gate-level simulation of
+`10_final.v` in Verilator, runs the idle and workload tests on it, dumps a
+VCD of each window and reads it into OpenROAD with `9_eco.typical.spef`. It
+fails when fewer than 95% of the pins take their activity from the trace,
+when a report line is not understood, or when idle power exceeds 18% of full
+load for the standard cells or for standard cells and macros together. It
+takes about 8 minutes at three threads, most of it in the Verilator build.
 
 ## Contents
 
