@@ -165,3 +165,12 @@ streamed or signed off, so its figures are the flow's own extraction.
      - 0
      - 0
      - n/a
+   * - power-3
+     - 9e6ddd1, database of signoff-5
+     - power from gate-level activity of the final netlist
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - idle 14.83% of full load (14.77% with macros)
