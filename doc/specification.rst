@@ -621,11 +621,10 @@ Idle power
 ----------
 
 At idle the block's standard cells must draw at most 18% of their power under
-the sustained full-load workload. The macros draw little at idle, because
-every SRAM gate stays closed, so the sum of standard cells and macros is held
-to the same 18% as well. Both windows are measured on the final netlist at
-the typical corner (1.20 V, 25 C) with the extracted parasitics of that
-corner.
+the sustained full-load workload. The standard cells and SRAM macros together
+are held to the same 18%, and macro power is reported apart. Both windows are
+measured on the final netlist at the typical corner (1.20 V, 25 C) with the
+extracted parasitics of that corner.
 
 .. table:: Power windows
 
