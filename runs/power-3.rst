@@ -137,5 +137,10 @@ Only the typical corner was measured, and glitch power is not in either
 window. The kit's Verilog cell models were tried in Verilator on a
 two-flop example and never loaded a flop, because their ``$setuphold``
 delayed nets are left undriven, so the Liberty functions stand in for
-them. Icarus was not tried. ``make signoff-checks`` as a whole was not run on
-this branch, and no new database was built.
+them. Icarus was not tried. No new database was built.
+
+``make signoff-checks THREADS=3`` ran on the same copy of the database and
+passed in 13 min 23 s: every scan chain flushed, the reset check passed, the
+power check gave the figures above in 591 s with a new Verilator build, the
+floorplan check ended with 59 checks and none failed, and the quiet-period
+bench passed.
