@@ -76,10 +76,17 @@ Reconciliation with the sign-off's power group
 ----------------------------------------------
 
 The sign-off's group also annotates every pin from a simulation of the
-netlist without delays, so both leave out glitch power (its note says so).
+netlist without delays, so both leave out glitch power. Its items and note
+in ``report.json`` of signoff-5::
+
+    annotated  100 % (at least 95), of 266074 pins
+    total      23.52 mW on the run test=workload, mode func, corner typ_1p20V_25C
+    note       activity comes from a run without cell delays, so glitch power is left out
+
 Its window differs. Its activity run has no window arguments, and its
 figure ``workload_ns`` is 317,723.1 ns, the whole ``test=workload`` run, of
-which the workload window is 76,800 ns. The rest is reset and the 534
+which the workload window is 76,800 ns. Its 266,074 pins are the 266,435
+here less the 361 ports. The rest is reset and the 534
 setup writes, with every unit gate closed. The same simulation was run
 again by hand with ``+power_from_ns=0 +power_to_ns=317723.1`` and read in
 the same session script:
