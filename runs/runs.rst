@@ -183,3 +183,12 @@ streamed or signed off, so its figures are the flow's own extraction.
      - n/a
      - n/a
      - n/a
+   * - power-3
+     - 9e6ddd1, database of signoff-5
+     - power from gate-level activity of the final netlist
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - idle 14.83% of full load (14.77% with macros)
