@@ -219,26 +219,35 @@ $(FINAL_VIEWS) &: $(FLOW_DIR)/10_final.sha256
 	QT_QPA_PLATFORM=offscreen PYTHON_EXE=$(PYTHON_EXE) $(ROUTE_RUN) -log $(LOG_DIR)/10_final.log flow/finish.tcl > /dev/null
 
 # hand-off views
-# Each corner's timing model is written in a session of its own, and the scan shift SDC in a third.
+# The netlist, LEF and SPEF come from one session on the final database. Each corner's timing model and
+# each mode's SDC are then written in a session of their own.
 VIEW_DIR = build/views
-VIEW_INPUTS = $(FINAL_VIEWS) $(SDC_FILES) flow/settings.tcl flow/views.tcl
+VIEW_INPUTS = $(FINAL_VIEWS) $(SDC_FILES) flow/settings.tcl flow/extract.tcl flow/views.tcl
 VIEW_RUN = VIEW_DIR=$(VIEW_DIR) $(OPENROAD_RUN)
+LAYOUT_VIEWS = $(VIEW_DIR)/sinu_tsp.v $(VIEW_DIR)/sinu_tsp.lef \
+  $(VIEW_DIR)/sinu_tsp_slow.spef $(VIEW_DIR)/sinu_tsp_typical.spef $(VIEW_DIR)/sinu_tsp_fast.spef
+TIMING_VIEWS = $(VIEW_DIR)/sinu_tsp_slow.lib $(VIEW_DIR)/sinu_tsp_fast.lib \
+  $(VIEW_DIR)/sinu_tsp_func.sdc $(VIEW_DIR)/sinu_tsp_shift.sdc
 
 .PHONY: views
 
-views: $(VIEW_DIR)/sinu_tsp_slow.lib $(VIEW_DIR)/sinu_tsp_fast.lib $(VIEW_DIR)/sinu_tsp_shift.sdc
-	cp $(FLOW_DIR)/10_final.gds $(VIEW_DIR)/sinu_tsp.gds
-	cp $(FLOW_DIR)/10_final.v $(VIEW_DIR)/sinu_tsp.v
-	for corner in slow typical fast; do cp $(FLOW_DIR)/9_eco.$$corner.spef $(VIEW_DIR)/sinu_tsp_$$corner.spef; done
+views: $(LAYOUT_VIEWS) $(TIMING_VIEWS) $(VIEW_DIR)/sinu_tsp.gds
 	ls -l $(VIEW_DIR)
 
-$(VIEW_DIR)/sinu_tsp_%.lib: $(VIEW_INPUTS)
-	@mkdir -p $(VIEW_DIR) $(LOG_DIR)
-	VIEW_CORNER=$* VIEW_MODE=func $(VIEW_RUN) -log $(LOG_DIR)/views_$*.log flow/views.tcl > /dev/null
+$(VIEW_DIR)/sinu_tsp.gds: $(FLOW_DIR)/10_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
 
-$(VIEW_DIR)/sinu_tsp_shift.sdc: $(VIEW_INPUTS)
+$(LAYOUT_VIEWS) &: $(VIEW_INPUTS)
 	@mkdir -p $(VIEW_DIR) $(LOG_DIR)
-	VIEW_CORNER=slow VIEW_MODE=shift $(VIEW_RUN) -log $(LOG_DIR)/views_shift.log flow/views.tcl > /dev/null
+	VIEW=layout $(VIEW_RUN) -log $(LOG_DIR)/views_layout.log flow/views.tcl > /dev/null
+
+$(VIEW_DIR)/sinu_tsp_%.lib: $(VIEW_INPUTS) $(VIEW_DIR)/sinu_tsp_%.spef
+	VIEW=$* $(VIEW_RUN) -log $(LOG_DIR)/views_$*.log flow/views.tcl > /dev/null
+
+$(VIEW_DIR)/sinu_tsp_func.sdc $(VIEW_DIR)/sinu_tsp_shift.sdc: $(VIEW_DIR)/sinu_tsp_%.sdc: $(VIEW_INPUTS) \
+  $(VIEW_DIR)/sinu_tsp_slow.spef
+	VIEW=$* $(VIEW_RUN) -log $(LOG_DIR)/views_$*.log flow/views.tcl > /dev/null
 
 # supply feed points for the IR-drop check
 TOPMETAL2_PITCH ?= 100

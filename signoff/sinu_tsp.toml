@@ -30,6 +30,20 @@ lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib" }
 
+# The hand-off views that the chip reads are committed, and must equal those that make views writes
+# from the signed-off layout.
+[[rebuilt]]
+committed = "views/sinu_tsp.lef"
+built = "build/views/sinu_tsp.lef"
+
+[[rebuilt]]
+committed = "views/sinu_tsp_slow.lib"
+built = "build/views/sinu_tsp_slow.lib"
+
+[[rebuilt]]
+committed = "views/sinu_tsp_fast.lib"
+built = "build/views/sinu_tsp_fast.lib"
+
 # shift mode keeps the functional budgets
 [[timing.port]]
 name = "adc_data*"
