@@ -229,7 +229,7 @@ LAYOUT_VIEWS = $(VIEW_DIR)/sinu_tsp.v $(VIEW_DIR)/sinu_tsp.lef \
 TIMING_VIEWS = $(VIEW_DIR)/sinu_tsp_slow.lib $(VIEW_DIR)/sinu_tsp_fast.lib \
   $(VIEW_DIR)/sinu_tsp_func.sdc $(VIEW_DIR)/sinu_tsp_shift.sdc
 
-.PHONY: views
+.PHONY: views compare-views
 
 views: $(LAYOUT_VIEWS) $(TIMING_VIEWS) $(VIEW_DIR)/sinu_tsp.gds
 	ls -l $(VIEW_DIR)
@@ -248,6 +248,11 @@ $(VIEW_DIR)/sinu_tsp_%.lib: $(VIEW_INPUTS) $(VIEW_DIR)/sinu_tsp_%.spef
 $(VIEW_DIR)/sinu_tsp_func.sdc $(VIEW_DIR)/sinu_tsp_shift.sdc: $(VIEW_DIR)/sinu_tsp_%.sdc: $(VIEW_INPUTS) \
   $(VIEW_DIR)/sinu_tsp_slow.spef
 	VIEW=$* $(VIEW_RUN) -log $(LOG_DIR)/views_$*.log flow/views.tcl > /dev/null
+
+# timing models against the block's own timing
+compare-views: $(LAYOUT_VIEWS) $(TIMING_VIEWS)
+	$(PYTHON_EXE) scripts/compare_views.py --views $(VIEW_DIR) --odb $(FLOW_DIR)/10_final.odb \
+	  --work build/compare_views --threads $(THREADS) --table build/compare_views/table.rst
 
 # supply feed points for the IR-drop check
 TOPMETAL2_PITCH ?= 100

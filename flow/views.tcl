@@ -62,7 +62,7 @@ if {$view in {slow fast}} {
   write_timing_model -library_name ${design_top}_$corner $model
   mark_view $model "/* written by make views from the final database, mode func */"
 
-  # OpenSTA leaves the semicolon off the cell area, which stricter Liberty readers refuse.
+  # OpenSTA leaves off the semicolon that the Liberty syntax asks for after the cell area.
   exec sed -i -e {s/^\( *area : [0-9.]*\) *$/\1;/} $model
   exit
 }

@@ -92,7 +92,8 @@ and runs outside CI.
 
 Other targets: `make synth`, `make place`, `make chains`, `make cts`,
 `make groute`, `make route`, `make eco`, `make finish` (each stage after the
-ones before it), `make model`
+ones before it), `make compare-views` (the timing models against the
+block's own timing, tabled in the integration notes), `make model`
 (regenerates `tests/cases` from `model/gen_cases.py`), `make mutants` and
 `make power`.
 
@@ -109,4 +110,5 @@ ones before it), `make model`
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | specification, interface, unit interfaces and design review |
+| `views/` | the LEF abstract and the timing models handed to the chip, as `make views` writes them |
 | `runs/` | run table and records |
