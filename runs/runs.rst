@@ -165,3 +165,12 @@ streamed or signed off, so its figures are the flow's own extraction.
      - 0
      - 0
      - n/a
+   * - views-1
+     - 5fc3757, database of signoff-5
+     - hand-off views and the models against the block's timing
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

@@ -54,7 +54,10 @@ repair, fill, GDS and views, the power grid fed at the chip's TopMetal2
 crossings, equivalence, crossings, gate-level simulation, DRC, LVS, IR drop,
 power, coverage (100% of lines, 99.7% of branches), mutants (86.7% and 70%),
 the four-state reset check and the idle-power target. Open: the slack miss
-above and the cell count. The idle and full-load power are estimates at the
+above and the cell count. The Liberty models carry no timing derate, so at
+the chip their input constraints are optimistic by up to 0.22 ns at the slow
+corner and 0.09 ns at the fast corner (run views-1, in the integration
+notes). The idle and full-load power are estimates at the
 typical corner with activity from the RTL workload. The sign-off's own power
 group reads 23.5 mW for the workload window, with activity taken its own
 way.
