@@ -33,10 +33,10 @@ delays. Each mode's SDC is written in a session of its own as well.
    ==========================  ==================================================================
 
 The LEF and both models are also committed in ``views/``, each opening with
-a comment line that names ``make views``. The sign-off rebuilds them and
-checks that the committed copies equal the new ones, so the committed views
-are those of the signed-off layout. They carry no date, and two writes from
-one database give identical files. The copies now committed were written
+a comment line that names ``make views``. A release run writes them again
+and the sign-off checks that the committed copies equal the new ones, so
+the committed views are shown to come from that run's layout. They carry no
+date, and two writes from one database give identical files. The copies now committed were written
 from the final database of release run 4 (signoff-5).
 
 The models are written without the SDC's driving cells, which the chip top
@@ -116,9 +116,9 @@ Timing models against the block
 -------------------------------
 
 ``make compare-views`` times each model at the chip level and compares it
-with the block's own timing of the same database. The block is timed as the
-sign-off does it, on the final database with the views' SPEF and
-``constraints/func.sdc``, driving cells and 5% derates included. The model
+with the block's own timing of the same database. The block is timed on the
+final database with the views' SPEF and ``constraints/func.sdc``, driving
+cells and 5% derates included, as in the sign-off. The model
 is instanced in a wrapper whose ports carry the same budgets, loads and
 drivers. Each budget is moved from the block's reference register to the
 wrapper's clock port by that register's early or late arrival, so the
