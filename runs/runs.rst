@@ -192,3 +192,12 @@ streamed or signed off, so its figures are the flow's own extraction.
      - n/a
      - n/a
      - idle 14.83% of full load (14.77% with macros)
+   * - views-1
+     - 5fc3757, database of signoff-5
+     - hand-off views and the models against the block's timing
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

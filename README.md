@@ -67,6 +67,9 @@ window and read by the timing tool with the typical corner's extracted
 parasitics. The sign-off's own power group reads 23.5 mW because it averages
 over the whole workload run, most of which is reset and setup, and the same
 method over that span gives 23.7 mW (record power-3).
+The Liberty models carry no timing derate, so at the chip their input
+constraints are optimistic by up to 0.22 ns at the slow corner and 0.09 ns
+at the fast corner (run views-1, in the integration notes).
 
 Runs are recorded in [runs/runs.rst](runs/runs.rst).
 
@@ -104,9 +107,10 @@ and runs outside CI.
 Other targets: `make synth`, `make place`, `make chains`, `make cts`,
 `make groute`, `make route`, `make eco`, `make finish` (each stage after the
 ones before it), `make clock-tree` (the clock tree report of the final
-layout, which `make cts` also writes for the tree), `make picture` (the
-picture above, from the final DEF or the one that `PICTURE_DEF` names),
-`make model`
+layout, which `make cts` also writes for the tree), `make compare-views`
+(the timing models against the block's own timing, tabled in the
+integration notes), `make picture` (the picture above, from the final DEF
+or the one that `PICTURE_DEF` names), `make model`
 (regenerates `tests/cases` from `model/gen_cases.py`), `make mutants` and
 `make power`. The power check builds a gate-level simulation of
 `10_final.v` in Verilator, runs the idle and workload tests on it, dumps a
@@ -129,4 +133,5 @@ takes about 8 minutes at three threads, most of it in the Verilator build.
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | specification, interface, unit interfaces and design review |
+| `views/` | the LEF abstract and the timing models handed to the chip, as `make views` writes them |
 | `runs/` | run table and records |
