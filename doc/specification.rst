@@ -480,11 +480,10 @@ baseline accumulator has one that opens for its step samples. Only the
 sample and held-sample registers, threshold comparisons and channel states,
 the time base, the idle state of the register bus and the gate enable flops
 run on the free clock. Each gate's enable is a single flop, computed one
-cycle ahead and placed beside its gate, because the gate's clock arrives
-early and the enable is launched from a late leaf clock. Logic of the unit
-that needs the same signal takes it from a copy of the flop inside the unit,
-as the baseline adder's select does, because the enable flop itself sits
-near the clock root. The event buffer's
+cycle ahead, so that the enable reaches its gate from a register over a
+short wire. Logic of the unit that needs the same signal takes it from a copy
+of the flop inside the unit, as the baseline adder's select does, so that
+the enable flop drives its gate alone. The event buffer's
 record register is the exception: a record gives no notice a cycle ahead, so
 its gate opens from ``record_valid``, which is itself a flop in the
 coincidence unit.
@@ -616,13 +615,52 @@ Each clock has one tree. The root gates, 52 on ``clk`` (the 16 channel
 accumulators and 16 baseline trackers, the two fitters and their walk
 tables, the sorter, the coincidence unit, the event buffer's banks, queue
 entries and write, read and record sides, the bridge's capture register and
-the register bus) and one on ``pclk``, are placed in rows of six just below
-their clock's pin, each with its enable flop against its west side, and held
-there while the trees are built. The tree builder then clusters the leaves in groups of
-at most eight registers within 60 um, because the kit's Liberty limits every
-pin to a fanout of eight, and puts root buffers at most 200 um apart. A
-buffer that the builder leaves with more than eight loads has its loads
-split, in order of position, among new buffers at the middle of each group.
+the register bus) and one on ``pclk``, are sinks of their clock's tree. The
+tree builder places each gate among the registers behind it, with the first
+buffer of the gated tree beside it, so that a gate drives a short net far
+below its limit of 0.3 pF, and it balances the gated trees against the free
+branches with delay buffers. It clusters the leaves in groups of at most
+eight registers within 60 um, because the kit's Liberty limits every pin to
+a fanout of eight, and puts buffers at most 200 um apart. A buffer that the
+builder leaves with more than eight loads has its loads split, in order of
+position, among new buffers at the middle of each group. A register clock
+pin whose edge is slower than 0.16 ns at the slow corner on the placement
+estimate gets a buffer half way along its wire.
+
+Until release run 4 the gates were held in rows just below the clock pin,
+each driving up to 1.3 mm of wire to its tree. The ECO then buffered seven
+of those outputs after the trees had been balanced, which spread the
+``clk`` arrivals at the slow corner from 0.65 to 1.52 ns (record clock-1).
+The ECO now leaves every clock net as the tree stage built it: it holds the
+tree buffers and clock nets and gives no register another size.
+
+Insertion delay and skew budget
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``clk`` pin sits at the middle of the north edge, and the channels at
+the south-west and south-east corners lie about 1,100 um across and
+1,450 um down from it, some 2,600 um of wire. With buffers at most 200 um
+apart, that is at least 13 stages from the pin to the farthest leaf, and
+the 8,909 ``clk`` sinks need at least ``ceil(log8(8,909)) = 5`` levels of
+fanout, which those stages provide. At 0.15 to 0.2 ns a stage at the slow
+corner, the insertion delay of ``clk`` is therefore 2.0 to 2.6 ns at the
+slow corner, about a third of the period. Every other register gets the
+same delay through delay buffers, so units near the pin (the event buffer,
+the bridge and the register bus) sit behind the longest chains. ``pclk``
+reaches only the APB side by the north edge, so its delay is about 1 ns.
+
+A difference of arrival between two registers counts in full against the
+setup or hold slack of a path between them. Inside a unit the registers
+share a gated tree, and the long paths of the design (the fitters' fit and
+walk arithmetic, the sorter's compare-exchange layers) lie inside one unit.
+The paths between units are register transfers with little logic: the
+configuration copies, the candidate registers into the fitters' queues, the
+singles into the sorter and the released singles into the coincidence unit.
+The ``clk`` spread is therefore budgeted at 0.9 ns at the slow corner (12% of
+the period), which those transfers absorb in setup, and at 0.45 ns at the
+fast corner, where hold repair delays the short paths between trees and the
+scan paths between neighbouring trees. The figures of each run are in its
+record and in the clock tree report.
 
 The clock reports of each stage give the earliest, mean and latest arrival at
 every register clock pin, per clock and corner, and the setup slack at every
