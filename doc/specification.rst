@@ -285,40 +285,127 @@ lanes, entries leave before the pass, one a cycle, until they fit: each time
 the earliest of the held entries and the waiting singles leaves, and a
 waiting single that is the earliest leaves directly without entering a lane.
 Each such forced release advances the forced-release counter, also when the
-entry that leaves was already below the watermark. At full load with random
-channel phases, forced releases are normal (about one per 128 cycles in the
-workload case) and leave the order intact.
+entry that leaves was already below the watermark.
+
+Forced releases are normal at full load. A fitter whose channels finish
+close together holds them in its queue for up to 7 x 16 cycles, and the
+watermark stays 24 cycles before the oldest of them until it is fitted.
+Meanwhile up to 16 singles above the watermark reach the sorter, twice its
+eight lanes. The workload case gives 80 forced releases in its 10,240
+cycles. Traffic that hits the eight channels of one fitter in one cycle in
+every 128-cycle frame gives about nine in each frame.
 
 Late flag
 ~~~~~~~~~
 
 A released single whose time is below that of the single released before it
 is flagged late, and the late-singles counter advances. In the absence of a
-forced release, released times never decrease; an RTL assertion checks this.
+forced release, released times never decrease, and an RTL assertion checks
+this.
+
+Late singles
+~~~~~~~~~~~~
+
+This section states what legal traffic can do to the release order. Legal
+traffic has at most one pulse on each channel per 128 cycles, a gate of up
+to 64 samples that is not changed while pulses integrate, and any phases
+between channels, at up to the full rate.
+
+A single S leaves late only when a forced release takes a single E whose
+time is later than T_S while S is still upstream, in its channel's
+candidate register, in its fitter or in the fitter's output register. A
+single below the watermark never leaves ahead of S, because the watermark
+is at or below T_S. Both fitters take candidates in completion order, and
+with one gate for all channels that is the order of coarse times, so S's
+fitter delivers no single with a later coarse time before S. E is
+therefore either a single of S's fitter with a coarse time at or before
+``Tc_S`` whose corrections place it after S, or a single of the other
+fitter.
+
+The lateness ``T_E - T_S`` is below 48 cycles (49,152 LSB), the span of the
+correction range, because every single lies within 24 cycles of its coarse
+time and E lies at most 24 cycles after ``Tc_S``. For E to lie later, every
+one of the nine or more singles in the sorter at the forced release would
+have to be later than E and come from the other fitter, since S's own
+fitter has delivered nothing later than ``Tc_S + 24``. Two of the nine would
+then come from one channel, so the last of them started more than 104
+cycles after ``T_E`` and has passed its front end and fitter. S has not,
+although it takes at most 112 cycles longer (seven candidates ahead of it in
+the queue), so ``Tc_S`` lies less than 8 cycles before ``T_E``, which
+contradicts the assumption. The argument holds while S's fitter is not held
+by a full input queue of the sorter, and each cycle of such a hold adds one
+cycle to the 112. A gate shortened while pulses integrate can add the
+difference of the two gates, because a pulse started later can then finish
+first.
+
+.. table:: Worst phase patterns at the full rate (24 frames of 128 cycles)
+
+   ======================================  ========  ======  ===========
+   Pattern                                 Forced    Late    Lateness
+   ======================================  ========  ======  ===========
+   fitter 0 in one cycle, fitter 1 every   215       72      0.46 cycle
+   16 cycles, 8-fold within the window
+   fitter 0 in one cycle, skews of +8      215       36      16.0 cycles
+   cycles on channels 0 to 6 and -8 on 7
+   the reverse, fitter 1 in one cycle      215       36      16.0 cycles
+   all 16 channels in one cycle            192       42      16.0 cycles
+   ======================================  ========  ======  ===========
+
+In these patterns the channels of the fitter that is hit in one cycle start
+at 0.1 cycle of each frame and those of the other fitter at 16k + 0.4 cycles
+(k = 0 to 7). The late single is always the last one fitted of its group,
+and its lateness is the spread of the group's skews. Reaching the full 48
+cycles also needs t0 and the walk at opposite limits.
+
+A pair within the window is not missed through a late single. The
+coincidence unit keeps the last released single of each channel and
+compares a new single with them in both directions of time (see
+Coincidence unit). The entry of E's partner can be replaced only by the
+next single of the same channel, which lies at least 96 cycles after it
+(128 cycles less the 32 of t0 and walk), so it would have to leave more than
+95 cycles ahead of the late single, twice the bound above.
 
 Quiet periods
 ~~~~~~~~~~~~~
 
-When ``M`` exceeds the time of the most recently released single by more
-than 2,048 LSB (two cycles), the late-flag reference and the coincidence
-history are invalidated, because no single that can still arrive can be
-late against them or pair with them. Their clocks stay enabled until this is
-done. The invalidation waits until no entry is held, no pass runs and no
-single waits for the coincidence unit, so that a single still inside the
-window of the last one keeps its pair. This keeps every comparison within
-the range where the modular difference is exact, after any quiet period.
+When ``M`` exceeds the latest time released so far by more than 2,048 LSB
+(two cycles), the late-flag reference and the coincidence history are
+invalidated, because no single that can still arrive can be late against
+them or pair with them. The latest time is kept apart from the late-flag
+reference, because a late single is below it. Their clocks stay enabled
+until this is done. The invalidation waits until no entry is held, no pass
+runs and no single waits for the coincidence unit, so that a single still
+inside the window of the last one keeps its pair. This keeps every
+comparison within the range where the modular difference is exact, after
+any quiet period.
 
 Coincidence unit
 ----------------
 
-The unit takes released singles from the sorter with valid and ready. It
-compares each with the seven singles released before it (the history), in
-one cycle, and writes one pair record for each history entry that is valid,
-comes from another channel and lies within the window, that is
-``0 <= T_new - T_old <= WINDOW``. The window is programmable from 0 to 546
-LSB (3.999 ns). If the oldest of the seven entries is valid and within the
-window, more than seven earlier singles may be in the window and the
-multiplicity counter advances.
+The unit takes released singles from the sorter with valid and ready. Its
+history holds the last released single of each channel, at most 16 entries,
+ordered by release, most recent first. It compares each new single with
+every entry, in one cycle, and a pair is found for each entry that is valid,
+comes from another channel and lies within the window in either direction,
+that is ``|T_new - T_old| <= WINDOW``. The window is programmable from 0 to
+546 LSB (3.999 ns). The pair record names the earlier of the two singles
+first. Of two singles with the same time, the one with the lower channel
+number is the earlier. The new single then takes the first place of the
+history, and its channel's previous entry leaves.
+
+At most seven pair records are written for one single, the first seven
+found in history order. A single that finds seven or more pairs advances
+the multiplicity counter, because more than seven earlier singles may then
+lie in the window. In time order the search gives exactly the pairs of a
+search over the seven singles before the new one. Two singles of one
+channel are at least 96 cycles apart, so one entry per channel holds every
+single that can still be in the window.
+
+An entry is also dropped when bits 31:30 of the new single's time less
+those of the entry give 2 (modulo 4), that is once the entry is more than
+2^20 cycles old, so that the entry of a channel without traffic never meets
+the wrap of the time base. A gap of 2^20 cycles without a single is a quiet
+period, which has already cleared the history.
 
 Every Nth released single also gives a single record, where N is the
 prescale setting (0 turns the singles stream off, 1 selects every single).
