@@ -6,7 +6,8 @@ from pathlib import Path
 # The model gives the records of an ideal block: every single reaches the
 # coincidence unit in time order, so it assumes that the sorter never forces
 # a release, that the event buffer never fills and that no candidate is lost.
-# Its late flag is therefore always clear.
+# Its late flag is therefore always clear. The coincidence part also takes the
+# singles in the order in which a run released them.
 
 CHANNELS = 16
 CHANNELS_PER_FITTER = 8
@@ -281,35 +282,50 @@ def pair_record(earlier, later):
     )
 
 
-def single_record(single):
+def single_record(single, late=False):
     return (
         2 << 62
         | single.channel << 58
+        | int(late) << 57
         | int(single.nofit) << 56
         | single.charge << 32
         | single.time & TIME_MASK
     )
 
 
-def coincidence(singles, window, prescale):
+def coincidence(singles, window, prescale, released=False):
+    # With released set, the singles are taken in the order given, as the sorter
+    # released them, and a single below the one before it carries the late flag.
+    if not released:
+        singles = sorted(singles, key=lambda s: (s.time, s.channel))
     records = []
     history = []
     multiplicity = 0
     count = 0
-    for single in sorted(singles, key=lambda s: (s.time, s.channel)):
-        for earlier in reversed(history):
-            if earlier.channel != single.channel and 0 <= single.time - earlier.time <= window:
-                records.append(pair_record(earlier, single))
-        if len(history) == HISTORY and single.time - history[0].time <= window:
+    previous = None
+    for single in singles:
+        pairs = 0
+        for entry in history:
+            if entry.channel == single.channel or abs(single.time - entry.time) > window:
+                continue
+            if pairs < HISTORY:
+                if (entry.time, entry.channel) < (single.time, single.channel):
+                    records.append(pair_record(entry, single))
+                else:
+                    records.append(pair_record(single, entry))
+            pairs += 1
+        if pairs >= HISTORY:
             multiplicity += 1
 
         if prescale:
             count += 1
             if count == prescale:
-                records.append(single_record(single))
+                records.append(single_record(single, previous is not None and single.time < previous.time))
                 count = 0
 
-        history = (history + [single])[-HISTORY:]
+        # one entry per channel, most recent first
+        history = [single] + [entry for entry in history if entry.channel != single.channel]
+        previous = single
     return records, multiplicity
 
 

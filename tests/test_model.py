@@ -279,6 +279,42 @@ def test_ideal_order_by_time_then_channel():
     ]
 
 
+def test_late_single_pairs_with_a_later_entry():
+    singles = [single(5300, 2), single(5000, 7)]
+    records, _ = model.coincidence(singles, 546, 1, released=True)
+    assert records == [
+        model.single_record(singles[0]),
+        model.pair_record(singles[1], singles[0]),
+        model.single_record(singles[1], late=True),
+    ]
+
+
+def test_late_single_of_equal_time_names_the_lower_channel_first():
+    singles = [single(7000, 5), single(7000, 1)]
+    records, _ = model.coincidence(singles, 546, 0, released=True)
+    assert records == [model.pair_record(singles[1], singles[0])]
+
+
+def test_entry_stays_until_its_channel_releases_again():
+    # eight singles far ahead of the pair leave between its two halves
+    first = single(5000, 0)
+    ahead = [single(40000 + 10 * k, k) for k in range(1, 9)]
+    late = single(5100, 9)
+    records, _ = model.coincidence([first] + ahead + [late], 546, 0, released=True)
+    assert records[-1] == model.pair_record(first, late)
+    replaced = single(5000 + 128 * 1024, 0)
+    records, _ = model.coincidence([first] + ahead + [replaced, late], 546, 0, released=True)
+    assert model.pair_record(first, late) not in records
+
+
+def test_release_order_keeps_the_pairs_of_an_eightfold():
+    singles = [single(9000 + 70 * k, k) for k in range(8)]
+    ideal, _ = model.coincidence(singles, 546, 0)
+    for order in ([4, 3, 5, 2, 6, 1, 7, 0], [7, 6, 5, 4, 3, 2, 1, 0], [0, 7, 1, 6, 2, 5, 3, 4]):
+        records, _ = model.coincidence([singles[k] for k in order], 546, 0, released=True)
+        assert sorted(records) == sorted(ideal)
+
+
 def test_prescale():
     singles = [single(10000 * k, k % 16) for k in range(7)]
     records, _ = model.coincidence(singles, 546, 3)
