@@ -94,7 +94,7 @@ module tsp_coincidence (
     assign stale[i] = release_time[31:30] - history_time[i][31:30] == 2'd2;
     assign forward[i] = (difference[i][31:10] == 22'd0) & (difference[i][9:0] <= window);
     assign backward[i] = (&difference[i][31:10]) & ({1'b0, difference[i][9:0]} >= backward_limit);
-    assign new_first[i] = backward[i] | ((difference[i] == 32'd0) & (release_channel < history_channel[i]));
+    assign new_first[i] = backward[i] | ((release_time == history_time[i]) & (release_channel < history_channel[i]));
     assign pair_match[i] = history_valid[i] & ~stale[i] & (forward[i] | backward[i])
                            & (history_channel[i] != release_channel);
   end
