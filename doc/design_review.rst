@@ -6,7 +6,8 @@ working concrete cases through it. Each row gives the failing case, its
 severity, the fix now in the specification (or the reason for none) and the
 test or run that covers it. Rows P1 to P4 come from a second reading of the
 plan, done after the first specification was written. Row P5 comes from the
-idle power measured on the placed netlist.
+idle power measured on the placed netlist. Row P6 comes from the worst legal
+phase patterns at the full rate, run through the top-level testbench.
 
 .. list-table::
    :header-rows: 1
@@ -144,6 +145,22 @@ idle power measured on the placed netlist.
        constant grows from 64 to 1,024 cycles.
      - run power-2; model tests of the baseline steps; every bench case,
        regenerated from the model
+   * - P6
+     - At the full rate, fitter 0's eight channels hit at 0.1 cycle of each
+       128-cycle frame and fitter 1's at 16k + 2.4 cycles, with skews of
+       -273 to +273 LSB that place fitter 0's singles within the window in
+       reverse channel order. Forced releases let channels 5 to 7 leave up
+       to 0.46 cycle late, and the search, which looked only back in time
+       over the last seven singles, lost 288 of 665 pairs in 24 frames.
+     - serious
+     - The coincidence history holds the last released single of each
+       channel and is searched in both directions of time, with the earlier
+       single named first. The quiet-period test uses the latest released
+       time. The bound on lateness (48 cycles) and the spacing of one
+       channel's singles (96 cycles) make the search complete.
+     - model tests of release orders; bench runs of the patterns in the
+       specification's Late singles section, compared with the model on
+       the run's release order
 
 Open weaknesses
 ---------------
@@ -154,11 +171,13 @@ fixed.
 - The baseline moves only while a channel is idle, so a rise of the input's
   DC level by more than LOW holds the channel in the done state until it is
   disabled for at least 16 cycles and enabled again.
-- At full load with random channel phases the sorter's eight lanes fill, so
-  forced releases are normal (80 in the 10,240 cycles of the workload run).
-  They kept the time order there, but a single that waits in a fitter queue
-  for longer than the sorter can hold the later singles would still leave
-  late. Such a single is flagged and counted.
+- At full load the sorter's eight lanes fill, so forced releases are normal
+  (80 in the 10,240 cycles of the workload run). They kept the time order
+  there, but a single that waits in its fitter's queue while later singles
+  fill the sorter leaves late, by less than 48 cycles. Such a single is
+  flagged and counted, and its pairs are kept. When more than eight singles
+  fall in one window, which seven pairs a single writes depends on the
+  release order.
 - A record that arrives in the cycle in which a loss record is written is
   dropped and counted in the next loss record, so the end of an overflow
   gives a short run of loss records with a count of 1 (the overflow run
@@ -168,5 +187,7 @@ fixed.
   base reaches 2^20), the core side's test for a request that was already
   high after reset (only reachable with resets shorter than the specified
   minimum), bit 11 of the multiplicity counter (the runs count at most 110
-  events), and an ordering term of the fitter queue. The sorter unit test
-  runs the sorter alone, so it cannot catch a mutant of the whole design.
+  events), an ordering term of the fitter queue, and the naming of a pair
+  whose history entry is later than the new single (no case of the short
+  bench has a late single). The sorter unit test runs the sorter alone, so
+  it cannot catch a mutant of the whole design.

@@ -88,7 +88,7 @@ write.
    0x020        ``LOST_SINGLES``     RC      0            15:0 candidates replaced before the fitter took them
    0x024        ``FORCED_RELEASES``  RC      0            15:0 forced releases of the sorter
    0x028        ``LATE_SINGLES``     RC      0            15:0 singles flagged late
-   0x02C        ``MULTIPLICITY``     RC      0            15:0 singles with a full window history
+   0x02C        ``MULTIPLICITY``     RC      0            15:0 singles with seven or more pairs
    0x030        ``DROPPED_RECORDS``  RC      0            15:0 records dropped by a full buffer
    0x040-0x07C  ``SKEW[c]``          RW      0            13:0 signed skew of channel c at 0x040 + 4c
    0x400-0x7FC  ``WALK0[a]``         RW      undefined    walk SRAM of fitter 0, word a at 0x400 + 4a

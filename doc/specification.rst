@@ -338,24 +338,38 @@ cycle to the 112. A gate shortened while pulses integrate can add the
 difference of the two gates, because a pulse started later can then finish
 first.
 
-.. table:: Worst phase patterns at the full rate (24 frames of 128 cycles)
+The worst legal patterns found hit the eight channels of one fitter in one
+cycle of every 128-cycle frame, while the other fitter's channels are spread
+over the frame or also hit in one cycle. Skews give the group's singles
+times in reverse channel order, so the first fitted is the latest. The
+table gives the patterns and the figures of 24 frames of each, with
+``WINDOW`` 546 and ``PRESCALE`` 1, run through the top-level testbench.
+Phases are in cycles from the start of each frame, and channel c of
+fitter f (c from 0 to 7) is channel 8f + c.
 
-   ======================================  ========  ======  ===========
-   Pattern                                 Forced    Late    Lateness
-   ======================================  ========  ======  ===========
-   fitter 0 in one cycle, fitter 1 every   215       72      0.46 cycle
-   16 cycles, 8-fold within the window
-   fitter 0 in one cycle, skews of +8      215       36      16.0 cycles
-   cycles on channels 0 to 6 and -8 on 7
-   the reverse, fitter 1 in one cycle      215       36      16.0 cycles
-   all 16 channels in one cycle            192       42      16.0 cycles
-   ======================================  ========  ======  ===========
+.. table:: Worst phase patterns at the full rate
 
-In these patterns the channels of the fitter that is hit in one cycle start
-at 0.1 cycle of each frame and those of the other fitter at 16k + 0.4 cycles
-(k = 0 to 7). The late single is always the last one fitted of its group,
-and its lateness is the spread of the group's skews. Reaching the full 48
-cycles also needs t0 and the walk at opposite limits.
+   =======  ===============  ===============  =====================  ======  ====  =========  ==========
+   Pattern  Fitter 0 phase   Fitter 1 phase   Skews (LSB)            Forced  Late  Lateness   Pairs
+   =======  ===============  ===============  =====================  ======  ====  =========  ==========
+   A        0.1              16c + 2.4        -273 + 78c, fitter 0   215     72    0.46 cyc   665 of 665
+   B        16c + 2.4        0.1              -273 + 78c, fitter 1   215     72    0.47 cyc   656 of 656
+   C        0.1              16c + 8.4        -8192 on 0 to 6,       191     49    16.0 cyc   695 of 695
+                                              +8191 on 7
+   D        0.1              3.1              -273 + 78c, both       192     72    0.46 cyc   1322 of 1322
+   E        0.1              8.1              as C, both fitters     192     49    16.0 cyc   1008 of 1008
+   =======  ===============  ===============  =====================  ======  ====  =========  ==========
+
+Late counts the singles flagged late, lateness is the largest distance
+below the latest time released before them, and pairs are those found
+against the pairs of the same singles in time order. The late singles are
+the last two or three fitted of a group, and their lateness is the spread of
+the group's skews. The full 48 cycles would also need t0 and the walk at
+opposite limits. In patterns C and E seven other singles leave between
+the two singles of some pairs, so a search over the last seven singles
+would miss those pairs even in both directions. More than eight singles in one window, as with channel 8 at 0.4
+cycle instead of 2.4 in pattern A, leave which seven pairs a single writes
+to the release order.
 
 A pair within the window is not missed through a late single. The
 coincidence unit keeps the last released single of each channel and
@@ -615,11 +629,17 @@ of standard cells:
 Sites and rows are rounded up, and the margins are whole sites and rows, so
 the core corner stays on the Metal2 and Metal1 tracks. The die area is a
 locked goal from RTL freeze on, and a later RTL change needs a reason from a
-report, a review or a failing test. One change has followed the freeze: the
-copy of each baseline gate's enable flop for the adder select (commit
-9981683), because the global-route report of the first release run showed a
-setup miss of 0.137 ns on the wire from the enable flop at the clock root to
-its channel. It adds 16 flops and leaves the outline as it is.
+report, a review or a failing test. Two changes have followed the freeze.
+The first copies each baseline gate's enable flop for the adder select
+(commit 9981683), because the global-route report of the first release run
+showed a setup miss of 0.137 ns on the wire from the enable flop at the clock
+root to its channel. It adds 16 flops and leaves the outline as it is. The
+second gives the coincidence history one entry per channel, searched in both
+directions of time (commit cc646c7), because legal full-rate patterns lost
+pairs to late singles (design review, row P6). In the flow's synthesis it
+raises the logic cells from 64,697 to 70,438 and the flops from 8,994 to
+9,350, about 66,000 um2 of cells, which puts the utilization near 48% in the
+frozen outline. No layout has been made of it yet.
 
 The buffer banks sit flush with the north edge and the core's side edges,
 the lower bank of each stack 100 um below the upper one, and the walk SRAMs

@@ -19,8 +19,12 @@ pins of the 16 channels along the south edge.
 
 The RTL is frozen at commit 55d5e75, and the outline is fixed from its
 scan-inserted netlist: a die of 2,307.36 x 1,557.36 um (3,593,390 um2), the
-arithmetic in the specification's Floorplan section. One RTL change has
-followed, with the report that called for it (commit 9981683).
+arithmetic in the specification's Floorplan section. Two RTL changes have
+followed, each with the report or test that called for it (commits 9981683
+and cc646c7). The second, a coincidence history of one entry per channel,
+came after release run 4. It passes the bench and coverage, has not been
+through the flow beyond synthesis (70,438 logic cells), and leaves 25 of 30
+mutants caught until a bench run with late singles is added.
 
 The design is not signed off. The release run `make signoff` from a clean
 checkout of commit 9e6ddd1 (release run 4, record signoff-5) reached a
