@@ -155,9 +155,8 @@ phase patterns at the full rate, run through the top-level testbench.
      - serious
      - The coincidence history holds the last released single of each
        channel and is searched in both directions of time, with the earlier
-       single named first. The quiet-period test uses the latest released
-       time. The bound on lateness (48 cycles) and the spacing of one
-       channel's singles (96 cycles) make the search complete.
+       single named first. The bound on lateness (48 cycles) and the spacing
+       of one channel's singles (96 cycles) make the search complete.
      - model tests of release orders; bench runs of the patterns in the
        specification's Late singles section, compared with the model on
        the run's release order

@@ -343,7 +343,9 @@ cycle of every 128-cycle frame, while the other fitter's channels are spread
 over the frame or also hit in one cycle. Skews give the group's singles
 times in reverse channel order, so the first fitted is the latest. The
 table gives the patterns and the figures of 24 frames of each, with
-``WINDOW`` 546 and ``PRESCALE`` 1, run through the top-level testbench.
+``WINDOW`` 546 and ``PRESCALE`` 1, from runs of the top-level testbench on
+the RTL of commit f2b58d5, whose records matched the model given each run's
+own release order.
 Phases are in cycles from the start of each frame, and channel c of
 fitter f (c from 0 to 7) is channel 8f + c.
 
@@ -382,16 +384,18 @@ next single of the same channel, which lies at least 96 cycles after it
 Quiet periods
 ~~~~~~~~~~~~~
 
-When ``M`` exceeds the latest time released so far by more than 2,048 LSB
-(two cycles), the late-flag reference and the coincidence history are
-invalidated, because no single that can still arrive can be late against
-them or pair with them. The latest time is kept apart from the late-flag
-reference, because a late single is below it. Their clocks stay enabled
-until this is done. The invalidation waits until no entry is held, no pass
+When ``M`` exceeds the time of the most recently released single by more
+than 2,048 LSB (two cycles), the late-flag reference and the coincidence
+history are invalidated, because no single that can still arrive can be
+late against them or pair with them. Their clocks stay enabled until this
+is done. The invalidation waits until no entry is held, no pass
 runs and no single waits for the coincidence unit, so that a single still
-inside the window of the last one keeps its pair. This keeps every
-comparison within the range where the modular difference is exact, after
-any quiet period.
+inside the window of the last one keeps its pair. Once the sorter is empty
+its last release is also the latest, even after forced releases. Every
+release takes the earliest single in the sorter, and a single later than a
+late one can leave before it only by a forced release, which leaves the
+lanes full. This keeps every comparison within the range where the modular
+difference is exact, after any quiet period.
 
 Coincidence unit
 ----------------
@@ -637,8 +641,8 @@ root to its channel. It adds 16 flops and leaves the outline as it is. The
 second gives the coincidence history one entry per channel, searched in both
 directions of time (commit cc646c7), because legal full-rate patterns lost
 pairs to late singles (design review, row P6). In the flow's synthesis it
-raises the logic cells from 64,697 to 70,438 and the flops from 8,994 to
-9,350, about 66,000 um2 of cells, which puts the utilization near 48% in the
+raises the logic cells from 64,697 to 70,387 and the flops from 8,994 to
+9,317, about 66,000 um2 of cells, which puts the utilization near 48% in the
 frozen outline. No layout has been made of it yet.
 
 The buffer banks sit flush with the north edge and the core's side edges,

@@ -98,8 +98,6 @@ module tsp_sorter (
   logic [31:0] idle_bound;
 
   logic        reference_valid;
-  logic        release_loaded;
-  logic [31:0] latest_time;
   logic [31:0] quiet_distance;
   logic        quiet;
 
@@ -397,23 +395,7 @@ module tsp_sorter (
   assign release_late = previous_valid & earlier(release_time, previous_time);
 
   // quiet period
-  // The distance is taken from the latest time released, because a late single lies below it and
-  // an earlier single of its window may still be in the coincidence history.
-  always_ff @(posedge gated_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      release_loaded <= 1'b0;
-    end else begin
-      release_loaded <= take;
-    end
-  end
-
-  always_ff @(posedge gated_clk) begin
-    if (release_loaded & ~(previous_valid & earlier(release_time, latest_time))) begin
-      latest_time <= release_time;
-    end
-  end
-
-  assign quiet_distance = watermark - latest_time;
+  assign quiet_distance = watermark - release_time;
   assign quiet = ~quiet_distance[31] & ((|quiet_distance[30:12]) | (quiet_distance[11] & |quiet_distance[10:0]));
   assign history_clear = reference_valid & quiet & ~held_valid[0] & ~pass_running & ~release_valid;
 

@@ -235,12 +235,11 @@ module tsp_sorter_tb;
     if (clears_since_release != 0)
       fail("history_clear repeated without a release between");
     if (quiet_reference_valid && !($signed(sample_mark - quiet_reference) > QUIET_LSB))
-      fail($sformatf("history_clear with the watermark %08h within 2048 LSB of the latest release %08h",
+      fail($sformatf("history_clear with the watermark %08h within 2048 LSB of the last release %08h",
                      sample_mark, quiet_reference));
     clears_since_release++;
     clears_seen++;
     late_reference_valid = 1'b0;
-    quiet_reference_valid = 1'b0;
   endtask
 
   task automatic release_seen();
@@ -288,8 +287,7 @@ module tsp_sorter_tb;
     released.push_back(s);
     late_reference = s.timestamp;
     late_reference_valid = 1'b1;
-    if (!quiet_reference_valid || !is_earlier(s.timestamp, quiet_reference))
-      quiet_reference = s.timestamp;
+    quiet_reference = s.timestamp;
     quiet_reference_valid = 1'b1;
     clears_since_release = 0;
     stalled_cycles = 0;
@@ -432,7 +430,7 @@ module tsp_sorter_tb;
     else
       quiet_cycles = 0;
     if (quiet_cycles > CLEAR_PATIENCE)
-      fail($sformatf("no history_clear with the watermark %08h past the latest release %08h", mark_low, quiet_reference));
+      fail($sformatf("no history_clear with the watermark %08h past the last release %08h", mark_low, quiet_reference));
 
     // a counter may count a release when it is offered or when it is taken
     settled_cycles = release_valid ? 0 : settled_cycles + 1;

@@ -23,7 +23,7 @@ arithmetic in the specification's Floorplan section. Two RTL changes have
 followed, each with the report or test that called for it (commits 9981683
 and cc646c7). The second, a coincidence history of one entry per channel,
 came after release run 4. It passes the bench and coverage, has not been
-through the flow beyond synthesis (70,438 logic cells), and leaves 25 of 30
+through the flow beyond synthesis (70,387 logic cells), and leaves 25 of 30
 mutants caught until a bench run with late singles is added.
 
 The design is not signed off. The release run `make signoff` from a clean
