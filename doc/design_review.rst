@@ -186,7 +186,8 @@ fixed.
   base reaches 2^20), the core side's test for a request that was already
   high after reset (only reachable with resets shorter than the specified
   minimum), bit 11 of the multiplicity counter (the runs count at most 110
-  events), an ordering term of the fitter queue, and the naming of a pair
-  whose history entry is later than the new single (no case of the short
-  bench has a late single). The sorter unit test runs the sorter alone, so
-  it cannot catch a mutant of the whole design.
+  events), and an ordering term of the fitter queue. The sorter unit test
+  runs the sorter alone, so it cannot catch a mutant of the whole design.
+- No case of the short bench has a late single yet, so the coincidence
+  search of history entries later than the new single is covered by the
+  model tests alone.

@@ -344,7 +344,7 @@ over the frame or also hit in one cycle. Skews give the group's singles
 times in reverse channel order, so the first fitted is the latest. The
 table gives the patterns and the figures of 24 frames of each, with
 ``WINDOW`` 546 and ``PRESCALE`` 1, from runs of the top-level testbench on
-the RTL of commit f2b58d5, whose records matched the model given each run's
+the RTL of commit 97ca068, whose records matched the model given each run's
 own release order.
 Phases are in cycles from the start of each frame, and channel c of
 fitter f (c from 0 to 7) is channel 8f + c.
@@ -391,11 +391,12 @@ late against them or pair with them. Their clocks stay enabled until this
 is done. The invalidation waits until no entry is held, no pass
 runs and no single waits for the coincidence unit, so that a single still
 inside the window of the last one keeps its pair. Once the sorter is empty
-its last release is also the latest, even after forced releases. Every
-release takes the earliest single in the sorter, and a single later than a
-late one can leave before it only by a forced release, which leaves the
-lanes full. This keeps every comparison within the range where the modular
-difference is exact, after any quiet period.
+its last release is also the latest, even after forced releases, because
+every release takes the earliest single in the sorter. A later single
+leaves ahead of a late one only by a forced release, and the lanes then
+still hold singles later than the late one, which leave after it. This
+keeps every comparison within the range where the modular difference is
+exact, after any quiet period.
 
 Coincidence unit
 ----------------

@@ -22,9 +22,9 @@ scan-inserted netlist: a die of 2,307.36 x 1,557.36 um (3,593,390 um2), the
 arithmetic in the specification's Floorplan section. Two RTL changes have
 followed, each with the report or test that called for it (commits 9981683
 and cc646c7). The second, a coincidence history of one entry per channel,
-came after release run 4. It passes the bench and coverage, has not been
-through the flow beyond synthesis (70,387 logic cells), and leaves 25 of 30
-mutants caught until a bench run with late singles is added.
+came after release run 4. It passes the bench, coverage and mutants (26 of
+30 and 14 of 20, as before), and has not been through the flow beyond
+synthesis (70,387 logic cells).
 
 The design is not signed off. The release run `make signoff` from a clean
 checkout of commit 9e6ddd1 (release run 4, record signoff-5) reached a
