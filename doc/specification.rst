@@ -334,16 +334,101 @@ lanes, entries leave before the pass, one a cycle, until they fit: each time
 the earliest of the held entries and the waiting singles leaves, and a
 waiting single that is the earliest leaves directly without entering a lane.
 Each such forced release advances the forced-release counter, also when the
-entry that leaves was already below the watermark. At full load with random
-channel phases, forced releases are normal (about one per 128 cycles in the
-workload case) and leave the order intact.
+entry that leaves was already below the watermark.
+
+Forced releases are normal at full load. A fitter whose channels finish
+close together holds them in its queue for up to 7 x 16 cycles, and the
+watermark stays 24 cycles before the oldest of them until it is fitted.
+Meanwhile up to 16 singles above the watermark reach the sorter, twice its
+eight lanes. The workload case gives 80 forced releases in its 10,240
+cycles. Traffic that hits the eight channels of one fitter in one cycle in
+every 128-cycle frame gives about nine in each frame.
 
 Late flag
 ~~~~~~~~~
 
 A released single whose time is below that of the single released before it
 is flagged late, and the late-singles counter advances. In the absence of a
-forced release, released times never decrease; an RTL assertion checks this.
+forced release, released times never decrease, and an RTL assertion checks
+this.
+
+Late singles
+~~~~~~~~~~~~
+
+This section states what legal traffic can do to the release order. Legal
+traffic has at most one pulse on each channel per 128 cycles, a gate of up
+to 64 samples that is not changed while pulses integrate, and any phases
+between channels, at up to the full rate.
+
+A single S leaves late only when a forced release takes a single E whose
+time is later than T_S while S is still upstream, in its channel's
+candidate register, in its fitter or in the fitter's output register. A
+single below the watermark never leaves ahead of S, because the watermark
+is at or below T_S. Both fitters take candidates in completion order, and
+with one gate for all channels that is the order of coarse times, so S's
+fitter delivers no single with a later coarse time before S. E is
+therefore either a single of S's fitter with a coarse time at or before
+``Tc_S`` whose corrections place it after S, or a single of the other
+fitter.
+
+The lateness ``T_E - T_S`` is below 48 cycles (49,152 LSB), the span of the
+correction range, because every single lies within 24 cycles of its coarse
+time and E lies at most 24 cycles after ``Tc_S``. For E to lie later, every
+one of the nine or more singles in the sorter at the forced release would
+have to be later than E and come from the other fitter, since S's own
+fitter has delivered nothing later than ``Tc_S + 24``. Two of the nine would
+then come from one channel, so the last of them started more than 104
+cycles after ``T_E`` and has passed its front end and fitter. S has not,
+although it takes at most 112 cycles longer (seven candidates ahead of it in
+the queue), so ``Tc_S`` lies less than 8 cycles before ``T_E``, which
+contradicts the assumption. The argument holds while S's fitter is not held
+by a full input queue of the sorter, and each cycle of such a hold adds one
+cycle to the 112. A gate shortened while pulses integrate can add the
+difference of the two gates, because a pulse started later can then finish
+first.
+
+The worst legal patterns found hit the eight channels of one fitter in one
+cycle of every 128-cycle frame, while the other fitter's channels are spread
+over the frame or also hit in one cycle. Skews give the group's singles
+times in reverse channel order, so the first fitted is the latest. The
+table gives the patterns and the figures of 24 frames of each, with
+``WINDOW`` 546 and ``PRESCALE`` 1, from runs of the top-level testbench on
+the RTL of commit 97ca068, whose records matched the model given each run's
+own release order.
+Phases are in cycles from the start of each frame, and channel c of
+fitter f (c from 0 to 7) is channel 8f + c.
+
+.. table:: Worst phase patterns at the full rate
+
+   =======  ===============  ===============  =====================  ======  ====  =========  ==========
+   Pattern  Fitter 0 phase   Fitter 1 phase   Skews (LSB)            Forced  Late  Lateness   Pairs
+   =======  ===============  ===============  =====================  ======  ====  =========  ==========
+   A        0.1              16c + 2.4        -273 + 78c, fitter 0   215     72    0.46 cyc   665 of 665
+   B        16c + 2.4        0.1              -273 + 78c, fitter 1   215     72    0.47 cyc   656 of 656
+   C        0.1              16c + 8.4        -8192 on 0 to 6,       191     49    16.0 cyc   695 of 695
+                                              +8191 on 7
+   D        0.1              3.1              -273 + 78c, both       192     72    0.46 cyc   1322 of 1322
+   E        0.1              8.1              as C, both fitters     192     49    16.0 cyc   1008 of 1008
+   =======  ===============  ===============  =====================  ======  ====  =========  ==========
+
+Late counts the singles flagged late, lateness is the largest distance
+below the latest time released before them, and pairs are those found
+against the pairs of the same singles in time order. The late singles are
+the last two or three fitted of a group, and their lateness is the spread of
+the group's skews. The full 48 cycles would also need t0 and the walk at
+opposite limits. In patterns C and E seven other singles leave between
+the two singles of some pairs, so a search over the last seven singles
+would miss those pairs even in both directions. More than eight singles in one window, as with channel 8 at 0.4
+cycle instead of 2.4 in pattern A, leave which seven pairs a single writes
+to the release order.
+
+A pair within the window is not missed through a late single. The
+coincidence unit keeps the last released single of each channel and
+compares a new single with them in both directions of time (see
+Coincidence unit). The entry of E's partner can be replaced only by the
+next single of the same channel, which lies at least 96 cycles after it
+(128 cycles less the 32 of t0 and walk), so it would have to leave more than
+95 cycles ahead of the late single, twice the bound above.
 
 Quiet periods
 ~~~~~~~~~~~~~
@@ -351,23 +436,44 @@ Quiet periods
 When ``M`` exceeds the time of the most recently released single by more
 than 2,048 LSB (two cycles), the late-flag reference and the coincidence
 history are invalidated, because no single that can still arrive can be
-late against them or pair with them. Their clocks stay enabled until this is
-done. The invalidation waits until no entry is held, no pass runs and no
-single waits for the coincidence unit, so that a single still inside the
-window of the last one keeps its pair. This keeps every comparison within
-the range where the modular difference is exact, after any quiet period.
+late against them or pair with them. Their clocks stay enabled until this
+is done. The invalidation waits until no entry is held, no pass
+runs and no single waits for the coincidence unit, so that a single still
+inside the window of the last one keeps its pair. Once the sorter is empty
+its last release is also the latest, even after forced releases, because
+every release takes the earliest single in the sorter. A later single
+leaves ahead of a late one only by a forced release, and the lanes then
+still hold singles later than the late one, which leave after it. This
+keeps every comparison within the range where the modular difference is
+exact, after any quiet period.
 
 Coincidence unit
 ----------------
 
-The unit takes released singles from the sorter with valid and ready. It
-compares each with the seven singles released before it (the history), in
-one cycle, and writes one pair record for each history entry that is valid,
-comes from another channel and lies within the window, that is
-``0 <= T_new - T_old <= WINDOW``. The window is programmable from 0 to 546
-LSB (3.999 ns). If the oldest of the seven entries is valid and within the
-window, more than seven earlier singles may be in the window and the
-multiplicity counter advances.
+The unit takes released singles from the sorter with valid and ready. Its
+history holds the last released single of each channel, at most 16 entries,
+ordered by release, most recent first. It compares each new single with
+every entry, in one cycle, and a pair is found for each entry that is valid,
+comes from another channel and lies within the window in either direction,
+that is ``|T_new - T_old| <= WINDOW``. The window is programmable from 0 to
+546 LSB (3.999 ns). The pair record names the earlier of the two singles
+first. Of two singles with the same time, the one with the lower channel
+number is the earlier. The new single then takes the first place of the
+history, and its channel's previous entry leaves.
+
+At most seven pair records are written for one single, the first seven
+found in history order. A single that finds seven or more pairs advances
+the multiplicity counter, because more than seven earlier singles may then
+lie in the window. In time order the search gives exactly the pairs of a
+search over the seven singles before the new one. Two singles of one
+channel are at least 96 cycles apart, so one entry per channel holds every
+single that can still be in the window.
+
+An entry is also dropped when bits 31:30 of the new single's time less
+those of the entry give 2 (modulo 4), that is once the entry is more than
+2^20 cycles old, so that the entry of a channel without traffic never meets
+the wrap of the time base. A gap of 2^20 cycles without a single is a quiet
+period, which has already cleared the history.
 
 Every Nth released single also gives a single record, where N is the
 prescale setting (0 turns the singles stream off, 1 selects every single).
@@ -576,11 +682,17 @@ of standard cells:
 Sites and rows are rounded up, and the margins are whole sites and rows, so
 the core corner stays on the Metal2 and Metal1 tracks. The die area is a
 locked goal from RTL freeze on, and a later RTL change needs a reason from a
-report, a review or a failing test. One change has followed the freeze: the
-copy of each baseline gate's enable flop for the adder select (commit
-9981683), because the global-route report of the first release run showed a
-setup miss of 0.137 ns on the wire from the enable flop at the clock root to
-its channel. It adds 16 flops and leaves the outline as it is.
+report, a review or a failing test. Two changes have followed the freeze.
+The first copies each baseline gate's enable flop for the adder select
+(commit 9981683), because the global-route report of the first release run
+showed a setup miss of 0.137 ns on the wire from the enable flop at the clock
+root to its channel. It adds 16 flops and leaves the outline as it is. The
+second gives the coincidence history one entry per channel, searched in both
+directions of time (commit cc646c7), because legal full-rate patterns lost
+pairs to late singles (design review, row P6). In the flow's synthesis it
+raises the logic cells from 64,697 to 70,387 and the flops from 8,994 to
+9,317, about 66,000 um2 of cells, which puts the utilization near 48% in the
+frozen outline. No layout has been made of it yet.
 
 The buffer banks sit flush with the north edge and the core's side edges,
 the lower bank of each stack 100 um below the upper one, and the walk SRAMs
