@@ -79,9 +79,11 @@ Each channel keeps an 18-bit baseline accumulator ``B`` that holds 64 times
 the baseline. ``B`` changes only with the channel's step samples, which are
 the samples whose coarse time k satisfies k mod 16 = c mod 16 for channel c.
 While the channel is disabled, each step sample times 64 is loaded into
-``B``. While it is enabled and in the idle state, each step sample ``x``
-updates it as ``B = B + x - floor(B / 64)``. Every other sample, and every
-sample in the other states, leaves ``B`` as it is. The baseline is
+``B``. While it is enabled and in the idle state, each step sample ``x`` that is
+not out of range (see Baseline recovery) updates it as
+``B = B + x - floor(B / 64)``. Every other sample, and every sample in the
+other states, leaves ``B`` as it is, except for the reload described in
+Baseline recovery. The baseline is
 ``b = floor(B / 64)``, and the pulse height of a sample is ``y = x - b``, a
 signed 13-bit value.
 
@@ -108,20 +110,17 @@ A channel has four states, and each sample is handled as follows.
               y <= HIGH, it is edge sample t = 0 and the state becomes edge.
               If y > HIGH, the pulse has no edge samples and the state
               becomes gate (or done when G = 1). Otherwise a step sample
-              updates the baseline.
+              updates the baseline, or counts as out of range if
+              y < -LOW.
    edge       If LOW < y <= HIGH and fewer than 6 edge samples are held,
               the sample is the next edge sample. Otherwise the edge ends
               and the state becomes gate. In both cases y is added to the
               charge and the gate counter advances.
    gate       y is added to the charge and the gate counter advances.
    done       Wait until y <= LOW, then return to idle with that sample
-              (which does not update the baseline).
+              (which does not update the baseline). A step sample with
+              y > LOW or y < -LOW counts as out of range.
    =========  ============================================================
-
-Note that the baseline moves only in the idle state. A rise of the input's
-DC level by more than LOW therefore holds the channel in the done state until
-it is disabled for at least 16 cycles and enabled again, which loads the new
-level.
 
 The pulse is finished with the sample that brings the gate counter to G, in
 whichever state that happens, and the state becomes done. The gate length in
@@ -137,6 +136,46 @@ candidate that the fitter has not taken, the older candidate is replaced and
 the lost-singles counter advances. A disabled channel stays idle and finishes
 no pulse. A channel that is disabled in the middle of a pulse returns to
 idle and drops the pulse without counting it.
+
+Baseline recovery
+~~~~~~~~~~~~~~~~~
+
+The dark level of a SiPM drifts with temperature, so the input's DC level
+can step. A rise by more than LOW would hold a channel in the done state for
+good, because the baseline moves only in the idle state, and a fall by more
+than LOW would leave the baseline above the input for thousands of cycles.
+Each channel therefore reloads its baseline from the input once the input
+has stayed away from it for long enough.
+
+A step sample is out of range when it is handled in the done state with
+y > LOW or y < -LOW, or in the idle state with y < -LOW. An out-of-range
+step sample leaves ``B`` as it is and advances the channel's out-of-range
+count. Every other step sample, including one in the edge or gate state or
+one that starts a pulse, returns the count to 0. The eighth out-of-range
+step sample in a row loads ``B = 64 x`` from its own sample ``x``, returns
+the channel to idle and returns the count to 0, and it starts no pulse.
+While the channel is disabled the count is 0.
+
+Eight step samples in a row span 113 samples. Let the input step to a new
+level at sample ``s`` and stay there, every sample from ``s`` on differing
+from the baseline held before the step by more than LOW in the same
+direction. The reload is then made at the latest with sample ``s + G + 127``,
+where G is the gate length of the pulse that is running or that the step
+starts, and every later sample is handled in the idle state against a
+baseline equal to a sample of the new level. This holds for a rise above LOW,
+a rise above HIGH and a fall below -LOW. A rise that finds the channel idle
+starts a pulse with sample ``s`` (with edge samples below HIGH, without them
+above), and that pulse gives one single. A fall starts no pulse. A step that
+leaves some samples within LOW of the baseline cannot hold the channel,
+because each such sample returns it to idle, and the baseline then follows
+the input as described in Baseline.
+
+A reload needs the input more than LOW away from the baseline at eight step
+samples in a row outside a pulse, which is at least 113 samples after the
+gate has ended. A pulse that falls back to within LOW of the baseline less
+than 113 samples after its gate, as every pulse at full load does (a gate of
+up to 64 samples and one pulse per channel in 128 cycles), is handled
+exactly as it would be without the reload.
 
 Fitter
 ------
