@@ -110,16 +110,16 @@ A channel has four states, and each sample is handled as follows.
               y <= HIGH, it is edge sample t = 0 and the state becomes edge.
               If y > HIGH, the pulse has no edge samples and the state
               becomes gate (or done when G = 1). Otherwise a step sample
-              updates the baseline, or counts as out of range if
-              y < -LOW.
+              updates the baseline, unless y < -LOW (see Baseline
+              recovery).
    edge       If LOW < y <= HIGH and fewer than 6 edge samples are held,
               the sample is the next edge sample. Otherwise the edge ends
               and the state becomes gate. In both cases y is added to the
               charge and the gate counter advances.
    gate       y is added to the charge and the gate counter advances.
    done       Wait until y <= LOW, then return to idle with that sample
-              (which does not update the baseline). A step sample with
-              y > LOW or y < -LOW counts as out of range.
+              (which does not update the baseline), or until the baseline
+              is reloaded (see Baseline recovery).
    =========  ============================================================
 
 The pulse is finished with the sample that brings the gate counter to G, in
@@ -147,19 +147,19 @@ than LOW would leave the baseline above the input for thousands of cycles.
 Each channel therefore reloads its baseline from the input once the input
 has stayed away from it for long enough.
 
-A step sample is out of range when it is handled in the done state with
-y > LOW or y < -LOW, or in the idle state with y < -LOW. An out-of-range
-step sample leaves ``B`` as it is and advances the channel's out-of-range
-count. Every other step sample, including one in the edge or gate state or
-one that starts a pulse, returns the count to 0. The eighth out-of-range
-step sample in a row loads ``B = 64 x`` from its own sample ``x``, returns
-the channel to idle and returns the count to 0, and it starts no pulse.
-While the channel is disabled the count is 0.
+A sample of an enabled channel is out of range when it is handled in the
+done state with y > LOW or y < -LOW, or in the idle state with y < -LOW.
+Every other sample, including one in the edge or gate state and one that
+starts a pulse, is in range. The channel counts the step samples of each
+run of consecutive out-of-range samples, and an out-of-range step sample
+leaves ``B`` as it is. The eighth step sample of a run loads ``B = 64 x``
+from its own sample ``x``, returns the channel to idle and ends the run, and
+it starts no pulse. If the next sample is still out of range, it begins a
+new run.
 
-Eight step samples in a row span 113 samples. Let the input step to a new
-level at sample ``s`` and stay there, every sample from ``s`` on differing
-from the baseline held before the step by more than LOW in the same
-direction. The reload is then made at the latest with sample ``s + G + 127``,
+Eight step samples span 113 samples. Let the input step to a new level at
+sample ``s`` and stay there, every sample from ``s`` on differing from the
+baseline held before the step by more than LOW in the same direction. The reload is then made at the latest with sample ``s + G + 127``,
 where G is the gate length of the pulse that is running or that the step
 starts, and every later sample is handled in the idle state against a
 baseline equal to a sample of the new level. This holds for a rise above LOW,
@@ -170,12 +170,12 @@ leaves some samples within LOW of the baseline cannot hold the channel,
 because each such sample returns it to idle, and the baseline then follows
 the input as described in Baseline.
 
-A reload needs the input more than LOW away from the baseline at eight step
-samples in a row outside a pulse, which is at least 113 samples after the
-gate has ended. A pulse that falls back to within LOW of the baseline less
-than 113 samples after its gate, as every pulse at full load does (a gate of
-up to 64 samples and one pulse per channel in 128 cycles), is handled
-exactly as it would be without the reload.
+A reload needs at least 113 consecutive out-of-range samples, all of them
+after the gate of the last pulse has ended. A pulse that falls back to
+within LOW of the baseline less than 113 samples after its gate, as every
+pulse at full load does (a gate of up to 64 samples and one pulse per
+channel in 128 cycles), is handled exactly as it would be without the
+reload.
 
 Fitter
 ------
