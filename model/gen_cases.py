@@ -74,6 +74,7 @@ class Case:
         self.rng = random.Random(seed)
         self.pulses = []
         self.noise = []
+        self.steps = []
         self.timed = []
         self.length = 0
         self.low = LOW
@@ -130,6 +131,17 @@ class Case:
         self.noise.append((first, end, self.rng.getrandbits(32)))
         self.length = max(self.length, end)
 
+    def step(self, channel, time, offset):
+        self.steps.append((time, channel, offset))
+        self.length = max(self.length, time + 1)
+
+    def level(self, channel, cycle):
+        shift = sum(offset for time, number, offset in self.steps if number == channel and time <= cycle)
+        return self.detector.baseline[channel] + shift
+
+    def levels(self, cycle):
+        return self.sample_vector([self.level(channel, cycle) for channel in range(model.CHANNELS)])
+
     # stimulus
 
     def vectors(self):
@@ -149,22 +161,26 @@ class Case:
                     noise[(cycle, channel)] = rng.gauss(0, NOISE)
 
         active = sorted({key[0] for key in height} | {key[0] for key in noise})
-        baseline = self.sample_vector(detector.baseline)
+        changes = sorted({time for time, _, _ in self.steps})
+        end = self.length + TAIL
         stretches = []
         cycle = 0
-        for next_active in active + [self.length + TAIL]:
-            if next_active > cycle:
-                stretches.append((next_active - cycle, baseline))
-            if next_active >= self.length + TAIL:
+        for next_active in active + [end]:
+            while cycle < next_active:
+                following = [time for time in changes if cycle < time < next_active]
+                stop = following[0] if following else next_active
+                stretches.append((stop - cycle, self.levels(cycle)))
+                cycle = stop
+            if next_active >= end:
                 break
             samples = []
             for channel in range(model.CHANNELS):
                 key = (next_active, channel)
-                value = detector.baseline[channel] + height.get(key, 0.0) + noise.get(key, 0.0)
+                value = self.level(channel, next_active) + height.get(key, 0.0) + noise.get(key, 0.0)
                 samples.append(min(4095, max(0, round(value))))
             stretches.append((1, self.sample_vector(samples)))
             cycle = next_active + 1
-        return merge(stretches), baseline
+        return merge(stretches), self.levels(end)
 
     @staticmethod
     def sample_vector(samples):
@@ -300,15 +316,19 @@ def isolated_time(shape, amplitude, phase, channel, configuration):
 # checks
 
 def check_pulses(case, result, start):
+    # a rise of the level starts a pulse with its own first sample
     for channel in range(model.CHANNELS):
-        pulses = sorted((p for p in case.pulses if p.channel == channel), key=lambda p: p.time)
+        starts = [(p.time, 4 + p.shape.rise) for p in case.pulses if p.channel == channel]
+        starts += [(time, 0) for time, number, offset in case.steps if number == channel and offset > 0]
+        starts.sort()
         candidates = [c for c in result.candidates if c.channel == channel]
-        if len(pulses) != len(candidates):
-            raise AssertionError(f"{case.name}: channel {channel} has {len(pulses)} pulses and {len(candidates)} candidates")
-        for pulse, candidate in zip(pulses, candidates):
-            delay = candidate.start - start - pulse.time
-            if not 0 <= delay <= 4 + pulse.shape.rise:
-                raise AssertionError(f"{case.name}: channel {channel} pulse at {pulse.time:.2f} starts {delay:.2f} cycles late")
+        if len(starts) != len(candidates):
+            raise AssertionError(f"{case.name}: channel {channel} has {len(starts)} pulses and rises"
+                                 f" and {len(candidates)} candidates")
+        for (time, latest), candidate in zip(starts, candidates):
+            delay = candidate.start - start - time
+            if not 0 <= delay <= latest:
+                raise AssertionError(f"{case.name}: channel {channel} pulse at {time:.2f} starts {delay:.2f} cycles late")
 
 
 def finish(case, notes, write_delays=(model.WRITE_DELAY_MIN,)):
@@ -531,6 +551,47 @@ def overflow(detector, events):
         raise AssertionError(f"overflow: only {len(result.records)} records")
 
 
+def dc_steps(detector):
+    case = Case("dc_step", detector, 22)
+    recovery = case.gate + 8 * model.BASELINE_PERIOD
+    steps = [
+        (2, 1000, 100), (2, 4000, -100),
+        (6, 1500, 2000), (6, 4500, -2000),
+        (10, 2000, -150), (10, 5000, 150),
+        (13, 2500, 600), (13, 3000, -600),
+    ]
+    for channel, time, offset in steps:
+        case.step(channel, time, offset)
+
+    # A pulse follows each step just after the recovery bound. Other pulses keep clear of the steps.
+    for channel, time, _ in steps:
+        case.pulse(channel, time + recovery + 4 + case.rng.random(), case.rng.uniform(300, 1500))
+    for channel in range(model.CHANNELS):
+        busy = [(time - 100, time + recovery + 100) for number, time, _ in steps if number == channel]
+        time = 50 + case.rng.uniform(0, 200)
+        while time < 5600:
+            if all(not first <= time <= last for first, last in busy):
+                case.pulse(channel, time, case.rng.uniform(300, 1500))
+            time += case.rng.uniform(250, 450)
+    case.noisy(0, 5700)
+    result, start = finish(case, ["steps of the DC level: up by 100, 600 and 2000, down by 150, each then reversed",
+                                  f"a pulse on each stepped channel {recovery + 4} cycles after the step"])
+
+    # the recovery bound, step by step on the model's own channel
+    stretches, _ = case.vectors()
+    samples = []
+    for count, vector in stretches:
+        samples += [model.samples_of(vector)] * count
+    configuration = case.configuration()
+    for channel, time, offset in steps:
+        front_end = model.Channel(channel, case.level(channel, 0))
+        for cycle in range(time + recovery):
+            front_end.step(samples[cycle][channel], start + cycle, configuration)
+        # the reload takes one noisy sample, within 6 codes of the level
+        if front_end.state != model.IDLE or abs((front_end.baseline >> 6) - case.level(channel, time)) > 6:
+            raise AssertionError(f"dc_step: channel {channel} has not recovered {recovery} cycles after the step at {time}")
+
+
 def main(arguments):
     parser = argparse.ArgumentParser(description="Write the Sinu-TSP test cases into tests/cases.")
     parser.parse_args(arguments)
@@ -542,6 +603,7 @@ def main(arguments):
     coincidences(detector, 40)
     quiet(Detector(6, uniform=True))
     overflow(detector, 110)
+    dc_steps(detector)
 
 
 if __name__ == "__main__":

@@ -16,6 +16,7 @@ CORRECTION_MIN = -8192
 CORRECTION_MAX = 8191
 EDGE_SAMPLES = 6
 BASELINE_PERIOD = 16
+RELOAD_COUNT = 8
 HISTORY = 7
 WINDOW_MAX = 546
 
@@ -165,14 +166,13 @@ class Channel:
         self.number = number
         self.baseline = sample * 64
         self.state = IDLE
+        self.out_of_range = 0
+        self.run_broken = True
 
     def settled(self, sample, configuration):
         if not configuration.enabled(self.number):
             return self.state == IDLE and self.baseline == sample * 64
-        height = sample - (self.baseline >> 6)
-        if self.state == IDLE:
-            return height <= configuration.low and self.baseline >> 6 == sample
-        return self.state == DONE and height > configuration.low
+        return self.state == IDLE and self.out_of_range == 0 and self.baseline >> 6 == sample
 
     def step(self, sample, cycle, configuration):
         # the baseline moves only with the samples of the channel's own phase
@@ -180,6 +180,8 @@ class Channel:
         if not configuration.enabled(self.number):
             if baseline_step:
                 self.baseline = sample * 64
+                self.out_of_range = 0
+            self.run_broken = True
             self.state = IDLE
             return None
 
@@ -188,9 +190,32 @@ class Channel:
         low = configuration.low
         high = configuration.high
 
+        # baseline reload after a step of the DC level
+        # The count holds the step samples of the present run of out-of-range samples.
+        outside = False
+        if self.state == DONE:
+            outside = abs(height) > low
+        elif self.state == IDLE:
+            outside = height < -low
+        if baseline_step:
+            if not outside:
+                self.out_of_range = 0
+            elif self.run_broken:
+                self.out_of_range = 1
+            else:
+                self.out_of_range += 1
+            self.run_broken = not outside
+        else:
+            self.run_broken = self.run_broken or not outside
+        if self.out_of_range == RELOAD_COUNT:
+            self.out_of_range = 0
+            self.baseline = sample * 64
+            self.state = IDLE
+            return None
+
         if self.state == IDLE:
             if height <= low:
-                if baseline_step:
+                if baseline_step and not outside:
                     self.baseline += sample - baseline
                 return None
             self.start = cycle

@@ -239,6 +239,73 @@ def test_gate_fixed_at_pulse_start():
     assert [(c.channel, c.finish) for c in candidates] == [(0, 55), (1, 55)]
 
 
+
+# baseline recovery
+
+def recovery(level, step, gate, phase):
+    samples = [level] * phase + [level + step] * (gate + 200)
+    channel = model.Channel(0, level)
+    setup = configuration(low=40, high=500, gate=gate)
+    candidates = []
+    for cycle, sample in enumerate(samples):
+        if channel.step(sample, cycle, setup):
+            candidates.append(cycle)
+        if channel.state == model.IDLE and channel.baseline == 64 * sample and cycle >= phase:
+            return cycle - phase, candidates
+    raise AssertionError("no reload")
+
+
+@pytest.mark.parametrize("step", [41, 480, 501, 2000])
+@pytest.mark.parametrize("gate", [1, 64])
+def test_rise_reloads_within_bound(step, gate):
+    cycles = [recovery(300, step, gate, phase)[0] for phase in range(16, 32)]
+    assert max(cycles) == gate + 127
+    assert min(cycles) == gate + 112
+    assert all(len(recovery(300, step, gate, phase)[1]) == 1 for phase in range(16, 32))
+
+
+@pytest.mark.parametrize("step", [-41, -300])
+def test_fall_reloads_within_bound(step):
+    cycles = [recovery(300, step, 64, phase)[0] for phase in range(16, 32)]
+    assert (min(cycles), max(cycles)) == (112, 127)
+    assert all(recovery(300, step, 64, phase)[1] == [] for phase in range(16, 32))
+
+
+def test_fall_holds_baseline_until_reload():
+    samples = [300] * 16 + [200] * 112
+    channel, _ = run_channel(samples, configuration(low=40))
+    assert channel.baseline == 300 * 64
+    assert channel.out_of_range == 7
+    channel.step(200, 128, configuration(low=40))
+    assert (channel.baseline, channel.out_of_range) == (200 * 64, 0)
+
+
+def test_sample_within_low_restarts_count():
+    # six step samples count before the dip at 116, and eight more after the second pulse
+    samples = [300] * 16 + [380] * 100 + [340] + [380] * 150
+    channel = model.Channel(0, 300)
+    setup = configuration(low=40, gate=8)
+    for cycle, sample in enumerate(samples):
+        channel.step(sample, cycle, setup)
+        if cycle == 116:
+            assert channel.state == model.IDLE
+        if cycle == 239:
+            assert (channel.state, channel.baseline, channel.out_of_range) == (model.DONE, 300 * 64, 7)
+    assert (channel.state, channel.baseline) == (model.IDLE, 380 * 64)
+
+
+def test_long_tail_after_gate_is_kept():
+    # 112 samples above LOW after the gate never reach eight step samples in a row
+    samples = [300] * 16 + [400] * (8 + 112) + [300] * 4
+    for phase in range(16):
+        channel = model.Channel(0, 300)
+        setup = configuration(low=40, gate=8)
+        for cycle, sample in enumerate([300] * phase + samples):
+            channel.step(sample, cycle, setup)
+        assert channel.state == model.IDLE
+        assert channel.baseline == 300 * 64
+
+
 # coincidence unit
 
 def test_window_is_inclusive():
