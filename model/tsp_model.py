@@ -385,8 +385,8 @@ def run_case(directory, write_delay=WRITE_DELAY_MIN):
         if write.time == 0:
             configuration.write(write.address, write.data)
         elif write.address & 0xFFC in FRONT_END_ADDRESSES + READ_ONLY_AND_COUNTER_ADDRESSES:
-            # performed write_delay cycles after its time, in force one cycle later
-            changes.append((write.time + write_delay + 1, write.address, write.data))
+            # performed write_delay cycles after its time, in force two cycles later
+            changes.append((write.time + write_delay + 2, write.address, write.data))
         else:
             raise ValueError(f"timed write to {write.address:#05x} is not modelled")
 

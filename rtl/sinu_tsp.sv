@@ -45,6 +45,9 @@ module sinu_tsp (
   logic [9:0]                 window;
   logic [7:0]                 prescale;
   logic [NUM_CHANNELS*14-1:0] skew;
+  logic [NUM_CHANNELS-1:0]    front_end_update;
+  logic [1:0]                 fitter_update;
+  logic                       coincidence_update;
 
   logic [NUM_CHANNELS-1:0]    candidate_valid;
   logic [NUM_CHANNELS*22-1:0] candidate_tc;
@@ -126,23 +129,24 @@ module sinu_tsp (
     tsp_channel #(
       .CHANNEL (c)
     ) u_channel (
-      .clk              (clk),
-      .rst_n            (core_reset_n),
-      .scan_en          (scan_en),
-      .adc_sample       (adc_data[12*c +: 12]),
-      .now              (now),
-      .enable           (channel_enable[c]),
-      .low_threshold    (low_threshold),
-      .high_threshold   (high_threshold),
-      .gate_minus_one   (gate_minus_one),
-      .candidate_valid  (candidate_valid[c]),
-      .candidate_tc     (candidate_tc[22*c +: 22]),
-      .candidate_n      (candidate_n[3*c +: 3]),
-      .candidate_sum_y  (candidate_sum_y[15*c +: 15]),
-      .candidate_sum_ty (candidate_sum_ty[16*c +: 16]),
-      .candidate_charge (candidate_charge[18*c +: 18]),
-      .candidate_take   (candidate_take[c]),
-      .lost             (lost[c])
+      .clk                   (clk),
+      .rst_n                 (core_reset_n),
+      .scan_en               (scan_en),
+      .adc_sample            (adc_data[12*c +: 12]),
+      .now                   (now),
+      .config_update         (front_end_update[c]),
+      .config_enable         (channel_enable[c]),
+      .config_low_threshold  (low_threshold),
+      .config_high_threshold (high_threshold),
+      .config_gate_minus_one (gate_minus_one),
+      .candidate_valid       (candidate_valid[c]),
+      .candidate_tc          (candidate_tc[22*c +: 22]),
+      .candidate_n           (candidate_n[3*c +: 3]),
+      .candidate_sum_y       (candidate_sum_y[15*c +: 15]),
+      .candidate_sum_ty      (candidate_sum_ty[16*c +: 16]),
+      .candidate_charge      (candidate_charge[18*c +: 18]),
+      .candidate_take        (candidate_take[c]),
+      .lost                  (lost[c])
     );
   end
 
@@ -151,32 +155,33 @@ module sinu_tsp (
     tsp_fitter #(
       .FITTER (f)
     ) u_fitter (
-      .clk              (clk),
-      .rst_n            (core_reset_n),
-      .scan_en          (scan_en),
-      .candidate_valid  (candidate_valid[PER_FITTER*f +: PER_FITTER]),
-      .candidate_tc     (candidate_tc[22*PER_FITTER*f +: 22*PER_FITTER]),
-      .candidate_n      (candidate_n[3*PER_FITTER*f +: 3*PER_FITTER]),
-      .candidate_sum_y  (candidate_sum_y[15*PER_FITTER*f +: 15*PER_FITTER]),
-      .candidate_sum_ty (candidate_sum_ty[16*PER_FITTER*f +: 16*PER_FITTER]),
-      .candidate_charge (candidate_charge[18*PER_FITTER*f +: 18*PER_FITTER]),
-      .candidate_take   (candidate_take[PER_FITTER*f +: PER_FITTER]),
-      .skew             (skew[14*PER_FITTER*f +: 14*PER_FITTER]),
-      .walk_shift       (walk_shift),
-      .single_valid     (single_valid[f]),
-      .single_ready     (single_ready[f]),
-      .single_time      (single_time[32*f +: 32]),
-      .single_channel   (single_channel[4*f +: 4]),
-      .single_charge    (single_charge[18*f +: 18]),
-      .single_nofit     (single_nofit[f]),
-      .oldest_valid     (oldest_valid[f]),
-      .oldest_time      (oldest_time[32*f +: 32]),
-      .walk_request     (walk_request[f]),
-      .walk_write       (walk_write),
-      .walk_address     (walk_address),
-      .walk_write_data  (walk_write_data),
-      .walk_done        (walk_done[f]),
-      .walk_read_data   (walk_read_data[32*f +: 32])
+      .clk               (clk),
+      .rst_n             (core_reset_n),
+      .scan_en           (scan_en),
+      .candidate_valid   (candidate_valid[PER_FITTER*f +: PER_FITTER]),
+      .candidate_tc      (candidate_tc[22*PER_FITTER*f +: 22*PER_FITTER]),
+      .candidate_n       (candidate_n[3*PER_FITTER*f +: 3*PER_FITTER]),
+      .candidate_sum_y   (candidate_sum_y[15*PER_FITTER*f +: 15*PER_FITTER]),
+      .candidate_sum_ty  (candidate_sum_ty[16*PER_FITTER*f +: 16*PER_FITTER]),
+      .candidate_charge  (candidate_charge[18*PER_FITTER*f +: 18*PER_FITTER]),
+      .candidate_take    (candidate_take[PER_FITTER*f +: PER_FITTER]),
+      .config_update     (fitter_update[f]),
+      .config_skew       (skew[14*PER_FITTER*f +: 14*PER_FITTER]),
+      .config_walk_shift (walk_shift),
+      .single_valid      (single_valid[f]),
+      .single_ready      (single_ready[f]),
+      .single_time       (single_time[32*f +: 32]),
+      .single_channel    (single_channel[4*f +: 4]),
+      .single_charge     (single_charge[18*f +: 18]),
+      .single_nofit      (single_nofit[f]),
+      .oldest_valid      (oldest_valid[f]),
+      .oldest_time       (oldest_time[32*f +: 32]),
+      .walk_request      (walk_request[f]),
+      .walk_write        (walk_write),
+      .walk_address      (walk_address),
+      .walk_write_data   (walk_write_data),
+      .walk_done         (walk_done[f]),
+      .walk_read_data    (walk_read_data[32*f +: 32])
     );
   end
 
@@ -219,8 +224,9 @@ module sinu_tsp (
     .release_nofit      (release_nofit),
     .release_late       (release_late),
     .history_clear      (history_clear),
-    .window             (window),
-    .prescale           (prescale),
+    .config_update      (coincidence_update),
+    .config_window      (window),
+    .config_prescale    (prescale),
     .record_valid       (record_valid),
     .record_data        (record_data),
     .multiplicity_count (multiplicity_count),
@@ -261,6 +267,9 @@ module sinu_tsp (
     .window             (window),
     .prescale           (prescale),
     .skew               (skew),
+    .front_end_update   (front_end_update),
+    .fitter_update      (fitter_update),
+    .coincidence_update (coincidence_update),
     .lost               (lost),
     .forced_count       (forced_count),
     .forced_clear       (forced_clear),

@@ -6,10 +6,11 @@ module tsp_channel #(
   input  logic        scan_en,
   input  logic [11:0] adc_sample,
   input  logic [21:0] now,
-  input  logic        enable,
-  input  logic [11:0] low_threshold,
-  input  logic [11:0] high_threshold,
-  input  logic [5:0]  gate_minus_one,
+  input  logic        config_update,
+  input  logic        config_enable,
+  input  logic [11:0] config_low_threshold,
+  input  logic [11:0] config_high_threshold,
+  input  logic [5:0]  config_gate_minus_one,
   output logic        candidate_valid,
   output logic [21:0] candidate_tc,
   output logic [2:0]  candidate_n,
@@ -22,6 +23,7 @@ module tsp_channel #(
 
   localparam int FRONT_END_LATENCY = 3;
   localparam int BASELINE_PERIOD = 16;
+  localparam int RELOAD_COUNT = 8;
 
   // bit 1 is set in the states whose sample is accumulated in the next cycle, so it
   // also serves as the enable flop of the accumulator clock gate
@@ -31,6 +33,12 @@ module tsp_channel #(
     GATE = 2'b10,
     EDGE = 2'b11
   } state_t;
+
+  logic config_clk;
+  logic enable;
+  logic [11:0] low_threshold;
+  logic [11:0] high_threshold;
+  logic [5:0] gate_minus_one;
 
   state_t state;
   state_t state_next;
@@ -45,10 +53,16 @@ module tsp_channel #(
   logic [11:0] baseline;
   logic [12:0] low_level;
   logic [12:0] high_level;
+  logic [12:0] low_floor;
   logic [11:0] held_sample;
   logic signed [12:0] height;
   logic above_low;
   logic within_high;
+  logic below_low;
+  logic out_of_range;
+  logic run_broken;
+  logic [2:0] run_steps;
+  logic reload;
 
   logic accumulate_clk;
   logic [5:0] gate_count;
@@ -72,6 +86,30 @@ module tsp_channel #(
   logic signed [18:0] charge_sum_next;
   logic [11:0] edge_height;
 
+  // configuration copies
+  // The register bus sits across the die, so its settings are copied here one cycle after a write and
+  // only the copy feeds the channel. The copy is clocked only in that cycle.
+  tsp_clock_gate u_config_gate (
+    .clk       (clk),
+    .enable    (config_update),
+    .scan_en   (scan_en),
+    .gated_clk (config_clk)
+  );
+
+  always_ff @(posedge config_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      enable <= 1'b0;
+      low_threshold <= 12'h020;
+      high_threshold <= 12'h200;
+      gate_minus_one <= 6'h3f;
+    end else begin
+      enable <= config_enable;
+      low_threshold <= config_low_threshold;
+      high_threshold <= config_high_threshold;
+      gate_minus_one <= config_gate_minus_one;
+    end
+  end
+
   // sample and baseline
   always_ff @(posedge clk) begin
     sample <= adc_sample;
@@ -84,6 +122,8 @@ module tsp_channel #(
   assign high_level = 13'(baseline) + 13'(high_threshold);
   assign above_low = 13'(sample) > low_level;
   assign within_high = 13'(sample) <= high_level;
+  assign low_floor = 13'(baseline) - 13'(low_threshold);
+  assign below_low = !low_floor[12] && 13'(sample) < low_floor;
 
   // baseline steps
   // The sample of coarse time k sits in the sample register while the time base reads k + 1, so the
@@ -115,17 +155,43 @@ module tsp_channel #(
   assign step_sample = baseline_select ? sample : baseline;
 
   always_ff @(posedge baseline_clk) begin
-    if (!enable) begin
+    if (!enable || reload) begin
       baseline_sum <= {sample, 6'd0};
-    end else if (state == IDLE && !above_low) begin
+    end else if (state == IDLE && !above_low && !below_low) begin
       baseline_sum <= baseline_sum + 18'(step_sample) - 18'(baseline);
+    end
+  end
+
+  // baseline reload after a step of the DC level
+  // The run flag is on the free clock, so that a sample in range between two steps also ends a run,
+  // while the step count is clocked with the baseline and stays at 0 at idle.
+  assign out_of_range = enable && (state == DONE ? above_low || below_low : state == IDLE && below_low);
+  assign reload = baseline_select && out_of_range && !run_broken && run_steps == 3'(RELOAD_COUNT - 1);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_broken <= 1'b1;
+    end else begin
+      run_broken <= !out_of_range || (run_broken && !baseline_select);
+    end
+  end
+
+  always_ff @(posedge baseline_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_steps <= '0;
+    end else if (!out_of_range || reload) begin
+      run_steps <= '0;
+    end else if (run_broken) begin
+      run_steps <= 3'd1;
+    end else begin
+      run_steps <= run_steps + 3'd1;
     end
   end
 
   // pulse state
   always_comb begin
     state_next = state;
-    if (!enable) begin
+    if (!enable || reload) begin
       state_next = IDLE;
     end else if (finishing || state == DONE) begin
       state_next = DONE;

@@ -10,8 +10,9 @@ module tsp_coincidence (
   input  logic        release_nofit,
   input  logic        release_late,
   input  logic        history_clear,
-  input  logic [9:0]  window,
-  input  logic [7:0]  prescale,
+  input  logic        config_update,
+  input  logic [9:0]  config_window,
+  input  logic [7:0]  config_prescale,
   output logic        record_valid,
   output logic [63:0] record_data,
   output logic [15:0] multiplicity_count,
@@ -20,6 +21,9 @@ module tsp_coincidence (
 
   logic clock_enable;
   logic gated_clk;
+  logic config_clk;
+  logic [9:0] window;
+  logic [7:0] prescale;
   logic multiplicity_clear_pending;
 
   // Entry 0 is the most recent single. Entry 7 is never compared, and only keeps
@@ -49,6 +53,24 @@ module tsp_coincidence (
   logic [3:0]       pair_channel;
   logic [63:0]      pair_record;
   logic [63:0]      single_record;
+
+  // configuration copies, clocked only in the cycle after a write
+  tsp_clock_gate u_config_gate (
+    .clk       (clk),
+    .enable    (config_update),
+    .scan_en   (scan_en),
+    .gated_clk (config_clk)
+  );
+
+  always_ff @(posedge config_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window <= 10'd546;
+      prescale <= 8'h00;
+    end else begin
+      window <= config_window;
+      prescale <= config_prescale;
+    end
+  end
 
   // root clock gate
   // The gate stays open while any history entry is valid, so that history_clear is seen.

@@ -11,8 +11,9 @@ module tsp_fitter #(
   input  logic [8*16-1:0] candidate_sum_ty,
   input  logic [8*18-1:0] candidate_charge,
   output logic [7:0]      candidate_take,
-  input  logic [8*14-1:0] skew,
-  input  logic [3:0]      walk_shift,
+  input  logic            config_update,
+  input  logic [8*14-1:0] config_skew,
+  input  logic [3:0]      config_walk_shift,
   output logic            single_valid,
   input  logic            single_ready,
   output logic [31:0]     single_time,
@@ -35,6 +36,9 @@ module tsp_fitter #(
 
   logic gated_clk;
   logic clock_enable;
+  logic config_clk;
+  logic [8*14-1:0] skew;
+  logic [3:0] walk_shift;
 
   logic waiting;
   logic [7:0] oldest;
@@ -102,6 +106,24 @@ module tsp_fitter #(
   logic [2:0]  single_index;
 
   logic oldest_busy;
+
+  // configuration copies, clocked only in the cycle after a write
+  tsp_clock_gate u_config_gate (
+    .clk       (clk),
+    .enable    (config_update),
+    .scan_en   (scan_en),
+    .gated_clk (config_clk)
+  );
+
+  always_ff @(posedge config_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skew <= '0;
+      walk_shift <= 4'h8;
+    end else begin
+      skew <= config_skew;
+      walk_shift <= config_walk_shift;
+    end
+  end
 
   // clock root
   always_ff @(posedge clk or negedge rst_n) begin

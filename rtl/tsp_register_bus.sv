@@ -18,6 +18,9 @@ module tsp_register_bus (
   output logic [9:0]    window,
   output logic [7:0]    prescale,
   output logic [16*14-1:0] skew,
+  output logic [15:0]   front_end_update,
+  output logic [1:0]    fitter_update,
+  output logic          coincidence_update,
   input  logic [15:0]   lost,
   input  logic [15:0]   forced_count,
   output logic          forced_clear,
@@ -115,6 +118,9 @@ module tsp_register_bus (
       late_clear <= 1'b0;
       multiplicity_clear <= 1'b0;
       dropped_clear <= 1'b0;
+      front_end_update <= '0;
+      fitter_update <= '0;
+      coincidence_update <= 1'b0;
     end else begin
       root_enable <= access_valid | (|lost) | (|walk_request);
       config_enable <= access_valid & access_write & (access_address[11:10] == 2'd0);
@@ -133,6 +139,17 @@ module tsp_register_bus (
       late_clear <= clear_write & (index == 4'd10);
       multiplicity_clear <= clear_write & (index == 4'd11);
       dropped_clear <= clear_write & (index == 4'd12);
+
+      // Each unit copies its settings in the cycle after a write to them. An enable write opens only
+      // the gates of channels whose bit changes, which also keeps synthesis from merging their flops.
+      for (int c = 0; c < 16; c++) begin
+        front_end_update[c] <= config_enable & register_space
+          & ((index == 4'd2) | (index == 4'd3) | ((index == 4'd1) & (access_write_data[c] ^ channel_enable[c])));
+      end
+      for (int f = 0; f < 2; f++) begin
+        fitter_update[f] <= config_enable & ((skew_space & (index[3] == 1'(f))) | (register_space & (index == 4'd4)));
+      end
+      coincidence_update <= config_enable & register_space & ((index == 4'd5) | (index == 4'd6));
     end
   end
 

@@ -437,6 +437,12 @@ def test_run_case(tmp_path):
     assert [int(line, 16) for line in lines[1:-1]] == result.records
 
 
+@pytest.mark.parametrize("time, singles", [(0x100A - 6, 0), (0x100A - 5, 2)])
+def test_timed_write_in_force_two_cycles_after_it_is_performed(tmp_path, time, singles):
+    write_case(tmp_path, [(time, model.ADDRESS_THRESHOLD, 0x0FFF07FF)])
+    assert len(model.run_case(tmp_path).singles) == singles
+
+
 def test_timed_write_outside_front_end_is_refused(tmp_path):
     write_case(tmp_path, [(0x1000 + 40, model.ADDRESS_WINDOW, 3)])
     with pytest.raises(ValueError):
