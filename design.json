@@ -7,6 +7,7 @@
     "rtl/tsp_sram_256x32.sv",
     "rtl/tsp_sram_256x64.sv",
     "rtl/tsp_time_base.sv",
+    "rtl/tsp_channel_settings.sv",
     "rtl/tsp_channel.sv",
     "rtl/tsp_fit_queue.sv",
     "rtl/tsp_divider.sv",

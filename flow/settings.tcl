@@ -46,7 +46,7 @@ set abc_load_ff 6.0
 set abc_script {strash dch {map -B 0.9} topo {stime -c} {buffer -c} {upsize -c} {dnsize -c}}
 
 set unit_modules {
-  tsp_channel tsp_fitter tsp_sorter tsp_coincidence tsp_event_buffer
+  tsp_channel tsp_channel_settings tsp_fitter tsp_sorter tsp_coincidence tsp_event_buffer
   tsp_register_bus tsp_apb_bridge tsp_time_base
 }
 

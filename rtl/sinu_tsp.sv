@@ -45,7 +45,11 @@ module sinu_tsp (
   logic [9:0]                 window;
   logic [7:0]                 prescale;
   logic [NUM_CHANNELS*14-1:0] skew;
-  logic [NUM_CHANNELS-1:0]    front_end_update;
+  logic [NUM_CHANNELS/4-1:0]  front_end_update;
+  logic [NUM_CHANNELS-1:0]    local_enable;
+  logic [4*12-1:0]            local_low_threshold;
+  logic [4*12-1:0]            local_high_threshold;
+  logic [4*6-1:0]             local_gate_minus_one;
   logic [1:0]                 fitter_update;
   logic                       coincidence_update;
 
@@ -124,6 +128,24 @@ module sinu_tsp (
     .now   (now)
   );
 
+  // settings of each group of four channels, copied among them
+  for (genvar g = 0; g < NUM_CHANNELS / 4; g++) begin : g_settings
+    tsp_channel_settings u_settings (
+      .clk                   (clk),
+      .rst_n                 (core_reset_n),
+      .scan_en               (scan_en),
+      .config_update         (front_end_update[g]),
+      .config_enable         (channel_enable[4*g +: 4]),
+      .config_low_threshold  (low_threshold),
+      .config_high_threshold (high_threshold),
+      .config_gate_minus_one (gate_minus_one),
+      .enable                (local_enable[4*g +: 4]),
+      .low_threshold         (local_low_threshold[12*g +: 12]),
+      .high_threshold        (local_high_threshold[12*g +: 12]),
+      .gate_minus_one        (local_gate_minus_one[6*g +: 6])
+    );
+  end
+
   // front ends
   for (genvar c = 0; c < NUM_CHANNELS; c++) begin : g_channel
     tsp_channel #(
@@ -134,11 +156,10 @@ module sinu_tsp (
       .scan_en               (scan_en),
       .adc_sample            (adc_data[12*c +: 12]),
       .now                   (now),
-      .config_update         (front_end_update[c]),
-      .config_enable         (channel_enable[c]),
-      .config_low_threshold  (low_threshold),
-      .config_high_threshold (high_threshold),
-      .config_gate_minus_one (gate_minus_one),
+      .enable                (local_enable[c]),
+      .low_threshold         (local_low_threshold[12*(c/4) +: 12]),
+      .high_threshold        (local_high_threshold[12*(c/4) +: 12]),
+      .gate_minus_one        (local_gate_minus_one[6*(c/4) +: 6]),
       .candidate_valid       (candidate_valid[c]),
       .candidate_tc          (candidate_tc[22*c +: 22]),
       .candidate_n           (candidate_n[3*c +: 3]),

@@ -6,11 +6,10 @@ module tsp_channel #(
   input  logic        scan_en,
   input  logic [11:0] adc_sample,
   input  logic [21:0] now,
-  input  logic        config_update,
-  input  logic        config_enable,
-  input  logic [11:0] config_low_threshold,
-  input  logic [11:0] config_high_threshold,
-  input  logic [5:0]  config_gate_minus_one,
+  input  logic        enable,
+  input  logic [11:0] low_threshold,
+  input  logic [11:0] high_threshold,
+  input  logic [5:0]  gate_minus_one,
   output logic        candidate_valid,
   output logic [21:0] candidate_tc,
   output logic [2:0]  candidate_n,
@@ -33,12 +32,6 @@ module tsp_channel #(
     GATE = 2'b10,
     EDGE = 2'b11
   } state_t;
-
-  logic config_clk;
-  logic enable;
-  logic [11:0] low_threshold;
-  logic [11:0] high_threshold;
-  logic [5:0] gate_minus_one;
 
   state_t state;
   state_t state_next;
@@ -85,30 +78,6 @@ module tsp_channel #(
   logic [15:0] edge_sum_ty_next;
   logic signed [18:0] charge_sum_next;
   logic [11:0] edge_height;
-
-  // configuration copies
-  // The register bus sits across the die, so its settings are copied here one cycle after a write and
-  // only the copy feeds the channel. The copy is clocked only in that cycle.
-  tsp_clock_gate u_config_gate (
-    .clk       (clk),
-    .enable    (config_update),
-    .scan_en   (scan_en),
-    .gated_clk (config_clk)
-  );
-
-  always_ff @(posedge config_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      enable <= 1'b0;
-      low_threshold <= 12'h020;
-      high_threshold <= 12'h200;
-      gate_minus_one <= 6'h3f;
-    end else begin
-      enable <= config_enable;
-      low_threshold <= config_low_threshold;
-      high_threshold <= config_high_threshold;
-      gate_minus_one <= config_gate_minus_one;
-    end
-  end
 
   // sample and baseline
   always_ff @(posedge clk) begin

@@ -18,7 +18,7 @@ module tsp_register_bus (
   output logic [9:0]    window,
   output logic [7:0]    prescale,
   output logic [16*14-1:0] skew,
-  output logic [15:0]   front_end_update,
+  output logic [3:0]    front_end_update,
   output logic [1:0]    fitter_update,
   output logic          coincidence_update,
   input  logic [15:0]   lost,
@@ -45,6 +45,8 @@ module tsp_register_bus (
   logic        config_clk;
   logic        root_enable;
   logic        config_enable;
+  logic        update_clk;
+  logic        update_enable;
   logic        register_stage;
   logic        lost_clear;
   logic [4:0]  lost_number;
@@ -109,6 +111,7 @@ module tsp_register_bus (
     if (!rst_n) begin
       root_enable <= 1'b0;
       config_enable <= 1'b0;
+      update_enable <= 1'b0;
       register_stage <= 1'b0;
       walk_request <= '0;
       access_done <= 1'b0;
@@ -118,12 +121,10 @@ module tsp_register_bus (
       late_clear <= 1'b0;
       multiplicity_clear <= 1'b0;
       dropped_clear <= 1'b0;
-      front_end_update <= '0;
-      fitter_update <= '0;
-      coincidence_update <= 1'b0;
     end else begin
       root_enable <= access_valid | (|lost) | (|walk_request);
       config_enable <= access_valid & access_write & (access_address[11:10] == 2'd0);
+      update_enable <= (access_valid & access_write & (access_address[11:10] == 2'd0)) | config_enable;
       register_stage <= access_valid & ~(|walk_space);
       for (int f = 0; f < 2; f++) begin
         if (walk_request[f]) begin
@@ -139,15 +140,33 @@ module tsp_register_bus (
       late_clear <= clear_write & (index == 4'd10);
       multiplicity_clear <= clear_write & (index == 4'd11);
       dropped_clear <= clear_write & (index == 4'd12);
+    end
+  end
 
-      // Each unit copies its settings in the cycle after a write to them. An enable write opens only
-      // the gates of channels whose bit changes, which also keeps synthesis from merging their flops.
-      for (int c = 0; c < 16; c++) begin
-        front_end_update[c] <= config_enable & register_space
-          & ((index == 4'd2) | (index == 4'd3) | ((index == 4'd1) & (access_write_data[c] ^ channel_enable[c])));
+  // enables of the units' copy gates
+  // Each unit copies its settings in the cycle after a write to them. The enable flops are clocked
+  // only for a write and the cycle after it, so they cost nothing at idle. An enable write opens only
+  // the gates of channel groups whose bits change, which also keeps synthesis from merging their flops.
+  tsp_clock_gate u_update_gate (
+    .clk       (clk),
+    .enable    (update_enable),
+    .scan_en   (scan_en),
+    .gated_clk (update_clk)
+  );
+
+  always_ff @(posedge update_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      front_end_update <= '0;
+      fitter_update <= '0;
+      coincidence_update <= 1'b0;
+    end else begin
+      for (int g = 0; g < 4; g++) begin
+        front_end_update[g] <= config_enable & register_space & ((index == 4'd2) | (index == 4'd3)
+          | ((index == 4'd1) & (|(access_write_data[4*g +: 4] ^ channel_enable[4*g +: 4]))));
       end
       for (int f = 0; f < 2; f++) begin
-        fitter_update[f] <= config_enable & ((skew_space & (index[3] == 1'(f))) | (register_space & (index == 4'd4)));
+        fitter_update[f] <= config_enable
+          & ((skew_space & (index[3] == 1'(f))) | (register_space & (index == 4'd4)));
       end
       coincidence_update <= config_enable & register_space & ((index == 4'd5) | (index == 4'd6));
     end
