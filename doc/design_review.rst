@@ -6,7 +6,8 @@ working concrete cases through it. Each row gives the failing case, its
 severity, the fix now in the specification (or the reason for none) and the
 test or run that covers it. Rows P1 to P4 come from a second reading of the
 plan, done after the first specification was written. Row P5 comes from the
-idle power measured on the placed netlist.
+idle power measured on the placed netlist. Rows P6 and P7 follow RTL freeze:
+P6 a weakness found in testing, and P7 the setup miss of run signoff-5.
 
 .. list-table::
    :header-rows: 1
@@ -144,6 +145,36 @@ idle power measured on the placed netlist.
        constant grows from 64 to 1,024 cycles.
      - run power-2; model tests of the baseline steps; every bench case,
        regenerated from the model
+   * - P6
+     - The input's DC level rises by 100 codes with LOW at 40. Its first
+       sample starts a pulse, every sample after the gate stays above LOW,
+       and the baseline moves only in the idle state, so the channel stays
+       in the done state and gives no further single until it is disabled
+       and enabled again. A fall by 150 codes leaves the baseline 150 codes
+       above the input for thousands of cycles.
+     - serious
+     - The eighth step sample of a run of consecutive out-of-range samples
+       reloads the baseline from the input and returns the channel to idle,
+       at the latest with sample s + G + 127 after a step at sample s. A
+       pulse whose tail is within LOW less than 113 samples after its gate
+       is not affected.
+     - model tests of the recovery bound for rises above LOW and HIGH and
+       for falls; case ``dc_step``, whose generator checks that a pulse
+       just after the bound gives its single; bench run ``dc_step``
+   * - P7
+     - The LOW register in the register bus drives the baseline adders of
+       all 16 channels, so its path crosses most of the core height and then
+       passes an adder and a comparator in one cycle. Run signoff-5 misses
+       setup by 0.023 ns from ``low_threshold[5]`` to channel 8's baseline
+       sum.
+     - serious
+     - Each group of four channels, each fitter and the coincidence unit
+       have a copy of their settings, loaded in the cycle after a write
+       through a gate of their own, and only the copy feeds their logic. A
+       write takes effect one cycle later than before.
+     - every bench case, with the model's timed writes in force two cycles
+       after they are performed; model test of that cycle; slow-corner setup
+       of the next release run
 
 Open weaknesses
 ---------------
@@ -151,14 +182,14 @@ Open weaknesses
 The following were found while building and testing the design and are not
 fixed.
 
-- The baseline moves only while a channel is idle, so a rise of the input's
-  DC level by more than LOW holds the channel in the done state until it is
-  disabled for at least 16 cycles and enabled again.
 - At full load with random channel phases the sorter's eight lanes fill, so
   forced releases are normal (80 in the 10,240 cycles of the workload run).
   They kept the time order there, but a single that waits in a fitter queue
   for longer than the sorter can hold the later singles would still leave
   late. Such a single is flagged and counted.
+- The time base also feeds every channel across the die. Run signoff-5
+  meets setup with 0.001 ns to spare from ``now[1]`` to channel 10's
+  candidate time, through the subtraction of the front-end latency.
 - A record that arrives in the cycle in which a loss record is written is
   dropped and counted in the next loss record, so the end of an overflow
   gives a short run of loss records with a count of 1 (the overflow run

@@ -95,6 +95,12 @@ write.
    0x800-0xBFC  ``WALK1[a]``         RW      undefined    walk SRAM of fitter 1, word a at 0x800 + 4a
    ===========  ===================  ======  ===========  ==========================================
 
+A write to a configuration register (``CHANNEL_ENABLE`` to ``PRESCALE`` and
+``SKEW[c]``) takes effect in the core two cycles after the core side performs
+it, because the logic that uses a setting reads it from a copy that is
+loaded one cycle after the register. A read of the register returns the new value as soon as
+the write has completed.
+
 RC registers are counters: a read returns the count, which saturates at
 65535, and a write of any value clears it. An event in the cycle of the
 clearing write is lost. A write of ``WINDOW`` above 546 stores 546. A write
@@ -121,9 +127,10 @@ Requests that meet
    two candidates of one fitter finish in    they are fitted in channel order, lowest first
    the same cycle
    APB access while the core is in reset     refused at once with ``apb_pslverr``; no write is made
-   configuration write during traffic        takes effect in the next core cycle; a pulse that has
-                                             started keeps its gate length; each single uses the walk
-                                             shift, window and prescale in force at its stage
+   configuration write during traffic        takes effect two core cycles after the core side
+                                             performs it; a pulse that has started keeps its gate
+                                             length; each single uses the walk shift, window and
+                                             prescale in force at its stage
    counter event in the cycle of a clearing  the event is lost; the counter reads 0 after the write
    write
    ========================================  ==========================================================

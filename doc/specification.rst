@@ -24,18 +24,19 @@ queues the records for the 64-bit readout link.
 
 .. table:: Units
 
-   ===================  ====================  =========  ==========================================
-   Unit                 Module                Instances  Rate at full load
-   ===================  ====================  =========  ==========================================
-   Channel front end    ``tsp_channel``       16         1 candidate per 128 cycles
-   Fitter               ``tsp_fitter``        2          1 single per 16 cycles
-   Sorter               ``tsp_sorter``        1          1 pass per 8 cycles, 2 singles a pass
-   Coincidence          ``tsp_coincidence``   1          1 single per 8 cycles on average
-   Event buffer         ``tsp_event_buffer``  1          1 record in and 1 word out per cycle
-   Register bus         ``tsp_register_bus``  1
-   APB bridge           ``tsp_apb_bridge``    1
-   Time base            ``tsp_time_base``     1
-   ===================  ====================  =========  ==========================================
+   ===================  ========================  =========  ==========================================
+   Unit                 Module                    Instances  Rate at full load
+   ===================  ========================  =========  ==========================================
+   Channel front end    ``tsp_channel``           16         1 candidate per 128 cycles
+   Channel settings     ``tsp_channel_settings``  4
+   Fitter               ``tsp_fitter``            2          1 single per 16 cycles
+   Sorter               ``tsp_sorter``            1          1 pass per 8 cycles, 2 singles a pass
+   Coincidence          ``tsp_coincidence``       1          1 single per 8 cycles on average
+   Event buffer         ``tsp_event_buffer``      1          1 record in and 1 word out per cycle
+   Register bus         ``tsp_register_bus``      1
+   APB bridge           ``tsp_apb_bridge``        1
+   Time base            ``tsp_time_base``         1
+   ===================  ========================  =========  ==========================================
 
 The channel count is fixed at 16. The throughput target of 125 singles per
 1,000 cycles at one single per channel per 128 cycles is met only by 16
@@ -439,10 +440,29 @@ opens only for a write. Counters sit in the units that count; the register
 bus reads them and clears a counter with a one-cycle pulse when it is
 written. Each counter is 16 bits wide and saturates at 65535.
 
-A configuration write takes effect in the cycle after the core side performs
-it. It may arrive at any time, also during traffic: a pulse that has started
-keeps its gate length, and a single uses the walk shift, window and prescale
-setting in force when it passes the stage that uses them.
+Every setting reaches the logic that uses it from a copy held next to that
+logic. Each group of four adjacent channels has a copy of their enable bits,
+LOW, HIGH and the gate length (``tsp_channel_settings``, placed among them),
+each fitter a copy of its eight skews and the walk shift, and the
+coincidence unit a copy of the window and the prescale setting. The register
+bus sits in the centre column below the north pins, so a setting that fed
+the channels directly crossed most of the core height and then passed an
+adder and a comparator in the same cycle (run signoff-5 missed setup by
+0.023 ns from LOW to the baseline adder of channel 8). The path from a
+register to its copy holds no logic and has the whole cycle for the wire,
+and a group spans four channel columns (564 um). A copy is loaded in the
+cycle after the write to its register, through a clock gate of its own that
+opens only in that cycle. A write to ``CHANNEL_ENABLE`` opens the gate of a
+channel group only if one of its bits changes. The enable flops of these
+gates sit in the register bus behind one more gate, which opens for a write
+and the cycle after it, so that none of them is clocked at idle.
+
+A configuration write takes effect two cycles after the core side performs
+it, one cycle in the register bus and one in the copy, while a read of the
+register returns the new value once the write has completed. It may arrive
+at any time, also during traffic: a pulse that has started keeps its gate
+length, and a single uses the walk shift, window and prescale setting in
+force when it passes the stage that uses them.
 
 Clocks
 ------
@@ -465,19 +485,21 @@ Each unit instance has one clock gate at its clock root: the 16 channel
 accumulators, both fitters, the sorter, the coincidence unit, the buffer
 write side and the buffer read side. Each SRAM and its capture register have
 a gate of their own, enabled by any of its users' requests for the next
-cycle. The configuration registers have their own gate, and each channel's
-baseline accumulator has one that opens for its step samples. Only the
-sample and held-sample registers, threshold comparisons and channel states,
-the time base, the idle state of the register bus and the gate enable flops
-run on the free clock. Each gate's enable is a single flop, computed one
-cycle ahead and placed beside its gate, because the gate's clock arrives
-early and the enable is launched from a late leaf clock. Logic of the unit
-that needs the same signal takes it from a copy of the flop inside the unit,
-as the baseline adder's select does, because the enable flop itself sits
-near the clock root. The event buffer's
-record register is the exception: a record gives no notice a cycle ahead, so
-its gate opens from ``record_valid``, which is itself a flop in the
-coincidence unit.
+cycle. The configuration registers have their own gate, as do the
+configuration copies of each channel group, each fitter and the coincidence
+unit. Each channel's baseline accumulator and its out-of-range count share a
+gate that opens for the channel's step samples. Only the sample and
+held-sample registers, the threshold comparisons, the channel states and the
+run flag of the baseline reload, the time base, the idle state of the
+register bus and the gate enable flops run on the free clock. Each gate's
+enable is a single flop, computed one cycle ahead and placed beside its
+gate, because the gate's clock arrives early and the enable is launched from
+a late leaf clock. Logic of the unit that needs the same signal takes it
+from a copy of the flop inside the unit, as the baseline adder's select
+does, because the enable flop itself sits near the clock root. The event
+buffer's record register is the exception: a record gives no notice a cycle
+ahead, so its gate opens from ``record_valid``, which is itself a flop in
+the coincidence unit.
 
 Resets
 ------
@@ -567,11 +589,20 @@ of standard cells:
 Sites and rows are rounded up, and the margins are whole sites and rows, so
 the core corner stays on the Metal2 and Metal1 tracks. The die area is a
 locked goal from RTL freeze on, and a later RTL change needs a reason from a
-report, a review or a failing test. One change has followed the freeze: the
-copy of each baseline gate's enable flop for the adder select (commit
-9981683), because the global-route report of the first release run showed a
-setup miss of 0.137 ns on the wire from the enable flop at the clock root to
-its channel. It adds 16 flops and leaves the outline as it is.
+report, a review or a failing test. Three changes have followed the freeze.
+The first is the copy of each baseline gate's enable flop for the adder
+select (commit 9981683), because the global-route report of the first
+release run showed a setup miss of 0.137 ns on the wire from the enable flop
+at the clock root to its channel. It adds 16 flops. After release run 4 came
+the baseline reload of each channel (design review row P6), because a step
+of the DC level held a channel in the done state, and the configuration
+copies (row P7), because run signoff-5 missed setup from the LOW register to
+channel 8's baseline adder. Together these two add 458 flops and 8 clock
+gates, and the synthesized standard-cell area without buffers grows from
+964,580 to 1,010,953 um2 (run power-3). The placed design then fills 49.5%
+of the core, within the 4 points above 46% that the floorplan check allows,
+and the outline stays as it is. A copy in every channel gave 50.2%, which is
+why four adjacent channels share one copy.
 
 The buffer banks sit flush with the north edge and the core's side edges,
 the lower bank of each stack 100 um below the upper one, and the walk SRAMs
@@ -600,17 +631,20 @@ straps.
 Clock trees
 -----------
 
-Each clock has one tree. The root gates, 52 on ``clk`` (the 16 channel
-accumulators and 16 baseline trackers, the two fitters and their walk
-tables, the sorter, the coincidence unit, the event buffer's banks, queue
-entries and write, read and record sides, the bridge's capture register and
-the register bus) and one on ``pclk``, are placed in rows of six just below
-their clock's pin, each with its enable flop against its west side, and held
-there while the trees are built. The tree builder then clusters the leaves in groups of
-at most eight registers within 60 um, because the kit's Liberty limits every
-pin to a fanout of eight, and puts root buffers at most 200 um apart. A
-buffer that the builder leaves with more than eight loads has its loads
-split, in order of position, among new buffers at the middle of each group.
+Each clock has one tree. The root gates, 60 on ``clk`` (the 16 channel
+accumulators and 16 baseline trackers, the configuration copies of the four
+channel groups, the two fitters, their walk tables and their configuration
+copies, the sorter, the coincidence unit and its configuration copy, the
+event buffer's banks, queue entries and write, read and record sides, the
+bridge's capture register, and the register bus with its configuration
+registers and the enables of the copy gates) and one on ``pclk``, are placed
+in rows of six just below their clock's pin, each with its enable flop
+against its west side, and held there while the trees are built. The tree
+builder then clusters the leaves in groups of at most eight registers within
+60 um, because the kit's Liberty limits every pin to a fanout of eight, and
+puts root buffers at most 200 um apart. A buffer that the builder leaves
+with more than eight loads has its loads split, in order of position, among
+new buffers at the middle of each group.
 
 The clock reports of each stage give the earliest, mean and latest arrival at
 every register clock pin, per clock and corner, and the setup slack at every

@@ -18,24 +18,24 @@ Channel
 
 ``tsp_channel #(CHANNEL)``
 
-=======================  ====  ====  ============================================
-Port                     Dir   Bits  Function
-=======================  ====  ====  ============================================
-``adc_sample``           in    12    the channel's ADC bits, straight from the pin
-``now``                  in    22    time base
-``enable``               in    1     channel enable
-``low_threshold``        in    12    LOW
-``high_threshold``       in    12    HIGH
-``gate_minus_one``       in    6     G - 1
-``candidate_valid``      out   1     candidate register holds a candidate
-``candidate_tc``         out   22    Tc
-``candidate_n``          out   3     n
-``candidate_sum_y``      out   15    Sy
-``candidate_sum_ty``     out   16    Sty
-``candidate_charge``     out   18    Q
-``candidate_take``       in    1     the fitter takes the candidate at this edge
-``lost``                 out   1     pulse: a valid candidate was replaced
-=======================  ====  ====  ============================================
+===========================  ====  ====  ============================================
+Port                         Dir   Bits  Function
+===========================  ====  ====  ============================================
+``adc_sample``               in    12    the channel's ADC bits, straight from the pin
+``now``                      in    22    time base
+``enable``                   in    1     channel enable, from its group's copy
+``low_threshold``            in    12    LOW, from its group's copy
+``high_threshold``           in    12    HIGH, from its group's copy
+``gate_minus_one``           in    6     G - 1, from its group's copy
+``candidate_valid``          out   1     candidate register holds a candidate
+``candidate_tc``             out   22    Tc
+``candidate_n``              out   3     n
+``candidate_sum_y``          out   15    Sy
+``candidate_sum_ty``         out   16    Sty
+``candidate_charge``         out   18    Q
+``candidate_take``           in    1     the fitter takes the candidate at this edge
+``lost``                     out   1     pulse: a valid candidate was replaced
+===========================  ====  ====  ============================================
 
 ``candidate_take`` is only asserted while ``candidate_valid`` is high. A
 candidate that finishes in the cycle of a take is loaded, and is not lost.
@@ -43,6 +43,21 @@ The channel latency ``FRONT_END_LATENCY``, from the cycle in which the last
 gate sample is on ``adc_data`` to the cycle in which ``candidate_valid`` is
 high, is a localparam of the channel (3 cycles), which the sorter's idle term
 repeats with a margin for the lag of the fitter's term.
+
+Channel settings
+----------------
+
+``tsp_channel_settings``, one for channels 4g to 4g+3: inputs
+``config_update``, ``config_enable[3:0]``, ``config_low_threshold``,
+``config_high_threshold`` and ``config_gate_minus_one`` from the register
+bus, and outputs ``enable[3:0]``, ``low_threshold``, ``high_threshold`` and
+``gate_minus_one`` to its four channels.
+
+Each ``config_update`` input, here and in the fitter and the coincidence
+unit, comes from a flop in the register bus that is high in the cycle after
+a write to one of the unit's settings. The unit's copies load the
+``config_*`` inputs at the end of that cycle, and nothing else reads those
+inputs.
 
 Fitter
 ------
@@ -59,8 +74,9 @@ Port                     Dir   Bits   Function
 ``candidate_sum_ty``     in    8x16
 ``candidate_charge``     in    8x18
 ``candidate_take``       out   8
-``skew``                 in    8x14   skew of its eight channels
-``walk_shift``           in    4      S
+``config_update``        in    1      enable of the configuration copy's gate
+``config_skew``          in    8x14   skew of its eight channels
+``config_walk_shift``    in    4      S
 ``single_valid``         out   1      output register full
 ``single_ready``         in    1      the sorter takes the single at this edge
 ``single_time``          out   32     T
@@ -118,7 +134,7 @@ Coincidence unit
 ----------------
 
 ``tsp_coincidence``: ``release_*`` and ``history_clear`` from the sorter,
-``window[9:0]``, ``prescale[7:0]``, outputs ``record_valid`` and
+``config_update``, ``config_window[9:0]``, ``config_prescale[7:0]``, outputs ``record_valid`` and
 ``record_data[63:0]`` (one record per cycle at most, never stalled),
 ``multiplicity_count[15:0]`` and input ``multiplicity_clear``.
 
@@ -138,7 +154,9 @@ Register bus
 ``access_read_data[31:0]`` and ``access_error``. It holds the configuration
 registers (``channel_enable[15:0]``, ``low_threshold``, ``high_threshold``,
 ``gate_minus_one``, ``walk_shift``, ``window``, ``prescale``,
-``skew[16x14]``), counts ``lost[15:0]`` pulses, reads and clears the unit
+``skew[16x14]``) and the enable flops of the units' copy gates
+(``front_end_update[3:0]``, one per channel group, ``fitter_update[1:0]``
+and ``coincidence_update``), counts ``lost[15:0]`` pulses, reads and clears the unit
 counters, and drives both fitters' ``walk_*`` ports.
 
 APB bridge

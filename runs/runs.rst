@@ -165,3 +165,12 @@ streamed or signed off, so its figures are the flow's own extraction.
      - 0
      - 0
      - n/a
+   * - power-3
+     - 8d78aa3 (reference 5096af9)
+     - placement and power after the baseline reload and the configuration copies
+     - +0.17
+     - 0.00
+     - -0.24
+     - n/a
+     - n/a
+     - 1,681,465 placed (49.5%); idle 16.22% of full load, 15.04% in the reference

@@ -20,7 +20,12 @@ pins of the 16 channels along the south edge.
 The RTL is frozen at commit 55d5e75, and the outline is fixed from its
 scan-inserted netlist: a die of 2,307.36 x 1,557.36 um (3,593,390 um2), the
 arithmetic in the specification's Floorplan section. One RTL change has
-followed, with the report that called for it (commit 9981683).
+followed, with the report that called for it (commit 9981683). Two more
+followed release run 4: each channel reloads its baseline after a step of
+its DC level, and every configuration setting reaches its logic through a
+copy held next to that logic (design review rows P6 and P7). They have been
+through the bench and placement (run power-3) but not through a release
+run, so the sign-off figures below are from before them.
 
 The design is not signed off. The release run `make signoff` from a clean
 checkout of commit 9e6ddd1 (release run 4, record signoff-5) reached a
