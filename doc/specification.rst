@@ -24,18 +24,19 @@ queues the records for the 64-bit readout link.
 
 .. table:: Units
 
-   ===================  ====================  =========  ==========================================
-   Unit                 Module                Instances  Rate at full load
-   ===================  ====================  =========  ==========================================
-   Channel front end    ``tsp_channel``       16         1 candidate per 128 cycles
-   Fitter               ``tsp_fitter``        2          1 single per 16 cycles
-   Sorter               ``tsp_sorter``        1          1 pass per 8 cycles, 2 singles a pass
-   Coincidence          ``tsp_coincidence``   1          1 single per 8 cycles on average
-   Event buffer         ``tsp_event_buffer``  1          1 record in and 1 word out per cycle
-   Register bus         ``tsp_register_bus``  1
-   APB bridge           ``tsp_apb_bridge``    1
-   Time base            ``tsp_time_base``     1
-   ===================  ====================  =========  ==========================================
+   ===================  ========================  =========  ==========================================
+   Unit                 Module                    Instances  Rate at full load
+   ===================  ========================  =========  ==========================================
+   Channel front end    ``tsp_channel``           16         1 candidate per 128 cycles
+   Channel settings     ``tsp_channel_settings``  4
+   Fitter               ``tsp_fitter``            2          1 single per 16 cycles
+   Sorter               ``tsp_sorter``            1          1 pass per 8 cycles, 2 singles a pass
+   Coincidence          ``tsp_coincidence``       1          1 single per 8 cycles on average
+   Event buffer         ``tsp_event_buffer``      1          1 record in and 1 word out per cycle
+   Register bus         ``tsp_register_bus``      1
+   APB bridge           ``tsp_apb_bridge``        1
+   Time base            ``tsp_time_base``         1
+   ===================  ========================  =========  ==========================================
 
 The channel count is fixed at 16. The throughput target of 125 singles per
 1,000 cycles at one single per channel per 128 cycles is met only by 16
@@ -128,9 +129,11 @@ Each channel keeps an 18-bit baseline accumulator ``B`` that holds 64 times
 the baseline. ``B`` changes only with the channel's step samples, which are
 the samples whose coarse time k satisfies k mod 16 = c mod 16 for channel c.
 While the channel is disabled, each step sample times 64 is loaded into
-``B``. While it is enabled and in the idle state, each step sample ``x``
-updates it as ``B = B + x - floor(B / 64)``. Every other sample, and every
-sample in the other states, leaves ``B`` as it is. The baseline is
+``B``. While it is enabled and in the idle state, each step sample ``x`` that is
+not out of range (see Baseline recovery) updates it as
+``B = B + x - floor(B / 64)``. Every other sample, and every sample in the
+other states, leaves ``B`` as it is, except for the reload described in
+Baseline recovery. The baseline is
 ``b = floor(B / 64)``, and the pulse height of a sample is ``y = x - b``, a
 signed 13-bit value.
 
@@ -157,20 +160,17 @@ A channel has four states, and each sample is handled as follows.
               y <= HIGH, it is edge sample t = 0 and the state becomes edge.
               If y > HIGH, the pulse has no edge samples and the state
               becomes gate (or done when G = 1). Otherwise a step sample
-              updates the baseline.
+              updates the baseline, unless y < -LOW (see Baseline
+              recovery).
    edge       If LOW < y <= HIGH and fewer than 6 edge samples are held,
               the sample is the next edge sample. Otherwise the edge ends
               and the state becomes gate. In both cases y is added to the
               charge and the gate counter advances.
    gate       y is added to the charge and the gate counter advances.
    done       Wait until y <= LOW, then return to idle with that sample
-              (which does not update the baseline).
+              (which does not update the baseline), or until the baseline
+              is reloaded (see Baseline recovery).
    =========  ============================================================
-
-Note that the baseline moves only in the idle state. A rise of the input's
-DC level by more than LOW therefore holds the channel in the done state until
-it is disabled for at least 16 cycles and enabled again, which loads the new
-level.
 
 The pulse is finished with the sample that brings the gate counter to G, in
 whichever state that happens, and the state becomes done. The gate length in
@@ -186,6 +186,46 @@ candidate that the fitter has not taken, the older candidate is replaced and
 the lost-singles counter advances. A disabled channel stays idle and finishes
 no pulse. A channel that is disabled in the middle of a pulse returns to
 idle and drops the pulse without counting it.
+
+Baseline recovery
+~~~~~~~~~~~~~~~~~
+
+The dark level of a SiPM drifts with temperature, so the input's DC level
+can step. A rise by more than LOW would hold a channel in the done state for
+good, because the baseline moves only in the idle state, and a fall by more
+than LOW would leave the baseline above the input for thousands of cycles.
+Each channel therefore reloads its baseline from the input once the input
+has stayed away from it for long enough.
+
+A sample of an enabled channel is out of range when it is handled in the
+done state with y > LOW or y < -LOW, or in the idle state with y < -LOW.
+Every other sample, including one in the edge or gate state and one that
+starts a pulse, is in range. The channel counts the step samples of each
+run of consecutive out-of-range samples, and an out-of-range step sample
+leaves ``B`` as it is. The eighth step sample of a run loads ``B = 64 x``
+from its own sample ``x``, returns the channel to idle and ends the run, and
+it starts no pulse. If the next sample is still out of range, it begins a
+new run.
+
+Eight step samples span 113 samples. Let the input step to a new level at
+sample ``s`` and stay there, every sample from ``s`` on differing from the
+baseline held before the step by more than LOW in the same direction. The reload is then made at the latest with sample ``s + G + 127``,
+where G is the gate length of the pulse that is running or that the step
+starts, and every later sample is handled in the idle state against a
+baseline equal to a sample of the new level. This holds for a rise above LOW,
+a rise above HIGH and a fall below -LOW. A rise that finds the channel idle
+starts a pulse with sample ``s`` (with edge samples below HIGH, without them
+above), and that pulse gives one single. A fall starts no pulse. A step that
+leaves some samples within LOW of the baseline cannot hold the channel,
+because each such sample returns it to idle, and the baseline then follows
+the input as described in Baseline.
+
+A reload needs at least 113 consecutive out-of-range samples, all of them
+after the gate of the last pulse has ended. A pulse that falls back to
+within LOW of the baseline less than 113 samples after its gate, as every
+pulse at full load does (a gate of up to 64 samples and one pulse per
+channel in 128 cycles), is handled exactly as it would be without the
+reload.
 
 Fitter
 ------
@@ -555,10 +595,29 @@ opens only for a write. Counters sit in the units that count; the register
 bus reads them and clears a counter with a one-cycle pulse when it is
 written. Each counter is 16 bits wide and saturates at 65535.
 
-A configuration write takes effect in the cycle after the core side performs
-it. It may arrive at any time, also during traffic: a pulse that has started
-keeps its gate length, and a single uses the walk shift, window and prescale
-setting in force when it passes the stage that uses them.
+Every setting reaches the logic that uses it from a copy held next to that
+logic. Each group of four adjacent channels has a copy of their enable bits,
+LOW, HIGH and the gate length (``tsp_channel_settings``, placed among them),
+each fitter a copy of its eight skews and the walk shift, and the
+coincidence unit a copy of the window and the prescale setting. The register
+bus sits in the centre column below the north pins, so a setting that fed
+the channels directly crossed most of the core height and then passed an
+adder and a comparator in the same cycle (run signoff-5 missed setup by
+0.023 ns from LOW to the baseline adder of channel 8). The path from a
+register to its copy holds no logic and has the whole cycle for the wire,
+and a group spans four channel columns (564 um). A copy is loaded in the
+cycle after the write to its register, through a clock gate of its own that
+opens only in that cycle. A write to ``CHANNEL_ENABLE`` opens the gate of a
+channel group only if one of its bits changes. The enable flops of these
+gates sit in the register bus behind one more gate, which opens for a write
+and the cycle after it, so that none of them is clocked at idle.
+
+A configuration write takes effect two cycles after the core side performs
+it, one cycle in the register bus and one in the copy, while a read of the
+register returns the new value once the write has completed. It may arrive
+at any time, also during traffic: a pulse that has started keeps its gate
+length, and a single uses the walk shift, window and prescale setting in
+force when it passes the stage that uses them.
 
 Clocks
 ------
@@ -581,18 +640,20 @@ Each unit instance has one clock gate at its clock root: the 16 channel
 accumulators, both fitters, the sorter, the coincidence unit, the buffer
 write side and the buffer read side. Each SRAM and its capture register have
 a gate of their own, enabled by any of its users' requests for the next
-cycle. The configuration registers have their own gate, and each channel's
-baseline accumulator has one that opens for its step samples. Only the
-sample and held-sample registers, threshold comparisons and channel states,
-the time base, the idle state of the register bus and the gate enable flops
-run on the free clock. Each gate's enable is a single flop, computed one
-cycle ahead, so that the enable reaches its gate from a register over a
-short wire. Logic of the unit that needs the same signal takes it from a copy
-of the flop inside the unit, as the baseline adder's select does, so that
-the enable flop drives its gate alone. The event buffer's
-record register is the exception: a record gives no notice a cycle ahead, so
-its gate opens from ``record_valid``, which is itself a flop in the
-coincidence unit.
+cycle. The configuration registers have their own gate, as do the
+configuration copies of each channel group, each fitter and the coincidence
+unit. Each channel's baseline accumulator and its out-of-range count share a
+gate that opens for the channel's step samples. Only the sample and
+held-sample registers, the threshold comparisons, the channel states and the
+run flag of the baseline reload, the time base, the idle state of the
+register bus and the gate enable flops run on the free clock. Each gate's
+enable is a single flop, computed one cycle ahead, so that the enable
+reaches its gate from a register over a short wire. Logic of the unit that
+needs the same signal takes it from a copy of the flop inside the unit, as
+the baseline adder's select does, so that the enable flop drives its gate
+alone. The event buffer's record register is the exception: a record gives
+no notice a cycle ahead, so its gate opens from ``record_valid``, which is
+itself a flop in the coincidence unit.
 
 Resets
 ------
@@ -682,17 +743,24 @@ of standard cells:
 Sites and rows are rounded up, and the margins are whole sites and rows, so
 the core corner stays on the Metal2 and Metal1 tracks. The die area is a
 locked goal from RTL freeze on, and a later RTL change needs a reason from a
-report, a review or a failing test. Two changes have followed the freeze.
-The first copies each baseline gate's enable flop for the adder select
-(commit 9981683), because the global-route report of the first release run
-showed a setup miss of 0.137 ns on the wire from the enable flop at the clock
-root to its channel. It adds 16 flops and leaves the outline as it is. The
-second gives the coincidence history one entry per channel, searched in both
-directions of time (commit cc646c7), because legal full-rate patterns lost
-pairs to late singles (design review, row P6). In the flow's synthesis it
-raises the logic cells from 64,697 to 70,387 and the flops from 8,994 to
-9,317, about 66,000 um2 of cells, which puts the utilization near 48% in the
-frozen outline. No layout has been made of it yet.
+report, a review or a failing test. Four changes have followed the freeze.
+The first is the copy of each baseline gate's enable flop for the adder
+select (commit 9981683), because the global-route report of the first
+release run showed a setup miss of 0.137 ns on the wire from the enable flop
+to its channel. It adds 16 flops. Three came after release run 4. The
+baseline reload of each channel (design review row P7) came because a step
+of the DC level held a channel in the done state, and the configuration
+copies (row P8) because run signoff-5 missed setup from the LOW register to
+channel 8's baseline adder. Together these two add 458 flops and 8 clock
+gates, and the synthesized standard-cell area without buffers grows from
+964,580 to 1,010,953 um2 (run power-4). A copy in every channel gave a
+placed utilization of 50.2%, against 49.5% with one copy for four adjacent
+channels, which is why four channels share one copy. The coincidence
+history of one entry per channel, searched in both directions of time
+(commit cc646c7, row P6), came because legal full-rate patterns lost pairs
+to late singles. In the flow's synthesis it raises the logic cells from
+64,697 to 70,387 and the flops from 8,994 to 9,317 on its own. The outline
+stays as it is.
 
 The buffer banks sit flush with the north edge and the core's side edges,
 the lower bank of each stack 100 um below the upper one, and the walk SRAMs
@@ -723,11 +791,14 @@ straps.
 Clock trees
 -----------
 
-Each clock has one tree. The root gates, 52 on ``clk`` (the 16 channel
-accumulators and 16 baseline trackers, the two fitters and their walk
-tables, the sorter, the coincidence unit, the event buffer's banks, queue
-entries and write, read and record sides, the bridge's capture register and
-the register bus) and one on ``pclk``, are sinks of their clock's tree. The
+Each clock has one tree. The root gates, 60 on ``clk`` (the 16 channel
+accumulators and 16 baseline trackers, the configuration copies of the four
+channel groups, the two fitters, their walk tables and their configuration
+copies, the sorter, the coincidence unit and its configuration copy, the
+event buffer's banks, queue entries and write, read and record sides, the
+bridge's capture register, and the register bus with its configuration
+registers and the enables of the copy gates) and one on ``pclk``, are sinks
+of their clock's tree. The
 tree builder places each gate among the registers behind it, with the first
 buffer of the gated tree beside it, so that a gate drives a short net far
 below its limit of 0.3 pF, and it balances the gated trees against the free

@@ -24,12 +24,13 @@ mark the pin groups.
 
 The RTL is frozen at commit 55d5e75, and the outline is fixed from its
 scan-inserted netlist: a die of 2,307.36 x 1,557.36 um (3,593,390 um2), the
-arithmetic in the specification's Floorplan section. Two RTL changes have
-followed, each with the report or test that called for it (commits 9981683
-and cc646c7). The second, a coincidence history of one entry per channel,
-came after release run 4. It passes the bench, coverage and mutants (26 of
-30 and 14 of 20, as before), and has not been through the flow beyond
-synthesis (70,387 logic cells).
+arithmetic in the specification's Floorplan section. One RTL change
+followed before release run 4 (commit 9981683), and three after it, each with
+the report or test that called for it: each channel reloads its baseline
+after a step of its DC level (design review row P7), every configuration
+setting reaches its logic through a copy held next to that logic (row P8),
+and the coincidence history holds one entry per channel, searched in both
+directions of time (row P6).
 
 The design is not signed off. The release run `make signoff` from a clean
 checkout of commit 9e6ddd1 (release run 4, record signoff-5) reached a
