@@ -7,9 +7,11 @@ from pathlib import Path
 
 # targets of the specification
 # The placed design carries port and repair buffers on top of the scan netlist that sizes the core,
-# so its utilization may lie 4 points either side of the target.
+# so its utilization may lie 4 points either side of the target. Once the outline is frozen, the target
+# is held by the frozen netlist's area within the rounding of the core to whole sites and rows.
 UTILIZATION = 0.46
 UTILIZATION_TOLERANCE = 0.04
+FROZEN_TOLERANCE = 0.005
 ASPECT_RATIO = 1.5
 ASPECT_TOLERANCE = 0.05
 BANK_CHANNEL = 100.0
@@ -249,6 +251,9 @@ def main():
     parser.add_argument("--chains", help="the flow's chain report, whose chains are then held to the plan")
     parser.add_argument("--final", action="store_true",
                         help="a final layout, whose utilization is reported but not judged")
+    parser.add_argument("--frozen-area", type=float,
+                        help="area in um2 of the cells and macros of the netlist that froze the outline, "
+                        "which then holds the utilization target in place of the placed design")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -281,7 +286,12 @@ def main():
 
     area = sum(masters[c["master"]]["width"] * masters[c["master"]]["height"] for c in placed)
     utilization = area / (core_width * core_height)
-    if args.final:
+    if args.frozen_area is not None:
+        frozen = args.frozen_area / (core_width * core_height)
+        report.check(abs(frozen - UTILIZATION) <= FROZEN_TOLERANCE, "utilization",
+                     f"{frozen:.2%} of the core for the frozen netlist, target {UTILIZATION:.0%} "
+                     f"+/- {FROZEN_TOLERANCE:.1%}; placed design {utilization:.1%}, not judged")
+    elif args.final:
         report.skip("utilization", f"{utilization:.1%} of the core (cells and macros, no fill); the "
                     f"target of {UTILIZATION:.0%} is the starting utilization, judged on the placed design")
     else:

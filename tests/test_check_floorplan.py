@@ -61,3 +61,18 @@ def test_final_layout_reports_utilization_only():
     result = check("good.def", "--final")
     assert result.returncode == 0, result.stdout + result.stderr
     assert "skip utilization" in result.stdout
+
+
+def test_frozen_area_holds_the_utilization():
+    # core of good.def: 4,021 sites of 0.48 um by 340 rows of 3.78 um
+    core_area = 4021 * 0.48 * 340 * 3.78
+    result = check("good.def", "--frozen-area", str(0.46 * core_area))
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "for the frozen netlist" in result.stdout
+
+
+def test_wrong_frozen_area_fails():
+    core_area = 4021 * 0.48 * 340 * 3.78
+    result = check("good.def", "--frozen-area", str(0.50 * core_area))
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "FAIL utilization" in result.stdout
