@@ -40,7 +40,8 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=idle", "+test=r1", "+test=r3", "+test=coincidence",
-                 "+test=link", "+test=overflow", "+test=walk", "+test=apb_resets", "+test=resets"]
+                 "+test=link", "+test=overflow", "+test=walk", "+test=apb_resets", "+test=resets",
+                 "+test=recovery", "+test=order"]
   },
   "spec": "doc/specification.rst",
   "model": "model/tsp_model.py",

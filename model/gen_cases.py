@@ -48,12 +48,25 @@ class Step(Shape):
         return math.exp(-(t - self.rise) / self.decay)
 
 
+class Level(Shape):
+    def __init__(self, duration):
+        self.rise = 0.0
+        self.decay = 0.0
+        self.duration = duration
+        self.length = duration + 1
+
+    def value(self, t):
+        return 1.0 if 0 < t <= self.duration else 0.0
+
+
 class Detector:
-    def __init__(self, seed, uniform=False):
+    def __init__(self, seed, uniform=False, shape=None):
         rng = random.Random(seed)
         self.baseline = [rng.randint(200, 400) for _ in range(model.CHANNELS)]
         self.delay = [rng.randint(-300, 300) for _ in range(model.CHANNELS)]
-        if uniform:
+        if shape:
+            self.shape = [shape] * model.CHANNELS
+        elif uniform:
             self.shape = [Shape(5.0, 10.0)] * model.CHANNELS
         else:
             self.shape = [Shape(rng.uniform(3, 8), rng.uniform(8, 12)) for _ in range(model.CHANNELS)]
@@ -311,15 +324,15 @@ def check_pulses(case, result, start):
                 raise AssertionError(f"{case.name}: channel {channel} pulse at {pulse.time:.2f} starts {delay:.2f} cycles late")
 
 
-def finish(case, notes, write_delays=(model.WRITE_DELAY_MIN,)):
+def finish(case, notes, write_delays=(model.WRITE_DELAY_MIN,), check=check_pulses):
     directory, start = case.write(notes)
     result = model.run_case(directory, write_delays[0])
     for delay in write_delays[1:]:
         if model.run_case(directory, delay).records != result.records:
             raise AssertionError(f"{case.name}: records depend on the cycle of a timed write")
-    check_pulses(case, result, start)
     model.write_expected(directory, result.records, [HEADER[3:], model.summary(result)])
     print(f"{case.name}: {model.summary(result)}")
+    check(case, result, start)
     return result, start
 
 
@@ -530,6 +543,151 @@ def overflow(detector, events):
     if len(result.records) < 3 * 1024:
         raise AssertionError(f"overflow: only {len(result.records)} records")
 
+def check_starts(case, result, start, expected):
+    for channel in range(model.CHANNELS):
+        starts = [c.start - start for c in result.candidates if c.channel == channel]
+        wanted = sorted(expected.get(channel, []))
+        if len(starts) != len(wanted):
+            raise AssertionError(f"{case.name}: channel {channel} gives {len(starts)} singles for {len(wanted)} pulses and steps")
+        for time, candidate_start in zip(wanted, starts):
+            if not 0 <= candidate_start - time <= 5 + case.detector.shape[channel].rise:
+                raise AssertionError(f"{case.name}: channel {channel} event at {time:.2f} starts at {candidate_start}")
+
+
+def full_rate_order(name, seed, together, skews, frames):
+    detector = Detector(4, uniform=True)
+    case = Case(name, detector, seed)
+    # The channel fitted last is the earliest of its group, so the group can only stay in order while the
+    # sorter holds every later single of both fitters.
+    phases = [0.4] + [16.0 * k for k in range(1, 8)]
+    for fitter in range(2):
+        for local in range(8):
+            case.skew[8 * fitter + local] = skews[local] if fitter in together else 0
+    for frame in range(frames):
+        first = frame * FRAME + 64
+        for fitter in range(2):
+            for local in range(8):
+                phase = 0.1 if fitter in together else phases[local]
+                case.pulse(8 * fitter + local, first + phase, 2500)
+    case.noisy(0, frames * FRAME + 256)
+    hit = " and ".join(f"fitter {fitter}" for fitter in together)
+    result, start = finish(case, [f"{hit} hit on all channels at once, skews {skews[0]} to {skews[7]} LSB,"
+                                  f" so that the last-fitted single is the earliest"])
+
+    for frame in range(frames):
+        for fitter in together:
+            group = [s for s in result.singles
+                     if s.channel // 8 == fitter and 0 <= s.start - start - frame * FRAME - 64 < 8]
+            if len(group) != 8 or len({s.start for s in group}) != 1:
+                raise AssertionError(f"{name}: frame {frame} hits of fitter {fitter} do not share one cycle")
+            if min(group, key=lambda s: s.time).channel != 8 * fitter + 7:
+                raise AssertionError(f"{name}: frame {frame} channel {8 * fitter + 7} is not the earliest of its group")
+
+
+def full_rate_coincidence(frames):
+    # a short noiseless pulse keeps the stimulus small over the 2,048 events that the multiplicity count needs
+    detector = Detector(4, shape=Shape(3.0, 4.0))
+    case = Case("order_both", detector, 18)
+    case.skew = [240 - 32 * channel for channel in range(model.CHANNELS)]
+    for frame in range(frames):
+        for channel in range(model.CHANNELS):
+            case.pulse(channel, frame * FRAME + 64.1, 2500)
+    result, _ = finish(case, ["every channel hit in one cycle of each frame, times rising with the channel number"])
+
+    times = [s.time for s in result.singles]
+    channels = [s.channel for s in result.singles]
+    if times != sorted(times) or channels != list(range(model.CHANNELS)) * frames:
+        raise AssertionError("order_both: singles are not in channel order within each frame")
+    if result.multiplicity <= 2048 + 9:
+        raise AssertionError(f"order_both: multiplicity count {result.multiplicity} does not pass 2,048")
+
+
+def fit_queue(detector):
+    case = Case("queue", detector, 19)
+    case.skew = [0] * model.CHANNELS
+    reuse = 140
+    events = []
+    for fitter in range(2):
+        free = [0.0] * 8
+        time = 100
+        for low in range(8):
+            for high in range(low + 1, 8):
+                other = min(set(range(8)) - {low, high}, key=lambda c: free[c])
+                for kind, order in (("together", [(low, 0), (high, 0)]), ("reversed", [(other, 0), (high, 3), (low, 6)])):
+                    time = max([time] + [free[c] + reuse for c, _ in order])
+                    for local, offset in order:
+                        case.pulse(8 * fitter + local, time + offset + 0.1, 2000)
+                        free[local] = time + offset
+                    events.append((kind, [(8 * fitter + local, time + offset) for local, offset in order]))
+                    time += 16 * len(order) + 8
+    case.noisy(0, case.length)
+    result, start = finish(case, ["pairs of channels of each fitter finishing together, and a higher channel finishing",
+                                  "ahead of a lower one while the fitter is busy"])
+
+    finish_cycle = {(c.channel, c.start - start): c.finish for c in result.candidates}
+    for kind, hits in events:
+        cycles = [finish_cycle.get((channel, math.floor(time) + 1)) for channel, time in hits]
+        if None in cycles:
+            raise AssertionError(f"queue: {kind} event {hits} does not start where it is placed")
+        if kind == "together" and cycles[0] != cycles[1]:
+            raise AssertionError(f"queue: together event {hits} finishes in different cycles")
+        if kind == "reversed" and not cycles[0] < cycles[1] < cycles[2]:
+            raise AssertionError(f"queue: reversed event {hits} finishes out of order")
+
+
+def stale_history(detector):
+    case = Case("history", detector, 20)
+    case.event([2, 6], 300, 300, lambda: 2000)
+    result, _ = finish(case, ["two coincident singles, which the bench also plays one channel at a time across a core reset"])
+    if len(result.singles) != 2 or not 0 < abs(result.singles[1].time - result.singles[0].time) <= case.window:
+        raise AssertionError("history: the two singles do not pair")
+
+
+def baseline_recovery(detector):
+    case = Case("recovery", detector, 17)
+    end = 7000
+    # channel, start, level, duration: a rise above LOW, one above HIGH, a fall below -LOW that rises back,
+    # and a rise that lands in a running pulse
+    steps = [
+        (2, 1000.5, 250, 2500),
+        (9, 1300.5, 2200, 2200),
+        (5, 1600.5, -150, 2400),
+        (12, 2000.5, 300, 2600),
+    ]
+    running = {12: 1985.3}
+    expected = {}
+    edges = {}
+    for channel, time, level, duration in steps:
+        case.pulse(channel, time, level, Level(duration))
+        edges.setdefault(channel, []).extend([time, time + duration])
+        if channel in running:
+            case.pulse(channel, running[channel], 1500)
+            expected.setdefault(channel, []).append(running[channel])
+        elif level > 0:
+            expected.setdefault(channel, []).append(time)
+        else:
+            expected.setdefault(channel, []).append(time + duration)
+    raised = {channel: (time, time + duration, level) for channel, time, level, duration in steps}
+
+    # background traffic, kept clear of every step edge by the reload bound of s + G + 127 and a margin
+    for channel in range(model.CHANNELS):
+        time = 40 + case.rng.uniform(0, 100)
+        while time < end - 300:
+            clear = all(not edge - 130 <= time <= edge + 64 + 127 + 60 for edge in edges.get(channel, []))
+            clear = clear and all(abs(time - t) > 200 for t in running.values() if channel in running)
+            if clear:
+                first, last, level = raised.get(channel, (0, 0, 0))
+                top = 4000 - case.detector.baseline[channel] - (level if first <= time <= last and level > 0 else 0)
+                case.pulse(channel, time, case.rng.uniform(300, min(3500, top)))
+                expected.setdefault(channel, []).append(time)
+                time += case.rng.uniform(220, 400)
+            else:
+                time += 37
+    case.noisy(0, end)
+    finish(case, ["DC steps in mid-traffic: a rise above LOW and one above HIGH, a fall below -LOW and back,",
+                  "and a rise inside a running pulse, each held for over 2,000 cycles"],
+           check=lambda case, result, start: check_starts(case, result, start, expected))
+
 
 def main(arguments):
     parser = argparse.ArgumentParser(description="Write the Sinu-TSP test cases into tests/cases.")
@@ -542,6 +700,18 @@ def main(arguments):
     coincidences(detector, 40)
     quiet(Detector(6, uniform=True))
     overflow(detector, 110)
+    close = [-140 + 40 * local for local in range(8)]
+    apart = [model.CORRECTION_MIN] * 7 + [model.CORRECTION_MAX]
+    full_rate_order("order_fitter0", 22, [0], close, 24)
+    full_rate_order("order_fitter1", 23, [1], close, 24)
+    full_rate_order("order_skew0", 24, [0], apart, 24)
+    full_rate_order("order_skew1", 25, [1], apart, 24)
+    full_rate_order("order_all", 26, [0, 1], apart, 24)
+    full_rate_coincidence(232)
+    fit_queue(Detector(4, uniform=True))
+    stale_history(detector)
+    # last, because it checks the baseline recovery that the model must give
+    baseline_recovery(detector)
 
 
 if __name__ == "__main__":

@@ -721,6 +721,27 @@ module sinu_tsp_tb;
     $display("PRESCALE %0d: %0d expected records", prescale, expected_count);
   endtask
 
+  // channels are independent, so a case played on fewer channels keeps exactly the records of those channels
+  task automatic select_channels(input logic [15:0] enable);
+    logic [3:0] first;
+    logic [3:0] second;
+    expected_count = 0;
+    for (int i = 0; i < case_expected_count; i++) begin
+      first = case_expected[i][61:58];
+      second = case_expected[i][57:54];
+      if (enable[first] && (case_expected[i][63:62] != 2'b01 || enable[second])) begin
+        expected[expected_count] = case_expected[i];
+        expected_count++;
+      end
+    end
+    expected[expected_count] = '1;
+    for (int i = 0; i < config_count; i++)
+      if (!is_timed(i) && config_lines[i][43:34] == ADDRESS_CHANNEL_ENABLE[11:2])
+        config_lines[i][31:0] = 32'(enable);
+    case_channel_enable = 32'(enable);
+    $display("CHANNEL_ENABLE %h: %0d expected records", enable, expected_count);
+  endtask
+
   task automatic configure_case();
     check_time_register();
     for (int i = 0; i < config_count; i++)
@@ -913,6 +934,65 @@ module sinu_tsp_tb;
     $display("%s: %0d records received, %0d expected, %0d mismatches", what, received_count, expected_count, mismatches);
   endtask
 
+  // Late singles leave out of time order, so records are matched by content. A single matches whatever its
+  // late flag, which check_late_flags judges from the release order.
+  task automatic compare_released(input string what);
+    logic used [RECORD_DEPTH];
+    logic found;
+    int unmatched;
+    int missing;
+    unmatched = 0;
+    missing = 0;
+    for (int j = 0; j < expected_count; j++)
+      used[j] = 1'b0;
+    for (int i = 0; i < received_count && i < RECORD_DEPTH; i++) begin
+      found = 1'b0;
+      for (int j = 0; j < expected_count && !found; j++)
+        if (!used[j] && (received[i] | 64'(received[i][63:62] == 2'b10) << 57) == (expected[j] | 64'(expected[j][63:62] == 2'b10) << 57)) begin
+          used[j] = 1'b1;
+          found = 1'b1;
+        end
+      if (!found) begin
+        if (unmatched < 5)
+          fail($sformatf("%s record %0d at time base %0d matches no expected record: %s", what, i, received_time[i],
+                         describe(received[i])));
+        unmatched++;
+      end
+    end
+    for (int j = 0; j < expected_count; j++)
+      if (!used[j]) begin
+        if (missing < 5)
+          fail($sformatf("%s: expected record %0d not received: %s", what, j, describe(expected[j])));
+        missing++;
+      end
+    $display("%s: %0d records received, %0d expected, %0d unmatched, %0d missing", what, received_count, expected_count,
+             unmatched, missing);
+  endtask
+
+  // The lateness of a late single is the latest time released before it less its own, which the
+  // specification bounds below 48 cycles.
+  task automatic check_lateness(input string what);
+    logic [31:0] latest;
+    logic [31:0] difference;
+    logic held;
+    int worst;
+    held = 1'b0;
+    worst = 0;
+    for (int i = 0; i < received_count && i < RECORD_DEPTH; i++)
+      if (received[i][63:62] == 2'b10) begin
+        difference = latest - received[i][31:0];
+        if (held && !difference[31]) begin
+          if (difference >= 32'd49152)
+            fail($sformatf("%s record %0d leaves %0d LSB after a released time: %s", what, i, difference, describe(received[i])));
+          if (int'(difference) > worst)
+            worst = int'(difference);
+        end else
+          latest = received[i][31:0];
+        held = 1'b1;
+      end
+    $display("FIGURE lateness_lsb_%s %0d", what, worst);
+  endtask
+
   task automatic compare_prefix(input string what);
     int limit;
     limit = received_count < expected_count ? received_count : expected_count;
@@ -977,14 +1057,35 @@ module sinu_tsp_tb;
     return count;
   endfunction
 
-  function automatic int count_late_singles();
-    int late;
+  // With every released single on the link, a single is late exactly when its time lies below that of the
+  // single record before it. A loss record breaks the sequence.
+  task automatic check_late_flags(input string what, output int late);
+    logic [31:0] previous;
+    logic [31:0] difference;
+    logic held;
+    int wrong;
+    held = 1'b0;
     late = 0;
-    for (int i = 0; i < received_count; i++)
-      if (received[i][63:62] == 2'b10 && received[i][57])
-        late++;
-    return late;
-  endfunction
+    wrong = 0;
+    for (int i = 0; i < received_count && i < RECORD_DEPTH; i++)
+      case (received[i][63:62])
+        2'b10: begin
+          difference = received[i][31:0] - previous;
+          if (received[i][57])
+            late++;
+          if (received[i][57] != (held && difference[31])) begin
+            if (wrong < 5)
+              fail($sformatf("%s record %0d: late flag %0b after a single at %h: %s", what, i, received[i][57], previous,
+                             describe(received[i])));
+            wrong++;
+          end
+          previous = received[i][31:0];
+          held = 1'b1;
+        end
+        2'b11: held = 1'b0;
+        default: ;
+      endcase
+  endtask
 
   task automatic check_counters_after_case(input logic link_kept_up);
     int late;
@@ -993,7 +1094,7 @@ module sinu_tsp_tb;
     if (link_kept_up && counter_values[DROPPED] != 0)
       fail("records dropped although the link kept up");
     if (late_countable) begin
-      late = count_late_singles();
+      check_late_flags("late flags", late);
       if (late > 65535)
         late = 65535;
       if (counter_values[LATE] != late)
@@ -1231,6 +1332,7 @@ module sinu_tsp_tb;
     int channel;
     int height;
     int tail;
+    int late;
     logic [17:0] charge;
     idle_sample = {CHANNELS{12'd100}};
     set_watchdog(600000);
@@ -1400,6 +1502,8 @@ module sinu_tsp_tb;
           fail($sformatf("malformed record %0d: %h", i, received[i]));
       endcase
     $display("walk: %0d records drained, loss record at %0d", received_count, loss_position);
+    check_late_flags("walk traffic", late);
+    $display("walk traffic: %0d late singles", late);
     if (gaps != 1 || loss_position != received_count - 1 || loss_position < BUFFER_RECORDS)
       fail($sformatf("%0d loss records, the last at %0d of %0d", gaps, loss_position, received_count));
     check_register(ADDRESS_DROPPED_RECORDS, 32'h0, "DROPPED_RECORDS after the drain");
@@ -1569,6 +1673,9 @@ module sinu_tsp_tb;
     int taken;
     interruption_t interruption;
     string reset_name;
+    logic [3:0] order_channels [2];
+    int order_count;
+    order_count = 0;
     load_case("coincidence");
     set_watchdog(5 * (longint'(start_time) + stream_cycles) + 300000);
     reset_at_start();
@@ -1622,6 +1729,50 @@ module sinu_tsp_tb;
       compare_exact({"resets, case after ", reset_name});
     end
     check_counters_after_case(1'b1);
+
+    // The history keeps its times through a core reset, so a single after the reset that falls inside the
+    // window of the last one before it shows whether the reset cleared the history.
+    load_case("history");
+    for (int i = 0; i < case_expected_count; i++)
+      if (case_expected[i][63:62] == 2'b10)
+        order_channels[order_count++ % 2] = case_expected[i][61:58];
+    if (order_count != 2)
+      fail($sformatf("history case holds %0d single records", order_count));
+    for (int pass = 0; pass < 2; pass++) begin
+      set_watchdog(longint'(start_time) + stream_cycles + 200000);
+      pulse_core_reset(RESET_MINIMUM_NS);
+      wait_core_settled();
+      select_channels(16'(1) << order_channels[pass]);
+      run_case();
+      compare_exact($sformatf("resets, channel %0d alone", order_channels[pass]));
+    end
+  endtask
+
+  task automatic test_order();
+    string names [7];
+    names = '{"order_fitter0", "order_fitter1", "order_skew0", "order_skew1", "order_all", "order_both", "queue"};
+    foreach (names[i]) begin
+      logic late_allowed;
+      late_allowed = i < 5;
+      load_case(names[i]);
+      set_watchdog(longint'(start_time) + stream_cycles + 200000);
+      if (i == 0)
+        reset_at_start();
+      else begin
+        pulse_core_reset(RESET_MINIMUM_NS);
+        wait_core_settled();
+      end
+      ready_mode = READY_HIGH;
+      run_case();
+      if (late_allowed) begin
+        compare_released(names[i]);
+        check_lateness(names[i]);
+      end else
+        compare_exact(names[i]);
+      check_counters_after_case(1'b1);
+      $display("FIGURE late_singles_%s %0d", names[i], counter_values[LATE]);
+      $display("FIGURE forced_releases_%s %0d", names[i], counter_values[FORCED]);
+    end
   endtask
 
   // main
@@ -1640,6 +1791,8 @@ module sinu_tsp_tb;
       "r3": test_exact("r3");
       "coincidence": test_exact("coincidence");
       "quiet": test_exact("quiet");
+      "recovery": test_exact("recovery");
+      "order": test_order();
       "link": test_link();
       "overflow": test_overflow();
       "walk": test_walk();
