@@ -48,17 +48,6 @@ class Step(Shape):
         return math.exp(-(t - self.rise) / self.decay)
 
 
-class Level(Shape):
-    def __init__(self, duration):
-        self.rise = 0.0
-        self.decay = 0.0
-        self.duration = duration
-        self.length = duration + 1
-
-    def value(self, t):
-        return 1.0 if 0 < t <= self.duration else 0.0
-
-
 class Detector:
     def __init__(self, seed, uniform=False, shape=None):
         rng = random.Random(seed)
@@ -87,6 +76,7 @@ class Case:
         self.rng = random.Random(seed)
         self.pulses = []
         self.noise = []
+        self.steps = []
         self.timed = []
         self.length = 0
         self.low = LOW
@@ -143,6 +133,17 @@ class Case:
         self.noise.append((first, end, self.rng.getrandbits(32)))
         self.length = max(self.length, end)
 
+    def step(self, channel, time, offset):
+        self.steps.append((time, channel, offset))
+        self.length = max(self.length, time + 1)
+
+    def level(self, channel, cycle):
+        shift = sum(offset for time, number, offset in self.steps if number == channel and time <= cycle)
+        return self.detector.baseline[channel] + shift
+
+    def levels(self, cycle):
+        return self.sample_vector([self.level(channel, cycle) for channel in range(model.CHANNELS)])
+
     # stimulus
 
     def vectors(self):
@@ -162,22 +163,26 @@ class Case:
                     noise[(cycle, channel)] = rng.gauss(0, NOISE)
 
         active = sorted({key[0] for key in height} | {key[0] for key in noise})
-        baseline = self.sample_vector(detector.baseline)
+        changes = sorted({time for time, _, _ in self.steps})
+        end = self.length + TAIL
         stretches = []
         cycle = 0
-        for next_active in active + [self.length + TAIL]:
-            if next_active > cycle:
-                stretches.append((next_active - cycle, baseline))
-            if next_active >= self.length + TAIL:
+        for next_active in active + [end]:
+            while cycle < next_active:
+                following = [time for time in changes if cycle < time < next_active]
+                stop = following[0] if following else next_active
+                stretches.append((stop - cycle, self.levels(cycle)))
+                cycle = stop
+            if next_active >= end:
                 break
             samples = []
             for channel in range(model.CHANNELS):
                 key = (next_active, channel)
-                value = detector.baseline[channel] + height.get(key, 0.0) + noise.get(key, 0.0)
+                value = self.level(channel, next_active) + height.get(key, 0.0) + noise.get(key, 0.0)
                 samples.append(min(4095, max(0, round(value))))
             stretches.append((1, self.sample_vector(samples)))
             cycle = next_active + 1
-        return merge(stretches), baseline
+        return merge(stretches), self.levels(end)
 
     @staticmethod
     def sample_vector(samples):
@@ -313,26 +318,32 @@ def isolated_time(shape, amplitude, phase, channel, configuration):
 # checks
 
 def check_pulses(case, result, start):
+    # a rise of the level starts a pulse with its own first sample, unless it lands in a running pulse
     for channel in range(model.CHANNELS):
-        pulses = sorted((p for p in case.pulses if p.channel == channel), key=lambda p: p.time)
+        starts = [(p.time, 4 + p.shape.rise) for p in case.pulses if p.channel == channel]
+        running = [p.time for p in case.pulses if p.channel == channel]
+        starts += [(time, 0) for time, number, offset in case.steps
+                   if number == channel and offset > 0 and not any(t <= time < t + case.gate - 2 for t in running)]
+        starts.sort()
         candidates = [c for c in result.candidates if c.channel == channel]
-        if len(pulses) != len(candidates):
-            raise AssertionError(f"{case.name}: channel {channel} has {len(pulses)} pulses and {len(candidates)} candidates")
-        for pulse, candidate in zip(pulses, candidates):
-            delay = candidate.start - start - pulse.time
-            if not 0 <= delay <= 4 + pulse.shape.rise:
-                raise AssertionError(f"{case.name}: channel {channel} pulse at {pulse.time:.2f} starts {delay:.2f} cycles late")
+        if len(starts) != len(candidates):
+            raise AssertionError(f"{case.name}: channel {channel} has {len(starts)} pulses and rises"
+                                 f" and {len(candidates)} candidates")
+        for (time, latest), candidate in zip(starts, candidates):
+            delay = candidate.start - start - time
+            if not 0 <= delay <= latest:
+                raise AssertionError(f"{case.name}: channel {channel} pulse at {time:.2f} starts {delay:.2f} cycles late")
 
 
-def finish(case, notes, write_delays=(model.WRITE_DELAY_MIN,), check=check_pulses):
+def finish(case, notes, write_delays=(model.WRITE_DELAY_MIN,)):
     directory, start = case.write(notes)
     result = model.run_case(directory, write_delays[0])
     for delay in write_delays[1:]:
         if model.run_case(directory, delay).records != result.records:
             raise AssertionError(f"{case.name}: records depend on the cycle of a timed write")
+    check_pulses(case, result, start)
     model.write_expected(directory, result.records, [HEADER[3:], model.summary(result)])
     print(f"{case.name}: {model.summary(result)}")
-    check(case, result, start)
     return result, start
 
 
@@ -543,15 +554,46 @@ def overflow(detector, events):
     if len(result.records) < 3 * 1024:
         raise AssertionError(f"overflow: only {len(result.records)} records")
 
-def check_starts(case, result, start, expected):
+
+def dc_steps(detector):
+    case = Case("dc_step", detector, 22)
+    recovery = case.gate + 8 * model.BASELINE_PERIOD
+    steps = [
+        (2, 1000, 100), (2, 4000, -100),
+        (6, 1500, 2000), (6, 4500, -2000),
+        (10, 2000, -150), (10, 5000, 150),
+        (13, 2500, 600), (13, 3000, -600),
+    ]
+    for channel, time, offset in steps:
+        case.step(channel, time, offset)
+
+    # A pulse follows each step just after the recovery bound. Other pulses keep clear of the steps.
+    for channel, time, _ in steps:
+        case.pulse(channel, time + recovery + 4 + case.rng.random(), case.rng.uniform(300, 1500))
     for channel in range(model.CHANNELS):
-        starts = [c.start - start for c in result.candidates if c.channel == channel]
-        wanted = sorted(expected.get(channel, []))
-        if len(starts) != len(wanted):
-            raise AssertionError(f"{case.name}: channel {channel} gives {len(starts)} singles for {len(wanted)} pulses and steps")
-        for time, candidate_start in zip(wanted, starts):
-            if not 0 <= candidate_start - time <= 5 + case.detector.shape[channel].rise:
-                raise AssertionError(f"{case.name}: channel {channel} event at {time:.2f} starts at {candidate_start}")
+        busy = [(time - 100, time + recovery + 100) for number, time, _ in steps if number == channel]
+        time = 50 + case.rng.uniform(0, 200)
+        while time < 5600:
+            if all(not first <= time <= last for first, last in busy):
+                case.pulse(channel, time, case.rng.uniform(300, 1500))
+            time += case.rng.uniform(250, 450)
+    case.noisy(0, 5700)
+    result, start = finish(case, ["steps of the DC level: up by 100, 600 and 2000, down by 150, each then reversed",
+                                  f"a pulse on each stepped channel {recovery + 4} cycles after the step"])
+
+    # the recovery bound, step by step on the model's own channel
+    stretches, _ = case.vectors()
+    samples = []
+    for count, vector in stretches:
+        samples += [model.samples_of(vector)] * count
+    configuration = case.configuration()
+    for channel, time, offset in steps:
+        front_end = model.Channel(channel, case.level(channel, 0))
+        for cycle in range(time + recovery):
+            front_end.step(samples[cycle][channel], start + cycle, configuration)
+        # the reload takes one noisy sample, within 6 codes of the level
+        if front_end.state != model.IDLE or abs((front_end.baseline >> 6) - case.level(channel, time)) > 6:
+            raise AssertionError(f"dc_step: channel {channel} has not recovered {recovery} cycles after the step at {time}")
 
 
 def full_rate_order(name, seed, together, skews, frames):
@@ -645,48 +687,34 @@ def stale_history(detector):
 
 def baseline_recovery(detector):
     case = Case("recovery", detector, 17)
-    end = 7000
-    # channel, start, level, duration: a rise above LOW, one above HIGH, a fall below -LOW that rises back,
-    # and a rise that lands in a running pulse
+    # Steps overlap on channels of both fitters, and the rise on channel 12 lands 15 cycles into a pulse,
+    # which then gives the only single of the two.
     steps = [
-        (2, 1000.5, 250, 2500),
-        (9, 1300.5, 2200, 2200),
-        (5, 1600.5, -150, 2400),
-        (12, 2000.5, 300, 2600),
+        (2, 1000, 250), (2, 3500, -250),
+        (9, 1300, 2200), (9, 3500, -2200),
+        (5, 1600, -150), (5, 4000, 150),
+        (12, 2000, 300), (12, 4600, -300),
     ]
-    running = {12: 1985.3}
-    expected = {}
-    edges = {}
-    for channel, time, level, duration in steps:
-        case.pulse(channel, time, level, Level(duration))
-        edges.setdefault(channel, []).extend([time, time + duration])
-        if channel in running:
-            case.pulse(channel, running[channel], 1500)
-            expected.setdefault(channel, []).append(running[channel])
-        elif level > 0:
-            expected.setdefault(channel, []).append(time)
-        else:
-            expected.setdefault(channel, []).append(time + duration)
-    raised = {channel: (time, time + duration, level) for channel, time, level, duration in steps}
+    for channel, time, offset in steps:
+        case.step(channel, time, offset)
+    case.pulse(12, 1985.3, 1500)
 
-    # background traffic, kept clear of every step edge by the reload bound of s + G + 127 and a margin
+    # background traffic, kept clear of every step by the recovery bound and a margin, and below full scale
+    recovery = case.gate + 8 * model.BASELINE_PERIOD
     for channel in range(model.CHANNELS):
+        busy = [(time - 130, time + recovery + 60) for number, time, _ in steps if number == channel]
+        busy += [(1985.3 - 200, 1985.3 + 200)] if channel == 12 else []
         time = 40 + case.rng.uniform(0, 100)
-        while time < end - 300:
-            clear = all(not edge - 130 <= time <= edge + 64 + 127 + 60 for edge in edges.get(channel, []))
-            clear = clear and all(abs(time - t) > 200 for t in running.values() if channel in running)
-            if clear:
-                first, last, level = raised.get(channel, (0, 0, 0))
-                top = 4000 - case.detector.baseline[channel] - (level if first <= time <= last and level > 0 else 0)
+        while time < 6700:
+            if all(not first <= time <= last for first, last in busy):
+                top = 4000 - case.level(channel, math.ceil(time))
                 case.pulse(channel, time, case.rng.uniform(300, min(3500, top)))
-                expected.setdefault(channel, []).append(time)
                 time += case.rng.uniform(220, 400)
             else:
                 time += 37
-    case.noisy(0, end)
-    finish(case, ["DC steps in mid-traffic: a rise above LOW and one above HIGH, a fall below -LOW and back,",
-                  "and a rise inside a running pulse, each held for over 2,000 cycles"],
-           check=lambda case, result, start: check_starts(case, result, start, expected))
+    case.noisy(0, 7000)
+    finish(case, ["DC steps in mid-traffic on channels of both fitters: up by 250 and 2200, down by 150,",
+                  "each reversed, and a rise of 300 inside a running pulse"])
 
 
 def main(arguments):
@@ -700,6 +728,7 @@ def main(arguments):
     coincidences(detector, 40)
     quiet(Detector(6, uniform=True))
     overflow(detector, 110)
+    dc_steps(detector)
     close = [-140 + 40 * local for local in range(8)]
     apart = [model.CORRECTION_MIN] * 7 + [model.CORRECTION_MAX]
     full_rate_order("order_fitter0", 22, [0], close, 24)
@@ -710,7 +739,6 @@ def main(arguments):
     full_rate_coincidence(232)
     fit_queue(Detector(4, uniform=True))
     stale_history(detector)
-    # last, because it checks the baseline recovery that the model must give
     baseline_recovery(detector)
 
 

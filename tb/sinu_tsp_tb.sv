@@ -1748,6 +1748,25 @@ module sinu_tsp_tb;
     end
   endtask
 
+  task automatic test_recovery();
+    string names [2];
+    names = '{"dc_step", "recovery"};
+    foreach (names[i]) begin
+      load_case(names[i]);
+      set_watchdog(longint'(start_time) + stream_cycles + 200000);
+      if (i == 0)
+        reset_at_start();
+      else begin
+        pulse_core_reset(RESET_MINIMUM_NS);
+        wait_core_settled();
+      end
+      ready_mode = READY_HIGH;
+      run_case();
+      compare_exact(names[i]);
+      check_counters_after_case(1'b1);
+    end
+  endtask
+
   task automatic test_order();
     string names [7];
     names = '{"order_fitter0", "order_fitter1", "order_skew0", "order_skew1", "order_all", "order_both", "queue"};
@@ -1791,7 +1810,7 @@ module sinu_tsp_tb;
       "r3": test_exact("r3");
       "coincidence": test_exact("coincidence");
       "quiet": test_exact("quiet");
-      "recovery": test_exact("recovery");
+      "recovery": test_recovery();
       "order": test_order();
       "link": test_link();
       "overflow": test_overflow();
