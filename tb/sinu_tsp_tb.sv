@@ -1748,31 +1748,10 @@ module sinu_tsp_tb;
     end
   endtask
 
-  task automatic test_recovery();
-    string names [2];
-    names = '{"dc_step", "recovery"};
+  // Cases after the first follow a core reset of the minimum length. Where late singles are allowed, the
+  // records are matched by content and the lateness is bounded.
+  task automatic play_cases(input string names [], input logic late_allowed);
     foreach (names[i]) begin
-      load_case(names[i]);
-      set_watchdog(longint'(start_time) + stream_cycles + 200000);
-      if (i == 0)
-        reset_at_start();
-      else begin
-        pulse_core_reset(RESET_MINIMUM_NS);
-        wait_core_settled();
-      end
-      ready_mode = READY_HIGH;
-      run_case();
-      compare_exact(names[i]);
-      check_counters_after_case(1'b1);
-    end
-  endtask
-
-  task automatic test_order();
-    string names [7];
-    names = '{"order_fitter0", "order_fitter1", "order_skew0", "order_skew1", "order_all", "order_both", "queue"};
-    foreach (names[i]) begin
-      logic late_allowed;
-      late_allowed = i < 5;
       load_case(names[i]);
       set_watchdog(longint'(start_time) + stream_cycles + 200000);
       if (i == 0)
@@ -1806,12 +1785,12 @@ module sinu_tsp_tb;
     case (test_name)
       "workload": test_workload();
       "idle": test_idle();
-      "r1": test_exact("r1");
-      "r3": test_exact("r3");
+      "r1": play_cases('{"r1", "queue"}, 1'b0);
+      "r3": play_cases('{"r3", "order_both"}, 1'b0);
       "coincidence": test_exact("coincidence");
       "quiet": test_exact("quiet");
-      "recovery": test_recovery();
-      "order": test_order();
+      "recovery": play_cases('{"dc_step", "recovery"}, 1'b0);
+      "order": play_cases('{"order_fitter0", "order_fitter1", "order_skew0", "order_skew1", "order_all"}, 1'b1);
       "link": test_link();
       "overflow": test_overflow();
       "walk": test_walk();
