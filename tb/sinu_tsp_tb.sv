@@ -934,39 +934,139 @@ module sinu_tsp_tb;
     $display("%s: %0d records received, %0d expected, %0d mismatches", what, received_count, expected_count, mismatches);
   endtask
 
-  // Late singles leave out of time order, so records are matched by content. A single matches whatever its
-  // late flag, which check_late_flags judges from the release order.
+  // Late singles leave out of time order, and the seven pairs that a single with more partners writes
+  // follow the release order. The singles are therefore matched with the model by content, whatever their
+  // late flag, and the pair records are rebuilt from the received release order by the coincidence rule:
+  // one entry per channel, most recent first, the first seven within the window in either direction. A
+  // pair of the model may be missing only where its later-released single found more than seven partners.
+  task automatic count_error(inout int errors, input string message);
+    if (errors < 5)
+      fail(message);
+    errors++;
+  endtask
+
   task automatic compare_released(input string what);
     logic used [RECORD_DEPTH];
+    int partners [RECORD_DEPTH];
+    int position [RECORD_DEPTH];
+    logic [31:0] last_time [CHANNELS];
+    logic last_valid [CHANNELS];
+    int last_index [CHANNELS];
+    int order [CHANNELS];
+    logic [63:0] single;
+    logic [63:0] pair;
+    logic [31:0] difference;
+    logic [31:0] earlier_time;
     logic found;
-    int unmatched;
-    int missing;
-    unmatched = 0;
-    missing = 0;
+    logic first_earlier;
+    int channel;
+    int written;
+    int cursor;
+    int singles;
+    int errors;
+    int dropped;
+    int a;
+    int b;
+    errors = 0;
+    dropped = 0;
+    singles = 0;
+    cursor = 0;
     for (int j = 0; j < expected_count; j++)
       used[j] = 1'b0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      last_valid[c] = 1'b0;
+      order[c] = c;
+    end
+
     for (int i = 0; i < received_count && i < RECORD_DEPTH; i++) begin
+      if (received[i][63:62] != 2'b10)
+        continue;
+      single = received[i];
+      channel = int'(single[61:58]);
+
+      // singles against the model
       found = 1'b0;
       for (int j = 0; j < expected_count && !found; j++)
-        if (!used[j] && (received[i] | 64'(received[i][63:62] == 2'b10) << 57) == (expected[j] | 64'(expected[j][63:62] == 2'b10) << 57)) begin
+        if (!used[j] && expected[j][63:62] == 2'b10 && (expected[j] | 64'(1) << 57) == (single | 64'(1) << 57)) begin
           used[j] = 1'b1;
           found = 1'b1;
         end
-      if (!found) begin
-        if (unmatched < 5)
-          fail($sformatf("%s record %0d at time base %0d matches no expected record: %s", what, i, received_time[i],
-                         describe(received[i])));
-        unmatched++;
+      if (!found)
+        count_error(errors, $sformatf("%s record %0d matches no single of the model: %s", what, i, describe(single)));
+
+      // pairs in history order
+      written = 0;
+      partners[singles] = 0;
+      for (int k = 0; k < CHANNELS; k++) begin
+        int c;
+        c = order[k];
+        difference = single[31:0] - last_time[c];
+        if (difference[31])
+          difference = -difference;
+        if (c == channel || !last_valid[c] || difference > case_window)
+          continue;
+        partners[singles]++;
+        if (written == 7)
+          continue;
+        first_earlier = $signed(last_time[c] - single[31:0]) < 0 || (last_time[c] == single[31:0] && c < channel);
+        earlier_time = first_earlier ? last_time[c] : single[31:0];
+        pair = {2'b01, 4'(first_earlier ? c : channel), 4'(first_earlier ? channel : c),
+                10'(difference), 12'd0, earlier_time};
+        if ((cursor + written >= i || received[cursor + written] !== pair))
+          count_error(errors, $sformatf("%s record %0d: got %s, the release order gives %s", what, cursor + written,
+                         describe(received[cursor + written]), describe(pair)));
+        written++;
       end
+      if (cursor + written != i)
+        count_error(errors, $sformatf("%s: %0d pair records before record %0d, the release order gives %0d", what, i - cursor, i, written));
+      position[singles] = i;
+      singles++;
+      cursor = i + 1;
+
+      // most recent first
+      for (int k = 0; k < CHANNELS; k++)
+        if (order[k] == channel) begin
+          for (int m = k; m > 0; m--)
+            order[m] = order[m - 1];
+          order[0] = channel;
+          break;
+        end
+      last_time[channel] = single[31:0];
+      last_valid[channel] = 1'b1;
     end
-    for (int j = 0; j < expected_count; j++)
-      if (!used[j]) begin
-        if (missing < 5)
-          fail($sformatf("%s: expected record %0d not received: %s", what, j, describe(expected[j])));
-        missing++;
+    if (cursor != received_count)
+      count_error(errors, $sformatf("%s: %0d records after the last single record", what, received_count - cursor));
+
+    for (int j = 0; j < expected_count; j++) begin
+      if (expected[j][63:62] == 2'b10) begin
+        if (!used[j])
+          count_error(errors, $sformatf("%s: single of the model not received: %s", what, describe(expected[j])));
+        continue;
       end
-    $display("%s: %0d records received, %0d expected, %0d unmatched, %0d missing", what, received_count, expected_count,
-             unmatched, missing);
+
+      // a pair of the model is either received or dropped by the limit of seven
+      found = 1'b0;
+      for (int i = 0; i < received_count && !found; i++)
+        if (received[i] === expected[j])
+          found = 1'b1;
+      if (found)
+        continue;
+      a = -1;
+      b = -1;
+      for (int k = 0; k < singles; k++) begin
+        single = received[position[k]];
+        if (single[61:58] == expected[j][61:58] && single[31:0] == expected[j][31:0])
+          a = k;
+        if (single[61:58] == expected[j][57:54] && single[31:0] == expected[j][31:0] + 32'(expected[j][53:44]))
+          b = k;
+      end
+      if (a >= 0 && b >= 0 && partners[a > b ? a : b] > 7)
+        dropped++;
+      else
+        count_error(errors, $sformatf("%s: pair of the model not received: %s", what, describe(expected[j])));
+    end
+    $display("%s: %0d records received, %0d expected, %0d singles, %0d pairs of the model beyond seven, %0d errors",
+             what, received_count, expected_count, singles, dropped, errors);
   endtask
 
   // The lateness of a late single is the latest time released before it less its own, which the
@@ -1036,23 +1136,33 @@ module sinu_tsp_tb;
       fail($sformatf("received stream with its loss records covers %0d of %0d expected records", position, expected_count));
   endtask
 
+  // The history holds the last single of each channel, so a single counts once it pairs with seven of them
+  // in either direction of time.
   function automatic int count_multiplicity();
-    logic [31:0] history [7];
+    logic [31:0] last_time [CHANNELS];
+    logic last_valid [CHANNELS];
     logic [31:0] difference;
-    int held;
+    int channel;
+    int pairs;
     int count;
-    held = 0;
     count = 0;
+    for (int c = 0; c < CHANNELS; c++)
+      last_valid[c] = 1'b0;
     for (int i = 0; i < received_count; i++)
       if (received[i][63:62] == 2'b10) begin
-        difference = received[i][31:0] - history[6];
-        if (held == 7 && !difference[31] && difference <= case_window)
+        channel = int'(received[i][61:58]);
+        pairs = 0;
+        for (int c = 0; c < CHANNELS; c++) begin
+          difference = received[i][31:0] - last_time[c];
+          if (difference[31])
+            difference = -difference;
+          if (c != channel && last_valid[c] && difference <= case_window)
+            pairs++;
+        end
+        if (pairs >= 7)
           count++;
-        for (int j = 6; j > 0; j--)
-          history[j] = history[j - 1];
-        history[0] = received[i][31:0];
-        if (held < 7)
-          held++;
+        last_time[channel] = received[i][31:0];
+        last_valid[channel] = 1'b1;
       end
     return count;
   endfunction
