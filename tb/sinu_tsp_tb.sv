@@ -742,10 +742,15 @@ module sinu_tsp_tb;
     $display("CHANNEL_ENABLE %h: %0d expected records", enable, expected_count);
   endtask
 
+  // WINDOW goes last, after the other setting of the coincidence unit, so that a WINDOW write is seen to
+  // reach the unit by itself.
   task automatic configure_case();
     check_time_register();
     for (int i = 0; i < config_count; i++)
-      if (!is_timed(i))
+      if (!is_timed(i) && config_lines[i][43:34] != ADDRESS_WINDOW[11:2])
+        write_register(config_lines[i][43:32], config_lines[i][31:0]);
+    for (int i = 0; i < config_count; i++)
+      if (!is_timed(i) && config_lines[i][43:34] == ADDRESS_WINDOW[11:2])
         write_register(config_lines[i][43:32], config_lines[i][31:0]);
     setup_done = 1'b1;
     $display("setup finished %0d cycles ahead of the start time", 22'(start_time - bench_time));
@@ -1382,10 +1387,18 @@ module sinu_tsp_tb;
           @(posedge clk);
         if (received_count != 0)
           fail("records taken while the link was stalled");
+
+        // The full buffer must drain at one record per cycle while records keep arriving, because a write
+        // that takes the bank of the next word costs a read that only a second read in one cycle makes up.
+        drain_flowing = 1'b0;
+        drain_wait = 0;
+        drain_target = BUFFER_RECORDS;
+        drain_active = 1'b1;
         ready_mode = READY_HIGH;
       end
     join
     wait_for_records(expected_count);
+    drain_active = 1'b0;
 
     compare_with_gaps(gaps, dropped, first_gap);
     $display("overflow: %0d records received, %0d loss records for %0d records dropped from record %0d on",
