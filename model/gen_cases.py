@@ -687,34 +687,46 @@ def stale_history(detector):
 
 def baseline_recovery(detector):
     case = Case("recovery", detector, 17)
-    # Steps overlap on channels of both fitters, and the rise on channel 12 lands 15 cycles into a pulse,
-    # which then gives the only single of the two.
-    steps = [
-        (2, 1000, 250), (2, 3500, -250),
-        (9, 1300, 2200), (9, 3500, -2200),
-        (5, 1600, -150), (5, 4000, 150),
-        (12, 2000, 300), (12, 4600, -300),
-    ]
+    # Every channel steps once and back, in turn: up by 250 and by 2200, down by 150, and up by 300 inside a
+    # running pulse, which then gives the only single of the two. Then every channel falls to 14 codes, so
+    # that its baseline lies below LOW while pulses ride on it, and rises back.
+    hold = 2000
+    floor = 14
+    steps = []
+    running = {}
+    for channel in range(model.CHANNELS):
+        time = 800 + 250 * channel
+        offset = (250, 2200, -150, 300)[channel % 4]
+        if channel % 4 == 3:
+            running[channel] = time - 15 + 0.3
+            case.pulse(channel, running[channel], 1500)
+        steps += [(channel, time, offset), (channel, time + hold, -offset)]
+    # 40 cycles apart, because rises in one cycle on every channel would make late singles
+    low = 800 + 250 * model.CHANNELS + hold + 400
+    for channel in range(model.CHANNELS):
+        offset = floor - case.detector.baseline[channel]
+        steps += [(channel, low + 40 * channel, offset), (channel, low + 40 * channel + hold, -offset)]
     for channel, time, offset in steps:
         case.step(channel, time, offset)
-    case.pulse(12, 1985.3, 1500)
 
     # background traffic, kept clear of every step by the recovery bound and a margin, and below full scale
     recovery = case.gate + 8 * model.BASELINE_PERIOD
+    end = low + 40 * model.CHANNELS + hold + 600
     for channel in range(model.CHANNELS):
         busy = [(time - 130, time + recovery + 60) for number, time, _ in steps if number == channel]
-        busy += [(1985.3 - 200, 1985.3 + 200)] if channel == 12 else []
+        busy += [(running[channel] - 200, running[channel] + 200)] if channel in running else []
         time = 40 + case.rng.uniform(0, 100)
-        while time < 6700:
+        while time < end - 300:
             if all(not first <= time <= last for first, last in busy):
                 top = 4000 - case.level(channel, math.ceil(time))
                 case.pulse(channel, time, case.rng.uniform(300, min(3500, top)))
                 time += case.rng.uniform(220, 400)
             else:
                 time += 37
-    case.noisy(0, 7000)
-    finish(case, ["DC steps in mid-traffic on channels of both fitters: up by 250 and 2200, down by 150,",
-                  "each reversed, and a rise of 300 inside a running pulse"])
+    case.noisy(0, end)
+    finish(case, ["DC steps in mid-traffic on every channel in turn: up by 250 and 2200, down by 150,",
+                  "each reversed 2,000 cycles later, and a rise of 300 inside a running pulse;",
+                  f"then every channel down to {floor} codes, below LOW, and back"])
 
 
 def main(arguments):
