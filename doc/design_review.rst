@@ -7,7 +7,8 @@ severity, the fix now in the specification (or the reason for none) and the
 test or run that covers it. Rows P1 to P4 come from a second reading of the
 plan, done after the first specification was written. Row P5 comes from the
 idle power measured on the placed netlist. Row P6 comes from the worst legal
-phase patterns at the full rate, run through the top-level testbench.
+phase patterns at the full rate, run through the top-level testbench, and
+row P7 from steps of the input's DC level.
 
 .. list-table::
    :header-rows: 1
@@ -45,7 +46,8 @@ phase patterns at the full rate, run through the top-level testbench.
      - serious
      - Two fitters and 16 channels; a pass admits every waiting single, one
        per fitter, which doubles the capacity.
-     - bench runs ``workload`` (figure 125) and ``r3``
+     - bench runs ``workload`` (figure 125) and ``r3`` (cases r3 and
+       order_both)
    * - R4
      - Buffer banks clocked from the write side's gate give stale reads
        after the last write; clocked from the read side's gate the first
@@ -158,9 +160,20 @@ phase patterns at the full rate, run through the top-level testbench.
        single named first. The quiet-period test uses the latest released
        time. The bound on lateness (48 cycles) and the spacing of one
        channel's singles (96 cycles) make the search complete.
-     - model tests of release orders; bench runs of the patterns in the
-       specification's Late singles section, compared with the model on
-       the run's release order
+     - model tests of release orders; bench run ``order`` (the five
+       patterns of the cases README, every pair record rebuilt from the
+       run's release order)
+   * - P7
+     - A rise of the input's DC level by more than LOW holds the channel in
+       the done state until it is disabled, because the baseline moves only
+       in the idle state. A fall by more than LOW leaves the baseline above
+       the input for thousands of cycles.
+     - serious
+     - The channel reloads its baseline after eight out-of-range step
+       samples in a row, within s + G + 127 samples of the step.
+     - model tests of the recovery bound; bench run ``recovery`` (cases
+       dc_step and recovery, a step on every channel), which fails on
+       channel 0 (see below)
 
 Open weaknesses
 ---------------
@@ -168,9 +181,12 @@ Open weaknesses
 The following were found while building and testing the design and are not
 fixed.
 
-- The baseline moves only while a channel is idle, so a rise of the input's
-  DC level by more than LOW holds the channel in the done state until it is
-  disabled for at least 16 cycles and enabled again.
+- Where the first sample after a pulse's gate is a step sample of its
+  channel, the RTL starts the count of out-of-range step samples one step
+  sample later than the specification and reloads the baseline with sample
+  s + G + 128, past the bound of s + G + 127. The recovery run fails on it
+  in channel 0 of the recovery case, whose steps land on its step samples
+  (6 of 527 records, a baseline one code off).
 - At full load the sorter's eight lanes fill, so forced releases are normal
   (80 in the 10,240 cycles of the workload run). They kept the time order
   there, but a single that waits in its fitter's queue while later singles
