@@ -160,7 +160,7 @@ row P7 from steps of the input's DC level.
        single named first. The quiet-period test uses the latest released
        time. The bound on lateness (48 cycles) and the spacing of one
        channel's singles (96 cycles) make the search complete.
-     - model tests of release orders; bench run ``order`` (the five
+     - model tests of release orders; bench run ``order`` (the six
        patterns of the cases README, every pair record rebuilt from the
        run's release order)
    * - P7

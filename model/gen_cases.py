@@ -748,6 +748,8 @@ def main(arguments):
     full_rate_order("order_skew0", 24, [0], apart, 24)
     full_rate_order("order_skew1", 25, [1], apart, 24)
     full_rate_order("order_all", 26, [0, 1], apart, 24)
+    # both groups within one window, so that a late single finds later singles at every history place
+    full_rate_order("order_close", 27, [0, 1], close, 24)
     full_rate_coincidence(232)
     fit_queue(Detector(4, uniform=True))
     stale_history(detector)

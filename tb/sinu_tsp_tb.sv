@@ -1913,7 +1913,7 @@ module sinu_tsp_tb;
       "coincidence": test_exact("coincidence");
       "quiet": test_exact("quiet");
       "recovery": play_cases('{"dc_step", "recovery"}, 1'b0);
-      "order": play_cases('{"order_fitter0", "order_fitter1", "order_skew0", "order_skew1", "order_all"}, 1'b1);
+      "order": play_cases('{"order_fitter0", "order_fitter1", "order_skew0", "order_skew1", "order_all", "order_close"}, 1'b1);
       "link": test_link();
       "overflow": test_overflow();
       "walk": test_walk();
