@@ -47,7 +47,8 @@ miss of run signoff-5.
      - serious
      - Two fitters and 16 channels; a pass admits every waiting single, one
        per fitter, which doubles the capacity.
-     - bench runs ``workload`` (figure 125) and ``r3``
+     - bench runs ``workload`` (figure 125) and ``r3`` (cases r3 and
+       order_both)
    * - R4
      - Buffer banks clocked from the write side's gate give stale reads
        after the last write; clocked from the read side's gate the first
@@ -158,11 +159,12 @@ miss of run signoff-5.
      - serious
      - The coincidence history holds the last released single of each
        channel and is searched in both directions of time, with the earlier
-       single named first. The bound on lateness (48 cycles) and the spacing
-       of one channel's singles (96 cycles) make the search complete.
-     - model tests of release orders; bench runs of the patterns in the
-       specification's Late singles section, compared with the model on
-       the run's release order
+       single named first. The quiet-period test uses the latest released
+       time. The bound on lateness (48 cycles) and the spacing of one
+       channel's singles (96 cycles) make the search complete.
+     - model tests of release orders; bench run ``order`` (the six
+       patterns of the cases README, every pair record rebuilt from the
+       run's release order)
    * - P7
      - The input's DC level rises by 100 codes with LOW at 40. Its first
        sample starts a pulse, every sample after the gate stays above LOW,
@@ -177,8 +179,9 @@ miss of run signoff-5.
        pulse whose tail is within LOW less than 113 samples after its gate
        is not affected.
      - model tests of the recovery bound for rises above LOW and HIGH and
-       for falls; case ``dc_step``, whose generator checks that a pulse
-       just after the bound gives its single; bench run ``dc_step``
+       for falls; bench run ``recovery`` (case ``dc_step``, whose generator
+       checks that a pulse just after the bound gives its single, and case
+       ``recovery``, a step on every channel in mid-traffic)
    * - P8
      - The LOW register in the register bus drives the baseline adders of
        all 16 channels, so its path crosses most of the core height and then
@@ -199,6 +202,7 @@ Open weaknesses
 
 The following were found while building and testing the design and are not
 fixed.
+
 
 - At full load the sorter's eight lanes fill, so forced releases are normal
   (80 in the 10,240 cycles of the workload run). They kept the time order

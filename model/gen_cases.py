@@ -49,11 +49,13 @@ class Step(Shape):
 
 
 class Detector:
-    def __init__(self, seed, uniform=False):
+    def __init__(self, seed, uniform=False, shape=None):
         rng = random.Random(seed)
         self.baseline = [rng.randint(200, 400) for _ in range(model.CHANNELS)]
         self.delay = [rng.randint(-300, 300) for _ in range(model.CHANNELS)]
-        if uniform:
+        if shape:
+            self.shape = [shape] * model.CHANNELS
+        elif uniform:
             self.shape = [Shape(5.0, 10.0)] * model.CHANNELS
         else:
             self.shape = [Shape(rng.uniform(3, 8), rng.uniform(8, 12)) for _ in range(model.CHANNELS)]
@@ -316,10 +318,12 @@ def isolated_time(shape, amplitude, phase, channel, configuration):
 # checks
 
 def check_pulses(case, result, start):
-    # a rise of the level starts a pulse with its own first sample
+    # a rise of the level starts a pulse with its own first sample, unless it lands in a running pulse
     for channel in range(model.CHANNELS):
         starts = [(p.time, 4 + p.shape.rise) for p in case.pulses if p.channel == channel]
-        starts += [(time, 0) for time, number, offset in case.steps if number == channel and offset > 0]
+        running = [p.time for p in case.pulses if p.channel == channel]
+        starts += [(time, 0) for time, number, offset in case.steps
+                   if number == channel and offset > 0 and not any(t <= time < t + case.gate - 2 for t in running)]
         starts.sort()
         candidates = [c for c in result.candidates if c.channel == channel]
         if len(starts) != len(candidates):
@@ -592,6 +596,139 @@ def dc_steps(detector):
             raise AssertionError(f"dc_step: channel {channel} has not recovered {recovery} cycles after the step at {time}")
 
 
+def full_rate_order(name, seed, together, skews, frames):
+    detector = Detector(4, uniform=True)
+    case = Case(name, detector, seed)
+    # The channel fitted last is the earliest of its group, so the group can only stay in order while the
+    # sorter holds every later single of both fitters.
+    phases = [0.4] + [16.0 * k for k in range(1, 8)]
+    for fitter in range(2):
+        for local in range(8):
+            case.skew[8 * fitter + local] = skews[local] if fitter in together else 0
+    for frame in range(frames):
+        first = frame * FRAME + 64
+        for fitter in range(2):
+            for local in range(8):
+                phase = 0.1 if fitter in together else phases[local]
+                case.pulse(8 * fitter + local, first + phase, 2500)
+    case.noisy(0, frames * FRAME + 256)
+    hit = " and ".join(f"fitter {fitter}" for fitter in together)
+    result, start = finish(case, [f"{hit} hit on all channels at once, skews {skews[0]} to {skews[7]} LSB,"
+                                  f" so that the last-fitted single is the earliest"])
+
+    for frame in range(frames):
+        for fitter in together:
+            group = [s for s in result.singles
+                     if s.channel // 8 == fitter and 0 <= s.start - start - frame * FRAME - 64 < 8]
+            if len(group) != 8 or len({s.start for s in group}) != 1:
+                raise AssertionError(f"{name}: frame {frame} hits of fitter {fitter} do not share one cycle")
+            if min(group, key=lambda s: s.time).channel != 8 * fitter + 7:
+                raise AssertionError(f"{name}: frame {frame} channel {8 * fitter + 7} is not the earliest of its group")
+
+
+def full_rate_coincidence(frames):
+    # a short noiseless pulse keeps the stimulus small over the 2,048 events that the multiplicity count needs
+    detector = Detector(4, shape=Shape(3.0, 4.0))
+    case = Case("order_both", detector, 18)
+    case.skew = [240 - 32 * channel for channel in range(model.CHANNELS)]
+    for frame in range(frames):
+        for channel in range(model.CHANNELS):
+            case.pulse(channel, frame * FRAME + 64.1, 2500)
+    result, _ = finish(case, ["every channel hit in one cycle of each frame, times rising with the channel number"])
+
+    times = [s.time for s in result.singles]
+    channels = [s.channel for s in result.singles]
+    if times != sorted(times) or channels != list(range(model.CHANNELS)) * frames:
+        raise AssertionError("order_both: singles are not in channel order within each frame")
+    if result.multiplicity <= 2048 + 9:
+        raise AssertionError(f"order_both: multiplicity count {result.multiplicity} does not pass 2,048")
+
+
+def fit_queue(detector):
+    case = Case("queue", detector, 19)
+    case.skew = [0] * model.CHANNELS
+    reuse = 140
+    events = []
+    for fitter in range(2):
+        free = [0.0] * 8
+        time = 100
+        for low in range(8):
+            for high in range(low + 1, 8):
+                other = min(set(range(8)) - {low, high}, key=lambda c: free[c])
+                for kind, order in (("together", [(low, 0), (high, 0)]), ("reversed", [(other, 0), (high, 3), (low, 6)])):
+                    time = max([time] + [free[c] + reuse for c, _ in order])
+                    for local, offset in order:
+                        case.pulse(8 * fitter + local, time + offset + 0.1, 2000)
+                        free[local] = time + offset
+                    events.append((kind, [(8 * fitter + local, time + offset) for local, offset in order]))
+                    time += 16 * len(order) + 8
+    case.noisy(0, case.length)
+    result, start = finish(case, ["pairs of channels of each fitter finishing together, and a higher channel finishing",
+                                  "ahead of a lower one while the fitter is busy"])
+
+    finish_cycle = {(c.channel, c.start - start): c.finish for c in result.candidates}
+    for kind, hits in events:
+        cycles = [finish_cycle.get((channel, math.floor(time) + 1)) for channel, time in hits]
+        if None in cycles:
+            raise AssertionError(f"queue: {kind} event {hits} does not start where it is placed")
+        if kind == "together" and cycles[0] != cycles[1]:
+            raise AssertionError(f"queue: together event {hits} finishes in different cycles")
+        if kind == "reversed" and not cycles[0] < cycles[1] < cycles[2]:
+            raise AssertionError(f"queue: reversed event {hits} finishes out of order")
+
+
+def stale_history(detector):
+    case = Case("history", detector, 20)
+    case.event([2, 6], 300, 300, lambda: 2000)
+    result, _ = finish(case, ["two coincident singles, which the bench also plays one channel at a time across a core reset"])
+    if len(result.singles) != 2 or not 0 < abs(result.singles[1].time - result.singles[0].time) <= case.window:
+        raise AssertionError("history: the two singles do not pair")
+
+
+def baseline_recovery(detector):
+    case = Case("recovery", detector, 17)
+    # Every channel steps once and back, in turn: up by 250 and by 2200, down by 150, and up by 300 inside a
+    # running pulse, which then gives the only single of the two. Then every channel falls to 14 codes, so
+    # that its baseline lies below LOW while pulses ride on it, and rises back.
+    hold = 2000
+    floor = 14
+    steps = []
+    running = {}
+    for channel in range(model.CHANNELS):
+        time = 800 + 250 * channel
+        offset = (250, 2200, -150, 300)[channel % 4]
+        if channel % 4 == 3:
+            running[channel] = time - 15 + 0.3
+            case.pulse(channel, running[channel], 1500)
+        steps += [(channel, time, offset), (channel, time + hold, -offset)]
+    # 40 cycles apart, because rises in one cycle on every channel would make late singles
+    low = 800 + 250 * model.CHANNELS + hold + 400
+    for channel in range(model.CHANNELS):
+        offset = floor - case.detector.baseline[channel]
+        steps += [(channel, low + 40 * channel, offset), (channel, low + 40 * channel + hold, -offset)]
+    for channel, time, offset in steps:
+        case.step(channel, time, offset)
+
+    # background traffic, kept clear of every step by the recovery bound and a margin, and below full scale
+    recovery = case.gate + 8 * model.BASELINE_PERIOD
+    end = low + 40 * model.CHANNELS + hold + 600
+    for channel in range(model.CHANNELS):
+        busy = [(time - 130, time + recovery + 60) for number, time, _ in steps if number == channel]
+        busy += [(running[channel] - 200, running[channel] + 200)] if channel in running else []
+        time = 40 + case.rng.uniform(0, 100)
+        while time < end - 300:
+            if all(not first <= time <= last for first, last in busy):
+                top = 4000 - case.level(channel, math.ceil(time))
+                case.pulse(channel, time, case.rng.uniform(300, min(3500, top)))
+                time += case.rng.uniform(220, 400)
+            else:
+                time += 37
+    case.noisy(0, end)
+    finish(case, ["DC steps in mid-traffic on every channel in turn: up by 250 and 2200, down by 150,",
+                  "each reversed 2,000 cycles later, and a rise of 300 inside a running pulse;",
+                  f"then every channel down to {floor} codes, below LOW, and back"])
+
+
 def main(arguments):
     parser = argparse.ArgumentParser(description="Write the Sinu-TSP test cases into tests/cases.")
     parser.parse_args(arguments)
@@ -604,6 +741,19 @@ def main(arguments):
     quiet(Detector(6, uniform=True))
     overflow(detector, 110)
     dc_steps(detector)
+    close = [-140 + 40 * local for local in range(8)]
+    apart = [model.CORRECTION_MIN] * 7 + [model.CORRECTION_MAX]
+    full_rate_order("order_fitter0", 22, [0], close, 24)
+    full_rate_order("order_fitter1", 23, [1], close, 24)
+    full_rate_order("order_skew0", 24, [0], apart, 24)
+    full_rate_order("order_skew1", 25, [1], apart, 24)
+    full_rate_order("order_all", 26, [0, 1], apart, 24)
+    # both groups within one window, so that a late single finds later singles at every history place
+    full_rate_order("order_close", 27, [0, 1], close, 24)
+    full_rate_coincidence(232)
+    fit_queue(Detector(4, uniform=True))
+    stale_history(detector)
+    baseline_recovery(detector)
 
 
 if __name__ == "__main__":

@@ -721,10 +721,36 @@ module sinu_tsp_tb;
     $display("PRESCALE %0d: %0d expected records", prescale, expected_count);
   endtask
 
+  // channels are independent, so a case played on fewer channels keeps exactly the records of those channels
+  task automatic select_channels(input logic [15:0] enable);
+    logic [3:0] first;
+    logic [3:0] second;
+    expected_count = 0;
+    for (int i = 0; i < case_expected_count; i++) begin
+      first = case_expected[i][61:58];
+      second = case_expected[i][57:54];
+      if (enable[first] && (case_expected[i][63:62] != 2'b01 || enable[second])) begin
+        expected[expected_count] = case_expected[i];
+        expected_count++;
+      end
+    end
+    expected[expected_count] = '1;
+    for (int i = 0; i < config_count; i++)
+      if (!is_timed(i) && config_lines[i][43:34] == ADDRESS_CHANNEL_ENABLE[11:2])
+        config_lines[i][31:0] = 32'(enable);
+    case_channel_enable = 32'(enable);
+    $display("CHANNEL_ENABLE %h: %0d expected records", enable, expected_count);
+  endtask
+
+  // WINDOW goes last, after the other setting of the coincidence unit, so that a WINDOW write is seen to
+  // reach the unit by itself.
   task automatic configure_case();
     check_time_register();
     for (int i = 0; i < config_count; i++)
-      if (!is_timed(i))
+      if (!is_timed(i) && config_lines[i][43:34] != ADDRESS_WINDOW[11:2])
+        write_register(config_lines[i][43:32], config_lines[i][31:0]);
+    for (int i = 0; i < config_count; i++)
+      if (!is_timed(i) && config_lines[i][43:34] == ADDRESS_WINDOW[11:2])
         write_register(config_lines[i][43:32], config_lines[i][31:0]);
     setup_done = 1'b1;
     $display("setup finished %0d cycles ahead of the start time", 22'(start_time - bench_time));
@@ -913,6 +939,165 @@ module sinu_tsp_tb;
     $display("%s: %0d records received, %0d expected, %0d mismatches", what, received_count, expected_count, mismatches);
   endtask
 
+  // Late singles leave out of time order, and the seven pairs that a single with more partners writes
+  // follow the release order. The singles are therefore matched with the model by content, whatever their
+  // late flag, and the pair records are rebuilt from the received release order by the coincidence rule:
+  // one entry per channel, most recent first, the first seven within the window in either direction. A
+  // pair of the model may be missing only where its later-released single found more than seven partners.
+  task automatic count_error(inout int errors, input string message);
+    if (errors < 5)
+      fail(message);
+    errors++;
+  endtask
+
+  task automatic compare_released(input string what);
+    logic used [RECORD_DEPTH];
+    int partners [RECORD_DEPTH];
+    int position [RECORD_DEPTH];
+    logic [31:0] last_time [CHANNELS];
+    logic last_valid [CHANNELS];
+    int last_index [CHANNELS];
+    int order [CHANNELS];
+    logic [63:0] single;
+    logic [63:0] pair;
+    logic [31:0] difference;
+    logic [31:0] earlier_time;
+    logic found;
+    logic first_earlier;
+    int channel;
+    int written;
+    int cursor;
+    int singles;
+    int errors;
+    int dropped;
+    int a;
+    int b;
+    errors = 0;
+    dropped = 0;
+    singles = 0;
+    cursor = 0;
+    for (int j = 0; j < expected_count; j++)
+      used[j] = 1'b0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      last_valid[c] = 1'b0;
+      order[c] = c;
+    end
+
+    for (int i = 0; i < received_count && i < RECORD_DEPTH; i++) begin
+      if (received[i][63:62] != 2'b10)
+        continue;
+      single = received[i];
+      channel = int'(single[61:58]);
+
+      // singles against the model
+      found = 1'b0;
+      for (int j = 0; j < expected_count && !found; j++)
+        if (!used[j] && expected[j][63:62] == 2'b10 && (expected[j] | 64'(1) << 57) == (single | 64'(1) << 57)) begin
+          used[j] = 1'b1;
+          found = 1'b1;
+        end
+      if (!found)
+        count_error(errors, $sformatf("%s record %0d matches no single of the model: %s", what, i, describe(single)));
+
+      // pairs in history order
+      written = 0;
+      partners[singles] = 0;
+      for (int k = 0; k < CHANNELS; k++) begin
+        int c;
+        c = order[k];
+        difference = single[31:0] - last_time[c];
+        if (difference[31])
+          difference = -difference;
+        if (c == channel || !last_valid[c] || difference > case_window)
+          continue;
+        partners[singles]++;
+        if (written == 7)
+          continue;
+        first_earlier = $signed(last_time[c] - single[31:0]) < 0 || (last_time[c] == single[31:0] && c < channel);
+        earlier_time = first_earlier ? last_time[c] : single[31:0];
+        pair = {2'b01, 4'(first_earlier ? c : channel), 4'(first_earlier ? channel : c),
+                10'(difference), 12'd0, earlier_time};
+        if ((cursor + written >= i || received[cursor + written] !== pair))
+          count_error(errors, $sformatf("%s record %0d: got %s, the release order gives %s", what, cursor + written,
+                         describe(received[cursor + written]), describe(pair)));
+        written++;
+      end
+      if (cursor + written != i)
+        count_error(errors, $sformatf("%s: %0d pair records before record %0d, the release order gives %0d", what, i - cursor, i, written));
+      position[singles] = i;
+      singles++;
+      cursor = i + 1;
+
+      // most recent first
+      for (int k = 0; k < CHANNELS; k++)
+        if (order[k] == channel) begin
+          for (int m = k; m > 0; m--)
+            order[m] = order[m - 1];
+          order[0] = channel;
+          break;
+        end
+      last_time[channel] = single[31:0];
+      last_valid[channel] = 1'b1;
+    end
+    if (cursor != received_count)
+      count_error(errors, $sformatf("%s: %0d records after the last single record", what, received_count - cursor));
+
+    for (int j = 0; j < expected_count; j++) begin
+      if (expected[j][63:62] == 2'b10) begin
+        if (!used[j])
+          count_error(errors, $sformatf("%s: single of the model not received: %s", what, describe(expected[j])));
+        continue;
+      end
+
+      // a pair of the model is either received or dropped by the limit of seven
+      found = 1'b0;
+      for (int i = 0; i < received_count && !found; i++)
+        if (received[i] === expected[j])
+          found = 1'b1;
+      if (found)
+        continue;
+      a = -1;
+      b = -1;
+      for (int k = 0; k < singles; k++) begin
+        single = received[position[k]];
+        if (single[61:58] == expected[j][61:58] && single[31:0] == expected[j][31:0])
+          a = k;
+        if (single[61:58] == expected[j][57:54] && single[31:0] == expected[j][31:0] + 32'(expected[j][53:44]))
+          b = k;
+      end
+      if (a >= 0 && b >= 0 && partners[a > b ? a : b] > 7)
+        dropped++;
+      else
+        count_error(errors, $sformatf("%s: pair of the model not received: %s", what, describe(expected[j])));
+    end
+    $display("%s: %0d records received, %0d expected, %0d singles, %0d pairs of the model beyond seven, %0d errors",
+             what, received_count, expected_count, singles, dropped, errors);
+  endtask
+
+  // The lateness of a late single is the latest time released before it less its own, which the
+  // specification bounds below 48 cycles.
+  task automatic check_lateness(input string what);
+    logic [31:0] latest;
+    logic [31:0] difference;
+    logic held;
+    int worst;
+    held = 1'b0;
+    worst = 0;
+    for (int i = 0; i < received_count && i < RECORD_DEPTH; i++)
+      if (received[i][63:62] == 2'b10) begin
+        difference = latest - received[i][31:0];
+        if (held && !difference[31]) begin
+          if (difference >= 32'd49152)
+            fail($sformatf("%s record %0d leaves %0d LSB after a released time: %s", what, i, difference, describe(received[i])));
+          if (int'(difference) > worst)
+            worst = int'(difference);
+        end else
+          latest = received[i][31:0];
+        held = 1'b1;
+      end
+    $display("FIGURE lateness_lsb_%s %0d", what, worst);
+  endtask
+
   task automatic compare_prefix(input string what);
     int limit;
     limit = received_count < expected_count ? received_count : expected_count;
@@ -956,35 +1141,66 @@ module sinu_tsp_tb;
       fail($sformatf("received stream with its loss records covers %0d of %0d expected records", position, expected_count));
   endtask
 
+  // The history holds the last single of each channel, so a single counts once it pairs with seven of them
+  // in either direction of time.
   function automatic int count_multiplicity();
-    logic [31:0] history [7];
+    logic [31:0] last_time [CHANNELS];
+    logic last_valid [CHANNELS];
     logic [31:0] difference;
-    int held;
+    int channel;
+    int pairs;
     int count;
-    held = 0;
     count = 0;
+    for (int c = 0; c < CHANNELS; c++)
+      last_valid[c] = 1'b0;
     for (int i = 0; i < received_count; i++)
       if (received[i][63:62] == 2'b10) begin
-        difference = received[i][31:0] - history[6];
-        if (held == 7 && !difference[31] && difference <= case_window)
+        channel = int'(received[i][61:58]);
+        pairs = 0;
+        for (int c = 0; c < CHANNELS; c++) begin
+          difference = received[i][31:0] - last_time[c];
+          if (difference[31])
+            difference = -difference;
+          if (c != channel && last_valid[c] && difference <= case_window)
+            pairs++;
+        end
+        if (pairs >= 7)
           count++;
-        for (int j = 6; j > 0; j--)
-          history[j] = history[j - 1];
-        history[0] = received[i][31:0];
-        if (held < 7)
-          held++;
+        last_time[channel] = received[i][31:0];
+        last_valid[channel] = 1'b1;
       end
     return count;
   endfunction
 
-  function automatic int count_late_singles();
-    int late;
+  // With every released single on the link, a single is late exactly when its time lies below that of the
+  // single record before it. A loss record breaks the sequence.
+  task automatic check_late_flags(input string what, output int late);
+    logic [31:0] previous;
+    logic [31:0] difference;
+    logic held;
+    int wrong;
+    held = 1'b0;
     late = 0;
-    for (int i = 0; i < received_count; i++)
-      if (received[i][63:62] == 2'b10 && received[i][57])
-        late++;
-    return late;
-  endfunction
+    wrong = 0;
+    for (int i = 0; i < received_count && i < RECORD_DEPTH; i++)
+      case (received[i][63:62])
+        2'b10: begin
+          difference = received[i][31:0] - previous;
+          if (received[i][57])
+            late++;
+          if (received[i][57] != (held && difference[31])) begin
+            if (wrong < 5)
+              fail($sformatf("%s record %0d: late flag %0b after a single at %h: %s", what, i, received[i][57], previous,
+                             describe(received[i])));
+            wrong++;
+          end
+          previous = received[i][31:0];
+          held = 1'b1;
+        end
+        2'b11: held = 1'b0;
+        default: ;
+      endcase
+  endtask
 
   task automatic check_counters_after_case(input logic link_kept_up);
     int late;
@@ -993,7 +1209,7 @@ module sinu_tsp_tb;
     if (link_kept_up && counter_values[DROPPED] != 0)
       fail("records dropped although the link kept up");
     if (late_countable) begin
-      late = count_late_singles();
+      check_late_flags("late flags", late);
       if (late > 65535)
         late = 65535;
       if (counter_values[LATE] != late)
@@ -1171,10 +1387,18 @@ module sinu_tsp_tb;
           @(posedge clk);
         if (received_count != 0)
           fail("records taken while the link was stalled");
+
+        // The full buffer must drain at one record per cycle while records keep arriving, because a write
+        // that takes the bank of the next word costs a read that only a second read in one cycle makes up.
+        drain_flowing = 1'b0;
+        drain_wait = 0;
+        drain_target = BUFFER_RECORDS;
+        drain_active = 1'b1;
         ready_mode = READY_HIGH;
       end
     join
     wait_for_records(expected_count);
+    drain_active = 1'b0;
 
     compare_with_gaps(gaps, dropped, first_gap);
     $display("overflow: %0d records received, %0d loss records for %0d records dropped from record %0d on",
@@ -1231,6 +1455,7 @@ module sinu_tsp_tb;
     int channel;
     int height;
     int tail;
+    int late;
     logic [17:0] charge;
     idle_sample = {CHANNELS{12'd100}};
     set_watchdog(600000);
@@ -1400,6 +1625,8 @@ module sinu_tsp_tb;
           fail($sformatf("malformed record %0d: %h", i, received[i]));
       endcase
     $display("walk: %0d records drained, loss record at %0d", received_count, loss_position);
+    check_late_flags("walk traffic", late);
+    $display("walk traffic: %0d late singles", late);
     if (gaps != 1 || loss_position != received_count - 1 || loss_position < BUFFER_RECORDS)
       fail($sformatf("%0d loss records, the last at %0d of %0d", gaps, loss_position, received_count));
     check_register(ADDRESS_DROPPED_RECORDS, 32'h0, "DROPPED_RECORDS after the drain");
@@ -1569,6 +1796,9 @@ module sinu_tsp_tb;
     int taken;
     interruption_t interruption;
     string reset_name;
+    logic [3:0] order_channels [2];
+    int order_count;
+    order_count = 0;
     load_case("coincidence");
     set_watchdog(5 * (longint'(start_time) + stream_cycles) + 300000);
     reset_at_start();
@@ -1622,6 +1852,48 @@ module sinu_tsp_tb;
       compare_exact({"resets, case after ", reset_name});
     end
     check_counters_after_case(1'b1);
+
+    // The history keeps its times through a core reset, so a single after the reset that falls inside the
+    // window of the last one before it shows whether the reset cleared the history.
+    load_case("history");
+    for (int i = 0; i < case_expected_count; i++)
+      if (case_expected[i][63:62] == 2'b10)
+        order_channels[order_count++ % 2] = case_expected[i][61:58];
+    if (order_count != 2)
+      fail($sformatf("history case holds %0d single records", order_count));
+    for (int pass = 0; pass < 2; pass++) begin
+      set_watchdog(longint'(start_time) + stream_cycles + 200000);
+      pulse_core_reset(RESET_MINIMUM_NS);
+      wait_core_settled();
+      select_channels(16'(1) << order_channels[pass]);
+      run_case();
+      compare_exact($sformatf("resets, channel %0d alone", order_channels[pass]));
+    end
+  endtask
+
+  // Cases after the first follow a core reset of the minimum length. Where late singles are allowed, the
+  // records are matched by content and the lateness is bounded.
+  task automatic play_cases(input string names [], input logic late_allowed);
+    foreach (names[i]) begin
+      load_case(names[i]);
+      set_watchdog(longint'(start_time) + stream_cycles + 200000);
+      if (i == 0)
+        reset_at_start();
+      else begin
+        pulse_core_reset(RESET_MINIMUM_NS);
+        wait_core_settled();
+      end
+      ready_mode = READY_HIGH;
+      run_case();
+      if (late_allowed) begin
+        compare_released(names[i]);
+        check_lateness(names[i]);
+      end else
+        compare_exact(names[i]);
+      check_counters_after_case(1'b1);
+      $display("FIGURE late_singles_%s %0d", names[i], counter_values[LATE]);
+      $display("FIGURE forced_releases_%s %0d", names[i], counter_values[FORCED]);
+    end
   endtask
 
   // main
@@ -1636,10 +1908,12 @@ module sinu_tsp_tb;
     case (test_name)
       "workload": test_workload();
       "idle": test_idle();
-      "r1": test_exact("r1");
-      "r3": test_exact("r3");
+      "r1": play_cases('{"r1", "queue"}, 1'b0);
+      "r3": play_cases('{"r3", "order_both"}, 1'b0);
       "coincidence": test_exact("coincidence");
       "quiet": test_exact("quiet");
+      "recovery": play_cases('{"dc_step", "recovery"}, 1'b0);
+      "order": play_cases('{"order_fitter0", "order_fitter1", "order_skew0", "order_skew1", "order_all", "order_close"}, 1'b1);
       "link": test_link();
       "overflow": test_overflow();
       "walk": test_walk();
