@@ -134,7 +134,9 @@ module tsp_channel #(
   // baseline reload after a step of the DC level
   // The run flag is on the free clock, so that a sample in range between two steps also ends a run,
   // while the step count is clocked with the baseline and stays at 0 at idle.
-  assign out_of_range = enable && (state == DONE ? above_low || below_low : state == IDLE && below_low);
+  // The sample that finishes a pulse is handled in the done state, while the state register still
+  // reads its last pulse state, so that sample takes the done state's range test.
+  assign out_of_range = enable && (state == DONE || finishing ? above_low || below_low : state == IDLE && below_low);
   assign reload = baseline_select && out_of_range && !run_broken && run_steps == 3'(RELOAD_COUNT - 1);
 
   always_ff @(posedge clk or negedge rst_n) begin
