@@ -210,3 +210,12 @@ streamed or signed off, so its figures are the flow's own extraction.
      - n/a
      - n/a
      - 1,681,465 placed (49.5%); idle 16.22% of full load, 15.04% in the reference
+   * - trees-2
+     - da4a77c, databases of signoff-5
+     - ECO round 1 (gates among their registers, scratch folder, not streamed)
+     - +0.11
+     - 0.00
+     - +0.03 (fast and typical)
+     - n/a
+     - 0 (router)
+     - 1,785,125
