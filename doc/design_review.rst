@@ -198,12 +198,46 @@ fixed.
   dropped and counted in the next loss record, so the end of an overflow
   gives a short run of loss records with a count of 1 (the overflow run
   shows five).
-- Mutants that the short bench does not catch: bit 20 of a candidate time
-  in the fitter's oldest-time search (the short runs end before the time
-  base reaches 2^20), the core side's test for a request that was already
-  high after reset (only reachable with resets shorter than the specified
-  minimum), bit 11 of the multiplicity counter (the runs count at most 110
-  events), an ordering term of the fitter queue, and the naming of a pair
-  whose history entry is later than the new single (no case of the short
-  bench has a late single). The sorter unit test runs the sorter alone, so
-  it cannot catch a mutant of the whole design.
+- The mutants were drawn and run on commit 2b2fdc9 with the top-level
+  bench alone, without the sorter unit test, which does not count at a
+  release, and without the recovery run, which fails (above). The bench
+  catches 28 of 30 mutants over all modules and 13 of 20 in control logic,
+  below the bar of 14. The survivors are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Survivor
+     - Reason
+   * - bit 20 of a candidate time in fitter 1's oldest-time search
+     - The time base must pass 2^20 cycles, which takes over a million
+       cycles in every run, and the term that is 2^20 cycles too early then
+       only holds the watermark back, which shows as extra forced releases.
+   * - the core side's test of its own acknowledge before it starts an
+       access
+     - Without the test the access is repeated until the request falls,
+       with the same address and data. A repeated write stores the same
+       value and a repeated read answers within the same APB access. Only
+       a counter cleared while it counts would show it, and the interface
+       does not fix the cycle of an access closely enough to judge that.
+   * - the inside flag of fitter 0's oldest-time search, channel 14's
+       baseline step enable and the register bus's root gate enable, each
+       without its reset
+     - Each is on the free clock and loaded in every cycle from flops that
+       are in reset, so it holds its reset value from the second clock edge
+       of a reset of the specified length.
+   * - four mutants of the baseline reload of channels 2, 7 and 10
+     - Only the recovery run reaches them. Hand-made copies of the RTL with
+       three of them (the floor test of channel 2, the run flag of channel
+       7 and the count reset of channel 10) give 10, 370 and 254
+       mismatching records in that run against 6 without them. Once the
+       recovery miss is fixed these three count, which brings the control
+       logic to 16 of 20, and 17 if the fourth (a count bit of channel 10)
+       is caught too.
+
+Coverage of the same run is 100% of lines (834 of 834) and 99.7% of
+branches (344 of 345). The branch not taken is the ``test_mode`` bypass of
+the reset synchronizer. The eleven runs take 6.1 s of simulation together
+in that measurement, and all twelve took 7.4 s at commit 0e7f0d3, against
+the sign-off's limit of 40 s.

@@ -23,8 +23,9 @@ arithmetic in the specification's Floorplan section. Two RTL changes have
 followed, each with the report or test that called for it (commits 9981683
 and cc646c7). The second, a coincidence history of one entry per channel,
 came after release run 4. It passes the bench and coverage, has not been
-through the flow beyond synthesis (70,438 logic cells), and leaves 25 of 30
-mutants caught until a bench run with late singles is added.
+through the flow beyond synthesis (70,438 logic cells). With the bench's
+order run of late singles, the top-level bench alone catches 28 of 30
+mutants and 13 of 20 in control logic (design review, Open weaknesses).
 
 The design is not signed off. The release run `make signoff` from a clean
 checkout of commit 9e6ddd1 (release run 4, record signoff-5) reached a
