@@ -229,12 +229,12 @@ fixed.
        of a reset of the specified length.
    * - four mutants of the baseline reload of channels 2, 7 and 10
      - Only the recovery run reaches them. Hand-made copies of the RTL with
-       three of them (the floor test of channel 2, the run flag of channel
-       7 and the count reset of channel 10) give 10, 370 and 254
-       mismatching records in that run against 6 without them. Once the
-       recovery miss is fixed these three count, which brings the control
-       logic to 16 of 20, and 17 if the fourth (a count bit of channel 10)
-       is caught too.
+       each of them (the floor test of channel 2, the run flag of channel
+       7, the count reset and a count bit of channel 10) give 10, 370, 254
+       and 13 mismatching records in that run against 6 without them, and
+       the two of channel 10 also fail its dc_step case. Once the recovery
+       miss is fixed they count, which brings the control logic to 17 of
+       20.
 
 Coverage of the same run is 100% of lines (834 of 834) and 99.7% of
 branches (344 of 345). The branch not taken is the ``test_mode`` bypass of
