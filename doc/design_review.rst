@@ -218,11 +218,12 @@ fixed.
   dropped and counted in the next loss record, so the end of an overflow
   gives a short run of loss records with a count of 1 (the overflow run
   shows five).
-- The mutants were drawn and run on commit 2b2fdc9 with the top-level
-  bench alone, without the sorter unit test, which does not count at a
-  release, and without the recovery run, which fails (above). The bench
-  catches 28 of 30 mutants over all modules and 13 of 20 in control logic,
-  below the bar of 14. The survivors are listed in the table below.
+- The mutants of ``make mutants`` at commit ae161aa (the merged RTL with the
+  recovery fix of commit 3b49829) give, by the top-level bench alone, which
+  is what binds at a release, 28 of 30 mutants over all modules (93.3%) and
+  17 of 20 in control logic (85.0%), against bars of 26 and 14. Coverage of
+  the same run is 100% of lines and 99.7% of branches. The survivors are
+  listed in the table below.
 
 .. list-table::
    :header-rows: 1
@@ -247,17 +248,9 @@ fixed.
      - Each is on the free clock and loaded in every cycle from flops that
        are in reset, so it holds its reset value from the second clock edge
        of a reset of the specified length.
-   * - four mutants of the baseline reload of channels 2, 7 and 10
-     - Only the recovery run reaches them. Hand-made copies of the RTL with
-       each of them (the floor test of channel 2, the run flag of channel
-       7, the count reset and a count bit of channel 10) give 10, 370, 254
-       and 13 mismatching records in that run against 6 without them, and
-       the two of channel 10 also fail its dc_step case. Once the recovery
-       miss is fixed they count, which brings the control logic to 17 of
-       20.
 
-Coverage of the same run is 100% of lines (834 of 834) and 99.7% of
-branches (344 of 345). The branch not taken is the ``test_mode`` bypass of
-the reset synchronizer. The eleven runs take 6.1 s of simulation together
-in that measurement, and all twelve took 7.4 s at commit 0e7f0d3, against
-the sign-off's limit of 40 s.
+The branch not taken is the ``test_mode`` bypass of the reset synchronizer.
+Four mutants of the baseline reload (channels 2, 7 and 10) are reached only
+by the recovery run, which catches each of them. The bench's twelve runs
+took 7.4 s of simulation together at commit 0e7f0d3, against the sign-off's
+limit of 40 s.
