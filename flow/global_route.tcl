@@ -35,8 +35,10 @@ utl::redirectFileEnd
 # incremental repair
 # Slew, load and setup are repaired here. Hold repair on routed parasitics reroutes the grid after every
 # buffer that it inserts and had not ended after ten minutes, so hold waits for the repair on extracted
-# parasitics after detailed routing.
-estimate_parasitics -global_routing
+# parasitics after detailed routing. The repair reads placement estimates, because its updates of the
+# global routes stopped one run with a heap underflow in the maze router (GRT-0183), and the grid is
+# rerouted incrementally once it has ended.
+estimate_parasitics -placement
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 if {[worst_slack -max] < 0} {
   repair_timing -setup -setup_margin $groute_setup_margin
