@@ -36,14 +36,14 @@ utl::redirectFileEnd
 # Slew, load and setup are repaired here. Hold repair on routed parasitics reroutes the grid after every
 # buffer that it inserts and had not ended after ten minutes, so hold waits for the repair on extracted
 # parasitics after detailed routing. The repair reads placement estimates, because its updates of the
-# global routes stopped one run with a heap underflow in the maze router (GRT-0183), and the grid is
-# rerouted incrementally once it has ended.
+# global routes stopped one run with a heap underflow in the maze router (GRT-0183). The router only
+# collects the nets that the repair changes, and reroutes them once it has ended.
 estimate_parasitics -placement
+global_route -start_incremental
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 if {[worst_slack -max] < 0} {
   repair_timing -setup -setup_margin $groute_setup_margin
 }
-global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
 estimate_parasitics -global_routing
