@@ -249,11 +249,12 @@ write_db $target.odb
 # starts from this database.
 extract_corners $target $eco_corners
 report_stage $report_dir/timing_$round.txt
-set worst_setup [sta::worst_slack_cmd max]
-set worst_hold [sta::worst_slack_cmd min]
+# The timing tool keeps times in seconds.
+set worst_setup [expr {[sta::worst_slack_cmd max] * 1e9}]
+set worst_hold [expr {[sta::worst_slack_cmd min] * 1e9}]
 unset_case_analysis [get_ports {scan_en test_mode}]
 source constraints/shift.sdc
-set shift_hold [sta::worst_slack_cmd min]
+set shift_hold [expr {[sta::worst_slack_cmd min] * 1e9}]
 source constraints/func.sdc
 set status [open $report_dir/round_$round.txt w]
 puts $status [format "setup %.4f hold %.4f shift_hold %.4f" $worst_setup $worst_hold $shift_hold]
