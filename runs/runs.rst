@@ -219,3 +219,12 @@ streamed or signed off, so its figures are the flow's own extraction.
      - n/a
      - 0 (router)
      - 1,785,125
+   * - route-4
+     - 5c9c4ce (working folder)
+     - final database; sign-off timing and layout groups
+     - +0.108
+     - 0.00
+     - +0.010
+     - 0
+     - 0 (router)
+     - 1,922,481
