@@ -1188,7 +1188,9 @@ module sinu_tsp_tb;
           difference = received[i][31:0] - previous;
           if (received[i][57])
             late++;
-          if (received[i][57] != (held && difference[31])) begin
+          // A single leaves late by less than 48 cycles. A longer step back follows a quiet period,
+          // which clears the late-flag reference, as the time base nears its wrap.
+          if (received[i][57] != (held && difference[31] && 32'(-difference) < 32'd49152)) begin
             if (wrong < 5)
               fail($sformatf("%s record %0d: late flag %0b after a single at %h: %s", what, i, received[i][57], previous,
                              describe(received[i])));
