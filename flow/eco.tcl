@@ -114,6 +114,39 @@ puts "eco: [llength $removed_buffers] hold buffers removed from failing setup pa
 # repair
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 
+# SRAM inputs
+# The lower banks' write data runs through the channel between the stacks, where detours left a few
+# small drivers with more wire than the macro pins' slew limit of 0.6 ns allows, and repair, which
+# sizes on estimated wire, passed them over. Such a driver takes a strong buffer instead.
+set macro_input_slew 0.6
+set macro_input_buffer sg13g2_buf_8
+set strengthened 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]} {
+      continue
+    }
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    if {[get_property $pin slew_max] <= $macro_input_slew * (1.0 - $repair_slew_margin / 100.0)} {
+      continue
+    }
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set driver_inst [$driver getInst]
+    if {[string match sg13g2_buf_* [[$driver_inst getMaster] getName]] &&
+        [[$driver_inst getMaster] getName] ne $macro_input_buffer && ![$driver_inst isDoNotTouch]} {
+      replace_cell [$driver_inst getName] $macro_input_buffer
+      incr strengthened
+    }
+  }
+}
+puts "eco: $strengthened drivers of SRAM inputs over the slew limit strengthened"
+
 # SRAM outputs
 # Repair buffers no macro output. An SRAM output whose load comes within the margin of its limit gets
 # a buffer against its pin, which then drives the wire.
