@@ -808,7 +808,7 @@ a fanout of eight, and puts buffers at most 200 um apart. A buffer that the
 builder leaves with more than eight loads has its loads split, in order of
 position, among new buffers at the middle of each group. A register clock
 pin whose edge is slower than 0.16 ns at the slow corner on the placement
-estimate gets a buffer half way along its wire.
+estimate gets a buffer beside it.
 
 Until release run 4 the gates were held in rows just below the clock pin,
 each driving up to 1.3 mm of wire to its tree. The ECO then buffered seven

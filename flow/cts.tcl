@@ -76,7 +76,9 @@ detailed_placement
 
 # clock pin slew
 # A register far from the rest of its cluster sees a slow edge through the wire alone. Such a pin gets a
-# buffer half way along that wire, so that its edge meets the sign-off limit at the typical corner.
+# buffer beside it, so that its edge meets the sign-off limit at the typical corner. Half way along the
+# wire, one such buffer of bank 1's capture register came to lie south of bank 3 and its output wire
+# went round the macro, 189 ps at the typical corner in signoff-6.
 estimate_parasitics -placement
 set slow_pins {}
 foreach pin [all_registers -clock_pins] {
@@ -87,16 +89,9 @@ foreach pin [all_registers -clock_pins] {
 set pin_index 0
 foreach pin $slow_pins {
   set sink [sta::sta_to_db_inst [$pin instance]]
-  set iterm [$sink findITerm [get_property $pin lib_pin_name]]
-  foreach driver [[$iterm getNet] getITerms] {
-    if {[$driver isOutputSignal]} {
-      lassign [[$driver getInst] getLocation] driver_x driver_y
-    }
-  }
   lassign [$sink getLocation] sink_x sink_y
   insert_buffer -buffer_cell $cts_root_buffer -load_pins $pin \
-    -location [list [ord::dbu_to_microns [expr {($driver_x + $sink_x) / 2}]] \
-    [ord::dbu_to_microns [expr {($driver_y + $sink_y) / 2}]]] \
+    -location [list [ord::dbu_to_microns $sink_x] [ord::dbu_to_microns $sink_y]] \
     -buffer_name clock_pin_buffer_$pin_index -net_name clock_pin_net_$pin_index
   incr pin_index
 }
