@@ -291,17 +291,17 @@ clocks, and the lengths below are from the chain report of release run 4
    =====  ========  ======  =============================================
    Chain  Clock     Flops   First and last flop
    =====  ========  ======  =============================================
-   0      ``clk``   1,271   channel 0 sample, channel 15 baseline sum
-   1      ``clk``   1,272   channel 0 edge sum, channel 15 edge sum
-   2      ``clk``   1,271   channel 0 edge sum, channel 15 edge sum
-   3      ``clk``   1,272   fitter 0 walk multiplier, fitter 1 walk multiplier
-   4      ``clk``   1,271   fitter 0 walk multiplier, fitter 1 walk multiplier
-   5      ``clk``   1,272   fitter 0 walk multiplier, fitter 1 walk multiplier
-   6      ``clk``   1,274   event-buffer bank 0 read data, bank 1 read data
-   7      ``pclk``  91      APB bridge, APB side
+   0      ``clk``   1,383   channel 0 sample, channel 15 baseline sum
+   1      ``clk``   1,383   channel 0 edge sum, channel 15 edge sum
+   2      ``clk``   1,383   fitter 0 numerator, fitter 1 divisor
+   3      ``clk``   1,383   fitter 0 divide flag, fitter 1 result
+   4      ``clk``   1,383   fitter 0 walk multiplier, fitter 1 walk multiplier
+   5      ``clk``   1,383   fitter 0 walk multiplier, fitter 1 walk multiplier
+   6      ``clk``   1,386   event-buffer bank 0 read data, bank 3 read data
+   7      ``pclk``  91      APB side read data, APB reset synchronizer
    =====  ========  ======  =============================================
 
-A pattern needs 1,274 shift cycles for the longest chain. ``test_mode`` is
+A pattern needs 1,386 shift cycles for the longest chain. ``test_mode`` is
 held high for the whole test and takes both resets straight from their pins.
 ``scan_en`` high selects shift, makes every clock gate transparent and holds
 every SRAM enable off, so the macros are neither read nor written during

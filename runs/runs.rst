@@ -228,3 +228,12 @@ streamed or signed off, so its figures are the flow's own extraction.
      - 0
      - 0 (router)
      - 1,922,481
+   * - signoff-6
+     - 0eb0a26 (checkout laid at 3b49829)
+     - final database, views, whole sign-off with --record: FAIL on electrical and clocks
+     - +0.0008
+     - 0.00
+     - +0.031
+     - 0
+     - 0 (router)
+     - 1,914,588
