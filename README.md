@@ -22,59 +22,69 @@ mark the pin groups.
 
 ## Status
 
-The RTL is frozen at commit 55d5e75, and the outline is fixed from its
+The RTL was frozen at commit 55d5e75, and the outline is fixed from its
 scan-inserted netlist: a die of 2,307.36 x 1,557.36 um (3,593,390 um2), the
-arithmetic in the specification's Floorplan section. One RTL change
-followed before release run 4 (commit 9981683), and three after it, each with
-the report or test that called for it: each channel reloads its baseline
-after a step of its DC level (design review row P7), every configuration
-setting reaches its logic through a copy held next to that logic (row P8),
-and the coincidence history holds one entry per channel, searched in both
-directions of time (row P6).
+arithmetic in the specification's Floorplan section, now a locked goal. One
+RTL change followed before release run 4 (commit 9981683), and three after
+it, each with the report or test that called for it: each channel reloads
+its baseline after a step of its DC level (design review row P7), every
+configuration setting reaches its logic through a copy held next to that
+logic (row P8), and the coincidence history holds one entry per channel,
+searched in both directions of time (row P6). The changes raise the
+logic cells from 64,620 to about 70,400 inside the frozen outline.
 
-The design is not signed off. The release run `make signoff` from a clean
-checkout of commit 9e6ddd1 (release run 4, record signoff-5) reached a
-routed GDS with no router, DRC or LVS violation and ran every sign-off group
-in `func` and `shift` at the slow, typical and fast corners. Every group
-passed except `slack`, which misses setup by 0.023 ns on 4 endpoints and
-hold by 0.046 ns on 10 endpoints. That miss stands in `signoff/pending`,
-which was rewritten after the run, so the run's own verdict was FAIL. The
-planned size is now the cell count of the frozen design, given by unit in
-the specification's Size section, so the count is no longer open. Figures
-below are from signoff-5 unless a run is named.
+The design is not signed off yet. The last whole sign-off run, signoff-6 at
+commit 0eb0a26, passed every group but two: `electrical`, on 14 write-data
+pins of banks 1 and 3 at 0.877 ns against 0.595 ns, and `clocks`, on one
+register clock pin at 189 ps against 150 ps at the typical corner. Both lie
+in the channel between the two east banks, and both are fixed in the flow
+(commits 2c7d070 and 926e47e). `slack` passed at every corner in both modes
+(setup +0.0008 ns, hold +0.031 ns), and `signoff/pending` is empty. The
+next run of the release candidate is recorded when it has ended.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, slow corner, `func` | 7.5 ns, setup slack >= 0 | -0.023 ns, 4 of 18,425 endpoints (open) | signoff-5 |
-| Hold, slow, typical and fast corners | >= 0 | -0.003, -0.028 and -0.046 ns, 10 endpoints (open) | signoff-5 |
-| APB clock | 20 ns | met | signoff-5 |
-| Scan shift | 40 ns | setup met, hold as in `func`; 8 chains flush in the final netlist | signoff-5 |
-| Port budgets (ADC 2.6 ns, link 3.75 ns, APB 8 ns) | met at the mean clock arrival | met, port skew 0.942 ns | signoff-5 |
-| Throughput | 125 singles per 1,000 cycles | 125.0 | signoff-5 bench |
+| Core clock, slow corner, `func` | 7.5 ns, setup slack >= 0 | +0.0008 ns | signoff-6, 0eb0a26 |
+| Hold, slow, typical and fast corners, both modes | >= 0 | +0.031 ns | signoff-6, 0eb0a26 |
+| APB clock | 20 ns | met | signoff-6, 0eb0a26 |
+| Scan shift | 40 ns | met; 8 chains flush in the final netlist | signoff-6, 0eb0a26 |
+| Port budgets (ADC 2.6 ns, link 3.75 ns, APB 8 ns) | met at the mean clock arrival | met | signoff-6, 0eb0a26 |
+| Clock slew at register pins | 150 ps, typical corner | 189 ps on one pin (open, fixed in 926e47e) | signoff-6, 0eb0a26 |
+| Slew at SRAM inputs | 0.595 ns, slow corner | 0.877 ns on 14 pins (open, fixed in 2c7d070) | signoff-6, 0eb0a26 |
+| Throughput | 125 singles per 1,000 cycles | 125.0 | bench, signoff-6 |
 | Sorter latency | at most 7 cycles | 6 cycles | sorter unit test, commit f1fbb93 |
-| Outline | about 1.5:1 | 2,256.48 x 1,504.44 um core, 1.4999:1 | signoff-5 |
-| Utilization | 46% at RTL freeze | 45.99% scan netlist, 52.9% routed | commit 55d5e75, signoff-5 |
-| Signal layers | Metal1 to Metal5 | Metal2 to Metal5, Metal1 for pin access | signoff-5 routing |
-| TopMetal2 | left to the chip | no shape in the final GDS | own check on the signoff-5 GDS |
-| Static IR drop | 3% per rail | 0.044% (0.53 mV) | signoff-5 |
-| Idle power | at most 18% of full load | 14.83%, 9.78 of 65.93 mW standard-cell power (14.77% with macros), gate-level activity of the final netlist, typical corner | power-3 on the signoff-5 database |
-| Size | the frozen design's count (corrected from the estimate of about 32,000) | 64,620 logic cells | signoff-5, units in synth-2 |
+| Pairs at the full rate | none lost | none lost in the six order cases | bench run `order`, signoff-6 |
+| Outline | about 1.5:1 | 2,256.48 x 1,504.44 um core, 1.4999:1 | signoff-6 |
+| Utilization | 46% at RTL freeze | 45.99% frozen scan netlist, 56% final | commit 55d5e75, signoff-6 |
+| Signal layers | Metal1 to Metal5 | Metal2 to Metal5, Metal1 for pin access | signoff-6 routing |
+| TopMetal2 | left to the chip | no shape in the final GDS | own check, signoff-6 |
+| Idle power | at most 18% of full load | 15.02%, 10.24 of 68.14 mW of standard cells (14.97% with macros), typical corner | own check on the final netlist, signoff-6 |
+| Size | the frozen design's count (corrected from the estimate of about 32,000) | 64,620 logic cells at freeze, by unit in the specification | signoff-5, synth-2 |
 
-Closed: scan with eight chains, clock trees with the gating checks, hold
-repair in both modes, routing with no overflow on Metal1 to Metal5, antenna
-repair, fill, GDS and views, the power grid fed at the chip's TopMetal2
-crossings, equivalence, crossings, gate-level simulation, DRC, LVS, IR drop,
-power, coverage (100% of lines, 99.7% of branches), mutants (86.7% and 70%),
-the four-state reset check and the idle-power target. Open: the slack miss
-above. The idle and full-load power come from the
-testbench's idle and workload runs on the final netlist, traced over each
-window and read by the timing tool with the typical corner's extracted
-parasitics. The sign-off's own power group reads 23.5 mW because it averages
-over the whole workload run, most of which is reset and setup, and the same
-method over that span gives 23.7 mW (record power-3).
-The Liberty models carry no timing derate, so at the chip their input
-constraints are optimistic by up to 0.22 ns at the slow corner and 0.09 ns
-at the fast corner (run views-1, in the integration notes).
+Closed: scan with eight chains, clock trees with the gating checks and the
+ECO kept off the clock nets, hold repair in both modes, routing with no
+overflow on Metal1 to Metal5, antennas, fill, GDS and views, the power grid
+fed at the chip's TopMetal2 crossings, equivalence, crossings, gate-level
+simulation, LVS, IR drop, power, coverage (100% of lines, 99.7% of
+branches), mutants (28 of 30 and 17 of 20 by the top-level bench alone),
+the four-state reset check and the idle-power target. Open: the two slews
+above, until the run of the fixed flow has been signed off, and the release
+bars. DRC was still running in signoff-6 when this was written.
+
+Density is left to the chip's fill: the block draws filler cells but no
+metal fill, because fill must be placed and checked over the whole chip,
+and the sign-off's DRC does not check density. The kit's TopMetal2 spacing
+rule TM2.bR does not apply to the block, because the block draws nothing on
+TopMetal2, which `make check-topmetal2` shows on the final GDS.
+
+The idle and full-load power come from the testbench's idle and workload
+runs on the final netlist, traced over each window and read by the timing
+tool with the typical corner's extracted parasitics. The sign-off's own
+power group reads less because it averages over the whole workload run,
+most of which is reset and setup (record power-3). The Liberty models carry
+no timing derate, so at the chip their input constraints are optimistic by
+up to 0.22 ns at the slow corner and 0.09 ns at the fast corner (run
+views-1, in the integration notes).
 
 Runs are recorded in [runs/runs.rst](runs/runs.rst).
 
