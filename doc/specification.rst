@@ -104,6 +104,12 @@ queue, walk table and compare-exchange modules apart (run synth-2). Those
 boundaries add cells again, so the figures are rounded and show where the
 excess lies rather than adding up to the unit counts.
 
+The three changes after release run 4 (see Floorplan) add cells where their
+function needs them, inside the frozen outline: the coincidence history of
+one entry per channel, the baseline reload and the configuration copies.
+Run signoff-6 synthesized that RTL to 73,388 logic cells and placed 93,929,
+within the sign-off's bound of 1.5 times the planned size.
+
 Time base and number formats
 ----------------------------
 

@@ -37,10 +37,15 @@ route-4.
 Results
 -------
 
-Every group but two passed: lock, rebuilt, design, size, structure, equiv,
+The verdict was ``SIGNOFF FAIL sinu_tsp (not signed off): 28 passed;
+failed: clocks, electrical``. Lock, rebuilt, design, size, structure, equiv,
 antenna, crossings, bench, grid, placement, parasitics, slack (42 of 42),
 corners, lvs, power, routing, exceptions, constrained, coverage, sdc, ir,
-macros, rtl and gatesim. The two failures:
+macros, rtl, gatesim, drc, mutants and goals passed. Its figures include a
+``clk`` skew of 0.612 ns (1.449 in signoff-5), a port skew of 0.356 ns
+(0.942), an insertion delay of 2.462 ns, 73,388 logic cells, 56.4%
+utilization, 24.36 mW in the power group and a static drop of 0.030%. The
+two failures:
 
 ::
 
