@@ -31,10 +31,10 @@ its baseline after a step of its DC level (design review row P7), every
 configuration setting reaches its logic through a copy held next to that
 logic (row P8), and the coincidence history holds one entry per channel,
 searched in both directions of time (row P6). The changes raise the
-logic cells from 64,620 to about 70,400 inside the frozen outline.
+logic cells from 64,620 to 73,388 inside the frozen outline (signoff-6).
 
 The design is not signed off yet. The last whole sign-off run, signoff-6 at
-commit 0eb0a26, passed every group but two: `electrical`, on 14 write-data
+commit 0eb0a26, passed 28 groups, DRC and LVS among them, and failed two: `electrical`, on 14 write-data
 pins of banks 1 and 3 at 0.877 ns against 0.595 ns, and `clocks`, on one
 register clock pin at 189 ps against 150 ps at the typical corner. Both lie
 in the channel between the two east banks, and both are fixed in the flow
@@ -69,7 +69,7 @@ simulation, LVS, IR drop, power, coverage (100% of lines, 99.7% of
 branches), mutants (28 of 30 and 17 of 20 by the top-level bench alone),
 the four-state reset check and the idle-power target. Open: the two slews
 above, until the run of the fixed flow has been signed off, and the release
-bars. DRC was still running in signoff-6 when this was written.
+bars. DRC passed in signoff-6 (density not checked).
 
 Density is left to the chip's fill: the block draws filler cells but no
 metal fill, because fill must be placed and checked over the whole chip,
