@@ -110,73 +110,82 @@ TopMetal2 strap itself belong to the chip's part of the drop. A chip grid
 with a larger pitch or another offset needs a new ``make power-sources``
 (``TOPMETAL2_PITCH``) and a new IR-drop run before the figure applies.
 
-The currents below were summed from the branch currents of the sign-off's
-static analysis in release run 4 (signoff-5), at the typical corner
-(1.2 V) with the power of its workload run (23.52 mW in all). Each rail
-carries 19.60 mA. The highest currents are on the feed points of the centre
-strap columns between x = 1,018 and 1,291 um, 1,325 to 1,475 um up, below the
-north pins, where the clock tree roots, the event-buffer logic and the
-coincidence unit lie.
+The currents below are summed at each feed point from the branch currents
+of the sign-off's static analysis in run signoff-6, at the typical corner
+(1.2 V) with the power of its workload run (24.36 mW in all), by
+``scripts/strap_currents.py build/signoff/sinu_tsp/ir``. The script also
+checks that the feed points of each rail add up to that power over the
+supply. Each rail carries 20.30 mA. The highest currents are on the feed
+points of the strap columns at x = 863.30 um (VDD) and 902.06 um (VSS),
+525 to 775 um up, at most 121 uA. The nine straps above 1,100 um, beside
+the SRAM banks, carry less than 0.8 mA each.
 
-.. table:: Current by TopMetal2 strap (signoff-5, typical corner)
+.. table:: Current by TopMetal2 strap (signoff-6, typical corner)
 
-   ====  ==========  ===========  =============  =================================
-   Net   Strap (y)   Feed points  Strap current  Largest feed point
-   ====  ==========  ===========  =============  =================================
-   VDD   25 um       31           1.34 mA        63 uA at x = 1,638.50 um
-   VDD   125 um      31           1.93 mA        87 uA at x = 553.22 um
-   VDD   225 um      31           1.59 mA        84 uA at x = 1,095.86 um
-   VDD   325 um      31           1.03 mA        47 uA at x = 1,638.50 um
-   VDD   425 um      31           1.55 mA        85 uA at x = 1,095.86 um
-   VDD   525 um      31           1.28 mA        68 uA at x = 1,793.54 um
-   VDD   625 um      31           1.00 mA        87 uA at x = 1,173.38 um
-   VDD   725 um      31           1.23 mA        131 uA at x = 1,173.38 um
-   VDD   825 um      31           1.30 mA        90 uA at x = 1,173.38 um
-   VDD   925 um      31           1.55 mA        89 uA at x = 1,173.38 um
-   VDD   1,025 um    31           1.67 mA        91 uA at x = 630.74 um
-   VDD   1,125 um    31           0.95 mA        70 uA at x = 1,018.34 um
-   VDD   1,225 um    31           0.61 mA        78 uA at x = 1,173.38 um
-   VDD   1,325 um    31           0.97 mA        180 uA at x = 1,173.38 um
-   VDD   1,425 um    31           1.38 mA        267 uA at x = 1,173.38 um
-   VDD   1,525 um    31           0.23 mA        44 uA at x = 1,095.86 um
-   VSS   75 um       31           2.18 mA        97 uA at x = 514.46 um
-   VSS   175 um      31           2.12 mA        94 uA at x = 1,134.62 um
-   VSS   275 um      31           1.04 mA        55 uA at x = 1,057.10 um
-   VSS   375 um      31           1.22 mA        58 uA at x = 1,212.14 um
-   VSS   475 um      31           1.62 mA        88 uA at x = 591.98 um
-   VSS   575 um      31           1.00 mA        62 uA at x = 1,212.14 um
-   VSS   675 um      31           1.14 mA        118 uA at x = 1,212.14 um
-   VSS   775 um      31           1.28 mA        113 uA at x = 1,212.14 um
-   VSS   875 um      31           1.36 mA        82 uA at x = 1,057.10 um
-   VSS   975 um      31           1.66 mA        90 uA at x = 669.50 um
-   VSS   1,075 um    31           1.39 mA        89 uA at x = 1,134.62 um
-   VSS   1,175 um    31           0.74 mA        73 uA at x = 1,134.62 um
-   VSS   1,275 um    31           0.55 mA        85 uA at x = 1,134.62 um
-   VSS   1,375 um    31           1.60 mA        311 uA at x = 1,134.62 um
-   VSS   1,475 um    31           0.70 mA        141 uA at x = 1,134.62 um
-   ====  ==========  ===========  =============  =================================
+   ===  =========  ===========  =============  ========================
+   Net  Strap (y)  Feed points  Strap current  Largest feed point
+   ===  =========  ===========  =============  ========================
+   VDD  25 um      31           1.36 mA        59 uA at x = 1,638.50 um
+   VDD  125 um     31           1.87 mA        86 uA at x = 1,638.50 um
+   VDD  225 um     31           2.09 mA        99 uA at x = 320.66 um
+   VDD  325 um     31           1.29 mA        70 uA at x = 1,638.50 um
+   VDD  425 um     31           1.48 mA        78 uA at x = 1,560.98 um
+   VDD  525 um     31           1.72 mA        114 uA at x = 863.30 um
+   VDD  625 um     31           1.68 mA        101 uA at x = 863.30 um
+   VDD  725 um     31           1.74 mA        101 uA at x = 863.30 um
+   VDD  825 um     31           1.71 mA        90 uA at x = 1,018.34 um
+   VDD  925 um     31           1.47 mA        88 uA at x = 1,638.50 um
+   VDD  1,025 um   31           1.40 mA        91 uA at x = 1,638.50 um
+   VDD  1,125 um   31           0.74 mA        70 uA at x = 1,173.38 um
+   VDD  1,225 um   31           0.53 mA        80 uA at x = 1,173.38 um
+   VDD  1,325 um   31           0.47 mA        61 uA at x = 1,018.34 um
+   VDD  1,425 um   31           0.48 mA        80 uA at x = 1,018.34 um
+   VDD  1,525 um   31           0.26 mA        43 uA at x = 1,018.34 um
+   VSS  75 um      31           2.19 mA        92 uA at x = 1,677.26 um
+   VSS  175 um     31           2.27 mA        97 uA at x = 1,987.34 um
+   VSS  275 um     31           1.48 mA        72 uA at x = 359.42 um
+   VSS  375 um     31           1.36 mA        75 uA at x = 1,677.26 um
+   VSS  475 um     31           1.62 mA        80 uA at x = 902.06 um
+   VSS  575 um     31           1.76 mA        121 uA at x = 902.06 um
+   VSS  675 um     31           1.62 mA        91 uA at x = 824.54 um
+   VSS  775 um     31           1.88 mA        110 uA at x = 902.06 um
+   VSS  875 um     31           1.49 mA        87 uA at x = 1,134.62 um
+   VSS  975 um     31           1.47 mA        95 uA at x = 1,677.26 um
+   VSS  1,075 um   31           1.09 mA        71 uA at x = 1,134.62 um
+   VSS  1,175 um   31           0.62 mA        78 uA at x = 1,134.62 um
+   VSS  1,275 um   31           0.48 mA        62 uA at x = 1,212.14 um
+   VSS  1,375 um   31           0.48 mA        70 uA at x = 979.58 um
+   VSS  1,475 um   31           0.50 mA        78 uA at x = 979.58 um
+   ===  =========  ===========  =============  ========================
 
-The mean feed point carries 39.5 uA on VDD and 42.1 uA on VSS. Some points
+The mean feed point carries 40.9 uA on VDD and 43.7 uA on VSS. Some points
 on the ring carry next to nothing, since the straps beside them supply the
 cells nearby.
 
-.. table:: Static IR drop inside the block (signoff-5)
+.. table:: Static IR drop inside the block (signoff-6, typical corner)
 
-   ====  ==================  ============================================
-   Net   Worst drop          Where
-   ====  ==================  ============================================
-   VDD   0.528 mV, 0.044%    ``delaybuf_6_clk`` at (1,201.40, 1,383.03)
-   VSS   0.435 mV, 0.036%    ``ANTENNA_63`` at (1,242.96, 1,394.82)
-   ====  ==================  ============================================
+   ===  ================  ===========================================
+   Net  Worst drop        Where
+   ===  ================  ===========================================
+   VDD  0.356 mV, 0.030%  ``clkbuf_0_clk`` at (1,153.40, 771.57)
+   VSS  0.356 mV, 0.030%  ``clkbuf_leaf_2_clk`` at (686.84, 1,039.20)
+   ===  ================  ===========================================
+
+The worst VDD drop lies at the root buffer of the ``clk`` tree. Several
+terminals around each worst point read the same voltage. The script then
+names a cell that draws current rather than a filler cell, which here gives
+the cells that the sign-off's own IR group names.
 
 The block's drop adds to the chip's own drop from its supply down to the
 feed points, and the sum must stay within 3% of the supply on each rail. A
-static drop scales with the current. The project's own power script gave
-74.65 mW of standard-cell power at full load in signoff-5, 3.2 times the
-sign-off's workload figure, which would raise the block's drop to about 0.14%
-(an estimate). The block's share is therefore set at 0.2% (2.4 mV at 1.2 V),
-which leaves 2.8% (33.6 mV) for the chip's grid, TopMetal2 straps and
-TopVia2 arrays down to the feed points.
+static drop scales with the current. The power check (``make power``) gave
+68.141 mW of standard-cell power at full load in signoff-6 (68.407 mW with
+the macros), 2.8 times the sign-off's workload figure, which averages over
+the whole workload run, most of which is reset and setup. At full load the
+block's drop would then be about 0.083% (1.0 mV, an estimate). The block's
+share is therefore set at 0.2% (2.4 mV at 1.2 V), which leaves 2.8%
+(33.6 mV) for the chip's grid, TopMetal2 straps and TopVia2 arrays down to
+the feed points.
 
 Clocks
 ------
