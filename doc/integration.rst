@@ -211,10 +211,10 @@ pins.
    ======  =====  ============  ==========  =========  =========
    Corner  Clock  Mean arrival  Ideal edge  Model min  Model max
    ======  =====  ============  ==========  =========  =========
-   slow    clk    2.683         2.582       1.640      3.090
-   slow    pclk   1.153         1.000       0.840      1.046
-   fast    clk    1.054         1.021       0.718      1.270
-   fast    pclk   0.457         0.409       0.364      0.424
+   slow    clk    2.462         2.220       1.865      2.465
+   slow    pclk   0.937         0.813       0.734      0.843
+   fast    clk    0.987         0.915       0.776      1.025
+   fast    pclk   0.386         0.347       0.320      0.358
    ======  =====  ============  ==========  =========  =========
 
 The mean arrival is taken with the SDC's sg13g2_buf_4 driving the clock
@@ -222,10 +222,13 @@ pin, and the ideal edge column without it. The model's minimum and maximum
 are its ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, which are
 written at an ideal edge, as the whole model is. The block's insertion
 delay therefore grows with the edge that the chip's tree delivers, by up to
-0.15 ns on ``pclk`` at the slow corner between an ideal edge and the SDC's
-driver. The chip should balance the mean arrival at its own edge rate. The figures
-are from run views-1 (``make compare-views`` on the final database of
-signoff-5).
+0.24 ns on ``clk`` at the slow corner between an ideal edge and the SDC's
+driver. The ``clk`` port net, from the pin to its two root buffers,
+carries 0.106 pF in the slow SPEF against 0.023 pF in signoff-5, and the
+difference on ``clk`` was 0.10 ns in views-1. The chip should balance the
+mean arrival at its own edge rate. The figures are from run views-2
+(``make compare-views`` and ``scripts/compare_views.py --ideal-edges`` on
+the final database of signoff-6).
 
 Resets
 ------
@@ -330,29 +333,30 @@ wrapper's clock port by that register's early or late arrival, so the
 wrapper's clock pin stands exactly where the chip's tree must put it. Both
 sides are also timed without derates, and the check fails where a group's
 slacks then differ by more than 60 ps. With the fast model in place of the
-slow one, run views-1 failed on 13 of 14 slacks at the slow corner.
+slow one, run views-2 failed on 12 of 14 slacks at the slow corner. The
+figures below are from run views-2 on the final database of signoff-6.
 
 .. table:: Model figures in ns, worst over each group, clock-to-output at the SDC's load
 
    ======  =========  ======  =====  ============
    Corner  Ports      Setup   Hold   Clock to out
    ======  =========  ======  =====  ============
-   slow    ADC in     -1.343  1.688
-   slow    link in    -0.188  1.773
-   slow    link out                  3.868
-   slow    APB in     0.938   0.719
-   slow    APB out                   1.970
-   slow    scan in    0.276   1.798
-   slow    scan out                  4.127
-   slow    resets in  -0.526
-   fast    ADC in     -0.570  0.689
-   fast    link in    -0.194  0.773
-   fast    link out                  1.555
-   fast    APB in     0.297   0.286
-   fast    APB out                   0.773
-   fast    scan in    0.068   0.690
-   fast    scan out                  1.520
-   fast    resets in  -0.237
+   slow    ADC in     -1.161  1.489
+   slow    link in    0.147   1.498
+   slow    link out                  2.825
+   slow    APB in     0.766   0.519
+   slow    APB out                   1.741
+   slow    scan in    0.405   1.360
+   slow    scan out                  3.462
+   slow    resets in  -0.410
+   fast    ADC in     -0.496  0.611
+   fast    link in    -0.001  0.621
+   fast    link out                  1.153
+   fast    APB in     0.272   0.222
+   fast    APB out                   0.695
+   fast    scan in    0.101   0.604
+   fast    scan out                  1.350
+   fast    resets in  -0.189
    ======  =========  ======  =====  ============
 
 .. table:: Worst slack in ns of the block and of its model, and the model's gap
@@ -360,33 +364,33 @@ slow one, run views-1 failed on 13 of 14 slacks at the slow corner.
    ======  =========  ======  ======  ======  =====  =====  ======  ===================
    Corner  Ports      Setup   Model   Gap     Hold   Model  Gap     Gap without derates
    ======  =========  ======  ======  ======  =====  =====  ======  ===================
-   slow    ADC in     3.104   3.221   0.117   0.593  0.787  0.195   -0.037
-   slow    link in    0.670   0.889   0.219   0.509  0.729  0.220   -0.040
-   slow    link out   2.223   2.217   -0.006  0.703  0.699  -0.004  -0.006
-   slow    APB in     9.555   9.623   0.068   0.193  0.308  0.115   0.054
-   slow    APB out    10.810  10.820  0.010   0.423  0.404  -0.020  -0.021
-   slow    scan in    3.736   3.867   0.131   0.488  0.651  0.163   0.032
-   slow    scan out   3.707   3.694   -0.013  0.380  0.378  -0.003  -0.013
-   slow    resets in  7.107   8.018   0.911                         0.903
-   fast    ADC in     4.092   4.146   0.054   0.173  0.252  0.079   -0.010
-   fast    link in    2.521   2.610   0.089   0.094  0.180  0.086   -0.012
-   fast    link out   2.985   2.974   -0.011  0.300  0.306  0.007   -0.011
-   fast    APB in     10.970  11.000  0.030   0.051  0.090  0.039   -0.020
-   fast    APB out    11.410  11.410  0.000   0.146  0.150  0.004   -0.010
-   fast    scan in    4.640   4.698   0.058   0.185  0.241  0.057   0.007
-   fast    scan out   4.774   4.761   -0.013  0.192  0.199  0.007   -0.013
-   fast    resets in  7.348   7.734   0.386                         0.384
+   slow    ADC in     3.304   3.377   0.073   0.430  0.657  0.227   -0.077
+   slow    link in    0.764   0.892   0.128   0.434  0.676  0.243   0.078
+   slow    link out   2.935   2.963   0.028   0.265  0.234  -0.031  -0.033
+   slow    APB in     9.964   10.020  0.056   0.209  0.305  0.096   -0.050
+   slow    APB out    10.850  10.850  0.000   0.462  0.451  -0.011  -0.011
+   slow    scan in    3.761   3.844   0.083   0.571  0.763  0.192   -0.060
+   slow    scan out   4.025   4.043   0.018   0.276  0.245  -0.031  -0.033
+   slow    resets in  7.112   7.903   0.791                         0.784
+   fast    ADC in     4.129   4.178   0.049   0.151  0.227  0.077   0.012
+   fast    link in    2.458   2.522   0.064   0.144  0.226  0.082   0.015
+   fast    link out   3.295   3.287   -0.008  0.087  0.092  0.005   -0.008
+   fast    APB in     11.070  11.090  0.020   0.056  0.090  0.034   0.013
+   fast    APB out    11.430  11.420  -0.010  0.158  0.163  0.006   -0.010
+   fast    scan in    4.689   4.741   0.052   0.164  0.225  0.061   0.008
+   fast    scan out   4.840   4.829   -0.011  0.106  0.111  0.005   -0.011
+   fast    resets in  7.349   7.686   0.337                         0.335
    ======  =========  ======  ======  ======  =====  =====  ======  ===================
 
 A positive gap means that the model is optimistic. OpenSTA writes the
 models without the timing derates, and the chip's own derates reach only
 the clock-to-output arcs, which are delays. The output groups therefore
-agree within 20 ps. The setup and hold constraints of the inputs are checks,
+agree within 31 ps. The setup and hold constraints of the inputs are checks,
 which no derate reaches, so the models are optimistic there by up to
-0.22 ns at the slow corner and 0.09 ns at the fast corner. The chip must
+0.24 ns at the slow corner and 0.08 ns at the fast corner. The chip must
 keep that margin on every path into the block's inputs, or time those
 paths flat with the netlist and SPEF. Note that the block's hold slack at
-the fast corner is 0.094 ns on ``link_ready`` and 0.051 ns on the APB
+the fast corner is 0.144 ns on ``link_ready`` and 0.056 ns on the APB
 inputs, so a chip path that meets hold against the model by less than the
 gap misses it in the block.
 
@@ -394,14 +398,32 @@ Without derates the gaps are the models' own error. The inputs differ
 because the models' constraints are scalars written at ideal input edges,
 while the block is timed with the SDC's driving cells. With both sides
 timed at ideal edges (``scripts/compare_views.py --ideal-edges``) the input
-groups agree exactly, and the outputs of the slow model are then 50 to 61 ps
+groups agree exactly, and the outputs of the slow model are then 50 to 58 ps
 pessimistic and those of the fast model 20 to 24 ps, which was not traced
 further.
+
+On signoff-6 the comparison fails at the slow corner on the ADC and link
+inputs, where the model is pessimistic for setup and optimistic for hold by
+69 to 78 ps without derates:
+
+::
+
+    FAIL: 4 slacks differ by more than 60 ps
+      slow ADC in max: block 3.587 ns, model 3.510 ns, both without derates
+      slow ADC in min: block 0.718 ns, model 0.790 ns, both without derates
+      slow link in max: block 1.095 ns, model 1.026 ns, both without derates
+      slow link in min: block 0.733 ns, model 0.811 ns, both without derates
+
+In views-1 the same groups differed by at most 40 ps. Since the inputs agree
+exactly at ideal edges, the difference comes from the driving cells, most
+likely from the slower edge at the ``clk`` pin of the larger port net (see
+Clocks). It was not traced further, and the check stays failed until it is.
+The derated gaps in the table include it.
 
 The reset rows are not compared. The block bounds ``rst_n`` and ``presetn``
 with ``set_max_delay 7.5 -ignore_clock_latency``, while the model turns the
 bound into a setup arc against the clock pin that takes the insertion delay
-as credit, so it allows 0.9 ns more at the slow corner. The block's own
+as credit, so it allows 0.8 ns more at the slow corner. The block's own
 part of the bound is 0.39 ns at the slow corner, and the chip must hold the
 path from its reset source to the block pin to 7.1 ns.
 

@@ -237,3 +237,12 @@ streamed or signed off, so its figures are the flow's own extraction.
      - 0
      - 0 (router)
      - 1,914,588
+   * - views-2
+     - d5daa41, database and views of signoff-6
+     - the models against the block's timing: FAIL on the slow ADC and link inputs (78 ps without derates, limit 60)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
