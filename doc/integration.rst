@@ -36,8 +36,10 @@ The LEF and both models are also committed in ``views/``, each opening with
 a comment line that names ``make views``. A release run writes them again
 and the sign-off checks that the committed copies equal the new ones, so
 the committed views are shown to come from that run's layout. They carry no
-date, and two writes from one database give identical files. The copies now committed were written
-from the final database of release run 4 (signoff-5).
+date, and two writes from one database give identical files. The copies now
+committed were written from the final database of run signoff-6, which
+failed sign-off on two slews in the bank channel, so the next run writes
+them again.
 
 The models are written without the SDC's driving cells, which the chip top
 supplies, and would otherwise be counted into every arc from a port. They
@@ -45,8 +47,8 @@ list VDD and VSS as inputs without arcs, and the netlist has no supply
 ports. The written SDCs fix the reference pins of the port budgets as
 chosen at the slow corner. The sign-off picks them again at each corner, so
 a flat analysis at the fast corner should source ``constraints/func.sdc``
-instead. The measured idle and full-load power come with the views (see the
-README for the run that measured them).
+instead. The measured idle and full-load power come with the views (see
+Power figures below).
 
 Outline and pins
 ----------------
@@ -295,8 +297,7 @@ Scan
 
 Scan is full, with every flop in one of eight chains. Chain i runs from
 ``scan_in[i]`` to ``scan_out[i]``. Shift runs at 25 MHz (40 ns) on both
-clocks, and the lengths below are from the chain report of release run 4
-(signoff-5).
+clocks, and the lengths below are from the chain report of run signoff-6.
 
 .. table:: Scan chains
 
@@ -454,7 +455,7 @@ Left to the chip
    fill                 sign-off's DRC did not check density.                 kit's density rules, Metal1 to TopMetal2, on
                                                                               the whole chip.
    TopMetal2            Draws no shape on it (``make check-topmetal2`` on     Power straps and routes over the block, keeping
-                        the signoff-5 GDS).                                   5 um between lines where one is over 5 um wide
+                        the signoff-6 GDS).                                   5 um between lines where one is over 5 um wide
                                                                               and they run side by side for over 50 um (the
                                                                               kit's TM2.bR), in straps and rings too.
    Keep-out             The LEF blocks Metal1 to TopMetal1 over the whole     No cell inside the outline and no route over it
@@ -472,22 +473,28 @@ Left to the chip
 Power figures
 -------------
 
-The idle and full-load power are measured with the project's own power
-script on the final netlist with extracted parasitics. It annotates the
-registers and clock gates with the activity of the RTL benches, the idle run
-(baseline noise on every channel, no crossing) and the sustained full-load
-workload, and propagates the rest. Standard cells and SRAM macros are given
-apart, because the idle target of the specification counts the standard
-cells alone.
+The idle and full-load power are measured by ``make power`` on the final
+netlist. The power check builds a gate-level simulation of ``10_final.v`` in
+Verilator, runs the idle test (baseline noise on every channel, no crossing)
+and the sustained full-load workload on it, and dumps a VCD of each
+measurement window. OpenROAD reads each VCD with ``9_eco.typical.spef`` at
+the typical corner (1.2 V, 25 C), and every pin takes its activity from the
+trace (297,443 of 297,443 pins in both windows). The simulation has no cell
+delays, so glitch power is left out. Standard cells and SRAM macros are
+given apart, because the idle target of the specification counts the
+standard cells alone.
 
-.. table:: Idle and full-load power (pending: figures, corner and run not yet entered)
+.. table:: Idle and full-load power, typical corner (run signoff-6)
 
-   ==========  ===============  ===========  ===========  ===========
-   Workload    Standard cells   Macros       Corner       Run
-   ==========  ===============  ===========  ===========  ===========
-   idle        pending          pending      pending      pending
-   full load   pending          pending      pending      pending
-   ==========  ===============  ===========  ===========  ===========
+   ==========  ==============  =========  ==========================
+   Workload    Standard cells  Macros     Measurement window (ns)
+   ==========  ==============  =========  ==========================
+   idle        10.237 mW       0.001 mW   215,283.8 to 297,963.8
+   full load   68.141 mW       0.266 mW   215,283.8 to 292,083.8
+   ==========  ==============  =========  ==========================
+
+Idle power is 15.02% of full load for the standard cells and 14.97% with the
+macros, against the specification's limit of 18%.
 
 Make targets
 ------------
