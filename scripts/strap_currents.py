@@ -96,13 +96,13 @@ def feed_currents(points, nodes, net):
     for layer, x, y in points:
         if layer != SUPPLY_LAYER:
             fail(f"{net} feed point at ({x}, {y}) is on {layer}, not {SUPPLY_LAYER}")
-        strap = [(abs(node_y - y), node_y) for node_x, node_y in nodes if abs(node_x - x) < 0.01]
+        strap = [(abs(node[1] - y), node) for node in nodes if abs(node[0] - x) < 0.01]
         if not strap:
             fail(f"{net}: no {SUPPLY_LAYER} node of the analysis at x = {x}")
-        distance, node_y = min(strap)
+        distance, node = min(strap)
         if distance > NODE_RANGE_UM:
             fail(f"{net}: nearest {SUPPLY_LAYER} node to ({x}, {y}) is {distance:.2f} um away")
-        by_strap[y].append((nodes[(round(x, 4), node_y)], x))
+        by_strap[y].append((nodes[node], x))
     return by_strap
 
 

@@ -70,3 +70,12 @@ def test_unbalanced_feed_fails(tmp_path):
     result = run(folder)
     assert result.returncode != 0
     assert "VDD: feed points carry 9.000 mA, the analysis 10.000 mA" in result.stderr
+
+
+def test_feed_point_away_from_the_grid_fails(tmp_path):
+    folder = copy_case(tmp_path)
+    path = folder / "sources.toml"
+    path.write_text(path.read_text().replace('["TopMetal1", 15.000, 75.000]', '["TopMetal1", 15.000, 40.000]'))
+    result = run(folder)
+    assert result.returncode != 0
+    assert "nearest TopMetal1 node to (15.0, 40.0) is 35.00 um away" in result.stderr
