@@ -182,8 +182,9 @@ The block's drop adds to the chip's own drop from its supply down to the
 feed points, and the sum must stay within 3% of the supply on each rail. A
 static drop scales with the current. The power check (``make power``) gave
 68.141 mW of standard-cell power at full load in signoff-6 (68.407 mW with
-the macros), 2.8 times the sign-off's workload figure, which averages over
-the whole workload run, most of which is reset and setup. At full load the
+the macros), 2.8 times the 24.36 mW of the sign-off's own power group,
+which averages over the whole workload run, most of which is reset and
+setup. At full load the
 block's drop would then be about 0.083% (1.0 mV, an estimate). The block's
 share is therefore set at 0.2% (2.4 mV at 1.2 V), which leaves 2.8%
 (33.6 mV) for the chip's grid, TopMetal2 straps and TopVia2 arrays down to
