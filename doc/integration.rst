@@ -36,8 +36,10 @@ The LEF and both models are also committed in ``views/``, each opening with
 a comment line that names ``make views``. A release run writes them again
 and the sign-off checks that the committed copies equal the new ones, so
 the committed views are shown to come from that run's layout. They carry no
-date, and two writes from one database give identical files. The copies now committed were written
-from the final database of release run 4 (signoff-5).
+date, and two writes from one database give identical files. The copies now
+committed were written from the final database of run signoff-6, which
+failed sign-off on two slews in the bank channel, so the next run writes
+them again.
 
 The models are written without the SDC's driving cells, which the chip top
 supplies, and would otherwise be counted into every arc from a port. They
@@ -45,8 +47,8 @@ list VDD and VSS as inputs without arcs, and the netlist has no supply
 ports. The written SDCs fix the reference pins of the port budgets as
 chosen at the slow corner. The sign-off picks them again at each corner, so
 a flat analysis at the fast corner should source ``constraints/func.sdc``
-instead. The measured idle and full-load power come with the views (see the
-README for the run that measured them).
+instead. The measured idle and full-load power come with the views (see
+Power figures below).
 
 Outline and pins
 ----------------
@@ -110,73 +112,83 @@ TopMetal2 strap itself belong to the chip's part of the drop. A chip grid
 with a larger pitch or another offset needs a new ``make power-sources``
 (``TOPMETAL2_PITCH``) and a new IR-drop run before the figure applies.
 
-The currents below were summed from the branch currents of the sign-off's
-static analysis in release run 4 (signoff-5), at the typical corner
-(1.2 V) with the power of its workload run (23.52 mW in all). Each rail
-carries 19.60 mA. The highest currents are on the feed points of the centre
-strap columns between x = 1,018 and 1,291 um, 1,325 to 1,475 um up, below the
-north pins, where the clock tree roots, the event-buffer logic and the
-coincidence unit lie.
+The currents below are summed at each feed point from the branch currents
+of the sign-off's static analysis in run signoff-6, at the typical corner
+(1.2 V) with the power of its workload run (24.36 mW in all), by
+``scripts/strap_currents.py build/signoff/sinu_tsp/ir``. The script also
+checks that the feed points of each rail add up to that power over the
+supply. Each rail carries 20.30 mA. The highest currents are on the feed
+points of the strap columns at x = 863.30 um (VDD) and 902.06 um (VSS),
+525 to 775 um up, at most 121 uA. The nine straps above 1,100 um, beside
+the SRAM banks, carry less than 0.8 mA each.
 
-.. table:: Current by TopMetal2 strap (signoff-5, typical corner)
+.. table:: Current by TopMetal2 strap (signoff-6, typical corner)
 
-   ====  ==========  ===========  =============  =================================
-   Net   Strap (y)   Feed points  Strap current  Largest feed point
-   ====  ==========  ===========  =============  =================================
-   VDD   25 um       31           1.34 mA        63 uA at x = 1,638.50 um
-   VDD   125 um      31           1.93 mA        87 uA at x = 553.22 um
-   VDD   225 um      31           1.59 mA        84 uA at x = 1,095.86 um
-   VDD   325 um      31           1.03 mA        47 uA at x = 1,638.50 um
-   VDD   425 um      31           1.55 mA        85 uA at x = 1,095.86 um
-   VDD   525 um      31           1.28 mA        68 uA at x = 1,793.54 um
-   VDD   625 um      31           1.00 mA        87 uA at x = 1,173.38 um
-   VDD   725 um      31           1.23 mA        131 uA at x = 1,173.38 um
-   VDD   825 um      31           1.30 mA        90 uA at x = 1,173.38 um
-   VDD   925 um      31           1.55 mA        89 uA at x = 1,173.38 um
-   VDD   1,025 um    31           1.67 mA        91 uA at x = 630.74 um
-   VDD   1,125 um    31           0.95 mA        70 uA at x = 1,018.34 um
-   VDD   1,225 um    31           0.61 mA        78 uA at x = 1,173.38 um
-   VDD   1,325 um    31           0.97 mA        180 uA at x = 1,173.38 um
-   VDD   1,425 um    31           1.38 mA        267 uA at x = 1,173.38 um
-   VDD   1,525 um    31           0.23 mA        44 uA at x = 1,095.86 um
-   VSS   75 um       31           2.18 mA        97 uA at x = 514.46 um
-   VSS   175 um      31           2.12 mA        94 uA at x = 1,134.62 um
-   VSS   275 um      31           1.04 mA        55 uA at x = 1,057.10 um
-   VSS   375 um      31           1.22 mA        58 uA at x = 1,212.14 um
-   VSS   475 um      31           1.62 mA        88 uA at x = 591.98 um
-   VSS   575 um      31           1.00 mA        62 uA at x = 1,212.14 um
-   VSS   675 um      31           1.14 mA        118 uA at x = 1,212.14 um
-   VSS   775 um      31           1.28 mA        113 uA at x = 1,212.14 um
-   VSS   875 um      31           1.36 mA        82 uA at x = 1,057.10 um
-   VSS   975 um      31           1.66 mA        90 uA at x = 669.50 um
-   VSS   1,075 um    31           1.39 mA        89 uA at x = 1,134.62 um
-   VSS   1,175 um    31           0.74 mA        73 uA at x = 1,134.62 um
-   VSS   1,275 um    31           0.55 mA        85 uA at x = 1,134.62 um
-   VSS   1,375 um    31           1.60 mA        311 uA at x = 1,134.62 um
-   VSS   1,475 um    31           0.70 mA        141 uA at x = 1,134.62 um
-   ====  ==========  ===========  =============  =================================
+   ===  =========  ===========  =============  ========================
+   Net  Strap (y)  Feed points  Strap current  Largest feed point
+   ===  =========  ===========  =============  ========================
+   VDD  25 um      31           1.36 mA        59 uA at x = 1,638.50 um
+   VDD  125 um     31           1.87 mA        86 uA at x = 1,638.50 um
+   VDD  225 um     31           2.09 mA        99 uA at x = 320.66 um
+   VDD  325 um     31           1.29 mA        70 uA at x = 1,638.50 um
+   VDD  425 um     31           1.48 mA        78 uA at x = 1,560.98 um
+   VDD  525 um     31           1.72 mA        114 uA at x = 863.30 um
+   VDD  625 um     31           1.68 mA        101 uA at x = 863.30 um
+   VDD  725 um     31           1.74 mA        101 uA at x = 863.30 um
+   VDD  825 um     31           1.71 mA        90 uA at x = 1,018.34 um
+   VDD  925 um     31           1.47 mA        88 uA at x = 1,638.50 um
+   VDD  1,025 um   31           1.40 mA        91 uA at x = 1,638.50 um
+   VDD  1,125 um   31           0.74 mA        70 uA at x = 1,173.38 um
+   VDD  1,225 um   31           0.53 mA        80 uA at x = 1,173.38 um
+   VDD  1,325 um   31           0.47 mA        61 uA at x = 1,018.34 um
+   VDD  1,425 um   31           0.48 mA        80 uA at x = 1,018.34 um
+   VDD  1,525 um   31           0.26 mA        43 uA at x = 1,018.34 um
+   VSS  75 um      31           2.19 mA        92 uA at x = 1,677.26 um
+   VSS  175 um     31           2.27 mA        97 uA at x = 1,987.34 um
+   VSS  275 um     31           1.48 mA        72 uA at x = 359.42 um
+   VSS  375 um     31           1.36 mA        75 uA at x = 1,677.26 um
+   VSS  475 um     31           1.62 mA        80 uA at x = 902.06 um
+   VSS  575 um     31           1.76 mA        121 uA at x = 902.06 um
+   VSS  675 um     31           1.62 mA        91 uA at x = 824.54 um
+   VSS  775 um     31           1.88 mA        110 uA at x = 902.06 um
+   VSS  875 um     31           1.49 mA        87 uA at x = 1,134.62 um
+   VSS  975 um     31           1.47 mA        95 uA at x = 1,677.26 um
+   VSS  1,075 um   31           1.09 mA        71 uA at x = 1,134.62 um
+   VSS  1,175 um   31           0.62 mA        78 uA at x = 1,134.62 um
+   VSS  1,275 um   31           0.48 mA        62 uA at x = 1,212.14 um
+   VSS  1,375 um   31           0.48 mA        70 uA at x = 979.58 um
+   VSS  1,475 um   31           0.50 mA        78 uA at x = 979.58 um
+   ===  =========  ===========  =============  ========================
 
-The mean feed point carries 39.5 uA on VDD and 42.1 uA on VSS. Some points
+The mean feed point carries 40.9 uA on VDD and 43.7 uA on VSS. Some points
 on the ring carry next to nothing, since the straps beside them supply the
 cells nearby.
 
-.. table:: Static IR drop inside the block (signoff-5)
+.. table:: Static IR drop inside the block (signoff-6, typical corner)
 
-   ====  ==================  ============================================
-   Net   Worst drop          Where
-   ====  ==================  ============================================
-   VDD   0.528 mV, 0.044%    ``delaybuf_6_clk`` at (1,201.40, 1,383.03)
-   VSS   0.435 mV, 0.036%    ``ANTENNA_63`` at (1,242.96, 1,394.82)
-   ====  ==================  ============================================
+   ===  ================  ===========================================
+   Net  Worst drop        Where
+   ===  ================  ===========================================
+   VDD  0.356 mV, 0.030%  ``clkbuf_0_clk`` at (1,153.40, 771.57)
+   VSS  0.356 mV, 0.030%  ``clkbuf_leaf_2_clk`` at (686.84, 1,039.20)
+   ===  ================  ===========================================
+
+The worst VDD drop lies at the root buffer of the ``clk`` tree. Several
+terminals around each worst point read the same voltage. The script then
+names a cell that draws current rather than a filler cell, which here gives
+the cells that the sign-off's own IR group names.
 
 The block's drop adds to the chip's own drop from its supply down to the
 feed points, and the sum must stay within 3% of the supply on each rail. A
-static drop scales with the current. The project's own power script gave
-74.65 mW of standard-cell power at full load in signoff-5, 3.2 times the
-sign-off's workload figure, which would raise the block's drop to about 0.14%
-(an estimate). The block's share is therefore set at 0.2% (2.4 mV at 1.2 V),
-which leaves 2.8% (33.6 mV) for the chip's grid, TopMetal2 straps and
-TopVia2 arrays down to the feed points.
+static drop scales with the current. The power check (``make power``) gave
+68.141 mW of standard-cell power at full load in signoff-6 (68.407 mW with
+the macros), 2.8 times the 24.36 mW of the sign-off's own power group,
+which averages over the whole workload run, most of which is reset and
+setup. At full load the
+block's drop would then be about 0.083% (1.0 mV, an estimate). The block's
+share is therefore set at 0.2% (2.4 mV at 1.2 V), which leaves 2.8%
+(33.6 mV) for the chip's grid, TopMetal2 straps and TopVia2 arrays down to
+the feed points.
 
 Clocks
 ------
@@ -202,10 +214,10 @@ pins.
    ======  =====  ============  ==========  =========  =========
    Corner  Clock  Mean arrival  Ideal edge  Model min  Model max
    ======  =====  ============  ==========  =========  =========
-   slow    clk    2.683         2.582       1.640      3.090
-   slow    pclk   1.153         1.000       0.840      1.046
-   fast    clk    1.054         1.021       0.718      1.270
-   fast    pclk   0.457         0.409       0.364      0.424
+   slow    clk    2.462         2.220       1.865      2.465
+   slow    pclk   0.937         0.813       0.734      0.843
+   fast    clk    0.987         0.915       0.776      1.025
+   fast    pclk   0.386         0.347       0.320      0.358
    ======  =====  ============  ==========  =========  =========
 
 The mean arrival is taken with the SDC's sg13g2_buf_4 driving the clock
@@ -213,10 +225,13 @@ pin, and the ideal edge column without it. The model's minimum and maximum
 are its ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, which are
 written at an ideal edge, as the whole model is. The block's insertion
 delay therefore grows with the edge that the chip's tree delivers, by up to
-0.15 ns on ``pclk`` at the slow corner between an ideal edge and the SDC's
-driver. The chip should balance the mean arrival at its own edge rate. The figures
-are from run views-1 (``make compare-views`` on the final database of
-signoff-5).
+0.24 ns on ``clk`` at the slow corner between an ideal edge and the SDC's
+driver. The ``clk`` port net, from the pin to its two root buffers,
+carries 0.106 pF in the slow SPEF against 0.023 pF in signoff-5, and the
+difference on ``clk`` was 0.10 ns in views-1. The chip should balance the
+mean arrival at its own edge rate. The figures are from run views-2
+(``make compare-views`` and ``scripts/compare_views.py --ideal-edges`` on
+the final database of signoff-6).
 
 Resets
 ------
@@ -283,8 +298,7 @@ Scan
 
 Scan is full, with every flop in one of eight chains. Chain i runs from
 ``scan_in[i]`` to ``scan_out[i]``. Shift runs at 25 MHz (40 ns) on both
-clocks, and the lengths below are from the chain report of release run 4
-(signoff-5).
+clocks, and the lengths below are from the chain report of run signoff-6.
 
 .. table:: Scan chains
 
@@ -321,29 +335,30 @@ wrapper's clock port by that register's early or late arrival, so the
 wrapper's clock pin stands exactly where the chip's tree must put it. Both
 sides are also timed without derates, and the check fails where a group's
 slacks then differ by more than 60 ps. With the fast model in place of the
-slow one, run views-1 failed on 13 of 14 slacks at the slow corner.
+slow one, run views-2 failed on 12 of 14 slacks at the slow corner. The
+figures below are from run views-2 on the final database of signoff-6.
 
 .. table:: Model figures in ns, worst over each group, clock-to-output at the SDC's load
 
    ======  =========  ======  =====  ============
    Corner  Ports      Setup   Hold   Clock to out
    ======  =========  ======  =====  ============
-   slow    ADC in     -1.343  1.688
-   slow    link in    -0.188  1.773
-   slow    link out                  3.868
-   slow    APB in     0.938   0.719
-   slow    APB out                   1.970
-   slow    scan in    0.276   1.798
-   slow    scan out                  4.127
-   slow    resets in  -0.526
-   fast    ADC in     -0.570  0.689
-   fast    link in    -0.194  0.773
-   fast    link out                  1.555
-   fast    APB in     0.297   0.286
-   fast    APB out                   0.773
-   fast    scan in    0.068   0.690
-   fast    scan out                  1.520
-   fast    resets in  -0.237
+   slow    ADC in     -1.161  1.489
+   slow    link in    0.147   1.498
+   slow    link out                  2.825
+   slow    APB in     0.766   0.519
+   slow    APB out                   1.741
+   slow    scan in    0.405   1.360
+   slow    scan out                  3.462
+   slow    resets in  -0.410
+   fast    ADC in     -0.496  0.611
+   fast    link in    -0.001  0.621
+   fast    link out                  1.153
+   fast    APB in     0.272   0.222
+   fast    APB out                   0.695
+   fast    scan in    0.101   0.604
+   fast    scan out                  1.350
+   fast    resets in  -0.189
    ======  =========  ======  =====  ============
 
 .. table:: Worst slack in ns of the block and of its model, and the model's gap
@@ -351,33 +366,33 @@ slow one, run views-1 failed on 13 of 14 slacks at the slow corner.
    ======  =========  ======  ======  ======  =====  =====  ======  ===================
    Corner  Ports      Setup   Model   Gap     Hold   Model  Gap     Gap without derates
    ======  =========  ======  ======  ======  =====  =====  ======  ===================
-   slow    ADC in     3.104   3.221   0.117   0.593  0.787  0.195   -0.037
-   slow    link in    0.670   0.889   0.219   0.509  0.729  0.220   -0.040
-   slow    link out   2.223   2.217   -0.006  0.703  0.699  -0.004  -0.006
-   slow    APB in     9.555   9.623   0.068   0.193  0.308  0.115   0.054
-   slow    APB out    10.810  10.820  0.010   0.423  0.404  -0.020  -0.021
-   slow    scan in    3.736   3.867   0.131   0.488  0.651  0.163   0.032
-   slow    scan out   3.707   3.694   -0.013  0.380  0.378  -0.003  -0.013
-   slow    resets in  7.107   8.018   0.911                         0.903
-   fast    ADC in     4.092   4.146   0.054   0.173  0.252  0.079   -0.010
-   fast    link in    2.521   2.610   0.089   0.094  0.180  0.086   -0.012
-   fast    link out   2.985   2.974   -0.011  0.300  0.306  0.007   -0.011
-   fast    APB in     10.970  11.000  0.030   0.051  0.090  0.039   -0.020
-   fast    APB out    11.410  11.410  0.000   0.146  0.150  0.004   -0.010
-   fast    scan in    4.640   4.698   0.058   0.185  0.241  0.057   0.007
-   fast    scan out   4.774   4.761   -0.013  0.192  0.199  0.007   -0.013
-   fast    resets in  7.348   7.734   0.386                         0.384
+   slow    ADC in     3.304   3.377   0.073   0.430  0.657  0.227   -0.077
+   slow    link in    0.764   0.892   0.128   0.434  0.676  0.243   0.078
+   slow    link out   2.935   2.963   0.028   0.265  0.234  -0.031  -0.033
+   slow    APB in     9.964   10.020  0.056   0.209  0.305  0.096   -0.050
+   slow    APB out    10.850  10.850  0.000   0.462  0.451  -0.011  -0.011
+   slow    scan in    3.761   3.844   0.083   0.571  0.763  0.192   -0.060
+   slow    scan out   4.025   4.043   0.018   0.276  0.245  -0.031  -0.033
+   slow    resets in  7.112   7.903   0.791                         0.784
+   fast    ADC in     4.129   4.178   0.049   0.151  0.227  0.077   0.012
+   fast    link in    2.458   2.522   0.064   0.144  0.226  0.082   0.015
+   fast    link out   3.295   3.287   -0.008  0.087  0.092  0.005   -0.008
+   fast    APB in     11.070  11.090  0.020   0.056  0.090  0.034   0.013
+   fast    APB out    11.430  11.420  -0.010  0.158  0.163  0.006   -0.010
+   fast    scan in    4.689   4.741   0.052   0.164  0.225  0.061   0.008
+   fast    scan out   4.840   4.829   -0.011  0.106  0.111  0.005   -0.011
+   fast    resets in  7.349   7.686   0.337                         0.335
    ======  =========  ======  ======  ======  =====  =====  ======  ===================
 
 A positive gap means that the model is optimistic. OpenSTA writes the
 models without the timing derates, and the chip's own derates reach only
 the clock-to-output arcs, which are delays. The output groups therefore
-agree within 20 ps. The setup and hold constraints of the inputs are checks,
+agree within 31 ps. The setup and hold constraints of the inputs are checks,
 which no derate reaches, so the models are optimistic there by up to
-0.22 ns at the slow corner and 0.09 ns at the fast corner. The chip must
+0.24 ns at the slow corner and 0.08 ns at the fast corner. The chip must
 keep that margin on every path into the block's inputs, or time those
 paths flat with the netlist and SPEF. Note that the block's hold slack at
-the fast corner is 0.094 ns on ``link_ready`` and 0.051 ns on the APB
+the fast corner is 0.144 ns on ``link_ready`` and 0.056 ns on the APB
 inputs, so a chip path that meets hold against the model by less than the
 gap misses it in the block.
 
@@ -385,14 +400,32 @@ Without derates the gaps are the models' own error. The inputs differ
 because the models' constraints are scalars written at ideal input edges,
 while the block is timed with the SDC's driving cells. With both sides
 timed at ideal edges (``scripts/compare_views.py --ideal-edges``) the input
-groups agree exactly, and the outputs of the slow model are then 50 to 61 ps
+groups agree exactly, and the outputs of the slow model are then 50 to 58 ps
 pessimistic and those of the fast model 20 to 24 ps, which was not traced
 further.
+
+On signoff-6 the comparison fails at the slow corner on the ADC and link
+inputs, where the model is pessimistic for setup and optimistic for hold by
+69 to 78 ps without derates:
+
+::
+
+    FAIL: 4 slacks differ by more than 60 ps
+      slow ADC in max: block 3.587 ns, model 3.510 ns, both without derates
+      slow ADC in min: block 0.718 ns, model 0.790 ns, both without derates
+      slow link in max: block 1.095 ns, model 1.026 ns, both without derates
+      slow link in min: block 0.733 ns, model 0.811 ns, both without derates
+
+In views-1 the same groups differed by at most 40 ps. Since the inputs agree
+exactly at ideal edges, the difference comes from the driving cells, most
+likely from the slower edge at the ``clk`` pin of the larger port net (see
+Clocks). It was not traced further, and the check stays failed until it is.
+The derated gaps in the table include it.
 
 The reset rows are not compared. The block bounds ``rst_n`` and ``presetn``
 with ``set_max_delay 7.5 -ignore_clock_latency``, while the model turns the
 bound into a setup arc against the clock pin that takes the insertion delay
-as credit, so it allows 0.9 ns more at the slow corner. The block's own
+as credit, so it allows 0.8 ns more at the slow corner. The block's own
 part of the bound is 0.39 ns at the slow corner, and the chip must hold the
 path from its reset source to the block pin to 7.1 ns.
 
@@ -423,7 +456,7 @@ Left to the chip
    fill                 sign-off's DRC did not check density.                 kit's density rules, Metal1 to TopMetal2, on
                                                                               the whole chip.
    TopMetal2            Draws no shape on it (``make check-topmetal2`` on     Power straps and routes over the block, keeping
-                        the signoff-5 GDS).                                   5 um between lines where one is over 5 um wide
+                        the signoff-6 GDS).                                   5 um between lines where one is over 5 um wide
                                                                               and they run side by side for over 50 um (the
                                                                               kit's TM2.bR), in straps and rings too.
    Keep-out             The LEF blocks Metal1 to TopMetal1 over the whole     No cell inside the outline and no route over it
@@ -441,22 +474,28 @@ Left to the chip
 Power figures
 -------------
 
-The idle and full-load power are measured with the project's own power
-script on the final netlist with extracted parasitics. It annotates the
-registers and clock gates with the activity of the RTL benches, the idle run
-(baseline noise on every channel, no crossing) and the sustained full-load
-workload, and propagates the rest. Standard cells and SRAM macros are given
-apart, because the idle target of the specification counts the standard
-cells alone.
+The idle and full-load power are measured by ``make power`` on the final
+netlist. The power check builds a gate-level simulation of ``10_final.v`` in
+Verilator, runs the idle test (baseline noise on every channel, no crossing)
+and the sustained full-load workload on it, and dumps a VCD of each
+measurement window. OpenROAD reads each VCD with ``9_eco.typical.spef`` at
+the typical corner (1.2 V, 25 C), and every pin takes its activity from the
+trace (297,443 of 297,443 pins in both windows). The simulation has no cell
+delays, so glitch power is left out. Standard cells and SRAM macros are
+given apart, because the idle target of the specification counts the
+standard cells alone.
 
-.. table:: Idle and full-load power (pending: figures, corner and run not yet entered)
+.. table:: Idle and full-load power, typical corner (run signoff-6)
 
-   ==========  ===============  ===========  ===========  ===========
-   Workload    Standard cells   Macros       Corner       Run
-   ==========  ===============  ===========  ===========  ===========
-   idle        pending          pending      pending      pending
-   full load   pending          pending      pending      pending
-   ==========  ===============  ===========  ===========  ===========
+   ==========  ==============  =========  ==========================
+   Workload    Standard cells  Macros     Measurement window (ns)
+   ==========  ==============  =========  ==========================
+   idle        10.237 mW       0.001 mW   215,283.8 to 297,963.8
+   full load   68.141 mW       0.266 mW   215,283.8 to 292,083.8
+   ==========  ==============  =========  ==========================
+
+Idle power is 15.02% of full load for the standard cells and 14.97% with the
+macros, against the specification's limit of 18%.
 
 Make targets
 ------------
