@@ -34,13 +34,14 @@ searched in both directions of time (row P6). The changes raise the
 logic cells from 64,620 to 73,388 inside the frozen outline (signoff-6).
 
 The design is not signed off yet. The last whole sign-off run, signoff-6 at
-commit 0eb0a26, passed 28 groups, DRC and LVS among them, and failed two: `electrical`, on 14 write-data
-pins of banks 1 and 3 at 0.877 ns against 0.595 ns, and `clocks`, on one
-register clock pin at 189 ps against 150 ps at the typical corner. Both lie
-in the channel between the two east banks, and both are fixed in the flow
-(commits 2c7d070 and 926e47e). `slack` passed at every corner in both modes
-(setup +0.0008 ns, hold +0.031 ns), and `signoff/pending` is empty. The
-next run of the release candidate is recorded when it has ended.
+commit 0eb0a26, passed 28 groups, DRC and LVS among them, and failed two:
+`electrical`, on 14 write-data pins of banks 1 and 3 at 0.877 ns against
+0.595 ns, and `clocks`, on one register clock pin at 189 ps against 150 ps
+at the typical corner. Both lay in the channel between the two east banks,
+and both are fixed in the flow (commits 2c7d070 and 926e47e). Run
+signoff-7, of the fixed flow at commit 6723f1a, has passed every group but
+DRC, which was still running when this was written, and `signoff/pending`
+is empty. The figures below are from signoff-6 until signoff-7 has ended.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
