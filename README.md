@@ -33,44 +33,48 @@ logic (row P8), and the coincidence history holds one entry per channel,
 searched in both directions of time (row P6). The changes raise the
 logic cells from 64,620 to 73,388 inside the frozen outline (signoff-6).
 
-The design is not signed off yet. The last whole sign-off run, signoff-6 at
-commit 0eb0a26, passed 28 groups, DRC and LVS among them, and failed two:
-`electrical`, on 14 write-data pins of banks 1 and 3 at 0.877 ns against
-0.595 ns, and `clocks`, on one register clock pin at 189 ps against 150 ps
-at the typical corner. Both lay in the channel between the two east banks,
-and both are fixed in the flow (commits 2c7d070 and 926e47e). Run
-signoff-7, of the fixed flow at commit 6723f1a, has passed every group but
-DRC, which was still running when this was written, and `signoff/pending`
-is empty. The figures below are from signoff-6 until signoff-7 has ended.
+The design is signed off. Run signoff-7, `make signoff
+SIGNOFF_ARGS=--record` at commit 6723f1a, ended in `SIGNOFF PASS sinu_tsp`
+with every group passed in `func` and `shift` at the slow, typical and fast
+corners, `signoff/pending` empty, and `runs/signoff.csv` recorded from it
+(commit 999eeb8). The checkout of that run was laid empty at commit 7c23d9a
+and brought to the flow fixes of commits 2c7d070 and 926e47e before its
+stages from the clock tree on were made, and to 6723f1a, which commits its
+views, before the sign-off, as its record says. The run before it,
+signoff-6, failed on two slews in the channel between the east banks, which
+those two fixes removed. Figures are from signoff-7 unless a run is named.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, slow corner, `func` | 7.5 ns, setup slack >= 0 | +0.0008 ns | signoff-6, 0eb0a26 |
-| Hold, slow, typical and fast corners, both modes | >= 0 | +0.031 ns | signoff-6, 0eb0a26 |
-| APB clock | 20 ns | met | signoff-6, 0eb0a26 |
-| Scan shift | 40 ns | met; 8 chains flush in the final netlist | signoff-6, 0eb0a26 |
-| Port budgets (ADC 2.6 ns, link 3.75 ns, APB 8 ns) | met at the mean clock arrival | met | signoff-6, 0eb0a26 |
-| Clock slew at register pins | 150 ps, typical corner | 189 ps on one pin (open, fixed in 926e47e) | signoff-6, 0eb0a26 |
-| Slew at SRAM inputs | 0.595 ns, slow corner | 0.877 ns on 14 pins (open, fixed in 2c7d070) | signoff-6, 0eb0a26 |
-| Throughput | 125 singles per 1,000 cycles | 125.0 | bench, signoff-6 |
+| Core clock, slow corner, `func` | 7.5 ns, setup slack >= 0 | +0.025 ns | signoff-7, 6723f1a |
+| Hold, every corner, both modes | >= 0 | +0.043 ns (fast), +0.068 (typical), +0.101 (slow) | signoff-7, 6723f1a |
+| APB clock | 20 ns | met | signoff-7, 6723f1a |
+| Scan shift | 40 ns | met; 8 chains flush in the final netlist | signoff-7, 6723f1a |
+| Port budgets (ADC 2.6 ns, link 3.75 ns, APB 8 ns) | met at the mean clock arrival | met, port skew 0.373 ns | signoff-7, 6723f1a |
+| Clock skew and insertion delay | budget 0.9 ns at the slow corner (specification, Clock trees) | skew 0.644 ns, insertion 2.483 ns | signoff-7, 6723f1a |
+| Clock slew at register pins | 150 ps, typical corner | 93.9 ps | signoff-7, 6723f1a |
+| Throughput | 125 singles per 1,000 cycles | 125.0 | bench, signoff-7 |
 | Sorter latency | at most 7 cycles | 6 cycles | sorter unit test, commit f1fbb93 |
-| Pairs at the full rate | none lost | none lost in the six order cases | bench run `order`, signoff-6 |
-| Outline | about 1.5:1 | 2,256.48 x 1,504.44 um core, 1.4999:1 | signoff-6 |
-| Utilization | 46% at RTL freeze | 45.99% frozen scan netlist, 56% final | commit 55d5e75, signoff-6 |
-| Signal layers | Metal1 to Metal5 | Metal2 to Metal5, Metal1 for pin access | signoff-6 routing |
-| TopMetal2 | left to the chip | no shape in the final GDS | own check, signoff-6 |
-| Idle power | at most 18% of full load | 15.02%, 10.24 of 68.14 mW of standard cells (14.97% with macros), typical corner | own check on the final netlist, signoff-6 |
-| Size | the frozen design's count (corrected from the estimate of about 32,000) | 64,620 logic cells at freeze, by unit in the specification | signoff-5, synth-2 |
+| Pairs at the full rate | none lost | none lost in the six order cases | bench run `order`, signoff-7 |
+| Outline | about 1.5:1, frozen | 2,256.48 x 1,504.44 um core, 1.4999:1, die 3,593,390 um2 | signoff-7 |
+| Utilization | 46% at RTL freeze | 45.99% frozen scan netlist, 56.4% final | commit 55d5e75, signoff-7 |
+| Signal layers | Metal1 to Metal5 | Metal2 to Metal5, Metal1 for pin access | signoff-7 routing |
+| TopMetal2 | left to the chip | no shape in the final GDS | own check, signoff-7 |
+| Static IR drop | 3% per rail | 0.032% (0.38 mV) | signoff-7 |
+| Idle power | at most 18% of full load | IDLE_FIGURE | own check on the final netlist, signoff-7 |
+| Size | the frozen design's count (corrected from the estimate of about 32,000) | 64,620 logic cells at freeze by unit in the specification, 73,388 after the changes | signoff-5 and synth-2, signoff-7 |
 
-Closed: scan with eight chains, clock trees with the gating checks and the
-ECO kept off the clock nets, hold repair in both modes, routing with no
-overflow on Metal1 to Metal5, antennas, fill, GDS and views, the power grid
-fed at the chip's TopMetal2 crossings, equivalence, crossings, gate-level
-simulation, LVS, IR drop, power, coverage (100% of lines, 99.7% of
-branches), mutants (28 of 30 and 17 of 20 by the top-level bench alone),
-the four-state reset check and the idle-power target. Open: the two slews
-above, until the run of the fixed flow has been signed off, and the release
-bars. DRC passed in signoff-6 (density not checked).
+Closed: every sign-off group, scan with eight chains, clock trees with the
+gating checks and the ECO kept off the clock nets, hold repair in both
+modes, routing with no overflow on Metal1 to Metal5, antennas, fill, GDS
+and views (the LEF and both Liberty models in `views/`, rebuilt equal in
+the run), the power grid fed at the chip's TopMetal2 crossings, DRC, LVS,
+IR drop, coverage (100% of lines, 99.7% of branches) and mutants (28 of 30
+and 17 of 20 by the top-level bench alone), the four-state reset check, the
+clock tree reports and the idle-power target. Open: the release bars
+(`--release`), whose run had not ended when this was written, and the model
+comparison (`make compare-views`), which misses its own 60 ps bar on the
+slow ADC, link and scan inputs (run views-3, in the integration notes).
 
 Density is left to the chip's fill: the block draws filler cells but no
 metal fill, because fill must be placed and checked over the whole chip,
@@ -84,8 +88,11 @@ tool with the typical corner's extracted parasitics. The sign-off's own
 power group reads less because it averages over the whole workload run,
 most of which is reset and setup (record power-3). The Liberty models carry
 no timing derate, so at the chip their input constraints are optimistic by
-up to 0.22 ns at the slow corner and 0.09 ns at the fast corner (run
-views-1, in the integration notes).
+up to 0.24 ns at the slow corner and 0.08 ns at the fast corner, and
+without derates their slow-corner inputs differ from the block's own timing
+by up to 80 ps, because the block's clock pin drives a long wire to its
+tree, whose delay follows the edge that the chip delivers (run views-3, in
+the integration notes).
 
 Runs are recorded in [runs/runs.rst](runs/runs.rst).
 
