@@ -214,10 +214,10 @@ pins.
    ======  =====  ============  ==========  =========  =========
    Corner  Clock  Mean arrival  Ideal edge  Model min  Model max
    ======  =====  ============  ==========  =========  =========
-   slow    clk    2.462         2.220       1.865      2.465
-   slow    pclk   0.937         0.813       0.734      0.843
-   fast    clk    0.987         0.915       0.776      1.025
-   fast    pclk   0.386         0.347       0.320      0.358
+   slow    clk    2.483         2.229       1.857      2.489
+   slow    pclk   0.947         0.817       0.729      0.848
+   fast    clk    0.994         0.920       0.779      1.044
+   fast    pclk   0.389         0.348       0.319      0.360
    ======  =====  ============  ==========  =========  =========
 
 The mean arrival is taken with the SDC's sg13g2_buf_4 driving the clock
@@ -225,13 +225,13 @@ pin, and the ideal edge column without it. The model's minimum and maximum
 are its ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, which are
 written at an ideal edge, as the whole model is. The block's insertion
 delay therefore grows with the edge that the chip's tree delivers, by up to
-0.24 ns on ``clk`` at the slow corner between an ideal edge and the SDC's
+0.25 ns on ``clk`` at the slow corner between an ideal edge and the SDC's
 driver. The ``clk`` port net, from the pin to its two root buffers,
-carries 0.106 pF in the slow SPEF against 0.023 pF in signoff-5, and the
+carries 0.114 pF in the typical SPEF against 0.023 pF in signoff-5, and the
 difference on ``clk`` was 0.10 ns in views-1. The chip should balance the
-mean arrival at its own edge rate. The figures are from run views-2
-(``make compare-views`` and ``scripts/compare_views.py --ideal-edges`` on
-the final database of signoff-6).
+mean arrival at its own edge rate. The figures are from run views-3
+(``scripts/compare_views.py`` with and without ``--ideal-edges`` on the
+final database and views of signoff-7).
 
 Resets
 ------
@@ -335,30 +335,30 @@ wrapper's clock port by that register's early or late arrival, so the
 wrapper's clock pin stands exactly where the chip's tree must put it. Both
 sides are also timed without derates, and the check fails where a group's
 slacks then differ by more than 60 ps. With the fast model in place of the
-slow one, run views-2 failed on 12 of 14 slacks at the slow corner. The
-figures below are from run views-2 on the final database of signoff-6.
+slow one, run views-3 failed on 13 of 14 slacks at the slow corner. The
+figures below are from run views-3 on the final database of signoff-7.
 
 .. table:: Model figures in ns, worst over each group, clock-to-output at the SDC's load
 
    ======  =========  ======  =====  ============
    Corner  Ports      Setup   Hold   Clock to out
    ======  =========  ======  =====  ============
-   slow    ADC in     -1.161  1.489
-   slow    link in    0.147   1.498
-   slow    link out                  2.825
-   slow    APB in     0.766   0.519
-   slow    APB out                   1.741
-   slow    scan in    0.405   1.360
-   slow    scan out                  3.462
-   slow    resets in  -0.410
-   fast    ADC in     -0.496  0.611
-   fast    link in    -0.001  0.621
-   fast    link out                  1.153
-   fast    APB in     0.272   0.222
-   fast    APB out                   0.695
-   fast    scan in    0.101   0.604
-   fast    scan out                  1.350
-   fast    resets in  -0.189
+   slow    ADC in     -1.172  1.500
+   slow    link in    0.184   1.486
+   slow    link out                  2.874
+   slow    APB in     0.760   0.524
+   slow    APB out                   1.756
+   slow    scan in    0.331   1.338
+   slow    scan out                  3.706
+   slow    resets in  -0.398
+   fast    ADC in     -0.500  0.615
+   fast    link in    0.005   0.628
+   fast    link out                  1.172
+   fast    APB in     0.269   0.224
+   fast    APB out                   0.700
+   fast    scan in    0.071   0.585
+   fast    scan out                  1.417
+   fast    resets in  -0.186
    ======  =========  ======  =====  ============
 
 .. table:: Worst slack in ns of the block and of its model, and the model's gap
@@ -366,33 +366,33 @@ figures below are from run views-2 on the final database of signoff-6.
    ======  =========  ======  ======  ======  =====  =====  ======  ===================
    Corner  Ports      Setup   Model   Gap     Hold   Model  Gap     Gap without derates
    ======  =========  ======  ======  ======  =====  =====  ======  ===================
-   slow    ADC in     3.304   3.377   0.073   0.430  0.657  0.227   -0.077
-   slow    link in    0.764   0.892   0.128   0.434  0.676  0.243   0.078
-   slow    link out   2.935   2.963   0.028   0.265  0.234  -0.031  -0.033
-   slow    APB in     9.964   10.020  0.056   0.209  0.305  0.096   -0.050
-   slow    APB out    10.850  10.850  0.000   0.462  0.451  -0.011  -0.011
-   slow    scan in    3.761   3.844   0.083   0.571  0.763  0.192   -0.060
-   slow    scan out   4.025   4.043   0.018   0.276  0.245  -0.031  -0.033
-   slow    resets in  7.112   7.903   0.791                         0.784
-   fast    ADC in     4.129   4.178   0.049   0.151  0.227  0.077   0.012
-   fast    link in    2.458   2.522   0.064   0.144  0.226  0.082   0.015
-   fast    link out   3.295   3.287   -0.008  0.087  0.092  0.005   -0.008
-   fast    APB in     11.070  11.090  0.020   0.056  0.090  0.034   0.013
-   fast    APB out    11.430  11.420  -0.010  0.158  0.163  0.006   -0.010
-   fast    scan in    4.689   4.741   0.052   0.164  0.225  0.061   0.008
-   fast    scan out   4.840   4.829   -0.011  0.106  0.111  0.005   -0.011
-   fast    resets in  7.349   7.686   0.337                         0.335
+   slow    ADC in     3.307   3.376   0.069   0.426  0.656  0.231   -0.080
+   slow    link in    0.713   0.842   0.129   0.455  0.699  0.244   0.077
+   slow    link out   2.895   2.924   0.029   0.263  0.230  -0.033  -0.035
+   slow    APB in     9.956   10.010  0.054   0.215  0.312  0.098   0.048
+   slow    APB out    10.840  10.850  0.010   0.453  0.440  -0.012  -0.013
+   slow    scan in    3.737   3.817   0.080   0.578  0.793  0.215   -0.063
+   slow    scan out   3.783   3.799   0.016   0.273  0.239  -0.033  -0.035
+   slow    resets in  7.107   7.891   0.784                         0.776
+   fast    ADC in     4.128   4.177   0.049   0.150  0.227  0.077   -0.013
+   fast    link in    2.445   2.511   0.066   0.140  0.223  0.084   0.015
+   fast    link out   3.280   3.271   -0.009  0.089  0.094  0.005   -0.009
+   fast    APB in     11.070  11.090  0.020   0.058  0.092  0.034   -0.020
+   fast    APB out    11.430  11.420  -0.010  0.154  0.159  0.005   -0.010
+   fast    scan in    4.681   4.733   0.052   0.188  0.247  0.060   0.008
+   fast    scan out   4.776   4.764   -0.012  0.104  0.110  0.005   -0.012
+   fast    resets in  7.347   7.683   0.336                         0.333
    ======  =========  ======  ======  ======  =====  =====  ======  ===================
 
 A positive gap means that the model is optimistic. OpenSTA writes the
 models without the timing derates, and the chip's own derates reach only
 the clock-to-output arcs, which are delays. The output groups therefore
-agree within 31 ps. The setup and hold constraints of the inputs are checks,
+agree within 33 ps. The setup and hold constraints of the inputs are checks,
 which no derate reaches, so the models are optimistic there by up to
 0.24 ns at the slow corner and 0.08 ns at the fast corner. The chip must
 keep that margin on every path into the block's inputs, or time those
 paths flat with the netlist and SPEF. Note that the block's hold slack at
-the fast corner is 0.144 ns on ``link_ready`` and 0.056 ns on the APB
+the fast corner is 0.140 ns on ``link_ready`` and 0.058 ns on the APB
 inputs, so a chip path that meets hold against the model by less than the
 gap misses it in the block.
 
@@ -400,27 +400,39 @@ Without derates the gaps are the models' own error. The inputs differ
 because the models' constraints are scalars written at ideal input edges,
 while the block is timed with the SDC's driving cells. With both sides
 timed at ideal edges (``scripts/compare_views.py --ideal-edges``) the input
-groups agree exactly, and the outputs of the slow model are then 50 to 58 ps
-pessimistic and those of the fast model 20 to 24 ps, which was not traced
-further.
-
-On signoff-6 the comparison fails at the slow corner on the ADC and link
-inputs, where the model is pessimistic for setup and optimistic for hold by
-69 to 78 ps without derates:
+groups agree exactly. The outputs of the fast model are then 20 to 24 ps
+pessimistic, and those of the slow model 51 to 63 ps, so the ideal-edge run
+fails on the slow APB and scan outputs:
 
 ::
 
-    FAIL: 4 slacks differ by more than 60 ps
-      slow ADC in max: block 3.587 ns, model 3.510 ns, both without derates
-      slow ADC in min: block 0.718 ns, model 0.790 ns, both without derates
-      slow link in max: block 1.095 ns, model 1.026 ns, both without derates
-      slow link in min: block 0.733 ns, model 0.811 ns, both without derates
+    FAIL: 2 slacks differ by more than 60 ps
+      slow APB out max: block 10.890 ns, model 10.830 ns, both without derates
+      slow scan out max: block 3.853 ns, model 3.790 ns, both without derates
 
-In views-1 the same groups differed by at most 40 ps. Since the inputs agree
-exactly at ideal edges, the difference comes from the driving cells, most
-likely from the slower edge at the ``clk`` pin of the larger port net (see
-Clocks). It was not traced further, and the check stays failed until it is.
-The derated gaps in the table include it.
+The output gap at ideal edges was 50 to 58 ps on signoff-6 and was not
+traced.
+
+On signoff-7 the comparison fails at the slow corner on the ADC, link and
+scan inputs. On the ADC and link inputs the model is pessimistic for setup
+by 71 to 80 ps and optimistic for hold by 75 to 77 ps, without derates, and
+on the scan inputs it is 63 ps pessimistic for setup:
+
+::
+
+    FAIL: 5 slacks differ by more than 60 ps
+      slow ADC in max: block 3.590 ns, model 3.510 ns, both without derates
+      slow ADC in min: block 0.716 ns, model 0.791 ns, both without derates
+      slow link in max: block 1.049 ns, model 0.978 ns, both without derates
+      slow link in min: block 0.758 ns, model 0.835 ns, both without derates
+      slow scan in max: block 4.013 ns, model 3.950 ns, both without derates
+
+In views-1 the same groups differed by at most 40 ps, and in views-2 (on
+signoff-6) by up to 78 ps on the ADC and link inputs alone. Since the inputs
+agree exactly at ideal edges, the difference comes from the driving cells,
+most likely from the slower edge at the ``clk`` pin of the larger port net
+(see Clocks). It was not traced further, and the check stays failed until
+it is. The derated gaps in the table include it.
 
 The reset rows are not compared. The block bounds ``rst_n`` and ``presetn``
 with ``set_max_delay 7.5 -ignore_clock_latency``, while the model turns the

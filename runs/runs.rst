@@ -246,3 +246,12 @@ streamed or signed off, so its figures are the flow's own extraction.
      - n/a
      - n/a
      - n/a
+   * - views-3
+     - 6723f1a, database and views of signoff-7
+     - the models against the block's timing: FAIL on the slow ADC, link and scan inputs (80 ps without derates, limit 60)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
