@@ -113,16 +113,16 @@ with a larger pitch or another offset needs a new ``make power-sources``
 (``TOPMETAL2_PITCH``) and a new IR-drop run before the figure applies.
 
 The currents below are summed at each feed point from the branch currents
-of the sign-off's static analysis in run signoff-6, at the typical corner
-(1.2 V) with the power of its workload run (24.36 mW in all), by
+of the sign-off's static analysis in run signoff-7, at the typical corner
+(1.2 V) with the power of its workload run (24.4 mW in all), by
 ``scripts/strap_currents.py build/signoff/sinu_tsp/ir``. The script also
 checks that the feed points of each rail add up to that power over the
 supply. Each rail carries 20.30 mA. The highest currents are on the feed
 points of the strap columns at x = 863.30 um (VDD) and 902.06 um (VSS),
-525 to 775 um up, at most 121 uA. The nine straps above 1,100 um, beside
+475 to 775 um up, at most 121 uA. The nine straps above 1,100 um, beside
 the SRAM banks, carry less than 0.8 mA each.
 
-.. table:: Current by TopMetal2 strap (signoff-6, typical corner)
+.. table:: Current by TopMetal2 strap (signoff-7, typical corner)
 
    ===  =========  ===========  =============  ========================
    Net  Strap (y)  Feed points  Strap current  Largest feed point
@@ -130,53 +130,52 @@ the SRAM banks, carry less than 0.8 mA each.
    VDD  25 um      31           1.36 mA        59 uA at x = 1,638.50 um
    VDD  125 um     31           1.87 mA        86 uA at x = 1,638.50 um
    VDD  225 um     31           2.09 mA        99 uA at x = 320.66 um
-   VDD  325 um     31           1.29 mA        70 uA at x = 1,638.50 um
+   VDD  325 um     31           1.30 mA        73 uA at x = 1,638.50 um
    VDD  425 um     31           1.48 mA        78 uA at x = 1,560.98 um
    VDD  525 um     31           1.72 mA        114 uA at x = 863.30 um
-   VDD  625 um     31           1.68 mA        101 uA at x = 863.30 um
-   VDD  725 um     31           1.74 mA        101 uA at x = 863.30 um
-   VDD  825 um     31           1.71 mA        90 uA at x = 1,018.34 um
-   VDD  925 um     31           1.47 mA        88 uA at x = 1,638.50 um
-   VDD  1,025 um   31           1.40 mA        91 uA at x = 1,638.50 um
-   VDD  1,125 um   31           0.74 mA        70 uA at x = 1,173.38 um
-   VDD  1,225 um   31           0.53 mA        80 uA at x = 1,173.38 um
-   VDD  1,325 um   31           0.47 mA        61 uA at x = 1,018.34 um
-   VDD  1,425 um   31           0.48 mA        80 uA at x = 1,018.34 um
-   VDD  1,525 um   31           0.26 mA        43 uA at x = 1,018.34 um
+   VDD  625 um     31           1.66 mA        101 uA at x = 863.30 um
+   VDD  725 um     31           1.74 mA        102 uA at x = 863.30 um
+   VDD  825 um     31           1.72 mA        91 uA at x = 1,018.34 um
+   VDD  925 um     31           1.47 mA        89 uA at x = 1,638.50 um
+   VDD  1,025 um   31           1.39 mA        92 uA at x = 1,638.50 um
+   VDD  1,125 um   31           0.73 mA        65 uA at x = 1,173.38 um
+   VDD  1,225 um   31           0.54 mA        83 uA at x = 1,173.38 um
+   VDD  1,325 um   31           0.48 mA        61 uA at x = 1,018.34 um
+   VDD  1,425 um   31           0.49 mA        80 uA at x = 1,018.34 um
+   VDD  1,525 um   31           0.26 mA        44 uA at x = 1,018.34 um
    VSS  75 um      31           2.19 mA        92 uA at x = 1,677.26 um
-   VSS  175 um     31           2.27 mA        97 uA at x = 1,987.34 um
-   VSS  275 um     31           1.48 mA        72 uA at x = 359.42 um
-   VSS  375 um     31           1.36 mA        75 uA at x = 1,677.26 um
+   VSS  175 um     31           2.27 mA        98 uA at x = 1,987.34 um
+   VSS  275 um     31           1.49 mA        72 uA at x = 359.42 um
+   VSS  375 um     31           1.36 mA        76 uA at x = 1,677.26 um
    VSS  475 um     31           1.62 mA        80 uA at x = 902.06 um
-   VSS  575 um     31           1.76 mA        121 uA at x = 902.06 um
-   VSS  675 um     31           1.62 mA        91 uA at x = 824.54 um
-   VSS  775 um     31           1.88 mA        110 uA at x = 902.06 um
-   VSS  875 um     31           1.49 mA        87 uA at x = 1,134.62 um
-   VSS  975 um     31           1.47 mA        95 uA at x = 1,677.26 um
-   VSS  1,075 um   31           1.09 mA        71 uA at x = 1,134.62 um
-   VSS  1,175 um   31           0.62 mA        78 uA at x = 1,134.62 um
-   VSS  1,275 um   31           0.48 mA        62 uA at x = 1,212.14 um
+   VSS  575 um     31           1.75 mA        121 uA at x = 902.06 um
+   VSS  675 um     31           1.61 mA        91 uA at x = 902.06 um
+   VSS  775 um     31           1.89 mA        111 uA at x = 902.06 um
+   VSS  875 um     31           1.50 mA        88 uA at x = 1,134.62 um
+   VSS  975 um     31           1.47 mA        98 uA at x = 1,677.26 um
+   VSS  1,075 um   31           1.07 mA        69 uA at x = 1,599.74 um
+   VSS  1,175 um   31           0.62 mA        78 uA at x = 1,212.14 um
+   VSS  1,275 um   31           0.49 mA        64 uA at x = 1,134.62 um
    VSS  1,375 um   31           0.48 mA        70 uA at x = 979.58 um
-   VSS  1,475 um   31           0.50 mA        78 uA at x = 979.58 um
+   VSS  1,475 um   31           0.51 mA        79 uA at x = 979.58 um
    ===  =========  ===========  =============  ========================
 
 The mean feed point carries 40.9 uA on VDD and 43.7 uA on VSS. Some points
 on the ring carry next to nothing, since the straps beside them supply the
 cells nearby.
 
-.. table:: Static IR drop inside the block (signoff-6, typical corner)
+.. table:: Static IR drop inside the block (signoff-7, typical corner)
 
-   ===  ================  ===========================================
+   ===  ================  ================================================
    Net  Worst drop        Where
-   ===  ================  ===========================================
-   VDD  0.356 mV, 0.030%  ``clkbuf_0_clk`` at (1,153.40, 771.57)
-   VSS  0.356 mV, 0.030%  ``clkbuf_leaf_2_clk`` at (686.84, 1,039.20)
-   ===  ================  ===========================================
+   ===  ================  ================================================
+   VDD  0.352 mV, 0.029%  ``clkbuf_2_1_0_clk`` at (853.88, 786.69)
+   VSS  0.382 mV, 0.032%  ``clkbuf_5_18_0_clk_regs`` at (1,658.36, 313.44)
+   ===  ================  ================================================
 
-The worst VDD drop lies at the root buffer of the ``clk`` tree. Several
-terminals around each worst point read the same voltage. The script then
-names a cell that draws current rather than a filler cell, which here gives
-the cells that the sign-off's own IR group names.
+Both worst drops lie at buffers of the ``clk`` tree. Several terminals
+around each worst point read the same voltage, and the script then names a
+cell that draws current rather than a filler cell.
 
 The block's drop adds to the chip's own drop from its supply down to the
 feed points, and the sum must stay within 3% of the supply on each rail. A
@@ -298,7 +297,7 @@ Scan
 
 Scan is full, with every flop in one of eight chains. Chain i runs from
 ``scan_in[i]`` to ``scan_out[i]``. Shift runs at 25 MHz (40 ns) on both
-clocks, and the lengths below are from the chain report of run signoff-6.
+clocks, and the lengths below are from the chain report of run signoff-7.
 
 .. table:: Scan chains
 
