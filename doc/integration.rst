@@ -37,9 +37,8 @@ a comment line that names ``make views``. A release run writes them again
 and the sign-off checks that the committed copies equal the new ones, so
 the committed views are shown to come from that run's layout. They carry no
 date, and two writes from one database give identical files. The copies now
-committed were written from the final database of run signoff-6, which
-failed sign-off on two slews in the bank channel, so the next run writes
-them again.
+committed (commit 6723f1a) were written from the final database of run
+signoff-7.
 
 The models are written without the SDC's driving cells, which the chip top
 supplies, and would otherwise be counted into every arc from a port. They
@@ -467,7 +466,7 @@ Left to the chip
    fill                 sign-off's DRC did not check density.                 kit's density rules, Metal1 to TopMetal2, on
                                                                               the whole chip.
    TopMetal2            Draws no shape on it (``make check-topmetal2`` on     Power straps and routes over the block, keeping
-                        the signoff-6 GDS).                                   5 um between lines where one is over 5 um wide
+                        the signoff-7 GDS).                                   5 um between lines where one is over 5 um wide
                                                                               and they run side by side for over 50 um (the
                                                                               kit's TM2.bR), in straps and rings too.
    Keep-out             The LEF blocks Metal1 to TopMetal1 over the whole     No cell inside the outline and no route over it
