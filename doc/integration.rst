@@ -38,7 +38,7 @@ and the sign-off checks that the committed copies equal the new ones, so
 the committed views are shown to come from that run's layout. They carry no
 date, and two writes from one database give identical files. The copies now
 committed (commit 6723f1a) were written from the final database of run
-signoff-7.
+signoff-7, which passed sign-off in all 30 groups that apply.
 
 The models are written without the SDC's driving cells, which the chip top
 supplies, and would otherwise be counted into every arc from a port. They
@@ -113,7 +113,7 @@ with a larger pitch or another offset needs a new ``make power-sources``
 
 The currents below are summed at each feed point from the branch currents
 of the sign-off's static analysis in run signoff-7, at the typical corner
-(1.2 V) with the power of its workload run (24.4 mW in all), by
+(1.2 V) with the power of its workload run (24.36 mW in all), by
 ``scripts/strap_currents.py build/signoff/sinu_tsp/ir``. The script also
 checks that the feed points of each rail add up to that power over the
 supply. Each rail carries 20.30 mA. The highest currents are on the feed
