@@ -38,7 +38,8 @@ and the sign-off checks that the committed copies equal the new ones, so
 the committed views are shown to come from that run's layout. They carry no
 date, and two writes from one database give identical files. The copies now
 committed (commit 6723f1a) were written from the final database of run
-signoff-7, which passed sign-off in all 30 groups that apply.
+signoff-7, in which the ``signoff`` command passed all 30 groups that
+apply.
 
 The models are written without the SDC's driving cells, which the chip top
 supplies, and would otherwise be counted into every arc from a port. They
