@@ -180,11 +180,11 @@ cell that draws current rather than a filler cell.
 The block's drop adds to the chip's own drop from its supply down to the
 feed points, and the sum must stay within 3% of the supply on each rail. A
 static drop scales with the current. The power check (``make power``) gave
-68.141 mW of standard-cell power at full load in signoff-6 (68.407 mW with
+68.139 mW of standard-cell power at full load in signoff-7 (68.405 mW with
 the macros), 2.8 times the 24.36 mW of the sign-off's own power group,
 which averages over the whole workload run, most of which is reset and
-setup. At full load the
-block's drop would then be about 0.083% (1.0 mV, an estimate). The block's
+setup. At full load the worst drop of 0.382 mV (VSS) would then be about
+1.1 mV, or 0.089% (an estimate). The block's
 share is therefore set at 0.2% (2.4 mV at 1.2 V), which leaves 2.8%
 (33.6 mV) for the chip's grid, TopMetal2 straps and TopVia2 arrays down to
 the feed points.
@@ -491,21 +491,21 @@ Verilator, runs the idle test (baseline noise on every channel, no crossing)
 and the sustained full-load workload on it, and dumps a VCD of each
 measurement window. OpenROAD reads each VCD with ``9_eco.typical.spef`` at
 the typical corner (1.2 V, 25 C), and every pin takes its activity from the
-trace (297,443 of 297,443 pins in both windows). The simulation has no cell
+trace (297,481 of 297,481 pins in both windows). The simulation has no cell
 delays, so glitch power is left out. Standard cells and SRAM macros are
 given apart, because the idle target of the specification counts the
 standard cells alone.
 
-.. table:: Idle and full-load power, typical corner (run signoff-6)
+.. table:: Idle and full-load power, typical corner (run signoff-7)
 
    ==========  ==============  =========  ==========================
    Workload    Standard cells  Macros     Measurement window (ns)
    ==========  ==============  =========  ==========================
-   idle        10.237 mW       0.001 mW   215,283.8 to 297,963.8
-   full load   68.141 mW       0.266 mW   215,283.8 to 292,083.8
+   idle        10.231 mW       0.001 mW   215,283.8 to 297,963.8
+   full load   68.139 mW       0.266 mW   215,283.8 to 292,083.8
    ==========  ==============  =========  ==========================
 
-Idle power is 15.02% of full load for the standard cells and 14.97% with the
+Idle power is 15.02% of full load for the standard cells and 14.96% with the
 macros, against the specification's limit of 18%.
 
 Make targets
