@@ -255,3 +255,12 @@ streamed or signed off, so its figures are the flow's own extraction.
      - n/a
      - n/a
      - n/a
+   * - signoff-7
+     - 6723f1a (checkout laid at 7c23d9a)
+     - make signoff --record: SIGNOFF PASS, own checks pass
+     - +0.025
+     - 0.00
+     - +0.043
+     - 0
+     - 0
+     - 1,915,145

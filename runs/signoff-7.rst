@@ -120,4 +120,58 @@ Figures
      - 86.7, 70.0
      - 93.3, 85.0
 
-OWN_CHECKS
+Own checks
+----------
+
+``make signoff`` then ran the project's own checks on the final database,
+and every one passed:
+
+::
+
+    scan shift build/flow/10_final.v: PASS
+    reset_xcheck: PASS
+    window      sequential   combin.     clock  std cell     macro     total   mW
+    workload        35.291     5.992    26.856    68.139     0.266    68.405
+    idle             3.996     0.556     5.680    10.231     0.001    10.232
+    FIGURE idle_power_ratio_pct 15.02
+    FIGURE idle_power_ratio_macros_pct 14.96
+    POWER PASS
+    check_floorplan: 59 checks, 0 failed
+    BENCH PASS   (quiet-period run)
+    TOPMETAL2 PASS: sinu_tsp has no shape on GDS layer 134
+
+Every pin took its activity from the trace in both power windows. The clock
+tree report of the final database, with its own extracted parasitics, one
+corner a session (``reports/10_final/clock_tree_*.txt``), gives for the
+whole clocks:
+
+::
+
+    group                                                 pins earliest     mean   latest    skew  gate in gate out depth 
+    clk                                                   9690    2.215    2.607    2.892   0.676        -        -  9-18 
+    pclk                                                    91    0.904    0.994    1.026   0.122        -        -   5-7 
+    clk    earliest    2.215  u_coincidence.history_time[7]_reg/CLK (u_coincidence.u_clock_gate.u_cell)
+    clk    latest      2.892  u_event_buffer.ready_registered_reg/CLK (ungated)
+    pclk   earliest    0.904  u_apb_bridge.u_apb_side.gate_enable_reg/CLK (ungated)
+    pclk   latest      1.026  u_apb_bridge.u_apb_side.hold_address[7]_reg/CLK (u_apb_bridge.u_apb_side.u_hold_gate.u_cell)
+
+    fast corner:
+    clk                                                   9690    0.810    0.945    1.064   0.254        -        -  9-18 
+    pclk                                                    91    0.342    0.369    0.381   0.039        -        -   5-7 
+    clk    earliest    0.810  u_event_buffer.g_bank[2].u_bank.u_sram.u_macro/A_CLK (u_event_buffer.g_bank[2].u_bank.u_gate
+    clk    latest      1.064  u_event_buffer.ready_registered_reg/CLK (ungated)
+    pclk   earliest    0.342  u_apb_bridge.u_apb_side.settle[1]_reg/CLK (ungated)
+    pclk   latest      0.381  u_apb_bridge.u_apb_side.hold_address[7]_reg/CLK (u_apb_bridge.u_apb_side.u_hold_gate.u_cell)
+
+After the tree, on the placement estimate, the same report read 2.213 to
+2.911 ns at the slow corner (spread 0.698 ns). The report lists every root
+gate's group as well. The widest spread inside one group is 0.335 ns, under
+bank 1's gate, then 0.26 ns under fitter 1's gate and 0.25 ns under the
+coincidence unit's, and the rest of the 0.676 ns lies between the groups:
+the event buffer's ungated registers near the clock pin sit behind the
+longest delay-buffer chains and arrive last.
+
+Not run: the release bars (``--release``) in this run, since the sign-off
+refuses them together with ``--record``. They ran next, in a run of their
+own on the same build (record release-1).
+

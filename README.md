@@ -61,7 +61,7 @@ those two fixes removed. Figures are from signoff-7 unless a run is named.
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5, Metal1 for pin access | signoff-7 routing |
 | TopMetal2 | left to the chip | no shape in the final GDS | own check, signoff-7 |
 | Static IR drop | 3% per rail | 0.032% (0.38 mV) | signoff-7 |
-| Idle power | at most 18% of full load | IDLE_FIGURE | own check on the final netlist, signoff-7 |
+| Idle power | at most 18% of full load | 15.02%, 10.23 of 68.14 mW of standard cells (14.96% with macros), typical corner, every pin annotated | own check on the final netlist, signoff-7 |
 | Size | the frozen design's count (corrected from the estimate of about 32,000) | 64,620 logic cells at freeze by unit in the specification, 73,388 after the changes | signoff-5 and synth-2, signoff-7 |
 
 Closed: every sign-off group, scan with eight chains, clock trees with the
