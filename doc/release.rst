@@ -1,0 +1,72 @@
+Release note
+============
+
+Sinu-TSP 1.0 is the hardened ``sinu_tsp`` block laid out from commit
+6723f1a inside the outline frozen at RTL freeze (die 2,307.36 x 1,557.36 um).
+Its layout, sign-off and project checks are those of run signoff-7
+(``runs/signoff-7.rst``), and its release bars ran at commit 999eeb8, which
+adds that run's record and changes no input of the flow (record release-1).
+
+Contents
+--------
+
+.. table:: Hand-off views
+
+   ==========================  =============  ======================================================
+   View                        Committed      Built by
+   ==========================  =============  ======================================================
+   ``sinu_tsp.gds``            no             ``make finish``, copied by ``make views``
+   ``sinu_tsp.lef``            ``views/``     ``make views``, abstract with pins and obstructions
+   ``sinu_tsp_slow.lib``       ``views/``     ``make views``, ``func`` at 1.08 V, 125 C
+   ``sinu_tsp_fast.lib``       ``views/``     ``make views``, ``func`` at 1.32 V, -40 C
+   ``sinu_tsp.v``              no             ``make views``, final netlist
+   ``sinu_tsp_*.spef``         no             ``make views``, slow, typical and fast corners
+   ``sinu_tsp_func.sdc``,      no             ``make views``
+   ``sinu_tsp_shift.sdc``
+   ==========================  =============  ======================================================
+
+The integration notes give the pins, supplies, feed points, clocks, resets,
+port budgets, scan chains, the items left to the chip and the power figures.
+
+Figures
+-------
+
+.. table:: Figures of run signoff-7
+
+   ===============================================  ==========================================
+   Figure                                           Value
+   ===============================================  ==========================================
+   setup slack, slow corner, ``func``               +0.025 ns at 7.5 ns
+   hold slack, fast, typical and slow corners       +0.043, +0.068 and +0.101 ns
+   ``clk`` insertion delay and skew                 2.483 ns and 0.644 ns
+   port skew                                        0.373 ns
+   clock pin slew, typical corner                   93.9 ps
+   logic cells, placed cells                        73,388 and 93,960
+   utilization of the core                          56.4%
+   static IR drop                                   0.032% (0.38 mV)
+   power, sign-off power group                      24.36 mW
+   idle and full-load standard-cell power           10.231 and 68.139 mW (15.02%)
+   SRAM macro power, idle and full load             0.001 and 0.266 mW
+   coverage, lines and branches                     100% and 99.7%
+   mutants caught by the top-level bench            28 of 30 and 17 of 20
+   ===============================================  ==========================================
+
+What is signed off
+------------------
+
+Run signoff-7 (``make signoff SIGNOFF_ARGS=--record`` at commit 6723f1a)
+ended in ``SIGNOFF PASS sinu_tsp`` with every group passed, an empty
+``signoff/pending``, and the project's own checks passed: scan shift
+through every chain, the four-state reset check, the idle-power ratio, the
+floorplan check, the clock tree reports, the quiet-period run and the
+TopMetal2 check. Its checkout was laid empty and brought to later commits
+during the flow, as the record says, so the release bars ran next in a run
+of their own on the same build (``signoff run --release``, record
+release-1).
+
+Not signed off by the ``signoff`` command, and left to the chip: metal
+density and fill, the TopMetal2 layer, antenna protection on long nets into
+the block's inputs, and timing across the block's edge. The Liberty models
+miss the project's own comparison bar of 60 ps against the block's timing
+on the slow ADC, link and scan inputs (run views-3), which the integration
+notes give with the margin that the chip must keep.
