@@ -59,10 +59,12 @@ ended in ``SIGNOFF PASS sinu_tsp`` with every group passed, an empty
 ``signoff/pending``, and the project's own checks passed: scan shift
 through every chain, the four-state reset check, the idle-power ratio, the
 floorplan check, the clock tree reports, the quiet-period run and the
-TopMetal2 check. Its checkout was laid empty and brought to later commits
-during the flow, as the record says, so the release bars ran next in a run
-of their own on the same build (``signoff run --release``, record
-release-1).
+TopMetal2 check. The release bars then ran on the same build at commit
+999eeb8 (``signoff run --release``, record release-1) and ended in
+``SIGNOFF PASS sinu_tsp: 31 passed``. The checkout of signoff-7 was laid
+empty at 7c23d9a and brought to later commits during the flow, as its record
+says, so the release was not made by one ``make signoff`` from a checkout of
+the release commit laid empty.
 
 Not signed off by the ``signoff`` command, and left to the chip: metal
 density and fill, the TopMetal2 layer, antenna protection on long nets into

@@ -264,3 +264,12 @@ streamed or signed off, so its figures are the flow's own extraction.
      - 0
      - 0
      - 1,915,145
+   * - release-1
+     - 999eeb8 (build of signoff-7)
+     - signoff run --release: SIGNOFF PASS, 31 groups
+     - +0.025
+     - 0.00
+     - +0.043
+     - 0
+     - 0
+     - 1,915,145

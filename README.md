@@ -64,17 +64,21 @@ those two fixes removed. Figures are from signoff-7 unless a run is named.
 | Idle power | at most 18% of full load | 15.02%, 10.23 of 68.14 mW of standard cells (14.96% with macros), typical corner, every pin annotated | own check on the final netlist, signoff-7 |
 | Size | the frozen design's count (corrected from the estimate of about 32,000) | 64,620 logic cells at freeze by unit in the specification, 73,388 after the changes | signoff-5 and synth-2, signoff-7 |
 
-Closed: every sign-off group, scan with eight chains, clock trees with the
-gating checks and the ECO kept off the clock nets, hold repair in both
-modes, routing with no overflow on Metal1 to Metal5, antennas, fill, GDS
-and views (the LEF and both Liberty models in `views/`, rebuilt equal in
-the run), the power grid fed at the chip's TopMetal2 crossings, DRC, LVS,
-IR drop, coverage (100% of lines, 99.7% of branches) and mutants (28 of 30
-and 17 of 20 by the top-level bench alone), the four-state reset check, the
-clock tree reports and the idle-power target. Open: the release bars
-(`--release`), whose run had not ended when this was written, and the model
-comparison (`make compare-views`), which misses its own 60 ps bar on the
-slow ADC, link and scan inputs (run views-3, in the integration notes).
+Closed: every sign-off group, the release bars (run release-1, `signoff run
+--release` on the build of signoff-7 at commit 999eeb8: SIGNOFF PASS, 31
+groups, the committed views rebuilt equal and every figure within 2% of the
+record), scan with eight chains, clock trees with the gating checks and the
+ECO kept off the clock nets, hold repair in both modes, routing with no
+overflow on Metal1 to Metal5, antennas, fill, GDS and views (the LEF and
+both Liberty models in `views/`), the power grid fed at the chip's
+TopMetal2 crossings, DRC, LVS, IR drop, coverage (100% of lines, 99.7% of
+branches) and mutants (28 of 30 and 17 of 20 by the top-level bench alone),
+the four-state reset check, the clock tree reports and the idle-power
+target. Open: the model comparison (`make compare-views`), which misses its
+own 60 ps bar on the slow ADC, link and scan inputs (run views-3, in the
+integration notes), with a clock input buffer at the port as the fix not
+yet made. The release run reused the build of signoff-7 and was not a
+`make signoff` from a checkout laid empty at the release commit.
 
 Density is left to the chip's fill: the block draws filler cells but no
 metal fill, because fill must be placed and checked over the whole chip,
