@@ -203,6 +203,17 @@ Open weaknesses
 The following were found while building and testing the design and are not
 fixed.
 
+- The ``clk`` pin drives 0.114 pF of wire to the first buffer of its tree
+  (typical SPEF of signoff-7), so the block's insertion delay follows the
+  edge that the chip delivers. The Liberty models are written at ideal
+  edges and miss the project's comparison bar of 60 ps against the block's
+  own timing on the slow ADC, link and scan inputs, by up to 80 ps (run
+  views-3). A clock input buffer at the port, placed at the tree stage,
+  would take that load off the pin. It was not made in this release.
+- The repair at global routing reads placement estimates, because the
+  router's route updates during repair stopped a run with a heap underflow
+  (GRT-0183). Setup then reads -0.55 ns at global routing, and the ECO
+  needs two rounds on the extracted design to close it.
 
 - At full load the sorter's eight lanes fill, so forced releases are normal
   (80 in the 10,240 cycles of the workload run). They kept the time order
