@@ -39,7 +39,9 @@ the committed views are shown to come from that run's layout. They carry no
 date, and two writes from one database give identical files. The copies now
 committed (commit 6723f1a) were written from the final database of run
 signoff-7, in which the ``signoff`` command passed all 30 groups that
-apply.
+apply. The release bars then ran on the same build (run release-1, commit
+999eeb8) and ended in ``SIGNOFF PASS sinu_tsp: 31 passed``, with the
+committed views rebuilt equal. That is the release 1.0 of the release note.
 
 The models are written without the SDC's driving cells, which the chip top
 supplies, and would otherwise be counted into every arc from a port. They
