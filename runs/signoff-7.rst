@@ -32,6 +32,10 @@ which is left to the chip's fill.
 Flow
 ----
 
+The routed layout of the run, every wire drawn, is ``runs/route.png`` (the
+flow's own picture of the final database); the README's floorplan picture
+is drawn from the same final DEF.
+
 .. list-table::
    :header-rows: 1
 
