@@ -137,7 +137,7 @@ $(SIM_DIR)/bench: $(RTL_FILES) tb/sinu_tsp_tb.sv tb/models/sg13g2_slgcp_1.v
 	  $(SIM_MODELS) $(RTL_FILES) tb/sinu_tsp_tb.sv > $(SIM_DIR)/build.log 2>&1
 
 bench-quiet: $(SIM_DIR)/bench
-	$(SIM_DIR)/bench +test=quiet +period_ns=7.5 > $(SIM_DIR)/quiet.log 2>&1
+	$(SIM_DIR)/bench +test=quiet +period_ns=6.666 > $(SIM_DIR)/quiet.log 2>&1
 	! grep -q "BENCH FAIL" $(SIM_DIR)/quiet.log
 	test "$$(grep -v '^- ' $(SIM_DIR)/quiet.log | tail -1)" = "BENCH PASS"
 

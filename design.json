@@ -29,7 +29,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 7.5, "target_ns": 7.5},
+    {"port": "clk", "period_ns": 6.666, "target_ns": 6.666},
     {"port": "pclk", "period_ns": 20.0, "target_ns": 20.0}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},

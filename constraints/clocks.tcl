@@ -33,14 +33,16 @@ set core_registers [all_registers -clock clk]
 
 # clk and pclk are asynchronous and meet only in the APB bridge, where every crossing enters a two-flop
 # synchronizer or is data that the handshake holds stable while it is sampled. Each crossing is bounded to
-# one core period of wire and logic instead of being timed between unrelated edges, and has no hold check.
-set_max_delay 7.5 -ignore_clock_latency -from $apb_registers -to $core_registers
-set_max_delay 7.5 -ignore_clock_latency -from $core_registers -to $apb_registers
+# one functional core period of wire and logic instead of being timed between unrelated edges, and has no
+# hold check. The bound stays at the functional period in shift mode too.
+set crossing_bound 6.666
+set_max_delay $crossing_bound -ignore_clock_latency -from $apb_registers -to $core_registers
+set_max_delay $crossing_bound -ignore_clock_latency -from $core_registers -to $apb_registers
 set_false_path -hold -from $apb_registers -to $core_registers
 set_false_path -hold -from $core_registers -to $apb_registers
 
 # asynchronous resets
 # rst_n and presetn are asserted at any time and released through tsp_reset_sync, so they are bounded
 # like a crossing and carry no hold check.
-set_max_delay 7.5 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]

@@ -1,4 +1,4 @@
-set core_period 7.5
+set core_period 6.666
 set apb_period 20.0
 source constraints/clocks.tcl
 

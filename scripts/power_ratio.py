@@ -14,9 +14,9 @@ import scan_shift
 
 REPOSITORY = Path(__file__).resolve().parent.parent
 RATIO_LIMIT_PCT = 18.0
-# release 1.2 bounds: 85% of release 1.1's full load, and no more idle power than release 1.1
-FULL_LOAD_LIMIT_MW = 57.95
-IDLE_LIMIT_MW = 10.273
+# release 2.0 bounds at 150 MHz: release 1.2's energy per cycle plus 10%
+FULL_LOAD_LIMIT_MW = 49.37
+IDLE_LIMIT_MW = 8.70
 ANNOTATED_LIMIT_PCT = 95.0
 WINDOWS = {"workload": "workload", "idle": "idle"}
 GROUPS = ["Sequential", "Combinational", "Clock", "Macro", "Pad", "Total"]

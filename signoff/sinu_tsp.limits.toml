@@ -2,13 +2,14 @@ kind = "block"
 kit = "ihp-sg13g2"
 cells = 64000
 
+# 150 MHz grade
 [timing]
-max_delay_ns = 7.5
+max_delay_ns = 6.666
 
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
-period_ns = 7.5
+period_ns = 6.666
 uncertainty_ns = [0.05, 0.225]
 
 [[timing.clock]]

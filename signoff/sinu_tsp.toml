@@ -5,10 +5,10 @@ synth = "build/flow/1_synth.v"
 odb = "build/flow/10_final.odb"
 gds = "build/flow/10_final.gds"
 
-# release 1.2: no more sign-off power than release 1.1 (signoff-8)
+# release 2.0: release 1.2's sign-off power (signoff-9) at 1.2's energy per cycle plus 10%, at 150 MHz
 [[goal]]
 figure = "power_mw"
-max = 24.3989
+max = 18.29
 
 # The hand-off views that the chip reads are committed, and must equal those that make views writes
 # from the final layout.

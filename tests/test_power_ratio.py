@@ -29,7 +29,8 @@ def test_measured_reports_over_full_load_bound():
     assert power_ratio.standard_cell_mw(reports["workload"]) == pytest.approx(65.9306, abs=1e-3)
     assert ratios["standard cells"] == pytest.approx(14.83, abs=0.01)
     assert ratios["with macros"] == pytest.approx(14.77, abs=0.01)
-    assert failures == ["full-load standard-cell power is 65.931 mW, above 57.95 mW"]
+    assert failures == ["full-load standard-cell power is 65.931 mW, above 49.37 mW",
+                        "idle standard-cell power is 9.775 mW, above 8.7 mW"]
 
     result = run_script("--reports", CASES / "within_limit")
     assert result.returncode == 1
@@ -40,7 +41,7 @@ def test_measured_reports_over_full_load_bound():
 
 def test_reports_within_every_bound_pass():
     reports, _, _ = power_ratio.evaluate(CASES / "within_limit")
-    reports = scaled(scaled(reports, "workload", 0.8), "idle", 0.8)
+    reports = scaled(scaled(reports, "workload", 0.7), "idle", 0.7)
     ratios, failures = power_ratio.judge(reports)
     assert ratios["standard cells"] == pytest.approx(14.83, abs=0.01)
     assert failures == []
@@ -48,12 +49,12 @@ def test_reports_within_every_bound_pass():
 
 def test_idle_over_its_bound_fails():
     reports, _, _ = power_ratio.evaluate(CASES / "within_limit")
-    reports = scaled(scaled(reports, "workload", 0.875), "idle", 1.06)
+    reports = scaled(scaled(reports, "workload", 0.748), "idle", 0.895)
     ratios, failures = power_ratio.judge(reports)
     idle = power_ratio.standard_cell_mw(reports["idle"])
-    assert idle == pytest.approx(10.361, abs=1e-3)
+    assert idle == pytest.approx(8.748, abs=1e-3)
     assert ratios["standard cells"] < 18.0
-    assert failures == [f"idle standard-cell power is {idle:.3f} mW, above 10.273 mW"]
+    assert failures == [f"idle standard-cell power is {idle:.3f} mW, above 8.7 mW"]
 
 
 def test_idle_over_limit_fails():
@@ -69,7 +70,7 @@ def test_idle_over_limit_fails():
 
 def test_idle_macro_power_counts():
     reports, _, _ = power_ratio.evaluate(CASES / "within_limit")
-    reports = scaled(scaled(reports, "workload", 0.8), "idle", 0.8)
+    reports = scaled(scaled(reports, "workload", 0.7), "idle", 0.7)
     reports["idle"]["groups"]["Macro"][3] += 2.0
     reports["idle"]["groups"]["Total"][3] += 2.0
     ratios, failures = power_ratio.judge(reports)
