@@ -180,7 +180,7 @@ puts "$leaf_buffers leaf buffers sized by their load, $resized of them changed"
 # Delay buffers stand below the gate, between its output and its tree, so that they stop with the gate.
 # Ahead of the gate they ran in every idle cycle, 1.2 mW of the 5.4 mW of the free tree at idle in
 # release 1.1 (record power-5). A chain that the tree builder put ahead of one gate alone moves below it.
-proc gate_sinks {net} {
+proc tree_sink_terms {net} {
   set sinks {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
@@ -188,12 +188,16 @@ proc gate_sinks {net} {
     }
     set inst [$iterm getInst]
     if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-      lappend sinks {*}[gate_sinks [[$inst findITerm X] getNet]]
+      lappend sinks {*}[tree_sink_terms [[$inst findITerm X] getNet]]
     } else {
-      lappend sinks [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      lappend sinks $iterm
     }
   }
   return $sinks
+}
+
+proc gate_sinks {net} {
+  lmap iterm [tree_sink_terms $net] {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}
 }
 
 proc mean_arrival {pins} {
@@ -226,22 +230,25 @@ proc move_below_gate {gate buffer} {
   $buffer setPlacementStatus PLACED
 }
 
+proc buffer_below_gate {gate master name net_name} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block $net_name]
+  $net setSigType CLOCK
+  set gate_output [$gate findITerm GCLK]
+  set gated_net [$gate_output getNet]
+  $gate_output disconnect
+  $gate_output connect $net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $gated_net
+  $buffer setLocation {*}[$gate getLocation]
+  $buffer setPlacementStatus PLACED
+}
+
 # A delay buffer whose tree ends only at root gates is copied below each of those gates and removed,
 # where its input net can take its loads within the fanout limit.
 proc tree_sinks {net} {
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-      lappend sinks {*}[tree_sinks [[$inst findITerm X] getNet]]
-    } else {
-      lappend sinks $inst
-    }
-  }
-  return $sinks
+  lmap iterm [tree_sink_terms $net] {$iterm getInst}
 }
 
 proc copy_below_gates {buffer gates copy_index} {
@@ -254,17 +261,7 @@ proc copy_below_gates {buffer gates copy_index} {
     $pin connect $input_net
   }
   foreach gate $gates {
-    set copy [odb::dbInst_create $block [$buffer getMaster] delaybuf_copy_$copy_index]
-    set copy_net [odb::dbNet_create $block delaynet_copy_$copy_index]
-    $copy_net setSigType CLOCK
-    set gate_output [$gate findITerm GCLK]
-    set gated_net [$gate_output getNet]
-    $gate_output disconnect
-    $gate_output connect $copy_net
-    [$copy findITerm A] connect $copy_net
-    [$copy findITerm X] connect $gated_net
-    $copy setLocation {*}[$gate getLocation]
-    $copy setPlacementStatus PLACED
+    buffer_below_gate $gate [$buffer getMaster] delaybuf_copy_$copy_index delaynet_copy_$copy_index
     incr copy_index
   }
   odb::dbInst_destroy $buffer
@@ -392,16 +389,7 @@ for {set pass 1} {$pass <= $cts_balance_passes} {incr pass} {
     # insert_buffer stops on the estimated parasitics of this session (EST-0104), so the delay buffers
     # are connected in the database, as are the removals above.
     while {$count < 0} {
-      set buffer [odb::dbInst_create $block $delay_master delaybuf_gate_$added_delay_buffers]
-      set delay_net [odb::dbNet_create $block delaynet_gate_$added_delay_buffers]
-      $delay_net setSigType CLOCK
-      set gated_net [$gate_output getNet]
-      $gate_output disconnect
-      $gate_output connect $delay_net
-      [$buffer findITerm A] connect $delay_net
-      [$buffer findITerm X] connect $gated_net
-      $buffer setLocation {*}[$gate getLocation]
-      $buffer setPlacementStatus PLACED
+      buffer_below_gate $gate $delay_master delaybuf_gate_$added_delay_buffers delaynet_gate_$added_delay_buffers
       incr added_delay_buffers
       incr count
     }
@@ -410,6 +398,37 @@ for {set pass 1} {$pass <= $cts_balance_passes} {incr pass} {
 }
 puts "$removed_delay_buffers delay buffers removed, $bypassed_delay_buffers bypassed, $added_delay_buffers added and $moved_delay_buffers moved below root gates"
 puts "$copied_delay_buffers delay buffers ahead of root gates alone replaced by $delay_copies copies below them"
+
+# SRAM clocks
+# The tree builder delays each SRAM's clock to the latency of the registers beside it, so a read started
+# as late as the register that captures it and its 5.5 ns to the data came out of a 6.666 ns period.
+# The delay buffers on each SRAM's own branch are removed, so that the macro is clocked ahead of its
+# capture register. Its address and data inputs take the difference, and they had over 1 ns to spare
+# at 6.666 ns on the layout of release 1.2 (record measure-1).
+set sram_delay_buffers 0
+foreach macro [$block getInsts] {
+  if {![string match RM_IHPSG13_* [[$macro getMaster] getName]]} {
+    continue
+  }
+  set net [[$macro findITerm A_CLK] getNet]
+  while 1 {
+    set loads [lmap iterm [$net getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]
+    set driver [[$net getFirstOutput] getInst]
+    if {[llength $loads] != 1 || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      break
+    }
+    set input_net [[$driver findITerm A] getNet]
+    if {[regexp {^delaybuf_\d+_} [$driver getName]]} {
+      [lindex $loads 0] disconnect
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      [lindex $loads 0] connect $input_net
+      incr sram_delay_buffers
+    }
+    set net $input_net
+  }
+}
+puts "$sram_delay_buffers delay buffers removed from the SRAM clock branches"
 
 set_placement_padding -global -left $place_padding -right $place_padding
 detailed_placement

@@ -25,6 +25,9 @@ if {[info exists ::env(TIMING_SPEF)]} {
   source constraints/func.sdc
   read_spef $::env(TIMING_SPEF)
 } elseif {[file extension $design] eq ".odb"} {
+  if {[info exists ::env(TIMING_TREE_BUILT)]} {
+    set ::clock_tree_built 1
+  }
   source constraints/func.sdc
   source $wire_rc_tcl
   estimate_parasitics -placement

@@ -22,6 +22,41 @@ if {$place_timing_driven} {
 global_placement -density $place_density -pad_left $place_padding -pad_right $place_padding \
   {*}$timing_args
 
+# SRAM capture registers
+# A read takes about 5.5 ns from the macro's clock to its data at the slow corner, which leaves under
+# 1 ns of the period for wire and setup. The placer pulled the east buffer banks' capture registers
+# up to 850 um toward the output queue that reads them, so each register of a data output is put in
+# the first row outside the halo, under its pin. The queue then takes the long wire in a cycle of its own.
+set block [ord::get_db_block]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set capture_registers 0
+foreach macro [$block getInsts] {
+  if {![string match RM_IHPSG13_* [[$macro getMaster] getName]]} {
+    continue
+  }
+  set macro_box [$macro getBBox]
+  foreach iterm [$macro getITerms] {
+    if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set loads [lmap load [[$iterm getNet] getITerms] {if {[$load isInputSignal]} {set load} else continue}]
+    if {[llength $loads] != 1 || ![[[[lindex $loads 0] getInst] getMaster] isSequential]} {
+      error "[$macro getName]/[[$iterm getMTerm] getName] does not drive one register alone"
+    }
+    set register [[lindex $loads 0] getInst]
+    set pin_box [$iterm getBBox]
+    set register_x [expr {([$pin_box xMin] + [$pin_box xMax] - [[$register getMaster] getWidth]) / 2}]
+    if {[$pin_box yMin] - [$macro_box yMin] < [$macro_box yMax] - [$pin_box yMax]} {
+      set register_y [expr {[$macro_box yMin] - [ord::microns_to_dbu $macro_pin_halo] - $row_height}]
+    } else {
+      set register_y [expr {[$macro_box yMax] + [ord::microns_to_dbu $macro_pin_halo]}]
+    }
+    $register setLocation $register_x $register_y
+    incr capture_registers
+  }
+}
+puts "$capture_registers SRAM capture registers placed under their pins"
+
 # electrical repair
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
