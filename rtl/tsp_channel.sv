@@ -33,6 +33,15 @@ module tsp_channel #(
     EDGE = 2'b11
   } state_t;
 
+  // sign of a + b + c + 1, in which the added one completes the negation of an inverted operand
+  function automatic logic sum_negative(input logic [13:0] a, input logic [13:0] b, input logic [13:0] c);
+    logic [13:0] sum_bits;
+    logic [13:0] carry_bits;
+    sum_bits = a ^ b ^ c;
+    carry_bits = ((a & b) | (a & c) | (b & c)) << 1;
+    return 1'((sum_bits + carry_bits + 14'd1) >> 13);
+  endfunction
+
   state_t state;
   state_t state_next;
   logic starting;
@@ -44,10 +53,8 @@ module tsp_channel #(
   logic baseline_clk;
   logic [11:0] step_sample;
   logic [11:0] baseline;
-  logic [12:0] low_level;
-  logic [12:0] high_level;
-  logic [12:0] low_floor;
   logic [11:0] held_sample;
+  logic held_enable;
   logic signed [12:0] height;
   logic above_low;
   logic within_high;
@@ -87,15 +94,13 @@ module tsp_channel #(
     sample <= adc_sample;
   end
 
-  // The thresholds are added to the baseline and compared with the raw sample, so only the
-  // comparators follow the sample noise at idle.
+  // Each threshold test is the sign of a sum of the raw sample, the baseline and a threshold, taken
+  // through one carry-save layer and a single carry chain. An add of the threshold to the baseline
+  // ahead of a compare put two chains in series on the state and held-gate paths.
   assign baseline = baseline_sum[17:6];
-  assign low_level = 13'(baseline) + 13'(low_threshold);
-  assign high_level = 13'(baseline) + 13'(high_threshold);
-  assign above_low = 13'(sample) > low_level;
-  assign within_high = 13'(sample) <= high_level;
-  assign low_floor = 13'(baseline) - 13'(low_threshold);
-  assign below_low = !low_floor[12] && 13'(sample) < low_floor;
+  assign above_low = !sum_negative(14'(sample), ~14'(baseline), ~14'(low_threshold));
+  assign within_high = !sum_negative(14'(baseline), 14'(high_threshold), ~14'(sample));
+  assign below_low = sum_negative(14'(sample), 14'(low_threshold), ~14'(baseline));
 
   // baseline steps
   // The sample of coarse time k sits in the sample register while the time base reads k + 1, so the
@@ -192,11 +197,14 @@ module tsp_channel #(
     end
   end
 
-  // The baseline holds from the cycle that keeps a sample until that sample is used, so the height
-  // is taken after the register and the subtractor stays still at idle.
+  // The gate opens for every sample that can start or continue a pulse, a superset of state_next[1],
+  // so that its enable leaves out the state decision and meets the gate's early clock. A sample held
+  // without being accumulated is never read.
+  assign held_enable = state[1] || (state == IDLE && above_low);
+
   tsp_clock_gate u_held_gate (
     .clk       (clk),
-    .enable    (state_next[1]),
+    .enable    (held_enable),
     .scan_en   (scan_en),
     .gated_clk (held_clk)
   );
@@ -205,6 +213,8 @@ module tsp_channel #(
     held_sample <= sample;
   end
 
+  // The baseline holds from the cycle that keeps a sample until that sample is used, so the height
+  // is taken after the register and the subtractor stays still at idle.
   assign height = $signed({1'b0, held_sample}) - $signed({1'b0, baseline});
 
   // accumulators, one sample behind the state
