@@ -20,12 +20,12 @@ module tsp_channel #(
   output logic        lost
 );
 
-  localparam int FRONT_END_LATENCY = 3;
+  localparam int FRONT_END_LATENCY = 4;
   localparam int BASELINE_PERIOD = 16;
   localparam int RELOAD_COUNT = 8;
 
   // bit 1 is set in the states whose sample is accumulated in the next cycle, so it
-  // also serves as the enable flop of the accumulator clock gate
+  // also opens the accumulator clock gate
   typedef enum logic [1:0] {
     IDLE = 2'b00,
     DONE = 2'b01,
@@ -55,7 +55,6 @@ module tsp_channel #(
   logic [11:0] baseline;
   logic [11:0] held_sample;
   logic held_enable;
-  logic signed [12:0] height;
   logic above_low;
   logic within_high;
   logic below_low;
@@ -73,11 +72,13 @@ module tsp_channel #(
   logic [5:0] samples_before;
   logic [5:0] pulse_gate;
   logic [21:0] start_time;
-  logic [21:0] pulse_time;
   logic edge_room;
   logic finishing;
 
+  logic signed [12:0] pulse_height;
+  logic first_sample;
   logic edge_sample;
+  logic finished;
   logic [2:0] edge_index;
   logic [2:0] edge_count;
   logic [14:0] edge_sum_y;
@@ -213,34 +214,45 @@ module tsp_channel #(
     held_sample <= sample;
   end
 
-  // The baseline holds from the cycle that keeps a sample until that sample is used, so the height
-  // is taken after the register and the subtractor stays still at idle.
-  assign height = $signed({1'b0, held_sample}) - $signed({1'b0, baseline});
-
-  // accumulators, one sample behind the state
+  // gate count and pulse height, one sample behind the state
+  // The gate stays open in the cycle after a pulse's last sample, in which the finished flag loads the
+  // candidate register and clears itself.
   tsp_clock_gate u_clock_gate (
     .clk       (clk),
-    .enable    (state[1]),
+    .enable    (state[1] || finished),
     .scan_en   (scan_en),
     .gated_clk (accumulate_clk)
   );
 
   assign samples_before = starting ? 6'd0 : gate_count;
   assign pulse_gate = starting ? gate_minus_one : gate_length;
-  assign pulse_time = starting ? now - 22'(FRONT_END_LATENCY - 1) : start_time;
   assign finishing = state[1] && samples_before == pulse_gate;
   assign edge_room = samples_before < 6'd5;
 
-  assign edge_sample = state == EDGE;
-  assign edge_index = starting ? 3'd0 : edge_count;
-  assign edge_height = edge_sample ? height[11:0] : 12'd0;
-  assign edge_count_next = edge_index + 3'(edge_sample);
-  assign edge_sum_y_next = (starting ? 15'd0 : edge_sum_y) + 15'(edge_height);
-  assign edge_sum_ty_next = (starting ? 16'd0 : edge_sum_ty) + 16'(edge_index) * 16'(edge_height);
-  assign charge_sum_next = (starting ? 19'sd0 : charge_sum) + 19'(height);
-
   always_ff @(posedge accumulate_clk) begin
     gate_count <= samples_before + 6'd1;
+    pulse_height <= $signed({1'b0, held_sample}) - $signed({1'b0, baseline});
+    first_sample <= starting;
+    edge_sample <= state == EDGE;
+  end
+
+  always_ff @(posedge accumulate_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      finished <= 1'b0;
+    end else begin
+      finished <= finishing;
+    end
+  end
+
+  // sums, one sample behind the height
+  assign edge_index = first_sample ? 3'd0 : edge_count;
+  assign edge_height = edge_sample ? pulse_height[11:0] : 12'd0;
+  assign edge_count_next = edge_index + 3'(edge_sample);
+  assign edge_sum_y_next = (first_sample ? 15'd0 : edge_sum_y) + 15'(edge_height);
+  assign edge_sum_ty_next = (first_sample ? 16'd0 : edge_sum_ty) + 16'(edge_index) * 16'(edge_height);
+  assign charge_sum_next = (first_sample ? 19'sd0 : charge_sum) + 19'(pulse_height);
+
+  always_ff @(posedge accumulate_clk) begin
     edge_count <= edge_count_next;
     edge_sum_y <= edge_sum_y_next;
     edge_sum_ty <= edge_sum_ty_next;
@@ -260,19 +272,21 @@ module tsp_channel #(
 
   always_ff @(posedge start_clk) begin
     gate_length <= gate_minus_one;
-    start_time <= now - 22'(FRONT_END_LATENCY - 1);
+    start_time <= now;
   end
 
   // candidate register
+  // The start time is the time base two cycles after the first sample was on the pins, one stage
+  // ahead of this register. The two cycles are taken off here, away from the time base's long wire.
   tsp_clock_gate u_candidate_gate (
     .clk       (clk),
-    .enable    (finishing),
+    .enable    (finished),
     .scan_en   (scan_en),
     .gated_clk (candidate_clk)
   );
 
   always_ff @(posedge candidate_clk) begin
-    candidate_tc <= pulse_time;
+    candidate_tc <= start_time - 22'(FRONT_END_LATENCY - 2);
     candidate_n <= edge_count_next;
     candidate_sum_y <= edge_sum_y_next;
     candidate_sum_ty <= edge_sum_ty_next;
@@ -284,8 +298,8 @@ module tsp_channel #(
       candidate_valid <= 1'b0;
       lost <= 1'b0;
     end else begin
-      candidate_valid <= finishing || (candidate_valid && !candidate_take);
-      lost <= finishing && candidate_valid && !candidate_take;
+      candidate_valid <= finished || (candidate_valid && !candidate_take);
+      lost <= finished && candidate_valid && !candidate_take;
     end
   end
 

@@ -28,7 +28,7 @@ module tsp_sorter (
   // The idle term must cover a candidate until the fitter's oldest time shows it. That time lags the
   // candidate register by up to three cycles (one more while the fitter's root gate opens), and the
   // watermark registers add one, so five cycles are allowed on top of the channel's latency.
-  localparam int FRONT_END_LATENCY = 3;
+  localparam int FRONT_END_LATENCY = 4;
   localparam int OLDEST_TIME_LAG = 5;
   localparam logic [21:0] IDLE_LAG = 22'(64 + 24 + FRONT_END_LATENCY + OLDEST_TIME_LAG);
 
