@@ -100,9 +100,11 @@ module tsp_fitter #(
   logic tail_valid;
   logic signed [14:0] tail_correction;
   logic [21:0] tail_tc;
+  logic [21:0] tail_key;
   logic [17:0] tail_charge;
   logic [2:0]  tail_index;
   logic [31:0] corrected_time;
+  logic [21:0] single_key;
   logic [2:0]  single_index;
 
   logic oldest_busy;
@@ -303,6 +305,7 @@ module tsp_fitter #(
     if (stage[9]) begin
       tail_correction <= 15'(channel_skew) + 15'(walk);
       tail_tc <= fit_tc;
+      tail_key <= fit_tc + 22'd24;
       tail_charge <= fit_charge;
       tail_index <= fit_index;
     end
@@ -341,6 +344,7 @@ module tsp_fitter #(
   always_ff @(posedge gated_clk) begin
     if (output_load) begin
       single_time <= corrected_time;
+      single_key <= tail_key + 22'($signed(delta[15:10]));
       single_charge <= tail_charge;
       single_index <= tail_index;
       single_nofit <= delta_nofit;
@@ -369,6 +373,7 @@ module tsp_fitter #(
     .tail_tc         (tail_tc),
     .single_valid    (single_valid),
     .single_time     (single_time),
+    .single_key      (single_key),
     .busy            (oldest_busy),
     .oldest_valid    (oldest_valid),
     .oldest_time     (oldest_time)

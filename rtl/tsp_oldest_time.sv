@@ -9,6 +9,7 @@ module tsp_oldest_time (
   input  logic [21:0]    tail_tc,
   input  logic           single_valid,
   input  logic [31:0]    single_time,
+  input  logic [21:0]    single_key,
   output logic           busy,
   output logic           oldest_valid,
   output logic [31:0]    oldest_time
@@ -25,12 +26,31 @@ module tsp_oldest_time (
     return first_valid && !(second_valid && precedes(second, first));
   endfunction
 
-  logic [21:0] pair_tc [4];
-  logic        pair_valid [4];
-  logic [21:0] inside_tc;
-  logic        inside_tc_valid;
-  logic [21:0] single_key;
-  logic        take_inside_tc;
+  // The earliest of four channels, taken in pairs and then between the pair winners.
+  // The four compares across the pairs run beside the pair compares, and the pair
+  // winners only pick one of their results, so that the search is one compare deep.
+  function automatic logic [21:0] earliest_of_four(input logic [3:0] valid, input logic [4*22-1:0] tc);
+    logic first_lower;
+    logic second_lower;
+    logic [3:0] second_ahead;
+    logic first_pair;
+    first_lower = first_wins(valid[0], tc[0 +: 22], valid[1], tc[22 +: 22]);
+    second_lower = first_wins(valid[2], tc[44 +: 22], valid[3], tc[66 +: 22]);
+    second_ahead[0] = precedes(tc[44 +: 22], tc[0 +: 22]);
+    second_ahead[1] = precedes(tc[66 +: 22], tc[0 +: 22]);
+    second_ahead[2] = precedes(tc[44 +: 22], tc[22 +: 22]);
+    second_ahead[3] = precedes(tc[66 +: 22], tc[22 +: 22]);
+    first_pair = (valid[0] || valid[1]) && !((valid[2] || valid[3]) && second_ahead[{!first_lower, !second_lower}]);
+    return (tc[0 +: 22] & {22{first_pair && first_lower}})
+         | (tc[22 +: 22] & {22{first_pair && !first_lower}})
+         | (tc[44 +: 22] & {22{!first_pair && second_lower}})
+         | (tc[66 +: 22] & {22{!first_pair && !second_lower}});
+  endfunction
+
+  logic        fresh_first;
+  logic        take_fresh;
+  logic        take_tail;
+  logic        take_single;
 
   logic [21:0] low_key;
   logic        low_valid;
@@ -47,38 +67,36 @@ module tsp_oldest_time (
   logic [21:0] high_bound;
   logic [21:0] inside_bound;
 
-  // first stage, channels in pairs and fours
-  always_comb begin
-    for (int p = 0; p < 4; p++) begin
-      pair_valid[p] = candidate_valid[2*p] || candidate_valid[2*p+1];
-      pair_tc[p] = first_wins(candidate_valid[2*p], candidate_tc[44*p +: 22], candidate_valid[2*p+1], candidate_tc[44*p+22 +: 22])
-                 ? candidate_tc[44*p +: 22]
-                 : candidate_tc[44*p+22 +: 22];
-    end
-  end
-
-  assign inside_tc_valid = fresh_valid || tail_valid;
-  assign inside_tc = first_wins(fresh_valid, fresh_tc, tail_valid, tail_tc) ? fresh_tc : tail_tc;
-  assign single_key = single_time[31:10] + 22'd24;
-  assign take_inside_tc = first_wins(inside_tc_valid, inside_tc, single_valid, single_key);
-
+  // first stage, channels in fours
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       low_valid <= 1'b0;
       high_valid <= 1'b0;
       inside_valid <= 1'b0;
     end else begin
-      low_valid <= pair_valid[0] || pair_valid[1];
-      high_valid <= pair_valid[2] || pair_valid[3];
-      inside_valid <= inside_tc_valid || single_valid;
+      low_valid <= |candidate_valid[3:0];
+      high_valid <= |candidate_valid[7:4];
+      inside_valid <= fresh_valid || tail_valid || single_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    low_key <= first_wins(pair_valid[0], pair_tc[0], pair_valid[1], pair_tc[1]) ? pair_tc[0] : pair_tc[1];
-    high_key <= first_wins(pair_valid[2], pair_tc[2], pair_valid[3], pair_tc[3]) ? pair_tc[2] : pair_tc[3];
-    inside_key <= take_inside_tc ? inside_tc : single_key;
-    inside_fraction <= take_inside_tc ? 10'd0 : single_time[9:0];
+    low_key <= earliest_of_four(candidate_valid[3:0], candidate_tc[0 +: 88]);
+    high_key <= earliest_of_four(candidate_valid[7:4], candidate_tc[88 +: 88]);
+  end
+
+  // first stage, inside the fitter
+  // The fresh candidate goes ahead of the tail on a tie, and both go ahead of the single.
+  assign fresh_first = first_wins(fresh_valid, fresh_tc, tail_valid, tail_tc);
+  assign take_fresh = fresh_first && !(single_valid && precedes(single_key, fresh_tc));
+  assign take_tail = !fresh_first && tail_valid && !(single_valid && precedes(single_key, tail_tc));
+  assign take_single = !take_fresh && !take_tail;
+
+  always_ff @(posedge clk) begin
+    inside_key <= (fresh_tc & {22{take_fresh}})
+                | (tail_tc & {22{take_tail}})
+                | (single_key & {22{take_single}});
+    inside_fraction <= single_time[9:0] & {10{take_single}};
   end
 
   // second stage, three-way choice
