@@ -292,7 +292,7 @@ module tsp_fitter #(
     .slope       (walk_entry[31:16]),
     .offset      (walk_entry[15:0]),
     .fraction    (walk_fraction),
-    .result_load (stage[6]),
+    .result_load (stage[8]),
     .walk        (walk)
   );
 
