@@ -82,8 +82,7 @@ module tsp_fitter #(
   logic [13:0] quotient;
 
   logic result_valid;
-  logic [13:0] result_magnitude;
-  logic result_negative;
+  logic [15:0] result_complement;
   logic result_nofit;
   logic delta_valid;
   logic signed [15:0] delta;
@@ -98,7 +97,7 @@ module tsp_fitter #(
   logic signed [13:0] channel_skew;
 
   logic tail_valid;
-  logic signed [14:0] tail_correction;
+  logic [15:0] tail_offset;
   logic [21:0] tail_tc;
   logic [21:0] tail_key;
   logic [17:0] tail_charge;
@@ -246,17 +245,18 @@ module tsp_fitter #(
     .quotient    (quotient)
   );
 
+  // t0 with its bits inverted when negative, which leaves the one of the two's
+  // complement to the tail offset
   always_ff @(posedge gated_clk) begin
-    result_negative <= divide_negative;
     result_nofit <= divide_nofit;
     if (divide_nofit) begin
-      result_magnitude <= 14'd0;
+      result_complement <= {16{divide_negative}};
     end else if (divide_clamp) begin
       // only a negative numerator can reach 8 * den, because St * St < n * Stt for every
       // n of 2 or more, so the clamp is always the lower limit
-      result_magnitude <= 14'd8192;
+      result_complement <= 16'd8192 ^ {16{divide_negative}};
     end else begin
-      result_magnitude <= quotient;
+      result_complement <= 16'(quotient) ^ {16{divide_negative}};
     end
   end
 
@@ -301,9 +301,11 @@ module tsp_fitter #(
     channel_skew <= skew[14*fit_index +: 14];
   end
 
+  // The skew and walk are kept negated, together with the one that completes the
+  // quotient's two's complement, so that the delta takes a single add.
   always_ff @(posedge gated_clk) begin
     if (stage[9]) begin
-      tail_correction <= 15'(channel_skew) + 15'(walk);
+      tail_offset <= 16'(divide_negative) - 16'(channel_skew) - 16'(walk);
       tail_tc <= fit_tc;
       tail_key <= fit_tc + 22'd24;
       tail_charge <= fit_charge;
@@ -322,7 +324,7 @@ module tsp_fitter #(
   // t0 less the corrections, which waits here while the output register is full
   always_ff @(posedge gated_clk) begin
     if (result_valid) begin
-      delta <= $signed(16'(result_magnitude) ^ {16{result_negative}}) + 16'(result_negative) - 16'(tail_correction);
+      delta <= result_complement + tail_offset;
       delta_nofit <= result_nofit;
     end
   end
