@@ -22,14 +22,15 @@ module tsp_event_buffer (
   logic        write_loss;
   logic        drop_now;
   logic        clear_now;
-  logic [10:0] write_pointer;
+  logic [9:0]  write_pointer;
+  logic [10:0] unread;
   logic [31:0] loss_count;
 
   logic        read_first;
   logic        read_second;
   logic [3:0]  macro_stage;
   logic [3:0]  capture_stage;
-  logic [10:0] read_pointer;
+  logic [9:0]  read_pointer;
   logic [2:0]  queue_write_pointer;
   logic [2:0]  queue_read_pointer;
   logic [63:0] queue [4];
@@ -37,9 +38,16 @@ module tsp_event_buffer (
   logic        queue_pop;
   logic        link_busy;
 
-  logic [10:0] write_pointer_next;
-  logic [10:0] read_pointer_next;
+  logic [9:0]  write_pointer_next;
+  logic [9:0]  read_pointer_next;
   logic [10:0] unread_next;
+  logic        count_up;
+  logic        count_same;
+  logic        count_down_one;
+  logic        count_down_two;
+  logic        filled_next;
+  logic        single_next;
+  logic [1:0]  offset_next;
   logic [2:0]  queue_read_pointer_next;
   logic [2:0]  reserved_next;
   logic [1:0]  write_bank_next;
@@ -81,10 +89,23 @@ module tsp_event_buffer (
   end
 
   // pointers and occupancy for the next cycle
-  assign write_pointer_next = write_pointer + {10'd0, write_now};
-  assign read_pointer_next = read_pointer + {10'd0, read_first} + {10'd0, read_second};
-  assign unread_next = write_pointer_next - read_pointer_next;
-  assign room_next = unread_next != 11'h400;
+  assign write_pointer_next = write_pointer + {9'd0, write_now};
+  assign read_pointer_next = read_pointer + {9'd0, read_first} + {9'd0, read_second};
+  assign unread_next = unread + {10'd0, write_now} - {10'd0, read_first} - {10'd0, read_second};
+
+  // The decisions test the next count as unread against each value less the
+  // step, so that the count's adder stays off their path. The count never
+  // exceeds 1024 and a read never runs ahead of the writes.
+  assign count_up = write_now & ~read_first;
+  assign count_same = (write_now ~^ read_first) & ~read_second;
+  assign count_down_one = read_first & (write_now ~^ read_second);
+  assign count_down_two = ~write_now & read_second;
+  assign room_next = ~((count_up & (unread == 11'd1023)) | (count_same & (unread == 11'd1024)));
+  assign filled_next = ~((count_same & (unread == 11'd0)) | (count_down_one & (unread == 11'd1))
+                       | (count_down_two & (unread == 11'd2)));
+  assign single_next = (count_up & (unread == 11'd0)) | (count_same & (unread == 11'd1))
+                     | (count_down_one & (unread == 11'd2)) | (count_down_two & (unread == 11'd3));
+  assign offset_next = unread_next[1:0];
 
   // write decision, one cycle ahead
   assign loss_pending_next = drop_now | (|loss_count & ~write_loss);
@@ -95,16 +116,16 @@ module tsp_event_buffer (
   // read decision, one cycle ahead
   // At most four words are read and not yet popped, which is what the queue
   // holds. Two banks can be read in one cycle, so the reads catch up after a
-  // write has taken the bank of the next word.
+  // write has taken the bank of the next word. The write bank lies
+  // offset_next banks past the first read bank.
   assign queue_read_pointer_next = queue_read_pointer + {2'd0, queue_pop};
   assign reserved_next = read_pointer_next[2:0] - queue_read_pointer_next;
   assign write_bank_next = write_pointer_next[1:0];
   assign first_bank_next = read_pointer_next[1:0];
   assign second_bank_next = read_pointer_next[1:0] + 2'd1;
-  assign read_first_next = (unread_next != 11'd0) & (reserved_next < 3'd4)
-                         & ~(write_next & (write_bank_next == first_bank_next));
-  assign read_second_next = read_first_next & (unread_next[10:1] != 10'd0) & (reserved_next < 3'd3)
-                          & ~(write_next & (write_bank_next == second_bank_next));
+  assign read_first_next = filled_next & (reserved_next < 3'd4) & ~(write_next & (offset_next == 2'd0));
+  assign read_second_next = read_first_next & ~single_next & (reserved_next < 3'd3)
+                          & ~(write_next & (offset_next == 2'd1));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -120,14 +141,16 @@ module tsp_event_buffer (
       write_loss <= write_loss_next;
       drop_now <= drop_next;
       clear_now <= dropped_clear;
-      write_enable <= write_next | drop_next | dropped_clear;
-      read_enable <= (unread_next != 11'd0) | (|macro_stage) | (|capture_stage)
-                   | queue_filled | link_busy;
+      write_enable <= write_next | drop_next | dropped_clear | (read_enable & read_first_next);
+      read_enable <= filled_next | (|macro_stage) | (|capture_stage) | queue_filled | link_busy;
       ready_registered <= link_ready;
     end
   end
 
   // write side
+  // The write side keeps the count of unread words, so its gate also opens
+  // for each read. A read decision takes effect only while the read side is
+  // open, which is why that term carries read_enable.
   tsp_clock_gate u_write_gate (
     .clk       (clk),
     .enable    (write_enable),
@@ -138,10 +161,12 @@ module tsp_event_buffer (
   always_ff @(posedge write_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= '0;
+      unread <= '0;
       loss_count <= '0;
       dropped_count <= '0;
     end else begin
       write_pointer <= write_pointer_next;
+      unread <= unread_next;
       if (write_loss) begin
         loss_count <= {31'd0, drop_now};
       end else if (drop_now && !(&loss_count)) begin
@@ -164,7 +189,7 @@ module tsp_event_buffer (
   for (genvar b = 0; b < 4; b++) begin : g_bank
     assign bank_write[b] = write_now & (write_pointer[1:0] == b);
     assign bank_read[b] = (read_first & (first_bank == b)) | (read_second & (second_bank == b));
-    assign bank_word[b] = read_pointer[9:0] + {8'd0, 2'(b) - first_bank};
+    assign bank_word[b] = read_pointer + {8'd0, 2'(b) - first_bank};
     assign bank_request_next[b] = (write_next & (write_bank_next == b))
                                 | (read_first_next & (first_bank_next == b))
                                 | (read_second_next & (second_bank_next == b))
