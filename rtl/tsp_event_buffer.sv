@@ -25,6 +25,7 @@ module tsp_event_buffer (
   logic [9:0]  write_pointer;
   logic [10:0] unread;
   logic [31:0] loss_count;
+  logic        loss_pending;
 
   logic        read_first;
   logic        read_second;
@@ -108,7 +109,9 @@ module tsp_event_buffer (
   assign offset_next = unread_next[1:0];
 
   // write decision, one cycle ahead
-  assign loss_pending_next = drop_now | (|loss_count & ~write_loss);
+  // loss_pending is set exactly while loss_count is not zero, and keeps the
+  // 32-bit test off the path to the bank requests.
+  assign loss_pending_next = drop_now | (loss_pending & ~write_loss);
   assign write_next = room_next & (loss_pending_next | record_valid);
   assign write_loss_next = room_next & loss_pending_next;
   assign drop_next = record_valid & ~(room_next & ~loss_pending_next);
@@ -163,10 +166,12 @@ module tsp_event_buffer (
       write_pointer <= '0;
       unread <= '0;
       loss_count <= '0;
+      loss_pending <= 1'b0;
       dropped_count <= '0;
     end else begin
       write_pointer <= write_pointer_next;
       unread <= unread_next;
+      loss_pending <= loss_pending_next;
       if (write_loss) begin
         loss_count <= {31'd0, drop_now};
       end else if (drop_now && !(&loss_count)) begin
