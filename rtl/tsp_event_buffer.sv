@@ -16,6 +16,8 @@ module tsp_event_buffer (
   logic        read_clk;
   logic        write_enable;
   logic        read_enable;
+  logic        read_enable_next;
+  logic        read_open;
 
   logic [63:0] record_word;
   logic        write_now;
@@ -38,6 +40,8 @@ module tsp_event_buffer (
   logic        ready_registered;
   logic        queue_pop;
   logic        link_busy;
+  logic        link_load;
+  logic        link_clk;
 
   logic [9:0]  write_pointer_next;
   logic [9:0]  read_pointer_next;
@@ -144,16 +148,25 @@ module tsp_event_buffer (
       write_loss <= write_loss_next;
       drop_now <= drop_next;
       clear_now <= dropped_clear;
-      write_enable <= write_next | drop_next | dropped_clear | (read_enable & read_first_next);
-      read_enable <= filled_next | (|macro_stage) | (|capture_stage) | queue_filled | link_busy;
+      write_enable <= write_next | drop_next | dropped_clear | read_first_next;
+      read_enable <= read_enable_next;
       ready_registered <= link_ready;
     end
   end
 
+  assign read_enable_next = filled_next | (|macro_stage) | (|capture_stage) | queue_filled | link_busy;
+
+  // read_open copies read_enable for the link register gate, so that the
+  // enable flop drives its gate alone. The copy has no reset, which keeps
+  // synthesis from merging the two.
+  always_ff @(posedge clk) begin
+    read_open <= read_enable_next;
+  end
+
   // write side
   // The write side keeps the count of unread words, so its gate also opens
-  // for each read. A read decision takes effect only while the read side is
-  // open, which is why that term carries read_enable.
+  // for each read decision. A decision that the closed read side drops gives
+  // an extra edge here, which leaves every register of this side as it is.
   tsp_clock_gate u_write_gate (
     .clk       (clk),
     .enable    (write_enable),
@@ -271,14 +284,26 @@ module tsp_event_buffer (
   assign head_valid = queue_filled | capture_stage[head_bank];
   assign head_word = queue_filled ? queue[head_bank] : bank_data[head_bank];
 
+  // link register gate
+  // link_ready arrives late from the serializer, so it opens this gate rather
+  // than selecting hold or load in each of the 64 data flops.
+  tsp_clock_gate u_link_gate (
+    .clk       (clk),
+    .enable    (read_open & link_load),
+    .scan_en   (scan_en),
+    .gated_clk (link_clk)
+  );
+
   tsp_link_stage u_link_stage (
     .clk              (read_clk),
+    .data_clk         (link_clk),
     .rst_n            (rst_n),
     .word_valid       (head_valid),
     .word             (head_word),
     .ready_registered (ready_registered),
     .word_taken       (queue_pop),
     .busy             (link_busy),
+    .load             (link_load),
     .link_valid       (link_valid),
     .link_data        (link_data),
     .link_ready       (link_ready)
