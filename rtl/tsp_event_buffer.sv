@@ -16,8 +16,6 @@ module tsp_event_buffer (
   logic        read_clk;
   logic        write_enable;
   logic        read_enable;
-  logic        read_enable_next;
-  logic        read_open;
 
   logic [63:0] record_word;
   logic        write_now;
@@ -40,8 +38,6 @@ module tsp_event_buffer (
   logic        ready_registered;
   logic        queue_pop;
   logic        link_busy;
-  logic        link_load;
-  logic        link_clk;
 
   logic [9:0]  write_pointer_next;
   logic [9:0]  read_pointer_next;
@@ -149,18 +145,9 @@ module tsp_event_buffer (
       drop_now <= drop_next;
       clear_now <= dropped_clear;
       write_enable <= write_next | drop_next | dropped_clear | read_first_next;
-      read_enable <= read_enable_next;
+      read_enable <= filled_next | (|macro_stage) | (|capture_stage) | queue_filled | link_busy;
       ready_registered <= link_ready;
     end
-  end
-
-  assign read_enable_next = filled_next | (|macro_stage) | (|capture_stage) | queue_filled | link_busy;
-
-  // read_open copies read_enable for the link register gate, so that the
-  // enable flop drives its gate alone. The copy has no reset, which keeps
-  // synthesis from merging the two.
-  always_ff @(posedge clk) begin
-    read_open <= read_enable_next;
   end
 
   // write side
@@ -284,26 +271,14 @@ module tsp_event_buffer (
   assign head_valid = queue_filled | capture_stage[head_bank];
   assign head_word = queue_filled ? queue[head_bank] : bank_data[head_bank];
 
-  // link register gate
-  // link_ready arrives late from the serializer, so it opens this gate rather
-  // than selecting hold or load in each of the 64 data flops.
-  tsp_clock_gate u_link_gate (
-    .clk       (clk),
-    .enable    (read_open & link_load),
-    .scan_en   (scan_en),
-    .gated_clk (link_clk)
-  );
-
   tsp_link_stage u_link_stage (
     .clk              (read_clk),
-    .data_clk         (link_clk),
     .rst_n            (rst_n),
     .word_valid       (head_valid),
     .word             (head_word),
     .ready_registered (ready_registered),
     .word_taken       (queue_pop),
     .busy             (link_busy),
-    .load             (link_load),
     .link_valid       (link_valid),
     .link_data        (link_data),
     .link_ready       (link_ready)

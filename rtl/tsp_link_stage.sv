@@ -1,13 +1,11 @@
 module tsp_link_stage (
   input  logic        clk,
-  input  logic        data_clk,
   input  logic        rst_n,
   input  logic        word_valid,
   input  logic [63:0] word,
   input  logic        ready_registered,
   output logic        word_taken,
   output logic        busy,
-  output logic        load,
   output logic        link_valid,
   output logic [63:0] link_data,
   input  logic        link_ready
@@ -15,6 +13,7 @@ module tsp_link_stage (
 
   logic        skid_valid;
   logic [63:0] skid_data;
+  logic        load;
 
   // The queue sees only the registered ready, so a word taken in the cycle
   // that ready falls waits in the skid entry. The skid entry is also filled
@@ -28,21 +27,14 @@ module tsp_link_stage (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       link_valid <= 1'b0;
+      link_data <= '0;
       skid_valid <= 1'b0;
     end else begin
       if (load) begin
         link_valid <= skid_valid | word_taken;
+        link_data <= skid_valid ? skid_data : word;
       end
       skid_valid <= load ? skid_valid & word_taken : skid_valid | word_taken;
-    end
-  end
-
-  // data_clk passes exactly the edges of clk at which load is set.
-  always_ff @(posedge data_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      link_data <= '0;
-    end else begin
-      link_data <= skid_valid ? skid_data : word;
     end
   end
 
