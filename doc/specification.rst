@@ -4,7 +4,8 @@ Sinu-TSP specification
 Sinu-TSP timestamps the leading edge of SiPM pulses on 16 channels, restores
 the time order of the resulting singles and pairs coincident singles for the
 readout link. It is hardened flat as one level, ``sinu_tsp``, in IHP SG13G2,
-with the core clock at 133 MHz (7.5 ns) at the slow corner (1.08 V, 125 C).
+with the core clock at 150 MHz (6.666 ns) at the slow corner (1.08 V, 125 C)
+from release 2.0 on. Release 1.2 and earlier run at 133 MHz (7.5 ns).
 This document is the reference for the RTL, the reference model in ``model/``
 and the testbench. Port and register details are in the interface document.
 
@@ -76,7 +77,7 @@ The flops are counted by name in the final netlist of signoff-5.
                                                                               sample, baseline, edge sums, charge, start
                                                                               time and a 75-bit candidate register, and has
                                                                               adders for the baseline, charge, Sy and Sty.
-   Fitter             2          3,500 each   7,550 each (15,100)  723 each   The two-stage walk multiply (about 2,900
+   Fitter             2          3,500 each   7,550 each (15,100)  723 each   The walk multiply (about 2,900
                                                                               cells) and the oldest-time search over the
                                                                               eight channels' candidates and the singles
                                                                               in flight (about 2,100) were left out of
@@ -311,7 +312,7 @@ The divider is a restoring divider on magnitudes that produces one quotient
 bit per cycle for 16 cycles and loads the next operands in the cycle in which
 it finishes. The numerator and denominator are formed by shift and add over
 six cycles ahead of the divide. From the cycle in which a candidate is taken,
-its single reaches the output register 26 cycles later. The walk depends only on Q, so the SRAM read and the two-stage
+its single reaches the output register 26 cycles later. The walk depends only on Q, so the SRAM read and the five-stage
 16 x 16 walk multiply run beside the divide. The fitter delivers a single to
 the sorter through a one-entry output register with valid and ready. While
 that register is full and the sorter has not taken it, the fitter starts no
@@ -633,12 +634,13 @@ Clocks
    =========  ======  ========  =========  =========================================
    Clock      Port    ``func``  ``shift``  Logic
    =========  ======  ========  =========  =========================================
-   ``clk``    clk     7.5 ns    40 ns      everything but the APB side of the bridge
+   ``clk``    clk     6.666 ns  40 ns      everything but the APB side of the bridge
    ``pclk``   pclk    20 ns     40 ns      APB side of ``tsp_apb_bridge``
    =========  ======  ========  =========  =========================================
 
 The two clocks are asynchronous and meet only in the bridge. Each crossing
-is bounded by ``set_max_delay 7.5 -ignore_clock_latency`` with a false hold
+is bounded by ``set_max_delay 6.666 -ignore_clock_latency``, one core period
+in ``func``, with a false hold
 path, which is safe because every crossing goes through a synchronizer or is
 data held stable by the handshake.
 
@@ -688,7 +690,8 @@ registers keep their own load conditions.
      - Registers behind it
    * - channel ``u_held_gate``
      - ``clk``
-     - ``state_next[1]``
+     - ``state[1] | (state == IDLE) & above_low``, a superset of
+       ``state_next[1]``
      - ``held_sample``
    * - channel ``u_start_gate``
      - ``clk``
@@ -696,7 +699,7 @@ registers keep their own load conditions.
      - ``start_time``, ``gate_length``
    * - channel ``u_candidate_gate``
      - ``clk``
-     - ``finishing``
+     - ``finished``, one cycle after ``finishing``
      - ``candidate_tc``, ``candidate_n``, ``candidate_sum_y``, ``candidate_sum_ty``, ``candidate_charge``
    * - sorter ``g_rank_gate[k]``, k = 1 to 5
      - ``clk``
@@ -737,13 +740,13 @@ in the following cycle.
 A bank gate sits among its registers, as a sink of its parent tree, so its
 clock arrives the gate's own delay and its small tree (about 0.5 ns) ahead
 of its registers. An enable that is launched in another tree can also lose
-the spread between trees, up to the 0.9 ns budget, so the gate clock can
-lead the launching register by about 1.4 ns, and the enable keeps some
-5.6 ns of the 7.5 ns period for the launching register, its logic and wire
-and the latch setup. The enables that pass through logic (``state_next[1]``
-from the sample comparators, ``take_head`` from the watermark compare,
-``accept`` from the sorter's release register) are therefore not moved into
-flops, unlike the root gates' enables. They are accepted on the setup slack
+the spread between trees, up to the spread budget, so the gate clock can
+lead the launching register by about 1.3 ns at 6.666 ns, and the enable
+keeps some 5.1 ns of the period for the launching register, its logic and
+wire and the latch setup. The enables that pass through logic (the held
+sample's from the sample comparators, ``take_head`` from the registered
+head test, ``accept`` from two flops of the coincidence unit) are not moved
+into flops, unlike the root gates' enables. They are accepted on the setup slack
 at every gate enable, which the clock reports give and the sign-off's gating
 check judges on the routed design. An enable that fails there is computed a
 cycle ahead into a flop of its own, as the root gates' enables are. In
@@ -959,6 +962,10 @@ The tree stage builds ``clk`` in these steps:
    tree builder put ahead of one gate moves below it, and a delay buffer
    whose tree ends only at gates is copied below each of those gates and
    removed, where the net ahead of it can take its loads.
+#. The delay buffers that the tree builder put on each SRAM's own clock
+   branch, below the last buffer that it shares with registers, are
+   removed, so that the macro is clocked ahead of its capture register
+   (section Timing at 150 MHz).
 #. A register clock pin whose edge is slower than 0.16 ns at the slow
    corner on the placement estimate gets a buffer beside it.
 
@@ -1022,9 +1029,10 @@ walk arithmetic, the sorter's compare-exchange layers) lie inside one unit.
 The paths between units are register transfers with little logic: the
 configuration copies, the candidate registers into the fitters' queues, the
 singles into the sorter and the released singles into the coincidence unit.
-The ``clk`` spread is therefore budgeted at 0.9 ns at the slow corner (12% of
-the period), which those transfers absorb in setup, and at 0.45 ns at the
-fast corner, where hold repair delays the short paths between trees and the
+The ``clk`` spread is therefore budgeted at 12% of the period, which those
+transfers absorb in setup: 0.80 ns at the slow corner for 6.666 ns (0.9 ns
+for the 7.5 ns of release 1.2), and 0.40 ns at the fast corner, where hold
+repair delays the short paths between trees and the
 scan paths between neighbouring trees. The figures of each run are in its
 record and in the clock tree report.
 
@@ -1083,6 +1091,222 @@ are removed, design rules are repaired, every SRAM output
 whose load is within 20% of its limit gets a buffer against its pin
 (repair leaves it alone), setup and hold are repaired, and only the new
 and resized cells are legalized and their nets routed again.
+
+Timing at 150 MHz
+-----------------
+
+Release 2.0 runs the function of release 1.2 at 6.666 ns (150 MHz) with its
+pins and outline. The port budgets keep their nanoseconds, and every figure
+counted in cycles stays: one single per channel each 128 cycles, one fit per
+fitter each 16 cycles, a sorter latency of at most 7 cycles and at least 125
+singles per 1,000 cycles. The changes below come from record measure-1,
+which timed the final layout of release 1.2 and its synthesized netlist at
+6.666 ns and placed the same RTL again at the new period.
+
+Budgets
+~~~~~~~
+
+A path between two registers whose clocks arrive together has the period
+less the setup uncertainty (0.225 ns), the setup time of the scan flop
+(0.2 to 0.33 ns) and its clock-to-output (about 0.5 ns), all at the slow
+corner with the 5% late derate. That leaves about 5.6 ns for logic and wire,
+against 6.4 ns at 7.5 ns.
+
+.. table:: Setup budget of a register-to-register path, slow corner (ns)
+
+   ==================================  ======  =======
+   Item                                7.5 ns  6.666 ns
+   ==================================  ======  =======
+   period                              7.500   6.666
+   setup uncertainty                   0.225   0.225
+   flop setup and clock-to-output      0.8     0.8
+   logic and wire                      6.4     5.6
+   ==================================  ======  =======
+
+An SRAM read has the macro's clock-to-output of 5.02 to 5.46 ns at the slow
+corner in place of the flop's, so with the macro and its capture register
+clocked together, 0.64 ns is left for wire and setup margin. Each data
+output's capture register therefore stands in the first row outside the
+macro's halo, under its pin, about 25 um of wire away, and the macro is
+clocked ahead of that register (Clock trees). The capture registers take no
+logic in front of them, and the output queue and the fitter's walk
+arithmetic that read them take the long wire in a cycle of their own.
+
+The ``clk`` spread budget stays at 12% of the period: 0.80 ns at the slow
+corner and 0.40 ns at the fast corner for 6.666 ns. A bank gate's clock leads
+its registers by its own delay and small tree (about 0.5 ns) and can lead a
+register of another tree by the spread as well, so an enable launched there
+keeps about 6.666 - 1.3 - 0.225 = 5.1 ns for its register, logic, wire and
+the latch setup. Enables that pass through compares (the channels' held
+sample gates, the coincidence unit's history gate) are computed one cycle
+ahead into flops, as the root gates' enables are.
+
+Channel front end
+~~~~~~~~~~~~~~~~~
+
+Three channel paths carried two carry chains in series: the held-sample
+gate's enable (threshold add, compare, next state), the accumulators
+(baseline subtract, then accumulate) and the candidate time (the front-end
+latency subtracted from the time base after 1.2 ns of wire). Release 2.0
+takes one chain off each and adds one register stage behind the accumulator
+gate.
+
+Each threshold test is the sign of a single sum of the sample, the baseline
+and the threshold, through one carry-save layer and one carry chain
+(``y > LOW`` is tested as ``sample - baseline - LOW - 1 >= 0``). The tests
+give the results of release 1.2 for every input. The held-sample gate opens
+on ``state[1] | (state == IDLE) & above_low``, a superset of
+``state_next[1]``, so its enable passes through the comparator alone. A
+sample that is held without being accumulated is never read.
+
+In the cycle after the state, the accumulator gate's registers load the
+pulse height (held sample less baseline, 13 bits) and three flags: first
+sample, edge sample and finished. The sums and the candidate register take
+the height one cycle later, when ``finished`` opens the candidate gate. The
+start time loads the time base itself, and the two cycles between a sample
+on the pins and that load are taken off at the candidate register, so the
+time base reaches the channels through wire alone. The channel latency from
+the last gate sample on ``adc_data`` to ``candidate_valid`` becomes 4 cycles
+(3 in 1.2), and the sorter's idle term follows with 97 cycles (96). The
+fitters see every candidate one cycle later and in the same order. No port
+sees a change.
+
+The 16 new flops of each channel are behind the accumulator gate, which is
+closed at idle. Its enable becomes ``state[1] | finished``, so it stays open
+for the one cycle after a pulse's last sample in which ``finished`` loads
+the candidate and clears itself. ``finished`` has an asynchronous reset, so
+the accumulator and candidate gates are closed after a core reset, and the
+other new registers hold data that is loaded before it is read.
+
+Fitters
+~~~~~~~
+
+The fitter keeps its schedule: a single reaches the output register 26
+cycles after its candidate is taken, and a fitter starts at most one
+candidate in 16 cycles.
+
+The oldest-time search keeps its two register stages, so its lag behind the
+candidate registers and the sorter's allowance of five cycles for it stay.
+In the first stage each group of four channels compares both pairs and all
+four combinations across the pairs at once, and the pair winners only pick
+which cross compare decides. The path from a candidate register is one
+22-bit compare and a four-way select, where release 1.2 had two compares and
+two selects in series. The choice among the fresh candidate, the tail and
+the single also makes its three compares at once. For this the single's key
+(its coarse time plus 24) is held in a register that loads with the output
+register, from a copy of Tc plus 24 taken by the tail. The search gives the
+result of release 1.2 in every cycle.
+
+The walk multiply runs in five stages instead of two: the slope times each
+four bits of the fraction, two half products with the offset added, their
+sum, the rounding and the clamp. The walk is complete eight cycles after the
+start, one cycle before the tail takes it. The first stage still reads the
+SRAM capture register in the cycle after the read, before a waiting bus
+access can replace it, so a bus access still waits one or two cycles. The
+corrected time is formed by a single add: the result register holds t0 with
+its bits inverted when it is negative, and the tail holds the negated skew
+and walk with the one that completes the two's complement.
+
+About 136 registers are added in each fitter, behind its root gate, which is
+closed at idle. Like the data registers beside them they have no reset, and
+the valid bits that qualify them are reset.
+
+Sorter
+~~~~~~
+
+The sorter keeps its six layers, one a cycle, and its latency of 6 cycles
+from the input register to the sorted output register. Each compare-exchange
+layer becomes a lane select behind a swap register. The swaps of layer k+1
+are loaded in the cycle of layer k, chosen by layer k's swaps from the
+compares of the four lane orders that can reach each element of layer k+1,
+so no compare follows a lane select and the select's fan-out to 40 bits of
+two lanes starts from a flop. Layer 1 takes its swaps in the cycle that
+starts the pass, from the compares of the held entries and the waiting
+singles that the pass loads.
+
+The time orders (``earlier`` and ``key_earlier``) take the sign of a
+difference from the top bits and a compare tree over the bits below, in
+place of a subtract, which the flow mapped as a ripple of carries. The
+release decision starts from flops: the head's test against the watermark
+and the forced-release orders of the waiting singles against the head and
+against each other are registered, each next value chosen from the tests
+of the lanes and bounds that can take its operands' places in the next
+cycle. The decisions are formed as if the release register were free, and
+``output_free`` is applied last, so the coincidence unit's ready drives
+only the final select. The quiet-period test and the idle bound are
+registered, the idle bound with one cycle less of lag so that its value
+stays ``now - IDLE_LAG``, and the saturating counters count under an
+enable.
+
+The released singles, their order, the late and forced-release counts and
+``history_clear`` are those of release 1.2 in every cycle. The new registers
+stand behind the sorter's root and rank gates, which are closed at idle.
+
+Coincidence unit
+~~~~~~~~~~~~~~~~
+
+The window of at most 1,023 LSB reaches only the cycles on either side of a
+single's coarse time, so each history entry is tested for the same cycle,
+the cycle before or the cycle after (``a == b + 1`` checked without a carry
+chain), and the fractions through two 12-bit margins, in place of a 32-bit
+difference followed by a 10-bit compare. The first pending pair is found in
+groups of four and its entry selected by an or tree.
+
+``writing`` becomes a register with the value of
+``|pair_pending | single_pending`` in every cycle. After an accept it is
+formed from the matches themselves, because the entry that leaves the
+history is either the new single's own channel, which never matches, or
+entry 15. ``release_ready`` is then the and of two flops, so the or of the
+pending pairs leaves the path into the sorter's held-entry, queue, payload
+and release loads and the history gate's enable. The unit gives the records
+of release 1.2 in every cycle.
+
+Event buffer and link
+~~~~~~~~~~~~~~~~~~~~~
+
+The bank requests and read decisions test a registered count of unread
+words against the step, in place of the difference of the next pointers,
+which took ``write_now`` to the bank gates' enable flops through 27 levels.
+A registered flag that is set exactly while the loss count is not zero
+replaces the 32-bit test in the write decision. The ports and the bank pins
+see the same values in the same cycles.
+
+``link_ready`` selects in the same cycle whether the 64 ``link_data`` flops
+hold or load, and stays so. A gate of their own for those flops was tried:
+its clock leads its registers by 1.18 ns, so the gating check from
+``link_ready`` had +0.321 ns at the tree stage against +0.372 ns for the
+hold selects on the same flow, and the selects were kept.
+
+Cycle figures
+~~~~~~~~~~~~~
+
+.. table:: Cycle figures of release 2.0 against 1.2
+
+   =====================================================  ===========  ===========
+   Figure                                                 Release 1.2  Release 2.0
+   =====================================================  ===========  ===========
+   last gate sample on ``adc_data`` to ``candidate_valid``  3            4
+   sorter idle term behind the time base (cycles)         96           97
+   fitter: candidate taken to output register             26           26
+   fitter: cycles between starts, at least                16           16
+   walk complete after the start of a fit                 6            8
+   sorter latency, input to sorted output register        6            6
+   singles per channel                                    1 per 128    1 per 128
+   =====================================================  ===========  ===========
+
+No port sees a change of cycle count or order, so the interface document
+stands as it is.
+
+Floorplan and clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline, pins, macros and unit positions are those of release 1.2. The
+SRAM capture registers are placed under their pins after global placement
+(section Floorplan), and the tree stage removes the delay buffers on each
+SRAM's own clock branch (section Clock trees). A region that held the
+sorter's pass registers in 760 by 620 um at the sorter's centre was tried
+and dropped: the logic that they feed is unnamed after flat synthesis and
+stayed outside, and the placement missed by 0.85 ns (record measure-1).
 
 Idle power
 ----------

@@ -41,7 +41,7 @@ Port                         Dir   Bits  Function
 candidate that finishes in the cycle of a take is loaded, and is not lost.
 The channel latency ``FRONT_END_LATENCY``, from the cycle in which the last
 gate sample is on ``adc_data`` to the cycle in which ``candidate_valid`` is
-high, is a localparam of the channel (3 cycles), which the sorter's idle term
+high, is a localparam of the channel (4 cycles), which the sorter's idle term
 repeats with a margin for the lag of the fitter's term.
 
 Channel settings
