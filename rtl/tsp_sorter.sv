@@ -32,12 +32,53 @@ module tsp_sorter (
   localparam int OLDEST_TIME_LAG = 5;
   localparam logic [21:0] IDLE_LAG = 22'(64 + 24 + FRONT_END_LATENCY + OLDEST_TIME_LAG);
 
+  // The flow maps a subtract as a ripple of carries, so the order of two times is formed from a
+  // compare tree: the sign of a - b is the top bits' difference and the borrow of the bits below.
+  function automatic logic less_than(input logic [35:0] a, input logic [35:0] b);
+    logic [35:0] lower;
+    logic [35:0] equal;
+    lower = ~a & b;
+    equal = a ~^ b;
+    for (int span = 1; span < 36; span = 2 * span) begin
+      for (int i = 0; i + span < 36; i = i + 2 * span) begin
+        lower[i] = lower[i + span] | (equal[i + span] & lower[i]);
+        equal[i] = equal[i + span] & equal[i];
+      end
+    end
+    return lower[0];
+  endfunction
+
   function automatic logic earlier(input logic [31:0] a, input logic [31:0] b);
-    return 1'((a - b) >> 31);
+    return a[31] ^ b[31] ^ less_than({5'd0, a[30:0]}, {5'd0, b[30:0]});
   endfunction
 
   function automatic logic key_earlier(input logic [35:0] a, input logic [35:0] b);
-    return 1'((a - b) >> 35);
+    return a[35] ^ b[35] ^ less_than({1'b0, a[34:0]}, {1'b0, b[34:0]});
+  endfunction
+
+  // sum with Kogge-Stone carries
+  function automatic logic [21:0] cycle_sum(input logic [21:0] a, input logic [21:0] b);
+    logic [21:0] generate_bits;
+    logic [21:0] propagate_bits;
+    generate_bits = a & b;
+    propagate_bits = a ^ b;
+    for (int span = 1; span < 22; span = 2 * span) begin
+      for (int i = 21; i >= span; i--) begin
+        generate_bits[i] = generate_bits[i] | (propagate_bits[i] & generate_bits[i - span]);
+        propagate_bits[i] = propagate_bits[i] & propagate_bits[i - span];
+      end
+    end
+    return a ^ b ^ {generate_bits[20:0], 1'b0};
+  endfunction
+
+  // a == b + 1, checked bit by bit against the carry that a zero sum a + ~b needs from below
+  function automatic logic follows(input logic [20:0] a, input logic [20:0] b);
+    logic [20:0] agree;
+    agree[0] = a[0] ^ b[0];
+    for (int i = 1; i < 21; i++) begin
+      agree[i] = (a[i] ~^ b[i]) == (a[i-1] | ~b[i-1]);
+    end
+    return &agree;
   endfunction
 
   // The second lane moves up when it is valid and earlier, or when the first is empty.
@@ -125,7 +166,7 @@ module tsp_sorter (
   logic [31:0] idle_bound;
 
   logic        reference_valid;
-  logic [31:0] quiet_distance;
+  logic        quiet_near;
   logic        quiet;
 
   logic [7:0]  slot_used;
@@ -140,6 +181,11 @@ module tsp_sorter (
   logic        queue0_first;
   logic [31:0] queue_earliest;
   logic        head_due;
+  logic        watermark_upstream;
+  logic [1:0]  due_sorted;
+  logic [1:0]  due_second;
+  logic [1:0]  due_head;
+  logic [1:0]  due_next;
   logic        output_free;
   logic        can_leave;
   logic        stalled;
@@ -225,7 +271,6 @@ module tsp_sorter (
 
   // release_ready arrives late, from the coincidence unit's pending records, so every decision is
   // formed for a free release register and output_free is applied last.
-  assign head_due = held_valid[0] & earlier(held_time[0], watermark);
   assign can_leave = head_due & ~pass_running;
   assign stalled = |(queue_valid & single_valid);
   assign want_pass = |queue_valid & ~pass_running & (~can_leave | stalled);
@@ -463,7 +508,7 @@ module tsp_sorter (
   // The idle bound is registered from the time base with one cycle less of lag, which gives the
   // same bound a cycle later and keeps the path from the time base out of the watermark compare.
   always_ff @(posedge gated_clk) begin
-    idle_bound <= {now - IDLE_LAG + 22'd1, 10'd0};
+    idle_bound <= {cycle_sum(now, 22'd1 - IDLE_LAG), 10'd0};
     fitter_bound_valid <= |oldest_valid;
     fitter_bound <= (oldest_valid[0] & (~oldest_valid[1] | earlier(oldest_time[31:0], oldest_time[63:32])))
                     ? oldest_time[31:0] : oldest_time[63:32];
@@ -472,7 +517,25 @@ module tsp_sorter (
     upstream_bound_valid <= fitter_bound_valid | queue_bound_valid;
     upstream_bound <= (fitter_bound_valid & (~queue_bound_valid | earlier(fitter_bound, queue_bound)))
                       ? fitter_bound : queue_bound;
-    watermark <= (upstream_bound_valid & earlier(upstream_bound, idle_bound)) ? upstream_bound : idle_bound;
+    watermark <= watermark_upstream ? upstream_bound : idle_bound;
+  end
+
+  assign watermark_upstream = upstream_bound_valid & earlier(upstream_bound, idle_bound);
+
+  // The head's test against the watermark is registered, so that the release decision starts from a
+  // flop. The next head is sorted lane 0, lane 1 or lane 0, and each is tested against both bounds
+  // that can become the watermark (upstream in bit 1, idle in bit 0).
+  assign due_sorted = {2{sorted_valid[0]}} & {earlier(sorted_time[0], upstream_bound), earlier(sorted_time[0], idle_bound)};
+  assign due_second = {2{held_valid[1]}} & {earlier(held_time[1], upstream_bound), earlier(held_time[1], idle_bound)};
+  assign due_head = {2{held_valid[0]}} & {earlier(held_time[0], upstream_bound), earlier(held_time[0], idle_bound)};
+  assign due_next = pass_end ? due_sorted : take_head ? due_second : due_head;
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_due <= 1'b0;
+    end else begin
+      head_due <= watermark_upstream ? due_next[1] : due_next[0];
+    end
   end
 
   // release register
@@ -503,12 +566,16 @@ module tsp_sorter (
   assign release_late = previous_valid & earlier(release_time, previous_time);
 
   // quiet period
-  // The distance test is registered to keep the 32-bit subtract out of the clear path. After a new
-  // release it is a cycle stale only while release_valid still holds history_clear low.
-  assign quiet_distance = watermark - release_time;
+  // The watermark lies 0 to 2,048 LSB above the release when its 2,048 LSB units are equal or one
+  // apart, with the remainders in order. The test is registered to keep it out of the clear path.
+  // After a new release it is a cycle stale only while release_valid still holds history_clear low.
+  assign quiet_near = ((watermark[31:11] == release_time[31:11])
+                       & ~less_than({25'd0, watermark[10:0]}, {25'd0, release_time[10:0]}))
+                      | (follows(watermark[31:11], release_time[31:11])
+                         & ~less_than({25'd0, release_time[10:0]}, {25'd0, watermark[10:0]}));
 
   always_ff @(posedge gated_clk) begin
-    quiet <= ~quiet_distance[31] & ((|quiet_distance[30:12]) | (quiet_distance[11] & |quiet_distance[10:0]));
+    quiet <= ~earlier(watermark, release_time) & ~quiet_near;
   end
 
   assign history_clear = reference_valid & quiet & ~held_valid[0] & ~pass_running & ~release_valid;
