@@ -167,7 +167,8 @@ module tsp_coincidence (
   );
 
   // handshake
-  assign writing = |pair_pending | single_pending;
+  // writing is a register equal to |pair_pending | single_pending, so that release_ready reaches
+  // the sorter's release decision and the history gate from flops.
   assign release_ready = clock_enable & ~writing;
   assign accept = release_valid & release_ready;
 
@@ -255,6 +256,8 @@ module tsp_coincidence (
 
   // record sequence
   // Pending bit j reads entry j + 1, where the entry found for it stands after the accept.
+  // After an accept, writing is formed from the matches themselves: the entry that leaves the
+  // history is the new single's own channel, which never matches, or else entry 15.
   assign pair_last = pair_count == 3'd6;
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
@@ -262,6 +265,7 @@ module tsp_coincidence (
       pair_pending <= 15'd0;
       pair_count <= 3'd0;
       single_pending <= 1'b0;
+      writing <= 1'b0;
       record_valid <= 1'b0;
     end else begin
       if (accept) begin
@@ -270,11 +274,14 @@ module tsp_coincidence (
         end
         pair_count <= 3'd0;
         single_pending <= prescale_hit;
+        writing <= |pair_match[14:0] | (pair_match[15] & ~shift[15]) | prescale_hit;
       end else if (|pair_pending) begin
         pair_pending <= pair_last ? 15'd0 : pair_pending & ~pair_select;
         pair_count <= pair_count + 3'd1;
+        writing <= (~pair_last & |(pair_pending & ~pair_select)) | single_pending;
       end else begin
         single_pending <= 1'b0;
+        writing <= 1'b0;
       end
       record_valid <= writing;
     end
