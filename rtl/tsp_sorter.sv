@@ -175,9 +175,17 @@ module tsp_sorter (
   logic [2:0]  slot_second;
   logic [2:0]  slot_queue1;
 
-  logic        queue0_before_queue1;
-  logic        queue0_before_head;
-  logic        queue1_before_head;
+  logic [1:0]       queue_load;
+  logic [1:0][35:0] arriving_key;
+  logic [1:0][35:0] waiting_key;
+  logic [35:0]      sorted_key;
+  logic [35:0]      second_key;
+  logic [35:0]      head_key;
+  logic [1:0]       arriving_before_head;
+  logic [1:0]       waiting_before_head;
+  logic             queue0_before_queue1;
+  logic             queue0_before_head;
+  logic             queue1_before_head;
   logic        queue0_first;
   logic [31:0] queue_earliest;
   logic        head_due;
@@ -242,7 +250,7 @@ module tsp_sorter (
       queue_valid <= 2'b00;
     end else begin
       for (int f = 0; f < 2; f++) begin
-        if (single_valid[f] & single_ready[f]) begin
+        if (queue_load[f]) begin
           queue_valid[f] <= 1'b1;
         end else if (pass_start | take_queue[f]) begin
           queue_valid[f] <= 1'b0;
@@ -253,7 +261,7 @@ module tsp_sorter (
 
   always_ff @(posedge gated_clk) begin
     for (int f = 0; f < 2; f++) begin
-      if (single_valid[f] & single_ready[f]) begin
+      if (queue_load[f]) begin
         queue_time[f] <= single_time[32*f +: 32];
         queue_channel[f] <= single_channel[4*f +: 4];
         queue_charge[f] <= single_charge[18*f +: 18];
@@ -263,9 +271,36 @@ module tsp_sorter (
   end
 
   // release decision
-  assign queue0_before_queue1 = key_earlier({queue_time[0], queue_channel[0]}, {queue_time[1], queue_channel[1]});
-  assign queue0_before_head = key_earlier({queue_time[0], queue_channel[0]}, {held_time[0], held_channel[0]});
-  assign queue1_before_head = key_earlier({queue_time[1], queue_channel[1]}, {held_time[0], held_channel[0]});
+  // The orders of the waiting singles against the head and against each other are registered too.
+  // Each next order is chosen from the compares of the keys that its operands can take next: a
+  // single loaded into its slot or the one waiting, against sorted lane 0, lane 1 or lane 0.
+  assign queue_load = single_valid & single_ready;
+  assign sorted_key = {sorted_time[0], sorted_channel[0]};
+  assign second_key = {held_time[1], held_channel[1]};
+  assign head_key = {held_time[0], held_channel[0]};
+
+  for (genvar f = 0; f < 2; f++) begin : g_queue_order
+    assign arriving_key[f] = {single_time[32*f +: 32], single_channel[4*f +: 4]};
+    assign waiting_key[f] = {queue_time[f], queue_channel[f]};
+    assign arriving_before_head[f] = pass_end ? key_earlier(arriving_key[f], sorted_key)
+                                     : take_head ? key_earlier(arriving_key[f], second_key)
+                                     : key_earlier(arriving_key[f], head_key);
+    assign waiting_before_head[f] = pass_end ? key_earlier(waiting_key[f], sorted_key)
+                                    : take_head ? key_earlier(waiting_key[f], second_key)
+                                    : key_earlier(waiting_key[f], head_key);
+  end
+
+  always_ff @(posedge gated_clk) begin
+    queue0_before_head <= queue_load[0] ? arriving_before_head[0] : waiting_before_head[0];
+    queue1_before_head <= queue_load[1] ? arriving_before_head[1] : waiting_before_head[1];
+    case (queue_load)
+      2'b00: queue0_before_queue1 <= key_earlier(waiting_key[0], waiting_key[1]);
+      2'b01: queue0_before_queue1 <= key_earlier(arriving_key[0], waiting_key[1]);
+      2'b10: queue0_before_queue1 <= key_earlier(waiting_key[0], arriving_key[1]);
+      default: queue0_before_queue1 <= key_earlier(arriving_key[0], arriving_key[1]);
+    endcase
+  end
+
   assign queue0_first = queue_valid[0] & (~queue_valid[1] | queue0_before_queue1);
   assign queue_earliest = queue0_first ? queue_time[0] : queue_time[1];
 
