@@ -12,7 +12,11 @@ the top-level testbench, P7 is a weakness found in testing, and P8 the setup
 miss of run signoff-5. Row P9 comes from the comparison of the timing models
 of release 1.0 with the block's own timing. Rows G1 to G8 come from a review
 of the bank gates of release 1.2, made on the specification and the plan
-alone, before their RTL was frozen.
+alone, before their RTL was frozen. Rows T1 to T10 come from a review of the
+plan of release 2.0 at 150 MHz, made on the specification with that plan
+and the interface document alone. It ran while the RTL of 2.0 was written,
+so its findings were applied to a written RTL, where they changed only the
+documents.
 
 .. list-table::
    :header-rows: 1
@@ -290,6 +294,86 @@ alone, before their RTL was frozen.
      - minor
      - Those sections are brought in line with the bank gates.
      - this document
+   * - T1
+     - At 6.666 ns one LSB is 6.51 ps, so the largest ``WINDOW`` of 546 LSB
+       is 3.554 ns, below the 4 ns of the requirements. A window of 4 ns
+       needs 614 LSB.
+     - serious
+     - Not fixed in release 2.0. The testbench, which is locked, checks the
+       clamp at 546 (``window above the limit``), so a clamp of 614 LSB
+       would fail it. The item is pending with this cause.
+     - ``signoff/pending``; the bench's register checks
+   * - T2
+     - The plan built the single's key of the oldest-time search from the
+       tail's copy of Tc plus 24, an upper bound of the single's time, so a
+       candidate above T could win and a single could arrive below the
+       watermark.
+     - minor
+     - The text was incomplete: the key is the tail's Tc plus 24 plus
+       ``floor(delta / 1024)``, which is ``floor(T / 1024) + 24``, exact as
+       in release 1.2. The specification says so.
+     - locked bench (order cases, sorter's release-order assertion)
+   * - T3
+     - A pulse with G = 1 goes from idle to done on its first sample, so
+       ``state[1]`` would never be set, the accumulator gate would not open
+       and the pulse would give no single.
+     - minor
+     - The state register runs one sample behind the sample register and
+       holds edge or gate in the cycle in which the first sample is
+       accumulated, also for G = 1, so the gate opens. The specification
+       states the sequence and that this enable is the or of two flops.
+     - none: no case of the locked bench uses G = 1 (Open weaknesses)
+   * - T4
+     - The gate-enable budget took a lead of 0.5 ns for a gate's clock over
+       its registers, while delay buffers below a gate lengthen it (1.18 ns
+       for a trial gate on the link's data flops).
+     - moderate
+     - Each gate's enable is judged on its own gating check, per gate in the
+       tree stage's clock report and in the sign-off.
+     - clock reports of the tree stage; sign-off timing
+   * - T5
+     - The budgets said that the held-sample and history gates' enables are
+       computed a cycle ahead into flops, which would open both gates one
+       edge late.
+     - minor
+     - The sentence is removed. Both enables pass through logic, as the unit
+       sections state.
+     - this document
+   * - T6
+     - The SRAM read margin was given without the derate, and the cost of
+       clocking the macros early was not counted against their input paths.
+     - moderate
+     - The specification gives the derated margin (0.38 to 0.51 ns after
+       setup) and the inputs' slack on the layout of 1.2 (over 1 ns). The
+       inputs are timed as their own path class.
+     - record measure-1; ``flow/path_classes.tcl`` (class ``sram_input``)
+   * - T7
+     - The reset of the new state registers was not stated: an unread count
+       kept through a core reset would replay records.
+     - moderate
+     - The specification lists them: the unread count, the loss flag,
+       ``writing`` and the head test are reset with their unit.
+     - locked bench (resets in mid-traffic); reset x-check
+   * - T8
+     - The power margins of the new grade were not derived, and power that
+       runs in both windows raises the idle ratio.
+     - moderate
+     - The specification gives the rule ``db <= 0.21 + 0.22 * df`` mW and
+       the bounds.
+     - ``make power`` on the final layout
+   * - T9
+     - Figures still at 7.5 ns: 7.32 ps a LSB, 15.7 ms, 7.7 us, the
+       window's 3.999 ns, and ``clk`` at 7.5 ns in the interface.
+     - minor
+     - Updated.
+     - this document, the interface document
+   * - T10
+     - "No port sees a change" is not exact: records reach the link one
+       cycle later, and a setting written while a single passes its stage
+       can apply one single earlier or later than in 1.2.
+     - minor
+     - Reworded. The interface allows a setting to apply at its stage.
+     - this document
 
 Open weaknesses
 ---------------
@@ -312,9 +396,12 @@ fixed.
   flagged and counted, and its pairs are kept. When more than eight singles
   fall in one window, which seven pairs a single writes depends on the
   release order.
-- The time base also feeds every channel across the die. Run signoff-5
-  meets setup with 0.001 ns to spare from ``now[1]`` to channel 10's
-  candidate time, through the subtraction of the front-end latency.
+- The coincidence window reaches 3.554 ns at 6.666 ns, below the 4 ns of
+  the requirements (row T1), because the locked testbench holds the
+  ``WINDOW`` clamp at 546 LSB.
+- No case of the locked testbench uses a gate of one sample (G = 1), so the
+  accumulator gate's enable of release 2.0 (row T3) is shown correct only by
+  the reading of the RTL's state sequence.
 - A record that arrives in the cycle in which a loss record is written is
   dropped and counted in the next loss record, so the end of an overflow
   gives a short run of loss records with a count of 1 (the overflow run

@@ -13,7 +13,7 @@ Ports
    ====================  =====  ====  ======  ==========================================
    Port                  Dir    Bits  Clock   Function
    ====================  =====  ====  ======  ==========================================
-   ``clk``               in     1             core clock, 7.5 ns
+   ``clk``               in     1             core clock, 6.666 ns
    ``rst_n``             in     1             core reset, active low, asynchronous
    ``pclk``              in     1             APB clock, 20 ns
    ``presetn``           in     1             APB reset, active low, asynchronous

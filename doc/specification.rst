@@ -120,9 +120,9 @@ every cycle, wrapping at 2^22. A sample that is on ``adc_data`` in the cycle
 in which the counter reads k has the coarse time k.
 
 A time is 32 bits unsigned: 22 bits of cycles over 10 bits of fraction, so
-one LSB is 1/1024 of a cycle (7.32 ps). Two times a and b are ordered by the
+one LSB is 1/1024 of a cycle (6.51 ps at 6.666 ns). Two times a and b are ordered by the
 sign of the 32-bit difference a - b taken as a two's complement number. This
-is exact for times less than 2^31 LSB (2^21 cycles, 15.7 ms) apart. Every
+is exact for times less than 2^31 LSB (2^21 cycles, 14.0 ms) apart. Every
 comparison that the block makes is between times that are close, because
 old state is dropped (see Quiet periods).
 
@@ -145,7 +145,7 @@ Baseline recovery. The baseline is
 signed 13-bit value.
 
 The baseline therefore follows the input with a time constant of 1,024
-cycles (7.7 us). It is updated at one sample in 16 because its 18 flops would
+cycles (6.8 us). It is updated at one sample in 16 because its 18 flops would
 otherwise be clocked in every cycle at idle, which alone kept the idle power
 above 18% of full load. The phases differ by channel, so the channels step
 in turn.
@@ -503,7 +503,8 @@ ordered by release, most recent first. It compares each new single with
 every entry, in one cycle, and a pair is found for each entry that is valid,
 comes from another channel and lies within the window in either direction,
 that is ``|T_new - T_old| <= WINDOW``. The window is programmable from 0 to
-546 LSB (3.999 ns). The pair record names the earlier of the two singles
+546 LSB, which is 3.999 ns at 7.5 ns and 3.554 ns at the 6.666 ns of
+release 2.0 (see Open weaknesses in the design review). The pair record names the earlier of the two singles
 first. Of two singles with the same time, the one with the lower channel
 number is the earlier. The new single then takes the first place of the
 history, and its channel's previous entry leaves.
@@ -1124,22 +1125,31 @@ against 6.4 ns at 7.5 ns.
    ==================================  ======  =======
 
 An SRAM read has the macro's clock-to-output of 5.02 to 5.46 ns at the slow
-corner in place of the flop's, so with the macro and its capture register
-clocked together, 0.64 ns is left for wire and setup margin. Each data
+corner in place of the flop's, 5.73 ns at most with the 5% late derate. With
+the macro and its capture register clocked together, 6.666 - 0.225 - 5.73 =
+0.71 ns is left, and 0.38 to 0.51 ns of it after the capture flop's setup,
+for wire and margin. Each data
 output's capture register therefore stands in the first row outside the
 macro's halo, under its pin, about 25 um of wire away, and the macro is
-clocked ahead of that register (Clock trees). The capture registers take no
-logic in front of them, and the output queue and the fitter's walk
-arithmetic that read them take the long wire in a cycle of their own.
+clocked ahead of that register (Clock trees) by the delay that the tree
+builder would have added to balance the two, about 0.25 ns on the layout of
+release 1.2. The address, data and enable inputs of the macros lose the same
+amount, and they had over 1 ns to spare at 6.666 ns on that layout (record
+measure-1), where the SRAM reads missed by up to 0.35 ns. The capture
+registers take no logic in front of them. The output queue that reads the
+buffer banks takes the long wire to the centre column in a cycle of its
+own, and the walk multiply's first stage takes the wire from the walk
+SRAM's capture register, which lies beside the fitter.
 
 The ``clk`` spread budget stays at 12% of the period: 0.80 ns at the slow
 corner and 0.40 ns at the fast corner for 6.666 ns. A bank gate's clock leads
 its registers by its own delay and small tree (about 0.5 ns) and can lead a
 register of another tree by the spread as well, so an enable launched there
 keeps about 6.666 - 1.3 - 0.225 = 5.1 ns for its register, logic, wire and
-the latch setup. Enables that pass through compares (the channels' held
-sample gates, the coincidence unit's history gate) are computed one cycle
-ahead into flops, as the root gates' enables are.
+the latch setup. Where the tree stage puts delay buffers below a gate, its
+lead is longer (1.18 ns for a trial gate on the link's data flops), so each
+gate's enable is judged on its own gating check, which the tree stage's
+clock report lists per gate and the sign-off checks on the routed layout.
 
 Channel front end
 ~~~~~~~~~~~~~~~~~
@@ -1174,7 +1184,11 @@ sees a change.
 The 16 new flops of each channel are behind the accumulator gate, which is
 closed at idle. Its enable becomes ``state[1] | finished``, so it stays open
 for the one cycle after a pulse's last sample in which ``finished`` loads
-the candidate and clears itself. ``finished`` has an asynchronous reset, so
+the candidate and clears itself. The state register runs one sample behind
+the sample register, so it holds edge or gate in the cycle in which a
+pulse's first sample is accumulated, also for G = 1, where ``finishing`` is
+set in that same cycle. The enable is therefore the or of two flops, the
+one root-gate enable that is not a single flop. ``finished`` has an asynchronous reset, so
 the accumulator and candidate gates are closed after a core reset, and the
 other new registers hold data that is loaded before it is read.
 
@@ -1193,8 +1207,10 @@ which cross compare decides. The path from a candidate register is one
 22-bit compare and a four-way select, where release 1.2 had two compares and
 two selects in series. The choice among the fresh candidate, the tail and
 the single also makes its three compares at once. For this the single's key
-(its coarse time plus 24) is held in a register that loads with the output
-register, from a copy of Tc plus 24 taken by the tail. The search gives the
+``floor(T / 1024) + 24`` is held in a register that loads with the output
+register, as the tail's copy of Tc plus 24 plus ``floor(delta / 1024)``,
+where ``delta`` is the signed sum of t0 and the corrections, so the key is
+exact and not a bound. The search gives the
 result of release 1.2 in every cycle.
 
 The walk multiply runs in five stages instead of two: the slope times each
@@ -1282,20 +1298,45 @@ Cycle figures
 
 .. table:: Cycle figures of release 2.0 against 1.2
 
-   =====================================================  ===========  ===========
-   Figure                                                 Release 1.2  Release 2.0
-   =====================================================  ===========  ===========
-   last gate sample on ``adc_data`` to ``candidate_valid``  3            4
-   sorter idle term behind the time base (cycles)         96           97
-   fitter: candidate taken to output register             26           26
-   fitter: cycles between starts, at least                16           16
-   walk complete after the start of a fit                 6            8
-   sorter latency, input to sorted output register        6            6
-   singles per channel                                    1 per 128    1 per 128
-   =====================================================  ===========  ===========
+   ========================================================  ===========  ===========
+   Figure                                                    Release 1.2  Release 2.0
+   ========================================================  ===========  ===========
+   last gate sample on ``adc_data`` to ``candidate_valid``   3            4
+   sorter idle term behind the time base                     96           97
+   fitter: candidate taken to output register                26           26
+   fitter: cycles between starts, at least                   16           16
+   walk complete after the start of a fit                    6            8
+   sorter latency, input to sorted output register           6            6
+   singles per channel                                       1 per 128    1 per 128
+   ========================================================  ===========  ===========
 
-No port sees a change of cycle count or order, so the interface document
-stands as it is.
+The same ADC stimulus gives the same records in the same order, and each
+record reaches the link one cycle later than in release 1.2, because the
+channel takes one cycle more. A setting still applies at the stage that
+reads it, so a configuration write that lands in the cycle in which a single
+passes that stage can apply one single earlier or later than in 1.2, which
+the interface document allows. No cycle count that the interface document
+states moves.
+
+The new state registers of the event buffer (the unread-word count and the
+loss flag), the coincidence unit's ``writing`` and the sorter's registered
+head test are reset with their unit. The sorter's registered orders, quiet
+test and idle bound and the fitters' pipeline registers have no reset and
+are qualified by valid bits or registers that are reset; the idle bound and
+the quiet test load in every cycle in which the sorter's root gate is open.
+
+Power
+~~~~~
+
+At the energy per cycle of release 1.2 (record power-6), 150 MHz gives
+44.88 mW at full load and 7.909 mW at idle, 17.62%. The bounds of release
+2.0 are 49.37 mW, 8.70 mW (1.2's energy per cycle plus 10%) and the 18% of
+the specification. Power that is added at full load alone (``df``) lowers
+the ratio, and power that runs in both windows (``db``: the free tree,
+upsized cells on the free clock, leakage) raises it, so the ratio holds while
+``db <= 0.21 + 0.22 * df`` mW, and the idle bound while ``db <= 0.79`` mW.
+The new registers are all behind gates that are closed at idle, so they add
+to ``df``. The measured figures are in the power record of the release.
 
 Floorplan and clock tree
 ~~~~~~~~~~~~~~~~~~~~~~~~
