@@ -36,18 +36,22 @@ module tsp_coincidence (
   logic              current_nofit;
   logic              current_late;
 
-  logic [15:0][31:0] difference;
+  logic [15:0]       cycle_equal;
+  logic [15:0]       cycle_after;
+  logic [15:0]       cycle_before;
+  logic [15:0][11:0] upper_margin;
+  logic [15:0][11:0] lower_margin;
+  logic [15:0]       in_window;
   logic [15:0]       same_channel;
   logic [15:0]       stale;
-  logic [15:0]       forward;
   logic [15:0]       backward;
   logic [15:0]       new_first;
   logic [15:0]       pair_match;
   logic [15:0]       shift;
-  logic [10:0]       backward_limit;
   logic [14:0]       pair_pending;
   logic [14:0]       pair_first;
   logic [14:0]       pair_select;
+  logic [3:0]        group_pending;
   logic [2:0]        pair_count;
   logic              pair_last;
   logic              single_pending;
@@ -59,11 +63,71 @@ module tsp_coincidence (
   logic [8:0]       prescale_next;
   logic             prescale_hit;
 
+  logic [14:0][36:0] pair_candidate;
   logic [31:0]      pair_time;
   logic [3:0]       pair_channel;
   logic             current_first;
+  logic [11:0]      gap_after;
+  logic [11:0]      gap_before;
   logic [63:0]      pair_record;
   logic [63:0]      single_record;
+
+  // The flow maps an add as a ripple of carries, so the window arithmetic is written with carry
+  // trees. The sum of three 12-bit numbers is reduced to two by full adders and added with
+  // Kogge-Stone carries.
+  function automatic logic [11:0] sum_of_three(input logic [11:0] a, input logic [11:0] b,
+                                                input logic [11:0] c, input logic carry_in);
+    logic [11:0] half;
+    logic [11:0] carry;
+    logic [11:0] generate_bits;
+    logic [11:0] propagate_bits;
+    half = a ^ b ^ c;
+    carry = {(a[10:0] & b[10:0]) | (a[10:0] & c[10:0]) | (b[10:0] & c[10:0]), carry_in};
+    generate_bits = half & carry;
+    propagate_bits = half ^ carry;
+    for (int span = 1; span < 12; span = 2 * span) begin
+      for (int i = 11; i >= span; i--) begin
+        generate_bits[i] = generate_bits[i] | (propagate_bits[i] & generate_bits[i - span]);
+        propagate_bits[i] = propagate_bits[i] & propagate_bits[i - span];
+      end
+    end
+    return half ^ carry ^ {generate_bits[10:0], 1'b0};
+  endfunction
+
+  function automatic logic less_than(input logic [11:0] a, input logic [11:0] b);
+    logic [11:0] lower;
+    logic [11:0] equal;
+    lower = ~a & b;
+    equal = a ~^ b;
+    for (int span = 1; span < 12; span = 2 * span) begin
+      for (int i = 0; i + span < 12; i = i + 2 * span) begin
+        lower[i] = lower[i + span] | (equal[i + span] & lower[i]);
+        equal[i] = equal[i + span] & equal[i];
+      end
+    end
+    return lower[0];
+  endfunction
+
+  // or of the one-hot candidates as a balanced tree
+  function automatic logic [36:0] or_tree(input logic [14:0][36:0] words);
+    for (int span = 1; span < 15; span = 2 * span) begin
+      for (int i = 0; i + span < 15; i = i + 2 * span) begin
+        words[i] = words[i] | words[i + span];
+      end
+    end
+    return words[0];
+  endfunction
+
+  // The test of a == b + 1 is that a + ~b is zero. Each bit is checked against the carry that a zero
+  // sum needs from the bit below, so no carry chain lies between the time registers and the match.
+  function automatic logic follows(input logic [21:0] a, input logic [21:0] b);
+    logic [21:0] agree;
+    agree[0] = a[0] ^ b[0];
+    for (int i = 1; i < 22; i++) begin
+      agree[i] = (a[i] ~^ b[i]) == (a[i-1] | ~b[i-1]);
+    end
+    return &agree;
+  endfunction
 
   // configuration copies, clocked only in the cycle after a write
   tsp_clock_gate u_config_gate (
@@ -103,24 +167,35 @@ module tsp_coincidence (
   );
 
   // handshake
-  assign writing = |pair_pending | single_pending;
+  // writing is a register equal to |pair_pending | single_pending, so that release_ready reaches
+  // the sorter's release decision and the history gate from flops.
   assign release_ready = clock_enable & ~writing;
   assign accept = release_valid & release_ready;
 
   // window search
   // An entry later than the new single pairs too, because a forced release can
   // let a single leave after singles that are later in time.
-  assign backward_limit = 11'd1024 - {1'b0, window};
-
+  // A window below 1,024 LSB reaches only the cycles on either side, so the cycle numbers are
+  // compared for equality and the fractions through two margins: the fraction difference less
+  // the window less one (upper) and plus the window (lower), both 12 bits.
   for (genvar i = 0; i < 16; i++) begin : g_entry
-    assign difference[i] = release_time - history_time[i];
+    assign cycle_equal[i] = release_time[31:10] == history_time[i][31:10];
+    assign cycle_after[i] = follows(release_time[31:10], history_time[i][31:10]);
+    assign cycle_before[i] = follows(history_time[i][31:10], release_time[31:10]);
+    assign upper_margin[i] = sum_of_three({2'b00, release_time[9:0]}, ~{2'b00, history_time[i][9:0]},
+                                          ~{2'b00, window}, 1'b1);
+    assign lower_margin[i] = sum_of_three({2'b00, release_time[9:0]}, ~{2'b00, history_time[i][9:0]},
+                                          {2'b00, window}, 1'b1);
+    assign in_window[i] = (cycle_equal[i] & upper_margin[i][11] & ~lower_margin[i][11])
+                          | (cycle_after[i] & (upper_margin[i][11:10] == 2'b10))
+                          | (cycle_before[i] & (lower_margin[i][11:10] == 2'b01));
+    assign backward[i] = (cycle_equal[i] & ~lower_margin[i][11]
+                          & less_than({2'b00, release_time[9:0]}, {2'b00, history_time[i][9:0]}))
+                         | (cycle_before[i] & (lower_margin[i][11:10] == 2'b01));
     assign same_channel[i] = history_valid[i] & (history_channel[i] == release_channel);
     assign stale[i] = release_time[31:30] - history_time[i][31:30] == 2'd2;
-    assign forward[i] = (difference[i][31:10] == 22'd0) & (difference[i][9:0] <= window);
-    assign backward[i] = (&difference[i][31:10]) & ({1'b0, difference[i][9:0]} >= backward_limit);
     assign new_first[i] = backward[i] | ((release_time == history_time[i]) & (release_channel < history_channel[i]));
-    assign pair_match[i] = history_valid[i] & ~stale[i] & (forward[i] | backward[i])
-                           & (history_channel[i] != release_channel);
+    assign pair_match[i] = history_valid[i] & ~stale[i] & in_window[i] & (history_channel[i] != release_channel);
   end
 
   // the new single's channel leaves its old place, and the entries above it move down by one
@@ -181,6 +256,8 @@ module tsp_coincidence (
 
   // record sequence
   // Pending bit j reads entry j + 1, where the entry found for it stands after the accept.
+  // After an accept, writing is formed from the matches themselves: the entry that leaves the
+  // history is the new single's own channel, which never matches, or else entry 15.
   assign pair_last = pair_count == 3'd6;
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
@@ -188,6 +265,7 @@ module tsp_coincidence (
       pair_pending <= 15'd0;
       pair_count <= 3'd0;
       single_pending <= 1'b0;
+      writing <= 1'b0;
       record_valid <= 1'b0;
     end else begin
       if (accept) begin
@@ -196,11 +274,14 @@ module tsp_coincidence (
         end
         pair_count <= 3'd0;
         single_pending <= prescale_hit;
+        writing <= |pair_match[14:0] | (pair_match[15] & ~shift[15]) | prescale_hit;
       end else if (|pair_pending) begin
         pair_pending <= pair_last ? 15'd0 : pair_pending & ~pair_select;
         pair_count <= pair_count + 3'd1;
+        writing <= (~pair_last & |(pair_pending & ~pair_select)) | single_pending;
       end else begin
         single_pending <= 1'b0;
+        writing <= 1'b0;
       end
       record_valid <= writing;
     end
@@ -213,26 +294,42 @@ module tsp_coincidence (
   end
 
   // the most recent entry goes first, and at most seven pairs are written
-  assign pair_select = pair_pending & (~pair_pending + 15'd1);
-
-  always_comb begin
-    pair_time = 32'd0;
-    pair_channel = 4'd0;
-    current_first = 1'b0;
-    for (int j = 0; j < 15; j++) begin
-      pair_time = pair_time | ({32{pair_select[j]}} & history_time[j + 1]);
-      pair_channel = pair_channel | ({4{pair_select[j]}} & history_channel[j + 1]);
-      current_first = current_first | (pair_select[j] & pair_first[j]);
-    end
+  // The first pending entry is found in groups of four, so that no entry waits on a chain of the
+  // entries before it.
+  for (genvar g = 0; g < 4; g++) begin : g_pair_group
+    assign group_pending[g] = |pair_pending[4*g +: (g == 3 ? 3 : 4)];
   end
+
+  for (genvar j = 0; j < 15; j++) begin : g_pair_select
+    logic before_group;
+    logic before_entry;
+    if (j < 4) begin : g_first_group
+      assign before_group = 1'b0;
+    end else begin : g_later_group
+      assign before_group = |group_pending[j/4-1:0];
+    end
+    if (j % 4 == 0) begin : g_group_start
+      assign before_entry = 1'b0;
+    end else begin : g_group_rest
+      assign before_entry = |pair_pending[j-1:4*(j/4)];
+    end
+    assign pair_select[j] = pair_pending[j] & ~before_group & ~before_entry;
+  end
+
+  for (genvar j = 0; j < 15; j++) begin : g_pair_candidate
+    assign pair_candidate[j] = {37{pair_select[j]}}
+                               & {pair_first[j], history_channel[j + 1], history_time[j + 1]};
+  end
+
+  assign {current_first, pair_channel, pair_time} = or_tree(pair_candidate);
+  assign gap_after = sum_of_three({2'b00, pair_time[9:0]}, ~{2'b00, history_time[0][9:0]}, 12'd0, 1'b1);
+  assign gap_before = sum_of_three({2'b00, history_time[0][9:0]}, ~{2'b00, pair_time[9:0]}, 12'd0, 1'b1);
 
   always_comb begin
     if (current_first) begin
-      pair_record = {2'b01, history_channel[0], pair_channel, pair_time[9:0] - history_time[0][9:0],
-                     12'd0, history_time[0]};
+      pair_record = {2'b01, history_channel[0], pair_channel, gap_after[9:0], 12'd0, history_time[0]};
     end else begin
-      pair_record = {2'b01, pair_channel, history_channel[0], history_time[0][9:0] - pair_time[9:0],
-                     12'd0, pair_time};
+      pair_record = {2'b01, pair_channel, history_channel[0], gap_before[9:0], 12'd0, pair_time};
     end
   end
 

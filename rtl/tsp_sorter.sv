@@ -32,12 +32,70 @@ module tsp_sorter (
   localparam int OLDEST_TIME_LAG = 5;
   localparam logic [21:0] IDLE_LAG = 22'(64 + 24 + FRONT_END_LATENCY + OLDEST_TIME_LAG);
 
+  // The flow maps a subtract as a ripple of carries, so the order of two times is formed from a
+  // compare tree: the sign of a - b is the top bits' difference and the borrow of the bits below.
+  function automatic logic less_than(input logic [35:0] a, input logic [35:0] b);
+    logic [35:0] lower;
+    logic [35:0] equal;
+    lower = ~a & b;
+    equal = a ~^ b;
+    for (int span = 1; span < 36; span = 2 * span) begin
+      for (int i = 0; i + span < 36; i = i + 2 * span) begin
+        lower[i] = lower[i + span] | (equal[i + span] & lower[i]);
+        equal[i] = equal[i + span] & equal[i];
+      end
+    end
+    return lower[0];
+  endfunction
+
   function automatic logic earlier(input logic [31:0] a, input logic [31:0] b);
-    return 1'((a - b) >> 31);
+    return a[31] ^ b[31] ^ less_than({5'd0, a[30:0]}, {5'd0, b[30:0]});
   endfunction
 
   function automatic logic key_earlier(input logic [35:0] a, input logic [35:0] b);
-    return 1'((a - b) >> 35);
+    return a[35] ^ b[35] ^ less_than({1'b0, a[34:0]}, {1'b0, b[34:0]});
+  endfunction
+
+  // sum with Kogge-Stone carries
+  function automatic logic [21:0] cycle_sum(input logic [21:0] a, input logic [21:0] b);
+    logic [21:0] generate_bits;
+    logic [21:0] propagate_bits;
+    generate_bits = a & b;
+    propagate_bits = a ^ b;
+    for (int span = 1; span < 22; span = 2 * span) begin
+      for (int i = 21; i >= span; i--) begin
+        generate_bits[i] = generate_bits[i] | (propagate_bits[i] & generate_bits[i - span]);
+        propagate_bits[i] = propagate_bits[i] & propagate_bits[i - span];
+      end
+    end
+    return a ^ b ^ {generate_bits[20:0], 1'b0};
+  endfunction
+
+  // a == b + 1, checked bit by bit against the carry that a zero sum a + ~b needs from below
+  function automatic logic follows(input logic [20:0] a, input logic [20:0] b);
+    logic [20:0] agree;
+    agree[0] = a[0] ^ b[0];
+    for (int i = 1; i < 21; i++) begin
+      agree[i] = (a[i] ~^ b[i]) == (a[i-1] | ~b[i-1]);
+    end
+    return &agree;
+  endfunction
+
+  // The second lane moves up when it is valid and earlier, or when the first is empty.
+  function automatic logic exchange(input logic [39:0] first, input logic [39:0] second);
+    return second[39] & (~first[39] | key_earlier(second[38:3], first[38:3]));
+  endfunction
+
+  // swap of a next-layer element from the four orders of the lanes that can reach it
+  function automatic logic exchange_after(input logic [39:0] first, input logic [39:0] first_partner,
+                                          input logic first_moved, input logic [39:0] second,
+                                          input logic [39:0] second_partner, input logic second_moved);
+    logic [3:0] order;
+    order[0] = exchange(first, second);
+    order[1] = exchange(first, second_partner);
+    order[2] = exchange(first_partner, second);
+    order[3] = exchange(first_partner, second_partner);
+    return order[{first_moved, second_moved}];
   endfunction
 
   function automatic logic [2:0] lowest_index(input logic [7:0] bits);
@@ -83,6 +141,13 @@ module tsp_sorter (
   logic [7:0][39:0] layer4;
   logic [7:0][39:0] layer5;
   logic [7:0][39:0] layer6;
+  logic [1:0][39:0] queue_lane;
+  logic [3:0]       rank0_swap;
+  logic [3:0]       rank1_swap;
+  logic [1:0]       rank2_swap;
+  logic [3:0]       rank3_swap;
+  logic [1:0]       rank4_swap;
+  logic [2:0]       rank5_swap;
   logic [7:0]       sorted_valid;
   logic [7:0][31:0] sorted_time;
   logic [7:0][3:0]  sorted_channel;
@@ -101,7 +166,7 @@ module tsp_sorter (
   logic [31:0] idle_bound;
 
   logic        reference_valid;
-  logic [31:0] quiet_distance;
+  logic        quiet_near;
   logic        quiet;
 
   logic [7:0]  slot_used;
@@ -110,18 +175,35 @@ module tsp_sorter (
   logic [2:0]  slot_second;
   logic [2:0]  slot_queue1;
 
-  logic        queue0_before_queue1;
-  logic        queue0_before_head;
-  logic        queue1_before_head;
+  logic [1:0]       queue_load;
+  logic [1:0][35:0] arriving_key;
+  logic [1:0][35:0] waiting_key;
+  logic [35:0]      sorted_key;
+  logic [35:0]      second_key;
+  logic [35:0]      head_key;
+  logic [1:0]       arriving_before_head;
+  logic [1:0]       waiting_before_head;
+  logic             queue0_before_queue1;
+  logic             queue0_before_head;
+  logic             queue1_before_head;
   logic        queue0_first;
   logic [31:0] queue_earliest;
   logic        head_due;
+  logic        watermark_upstream;
+  logic [1:0]  due_sorted;
+  logic [1:0]  due_second;
+  logic [1:0]  due_head;
+  logic [1:0]  due_next;
   logic        output_free;
   logic        can_leave;
   logic        stalled;
   logic        want_pass;
   logic        overflow;
   logic        pass_start;
+  logic        forced_pick;
+  logic        pick;
+  logic [1:0]  pick_queue;
+  logic        pick_head;
   logic        forced;
   logic        take;
   logic [1:0]  take_queue;
@@ -168,7 +250,7 @@ module tsp_sorter (
       queue_valid <= 2'b00;
     end else begin
       for (int f = 0; f < 2; f++) begin
-        if (single_valid[f] & single_ready[f]) begin
+        if (queue_load[f]) begin
           queue_valid[f] <= 1'b1;
         end else if (pass_start | take_queue[f]) begin
           queue_valid[f] <= 1'b0;
@@ -179,7 +261,7 @@ module tsp_sorter (
 
   always_ff @(posedge gated_clk) begin
     for (int f = 0; f < 2; f++) begin
-      if (single_valid[f] & single_ready[f]) begin
+      if (queue_load[f]) begin
         queue_time[f] <= single_time[32*f +: 32];
         queue_channel[f] <= single_channel[4*f +: 4];
         queue_charge[f] <= single_charge[18*f +: 18];
@@ -189,33 +271,66 @@ module tsp_sorter (
   end
 
   // release decision
-  assign queue0_before_queue1 = key_earlier({queue_time[0], queue_channel[0]}, {queue_time[1], queue_channel[1]});
-  assign queue0_before_head = key_earlier({queue_time[0], queue_channel[0]}, {held_time[0], held_channel[0]});
-  assign queue1_before_head = key_earlier({queue_time[1], queue_channel[1]}, {held_time[0], held_channel[0]});
+  // The orders of the waiting singles against the head and against each other are registered too.
+  // Each next order is chosen from the compares of the keys that its operands can take next: a
+  // single loaded into its slot or the one waiting, against sorted lane 0, lane 1 or lane 0.
+  assign queue_load = single_valid & single_ready;
+  assign sorted_key = {sorted_time[0], sorted_channel[0]};
+  assign second_key = {held_time[1], held_channel[1]};
+  assign head_key = {held_time[0], held_channel[0]};
+
+  for (genvar f = 0; f < 2; f++) begin : g_queue_order
+    assign arriving_key[f] = {single_time[32*f +: 32], single_channel[4*f +: 4]};
+    assign waiting_key[f] = {queue_time[f], queue_channel[f]};
+    assign arriving_before_head[f] = pass_end ? key_earlier(arriving_key[f], sorted_key)
+                                     : take_head ? key_earlier(arriving_key[f], second_key)
+                                     : key_earlier(arriving_key[f], head_key);
+    assign waiting_before_head[f] = pass_end ? key_earlier(waiting_key[f], sorted_key)
+                                    : take_head ? key_earlier(waiting_key[f], second_key)
+                                    : key_earlier(waiting_key[f], head_key);
+  end
+
+  always_ff @(posedge gated_clk) begin
+    queue0_before_head <= queue_load[0] ? arriving_before_head[0] : waiting_before_head[0];
+    queue1_before_head <= queue_load[1] ? arriving_before_head[1] : waiting_before_head[1];
+    case (queue_load)
+      2'b00: queue0_before_queue1 <= key_earlier(waiting_key[0], waiting_key[1]);
+      2'b01: queue0_before_queue1 <= key_earlier(arriving_key[0], waiting_key[1]);
+      2'b10: queue0_before_queue1 <= key_earlier(waiting_key[0], arriving_key[1]);
+      default: queue0_before_queue1 <= key_earlier(arriving_key[0], arriving_key[1]);
+    endcase
+  end
+
   assign queue0_first = queue_valid[0] & (~queue_valid[1] | queue0_before_queue1);
   assign queue_earliest = queue0_first ? queue_time[0] : queue_time[1];
 
-  assign head_due = held_valid[0] & earlier(held_time[0], watermark);
-  assign output_free = ~release_valid | release_ready;
-  assign can_leave = head_due & output_free & ~pass_running;
+  // release_ready arrives late, from the coincidence unit's pending records, so every decision is
+  // formed for a free release register and output_free is applied last.
+  assign can_leave = head_due & ~pass_running;
   assign stalled = |(queue_valid & single_valid);
   assign want_pass = |queue_valid & ~pass_running & (~can_leave | stalled);
   assign overflow = (held_valid[7] & |queue_valid) | (held_valid[6] & &queue_valid);
-  assign pass_start = want_pass & ~overflow;
-  assign forced = want_pass & overflow & output_free;
-  assign take = forced | (can_leave & ~want_pass);
+  assign forced_pick = want_pass & overflow;
+  assign pick = forced_pick | (can_leave & ~want_pass);
 
   // a forced release takes the earliest of the head and the waiting singles
-  assign take_queue[0] = forced & queue_valid[0] & queue0_before_head & (~queue_valid[1] | queue0_before_queue1);
-  assign take_queue[1] = forced & queue_valid[1] & queue1_before_head & (~queue_valid[0] | ~queue0_before_queue1);
-  assign take_head = take & ~|take_queue;
+  assign pick_queue[0] = forced_pick & queue_valid[0] & queue0_before_head & (~queue_valid[1] | queue0_before_queue1);
+  assign pick_queue[1] = forced_pick & queue_valid[1] & queue1_before_head & (~queue_valid[0] | ~queue0_before_queue1);
+  assign pick_head = pick & ~|pick_queue;
+
+  assign output_free = ~release_valid | release_ready;
+  assign pass_start = ~overflow & (output_free ? want_pass : |queue_valid & ~pass_running);
+  assign forced = output_free & forced_pick;
+  assign take = output_free & pick;
+  assign take_queue = {2{output_free}} & pick_queue;
+  assign take_head = output_free & pick_head;
 
   always_comb begin
-    if (take_queue[0]) begin
+    if (pick_queue[0]) begin
       source_time = queue_time[0];
       source_channel = queue_channel[0];
       source_payload = {queue_nofit[0], queue_charge[0]};
-    end else if (take_queue[1]) begin
+    end else if (pick_queue[1]) begin
       source_time = queue_time[1];
       source_channel = queue_channel[1];
       source_payload = {queue_nofit[1], queue_charge[1]};
@@ -319,44 +434,58 @@ module tsp_sorter (
     assign {sorted_valid[i], sorted_time[i], sorted_channel[i], sorted_slot[i]} = layer6[i];
   end
 
+  for (genvar f = 0; f < 2; f++) begin : g_queue_lane
+    assign queue_lane[f] = {1'b1, queue_time[f], queue_channel[f], 3'd0};
+  end
+
+  // Each layer's swaps are loaded with the rank ahead of it, so a layer is a lane select alone and
+  // its compares run beside the select of the layer before. Layer 1 takes its swaps in the cycle
+  // that starts the pass, from the lanes as the pass loads them (lanes 0 to 5 keep their entries).
+  always_ff @(posedge held_clk) begin
+    rank0_swap[0] <= exchange(rank0[0], rank0[1]);
+    rank0_swap[1] <= exchange(rank0[2], rank0[3]);
+    rank0_swap[2] <= exchange(rank0[4], rank0[5]);
+    rank0_swap[3] <= exchange_after(rank0[6], queue_lane[0], &queue_valid, queue_lane[0], queue_lane[1], queue_valid[1]);
+  end
+
   // layer 1
-  tsp_compare_exchange u_layer1_0_1 (.first_in(rank0[0]), .second_in(rank0[1]), .first_out(layer1[0]), .second_out(layer1[1]));
-  tsp_compare_exchange u_layer1_2_3 (.first_in(rank0[2]), .second_in(rank0[3]), .first_out(layer1[2]), .second_out(layer1[3]));
-  tsp_compare_exchange u_layer1_4_5 (.first_in(rank0[4]), .second_in(rank0[5]), .first_out(layer1[4]), .second_out(layer1[5]));
-  tsp_compare_exchange u_layer1_6_7 (.first_in(rank0[6]), .second_in(rank0[7]), .first_out(layer1[6]), .second_out(layer1[7]));
+  tsp_compare_exchange u_layer1_0_1 (.first_in(rank0[0]), .second_in(rank0[1]), .swap(rank0_swap[0]), .first_out(layer1[0]), .second_out(layer1[1]));
+  tsp_compare_exchange u_layer1_2_3 (.first_in(rank0[2]), .second_in(rank0[3]), .swap(rank0_swap[1]), .first_out(layer1[2]), .second_out(layer1[3]));
+  tsp_compare_exchange u_layer1_4_5 (.first_in(rank0[4]), .second_in(rank0[5]), .swap(rank0_swap[2]), .first_out(layer1[4]), .second_out(layer1[5]));
+  tsp_compare_exchange u_layer1_6_7 (.first_in(rank0[6]), .second_in(rank0[7]), .swap(rank0_swap[3]), .first_out(layer1[6]), .second_out(layer1[7]));
 
   // layer 2
-  tsp_compare_exchange u_layer2_0_2 (.first_in(rank1[0]), .second_in(rank1[2]), .first_out(layer2[0]), .second_out(layer2[2]));
-  tsp_compare_exchange u_layer2_1_3 (.first_in(rank1[1]), .second_in(rank1[3]), .first_out(layer2[1]), .second_out(layer2[3]));
-  tsp_compare_exchange u_layer2_4_6 (.first_in(rank1[4]), .second_in(rank1[6]), .first_out(layer2[4]), .second_out(layer2[6]));
-  tsp_compare_exchange u_layer2_5_7 (.first_in(rank1[5]), .second_in(rank1[7]), .first_out(layer2[5]), .second_out(layer2[7]));
+  tsp_compare_exchange u_layer2_0_2 (.first_in(rank1[0]), .second_in(rank1[2]), .swap(rank1_swap[0]), .first_out(layer2[0]), .second_out(layer2[2]));
+  tsp_compare_exchange u_layer2_1_3 (.first_in(rank1[1]), .second_in(rank1[3]), .swap(rank1_swap[1]), .first_out(layer2[1]), .second_out(layer2[3]));
+  tsp_compare_exchange u_layer2_4_6 (.first_in(rank1[4]), .second_in(rank1[6]), .swap(rank1_swap[2]), .first_out(layer2[4]), .second_out(layer2[6]));
+  tsp_compare_exchange u_layer2_5_7 (.first_in(rank1[5]), .second_in(rank1[7]), .swap(rank1_swap[3]), .first_out(layer2[5]), .second_out(layer2[7]));
 
   // layer 3
-  tsp_compare_exchange u_layer3_1_2 (.first_in(rank2[1]), .second_in(rank2[2]), .first_out(layer3[1]), .second_out(layer3[2]));
-  tsp_compare_exchange u_layer3_5_6 (.first_in(rank2[5]), .second_in(rank2[6]), .first_out(layer3[5]), .second_out(layer3[6]));
+  tsp_compare_exchange u_layer3_1_2 (.first_in(rank2[1]), .second_in(rank2[2]), .swap(rank2_swap[0]), .first_out(layer3[1]), .second_out(layer3[2]));
+  tsp_compare_exchange u_layer3_5_6 (.first_in(rank2[5]), .second_in(rank2[6]), .swap(rank2_swap[1]), .first_out(layer3[5]), .second_out(layer3[6]));
   assign layer3[0] = rank2[0];
   assign layer3[3] = rank2[3];
   assign layer3[4] = rank2[4];
   assign layer3[7] = rank2[7];
 
   // layer 4
-  tsp_compare_exchange u_layer4_0_4 (.first_in(rank3[0]), .second_in(rank3[4]), .first_out(layer4[0]), .second_out(layer4[4]));
-  tsp_compare_exchange u_layer4_1_5 (.first_in(rank3[1]), .second_in(rank3[5]), .first_out(layer4[1]), .second_out(layer4[5]));
-  tsp_compare_exchange u_layer4_2_6 (.first_in(rank3[2]), .second_in(rank3[6]), .first_out(layer4[2]), .second_out(layer4[6]));
-  tsp_compare_exchange u_layer4_3_7 (.first_in(rank3[3]), .second_in(rank3[7]), .first_out(layer4[3]), .second_out(layer4[7]));
+  tsp_compare_exchange u_layer4_0_4 (.first_in(rank3[0]), .second_in(rank3[4]), .swap(rank3_swap[0]), .first_out(layer4[0]), .second_out(layer4[4]));
+  tsp_compare_exchange u_layer4_1_5 (.first_in(rank3[1]), .second_in(rank3[5]), .swap(rank3_swap[1]), .first_out(layer4[1]), .second_out(layer4[5]));
+  tsp_compare_exchange u_layer4_2_6 (.first_in(rank3[2]), .second_in(rank3[6]), .swap(rank3_swap[2]), .first_out(layer4[2]), .second_out(layer4[6]));
+  tsp_compare_exchange u_layer4_3_7 (.first_in(rank3[3]), .second_in(rank3[7]), .swap(rank3_swap[3]), .first_out(layer4[3]), .second_out(layer4[7]));
 
   // layer 5
-  tsp_compare_exchange u_layer5_2_4 (.first_in(rank4[2]), .second_in(rank4[4]), .first_out(layer5[2]), .second_out(layer5[4]));
-  tsp_compare_exchange u_layer5_3_5 (.first_in(rank4[3]), .second_in(rank4[5]), .first_out(layer5[3]), .second_out(layer5[5]));
+  tsp_compare_exchange u_layer5_2_4 (.first_in(rank4[2]), .second_in(rank4[4]), .swap(rank4_swap[0]), .first_out(layer5[2]), .second_out(layer5[4]));
+  tsp_compare_exchange u_layer5_3_5 (.first_in(rank4[3]), .second_in(rank4[5]), .swap(rank4_swap[1]), .first_out(layer5[3]), .second_out(layer5[5]));
   assign layer5[0] = rank4[0];
   assign layer5[1] = rank4[1];
   assign layer5[6] = rank4[6];
   assign layer5[7] = rank4[7];
 
   // layer 6
-  tsp_compare_exchange u_layer6_1_2 (.first_in(rank5[1]), .second_in(rank5[2]), .first_out(layer6[1]), .second_out(layer6[2]));
-  tsp_compare_exchange u_layer6_3_4 (.first_in(rank5[3]), .second_in(rank5[4]), .first_out(layer6[3]), .second_out(layer6[4]));
-  tsp_compare_exchange u_layer6_5_6 (.first_in(rank5[5]), .second_in(rank5[6]), .first_out(layer6[5]), .second_out(layer6[6]));
+  tsp_compare_exchange u_layer6_1_2 (.first_in(rank5[1]), .second_in(rank5[2]), .swap(rank5_swap[0]), .first_out(layer6[1]), .second_out(layer6[2]));
+  tsp_compare_exchange u_layer6_3_4 (.first_in(rank5[3]), .second_in(rank5[4]), .swap(rank5_swap[1]), .first_out(layer6[3]), .second_out(layer6[4]));
+  tsp_compare_exchange u_layer6_5_6 (.first_in(rank5[5]), .second_in(rank5[6]), .swap(rank5_swap[2]), .first_out(layer6[5]), .second_out(layer6[6]));
   assign layer6[0] = rank5[0];
   assign layer6[7] = rank5[7];
 
@@ -375,30 +504,46 @@ module tsp_sorter (
 
   always_ff @(posedge rank_clk[1]) begin
     rank1 <= layer1;
+    rank1_swap[0] <= exchange_after(rank0[0], rank0[1], rank0_swap[0], rank0[2], rank0[3], rank0_swap[1]);
+    rank1_swap[1] <= exchange_after(rank0[1], rank0[0], rank0_swap[0], rank0[3], rank0[2], rank0_swap[1]);
+    rank1_swap[2] <= exchange_after(rank0[4], rank0[5], rank0_swap[2], rank0[6], rank0[7], rank0_swap[3]);
+    rank1_swap[3] <= exchange_after(rank0[5], rank0[4], rank0_swap[2], rank0[7], rank0[6], rank0_swap[3]);
   end
 
   always_ff @(posedge rank_clk[2]) begin
     rank2 <= layer2;
+    rank2_swap[0] <= exchange_after(rank1[1], rank1[3], rank1_swap[1], rank1[2], rank1[0], rank1_swap[0]);
+    rank2_swap[1] <= exchange_after(rank1[5], rank1[7], rank1_swap[3], rank1[6], rank1[4], rank1_swap[2]);
   end
 
   always_ff @(posedge rank_clk[3]) begin
     rank3 <= layer3;
+    rank3_swap[0] <= exchange(rank2[0], rank2[4]);
+    rank3_swap[1] <= exchange_after(rank2[1], rank2[2], rank2_swap[0], rank2[5], rank2[6], rank2_swap[1]);
+    rank3_swap[2] <= exchange_after(rank2[2], rank2[1], rank2_swap[0], rank2[6], rank2[5], rank2_swap[1]);
+    rank3_swap[3] <= exchange(rank2[3], rank2[7]);
   end
 
   always_ff @(posedge rank_clk[4]) begin
     rank4 <= layer4;
+    rank4_swap[0] <= exchange_after(rank3[2], rank3[6], rank3_swap[2], rank3[4], rank3[0], rank3_swap[0]);
+    rank4_swap[1] <= exchange_after(rank3[3], rank3[7], rank3_swap[3], rank3[5], rank3[1], rank3_swap[1]);
   end
 
   always_ff @(posedge rank_clk[5]) begin
     rank5 <= layer5;
+    rank5_swap[0] <= rank4_swap[0] ? exchange(rank4[1], rank4[4]) : exchange(rank4[1], rank4[2]);
+    rank5_swap[1] <= exchange_after(rank4[3], rank4[5], rank4_swap[1], rank4[4], rank4[2], rank4_swap[0]);
+    rank5_swap[2] <= rank4_swap[1] ? exchange(rank4[3], rank4[6]) : exchange(rank4[5], rank4[6]);
   end
 
   // watermark
   // Singles inside a pass are left out of the bound, because no release and no
   // quiet-period decision reads the watermark while a pass runs.
-  assign idle_bound = {now - IDLE_LAG, 10'd0};
-
+  // The idle bound is registered from the time base with one cycle less of lag, which gives the
+  // same bound a cycle later and keeps the path from the time base out of the watermark compare.
   always_ff @(posedge gated_clk) begin
+    idle_bound <= {cycle_sum(now, 22'd1 - IDLE_LAG), 10'd0};
     fitter_bound_valid <= |oldest_valid;
     fitter_bound <= (oldest_valid[0] & (~oldest_valid[1] | earlier(oldest_time[31:0], oldest_time[63:32])))
                     ? oldest_time[31:0] : oldest_time[63:32];
@@ -407,7 +552,25 @@ module tsp_sorter (
     upstream_bound_valid <= fitter_bound_valid | queue_bound_valid;
     upstream_bound <= (fitter_bound_valid & (~queue_bound_valid | earlier(fitter_bound, queue_bound)))
                       ? fitter_bound : queue_bound;
-    watermark <= (upstream_bound_valid & earlier(upstream_bound, idle_bound)) ? upstream_bound : idle_bound;
+    watermark <= watermark_upstream ? upstream_bound : idle_bound;
+  end
+
+  assign watermark_upstream = upstream_bound_valid & earlier(upstream_bound, idle_bound);
+
+  // The head's test against the watermark is registered, so that the release decision starts from a
+  // flop. The next head is sorted lane 0, lane 1 or lane 0, and each is tested against both bounds
+  // that can become the watermark (upstream in bit 1, idle in bit 0).
+  assign due_sorted = {2{sorted_valid[0]}} & {earlier(sorted_time[0], upstream_bound), earlier(sorted_time[0], idle_bound)};
+  assign due_second = {2{held_valid[1]}} & {earlier(held_time[1], upstream_bound), earlier(held_time[1], idle_bound)};
+  assign due_head = {2{held_valid[0]}} & {earlier(held_time[0], upstream_bound), earlier(held_time[0], idle_bound)};
+  assign due_next = pass_end ? due_sorted : take_head ? due_second : due_head;
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_due <= 1'b0;
+    end else begin
+      head_due <= watermark_upstream ? due_next[1] : due_next[0];
+    end
   end
 
   // release register
@@ -438,8 +601,18 @@ module tsp_sorter (
   assign release_late = previous_valid & earlier(release_time, previous_time);
 
   // quiet period
-  assign quiet_distance = watermark - release_time;
-  assign quiet = ~quiet_distance[31] & ((|quiet_distance[30:12]) | (quiet_distance[11] & |quiet_distance[10:0]));
+  // The watermark lies 0 to 2,048 LSB above the release when its 2,048 LSB units are equal or one
+  // apart, with the remainders in order. The test is registered to keep it out of the clear path.
+  // After a new release it is a cycle stale only while release_valid still holds history_clear low.
+  assign quiet_near = ((watermark[31:11] == release_time[31:11])
+                       & ~less_than({25'd0, watermark[10:0]}, {25'd0, release_time[10:0]}))
+                      | (follows(watermark[31:11], release_time[31:11])
+                         & ~less_than({25'd0, release_time[10:0]}, {25'd0, watermark[10:0]}));
+
+  always_ff @(posedge gated_clk) begin
+    quiet <= ~earlier(watermark, release_time) & ~quiet_near;
+  end
+
   assign history_clear = reference_valid & quiet & ~held_valid[0] & ~pass_running & ~release_valid;
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
@@ -463,8 +636,16 @@ module tsp_sorter (
     end else begin
       forced_event <= forced;
       late_event <= release_valid & release_ready & release_late;
-      forced_count <= forced_clear_pending ? 16'd0 : forced_count + {15'd0, forced_event & ~&forced_count};
-      late_count <= late_clear_pending ? 16'd0 : late_count + {15'd0, late_event & ~&late_count};
+      if (forced_clear_pending) begin
+        forced_count <= 16'd0;
+      end else if (forced_event & ~&forced_count) begin
+        forced_count <= forced_count + 16'd1;
+      end
+      if (late_clear_pending) begin
+        late_count <= 16'd0;
+      end else if (late_event & ~&late_count) begin
+        late_count <= late_count + 16'd1;
+      end
     end
   end
 
