@@ -390,3 +390,48 @@ streamed or signed off, so its figures are the flow's own extraction.
      - 0
      - 0
      - 1,884,511
+   * - measure-1
+     - 117ec90 (database of route-5)
+     - release 1.2 timed at 6.666 ns: sign-off timing and path classes
+     - -0.722
+     - -236.3
+     - +0.052
+     - n/a
+     - n/a
+     - 1,884,511
+   * - flow-a
+     - 117ec90, RTL of release 1.2 at 6.666 ns
+     - global route
+     - -0.59
+     - -176.17
+     - -0.13
+     - 0
+     - n/a
+     - n/a
+   * - flow-b
+     - 3129186, RTL of release 1.2 at 6.666 ns
+     - tree stage, with the SRAM capture registers under their pins and early SRAM clocks
+     - -0.303
+     - -13.95
+     - +0.05
+     - n/a
+     - n/a
+     - n/a
+   * - flow-c
+     - 3129186 with a sorter region, not kept
+     - placement, ended by a crash of detailed placement
+     - -0.848
+     - -152.4
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - route-6
+     - f5b8828 (flow inputs equal to c911ed8)
+     - layout of release 2.0 at 6.666 ns from synthesis; one repair round
+     - +0.2059
+     - 0.00
+     - +0.0408
+     - 0
+     - 0
+     - 1,955,916
