@@ -1,6 +1,24 @@
 Release note
 ============
 
+Sinu-TSP 2.0 (in progress)
+--------------------------
+
+Sinu-TSP 2.0 is the 150 MHz speed grade of the function of 1.2, with its
+ports, pins and outline, under the locked limits of that grade (``clk`` at
+6.666 ns, crossings bounded by 6.666 ns). Its RTL shortens the paths that
+record measure-1 found too deep or too long for the period (specification,
+Timing at 150 MHz; design review rows T1 to T10), and the flow places each
+SRAM capture register under its pin and clocks the SRAMs ahead of it. The
+channel takes one cycle more (4 cycles from the last gate sample to its
+candidate); every other cycle figure of 1.2 stays. The layout of the RTL on
+main (run route-6) meets setup and hold at every corner and mode after one
+repair round, and its LEF equals 1.2's. It is not released: full-load power
+(49.565 mW against 49.37 mW, record power-7), the mutant bar (80% against
+85%) and the coincidence window (3.554 ns against the 4 ns of the
+requirements) are open, and no release run has been made. Release 1.2 is
+built from commit e099f07 with the 133 MHz limits that it holds.
+
 Sinu-TSP 1.2
 ------------
 

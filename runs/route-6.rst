@@ -11,6 +11,12 @@ branches without delay buffers (record measure-1, run flow-b), at 6.666 ns.
 Every stage from synthesis to ``10_final`` was made in the run, which took
 73 minutes.
 
+.. figure:: route-6.png
+
+   The final layout of route-6, drawn by ``flow/picture.py`` from its DEF.
+   The capture registers of the buffer banks stand in rows under and over
+   their pins, in the channels between B0 and B2 and between B1 and B3.
+
 Stages
 ------
 

@@ -5,8 +5,10 @@ detector digitizer. Each channel front end finds the leading edge of a SiPM
 pulse in its ADC samples, two fitters compute the baseline crossing with skew
 and walk correction, a sorter restores time order, and a coincidence unit
 pairs singles from different crystals for a 64-bit readout link. The block is
-hardened flat as `sinu_tsp` in IHP SG13G2 at 133 MHz, with six SRAM macros
-and an APB3 configuration port on its own clock.
+hardened flat as `sinu_tsp` in IHP SG13G2, with six SRAM macros and an APB3
+configuration port on its own clock. Release 1.2 runs at 133 MHz and is
+signed off; release 2.0, the 150 MHz speed grade with the same function,
+pins and outline, is in progress on main.
 
 ![floorplan of the final layout](runs/floorplan.png)
 
@@ -22,6 +24,59 @@ and event-buffer logic in the centre column under the north pins. Red bars
 mark the pin groups.
 
 ## Status
+
+### Release 2.0, 150 MHz (in progress)
+
+Release 2.0 is the 150 MHz speed grade: the function, pins and outline of
+1.2 with `clk` at 6.666 ns, under the locked limits of that grade. Release
+1.2's layout timed at 6.666 ns missed setup by 0.722 ns on 1,165 endpoints
+(record measure-1), led by logic too deep for the period (the fitters'
+oldest-time search, the channels' accumulators, the coincidence unit's
+window search, the event buffer's bank requests) and by wire (the sorter's
+layers and release, the SRAM reads). The plan in the specification (section
+Timing at 150 MHz, design review rows T1 to T10) shortens those paths in
+RTL, places each SRAM capture register under its pin and clocks the SRAMs
+ahead of it. No cycle figure moves except the channel latency (3 to 4
+cycles).
+
+The layout of the RTL on main, run route-6 (the flow inputs of commit
+c911ed8, built at f5b8828), met setup (+0.206 ns) and hold (+0.041 ns) at
+every corner in both modes in one repair round, with the `clk` spread at
+0.782 ns within the 0.80 ns budget, and its LEF equals 1.2's byte for byte.
+Release 2.0 is not signed off. Open, each on the pending list:
+
+- full-load power, 49.565 mW against the 49.37 mW bound (record power-7),
+  because the fitters' new walk stages load in every cycle of their root
+  gate; a bank gate for them is the next change;
+- the mutant bar, 24 of 30 mutants caught by the locked bench (bar 85%),
+  with the survivors in the sorter's compare trees and the coincidence
+  unit's cycle test;
+- the coincidence window, whose clamp of 546 LSB is 3.554 ns at 6.666 ns,
+  under the 4 ns of the requirements, while the locked bench holds the
+  clamp at 546 (design review row T1);
+- the release run of 2.0, its views and the integration notes of 2.0.
+
+The figures below are the flow's and the project's own checks on the
+route-6 layout, run by `make signoff` in its build folder.
+SIGNOFF_TRIAL_SENTENCE
+
+| Target of 2.0 | Limit | Measured | Run |
+|---|---|---|---|
+| `clk`, slow corner, `func`, 225 ps uncertainty, 5% OCV | 6.666 ns, setup slack >= 0 | +0.206 ns (flow's extraction after repair) | route-6 |
+| Hold, every corner, both modes | >= 0 | +0.041 ns (fast, flow's extraction) | route-6 |
+| Gating checks of every clock gate | >= 0 | +1.08 ns least (channel 8's held-sample gate) | route-6 |
+| `clk` spread, clock tree report, slow and fast corner | 0.80 and 0.40 ns (specification, Clock trees) | 0.782 and 0.252 ns | route-6 |
+| Full-load standard-cell power, `make power` | at most 49.37 mW | 49.565 mW (open) | power-7 |
+| Idle standard-cell power, `make power` | at most 8.70 mW | 8.041 mW | power-7 |
+| Idle ratio, standard cells and with macros | at most 18% | 16.22%, 16.13% | power-7 |
+| Throughput, locked bench | at least 125 singles per 1,000 cycles | 125.0 | `make bench` at c911ed8 |
+| Sorter latency, locked sorter bench | at most 7 cycles | 6 cycles | `make mutants` at c911ed8 (coverage check) |
+| Mutants, locked bench alone | 85% of all, 70% of control | 80% (24 of 30, open), 70% (14 of 20) | `make mutants` at c911ed8 |
+| Outline, pins, pin order, sides | equal to 1.2 | LEF equal to 1.2's byte for byte | route-6 (`make views`) |
+| Models | `make compare-views` passes | passes, both runs | route-6 (`make signoff` checks) |
+| Own checks | pass | scan shift, reset x-check, floorplan (59 checks), quiet-period run, TopMetal2 pass | route-6 (`make signoff` checks) |
+
+### Release 1.2, 133 MHz (signed off)
 
 Release 1.2 recovers power at full load with the function, pins and
 outline of release 1.1. The power record of 1.1 (power-5) showed that most
@@ -137,8 +192,8 @@ the quiet-period bench run that needs over seven million cycles, the flow
 through placement, the floorplan check and `signoff run --early` on the
 placed database. `.ci/run` calls it after installing what the machine lacks.
 
-`make signoff` builds every stage from synthesis to the GDS of release 1.2
-(`make finish`) and the hand-off views (`make views`: GDS, LEF, Liberty at
+`make signoff` builds every stage from synthesis to the GDS of the release
+on main, 2.0 (`make finish`) and the hand-off views (`make views`: GDS, LEF, Liberty at
 the slow and fast corners, netlist, SPEF, SDC of each mode). It then runs
 `signoff run signoff/sinu_tsp.toml` and, beside it, the project's own
 checks on the final database: scan shift through every chain, the
@@ -151,8 +206,9 @@ limit, so no own clock-slew check runs. `make signoff
 SIGNOFF_ARGS=--release` applies the release bars. It takes about two and a
 quarter hours (release-3)
 and runs outside CI. The figures of `runs/signoff.csv` are written by
-`signoff run signoff/sinu_tsp.toml --record`. Release 1.1 is built by the
-same command from a checkout of commit c860d79.
+`signoff run signoff/sinu_tsp.toml --record`. Release 1.2 is built by the
+same command from a checkout of commit e099f07, with the 133 MHz limits that
+it holds, and release 1.1 from commit c860d79.
 
 Other targets: `make synth`, `make place`, `make chains`, `make cts`,
 `make groute`, `make route`, `make eco`, `make finish` (each stage after
@@ -168,8 +224,8 @@ VCD of each window and reads it into OpenROAD with `9_eco.typical.spef`. It
 fails when fewer than 95% of the pins take their activity from the trace,
 when a report line is not understood, when idle power exceeds 18% of full
 load for the standard cells or for standard cells and macros together, or
-when the standard cells draw more than 57.95 mW at full load or 10.273 mW
-at idle (the bounds of release 1.2). It took 327 s at four threads in
+when the standard cells draw more than 49.37 mW at full load or 8.70 mW
+at idle (the bounds of release 2.0, 1.2's energy per cycle plus 10%). It took 327 s at four threads in
 power-6, most of it in the Verilator build. `make power-estimate` runs the
 same measurement on the global-route database with estimated wires
 (`ESTIMATE_STAGE` names another stage); its figures judge a change early
