@@ -58,7 +58,8 @@ Release 2.0 is not signed off. Open, each on the pending list:
 
 The figures below are the flow's and the project's own checks on the
 route-6 layout, run by `make signoff` in its build folder.
-SIGNOFF_TRIAL_SENTENCE
+The sign-off command's run on the same layout (signoff-10) had not ended
+when these figures were written, so no sign-off figure of 2.0 is given here.
 
 | Target of 2.0 | Limit | Measured | Run |
 |---|---|---|---|
