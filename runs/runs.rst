@@ -435,3 +435,21 @@ streamed or signed off, so its figures are the flow's own extraction.
      - 0
      - 0
      - 1,955,916
+   * - power-7
+     - f5b8828 (database of route-6)
+     - power of the 150 MHz layout: 49.565 mW at full load (over 49.37), 8.041 mW at idle (16.22%)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - signoff-10
+     - f5b8828 (database of route-6)
+     - every check, extra DRC rules included: SIGNOFF FAIL, 27 passed; mutants, one slew, views and record open
+     - +0.206
+     - 0.00
+     - +0.041
+     - 0
+     - 0
+     - 1,955,916

@@ -56,15 +56,24 @@ Release 2.0 is not signed off. Open, each on the pending list:
   clamp at 546 (design review row T1);
 - the release run of 2.0, its views and the integration notes of 2.0.
 
-The figures below are the flow's and the project's own checks on the
-route-6 layout, run by `make signoff` in its build folder.
-The sign-off command's run on the same layout (signoff-10) had not ended
-when these figures were written, so no sign-off figure of 2.0 is given here.
+The sign-off of that layout, run signoff-10 (`make signoff` in its build
+folder, the kit's extra DRC rules included), passed 27 groups, timing at
+every corner and mode, DRC, LVS and IR drop among them, and failed
+`mutants`, `electrical` (one SRAM address pin at 0.644 ns against its
+0.595 ns slew limit at the slow corner), `rebuilt` and `record` (the
+committed views and recorded figures are still those of 1.2). Every one of
+these is on the pending list. The figures below come from signoff-10 and the
+project's own checks on the same layout, unless another run is named.
 
 | Target of 2.0 | Limit | Measured | Run |
 |---|---|---|---|
-| `clk`, slow corner, `func`, 225 ps uncertainty, 5% OCV | 6.666 ns, setup slack >= 0 | +0.206 ns (flow's extraction after repair) | route-6 |
-| Hold, every corner, both modes | >= 0 | +0.041 ns (fast, flow's extraction) | route-6 |
+| `clk`, slow corner, `func`, 225 ps uncertainty, 5% OCV | 6.666 ns, setup slack >= 0 | +0.206 ns | signoff-10 |
+| Hold, every corner, both modes | >= 0 | +0.041 ns (fast), +0.053 (typical), +0.051 (slow) | signoff-10 |
+| Port budgets (ADC 2.6 ns, link 3.75 ns, APB 8 ns) | met at the mean clock arrival | met, port skew 0.382 ns | signoff-10 |
+| Sign-off power figure `power_mw` | at most 18.29 mW (goal) | 17.812 mW | signoff-10 |
+| Static IR drop | at most 3% per rail | 0.062% | signoff-10 |
+| Slew, capacitance, fanout | sign-off limits | one SRAM address pin over its slew limit (open) | signoff-10 |
+| DRC, LVS, antennas | clean | clean, the kit's extra DRC rules included | signoff-10 |
 | Gating checks of every clock gate | >= 0 | +1.08 ns least (channel 8's held-sample gate) | route-6 |
 | `clk` spread, clock tree report, slow and fast corner | 0.80 and 0.40 ns (specification, Clock trees) | 0.782 and 0.252 ns | route-6 |
 | Full-load standard-cell power, `make power` | at most 49.37 mW | 49.565 mW (open) | power-7 |
