@@ -5,6 +5,30 @@ Sinu-TSP is delivered as a hard block for the chip top. This note gives what
 the chip integration needs beyond the port and register descriptions of the
 interface document.
 
+Release 2.0 at 150 MHz
+----------------------
+
+Release 2.0 is in progress, and the views in ``views/`` are still those of
+release 1.2. For the chip, 2.0 changes the following, from the layout of run
+route-6 (records signoff-10 and power-7):
+
+- ``clk`` runs at 150 MHz (6.666 ns). The ADC buses keep their budget of
+  2.6 ns, so each converter must present its sample within 2.6 ns after the
+  clock edge at the block's pins, out of a cycle of 6.666 ns. The link keeps
+  3.75 ns in and out, and the APB 8 ns on ``pclk`` at 50 MHz.
+- The pins and outline are those of 1.2: the LEF written from route-6
+  equals 1.2's byte for byte.
+- The ``clk`` arrivals at the registers have a mean of 2.644 ns at the slow
+  corner and 0.968 ns at the fast corner (1.2: 2.584 and 0.954 ns), with
+  the SRAM clock pins at 2.28 to 2.37 ns at the slow corner, ahead of their
+  capture registers.
+- Standard-cell power at 150 MHz is 49.565 mW at full load and 8.041 mW at
+  idle (typical corner), and the sign-off's power figure is 17.812 mW.
+
+The models of 2.0 pass ``make compare-views`` on route-6. Their sensitivity
+to the chip's input clock edge (the method of record views-5) has not been
+measured for 2.0.
+
 Views
 -----
 
