@@ -65,7 +65,6 @@ module tsp_channel #(
 
   logic held_clk;
   logic accumulate_clk;
-  logic edge_clk;
   logic start_clk;
   logic candidate_clk;
   logic [5:0] gate_count;
@@ -254,22 +253,10 @@ module tsp_channel #(
   assign charge_sum_next = (first_sample ? 19'sd0 : charge_sum) + 19'(pulse_height);
 
   always_ff @(posedge accumulate_clk) begin
-    charge_sum <= charge_sum_next;
-  end
-
-  // The edge sums keep their value in every sample that is neither the first nor an edge sample, so
-  // their gate opens only for those two.
-  tsp_clock_gate u_edge_gate (
-    .clk       (clk),
-    .enable    ((state[1] || finished) && (first_sample || edge_sample)),
-    .scan_en   (scan_en),
-    .gated_clk (edge_clk)
-  );
-
-  always_ff @(posedge edge_clk) begin
     edge_count <= edge_count_next;
     edge_sum_y <= edge_sum_y_next;
     edge_sum_ty <= edge_sum_ty_next;
+    charge_sum <= charge_sum_next;
   end
 
   // The start and candidate gates are fed from the free clock, not from the accumulator gate, because

@@ -108,13 +108,6 @@ module tsp_fitter #(
 
   logic oldest_busy;
 
-  logic address_clk;
-  logic skew_clk;
-  logic result_clk;
-  logic delta_clk;
-  logic tail_clk;
-  logic output_clk;
-
   // configuration copies, clocked only in the cycle after a write
   tsp_clock_gate u_config_gate (
     .clk       (clk),
@@ -254,53 +247,7 @@ module tsp_fitter #(
 
   // t0 with its bits inverted when negative, which leaves the one of the two's
   // complement to the tail offset
-  // bank gates
-  // The banks below hold their value in most cycles of a fit, so each is clocked only in the cycle in
-  // which it loads. The output register's gate opens while a delta waits, and the register keeps its own
-  // load, because the sorter's ready would reach the gate through the output hold.
-  tsp_clock_gate u_address_gate (
-    .clk       (clk),
-    .enable    (clock_enable & stage[1]),
-    .scan_en   (scan_en),
-    .gated_clk (address_clk)
-  );
-
-  tsp_clock_gate u_skew_gate (
-    .clk       (clk),
-    .enable    (clock_enable & stage[8]),
-    .scan_en   (scan_en),
-    .gated_clk (skew_clk)
-  );
-
-  tsp_clock_gate u_tail_gate (
-    .clk       (clk),
-    .enable    (clock_enable & stage[9]),
-    .scan_en   (scan_en),
-    .gated_clk (tail_clk)
-  );
-
-  tsp_clock_gate u_result_gate (
-    .clk       (clk),
-    .enable    (clock_enable & divider_last),
-    .scan_en   (scan_en),
-    .gated_clk (result_clk)
-  );
-
-  tsp_clock_gate u_delta_gate (
-    .clk       (clk),
-    .enable    (clock_enable & result_valid),
-    .scan_en   (scan_en),
-    .gated_clk (delta_clk)
-  );
-
-  tsp_clock_gate u_output_gate (
-    .clk       (clk),
-    .enable    (clock_enable & delta_valid),
-    .scan_en   (scan_en),
-    .gated_clk (output_clk)
-  );
-
-  always_ff @(posedge result_clk) begin
+  always_ff @(posedge gated_clk) begin
     result_nofit <= divide_nofit;
     if (divide_nofit) begin
       result_complement <= {16{divide_negative}};
@@ -317,9 +264,11 @@ module tsp_fitter #(
   assign charge_shifted = {fit_charge, 16'd0} >> walk_shift;
   assign above_top = |charge_shifted[33:21];
 
-  always_ff @(posedge address_clk) begin
+  always_ff @(posedge gated_clk) begin
     walk_read_address <= {fit_index, above_top ? 5'd31 : charge_shifted[20:16]};
-    walk_fraction <= above_top ? 16'hFFFF : charge_shifted[15:0];
+    if (stage[1]) begin
+      walk_fraction <= above_top ? 16'hFFFF : charge_shifted[15:0];
+    end
   end
 
   tsp_walk_table u_walk_table (
@@ -349,18 +298,20 @@ module tsp_fitter #(
   );
 
   // skew, walk and the coarse time wait in the tail until the quotient is done
-  always_ff @(posedge skew_clk) begin
+  always_ff @(posedge gated_clk) begin
     channel_skew <= skew[14*fit_index +: 14];
   end
 
   // The skew and walk are kept negated, together with the one that completes the
   // quotient's two's complement, so that the delta takes a single add.
-  always_ff @(posedge tail_clk) begin
-    tail_offset <= 16'(divide_negative) - 16'(channel_skew) - 16'(walk);
-    tail_tc <= fit_tc;
-    tail_key <= fit_tc + 22'd24;
-    tail_charge <= fit_charge;
-    tail_index <= fit_index;
+  always_ff @(posedge gated_clk) begin
+    if (stage[9]) begin
+      tail_offset <= 16'(divide_negative) - 16'(channel_skew) - 16'(walk);
+      tail_tc <= fit_tc;
+      tail_key <= fit_tc + 22'd24;
+      tail_charge <= fit_charge;
+      tail_index <= fit_index;
+    end
   end
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
@@ -372,9 +323,11 @@ module tsp_fitter #(
   end
 
   // t0 less the corrections, which waits here while the output register is full
-  always_ff @(posedge delta_clk) begin
-    delta <= result_complement + tail_offset;
-    delta_nofit <= result_nofit;
+  always_ff @(posedge gated_clk) begin
+    if (result_valid) begin
+      delta <= result_complement + tail_offset;
+      delta_nofit <= result_nofit;
+    end
   end
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
@@ -391,7 +344,7 @@ module tsp_fitter #(
   assign corrected_time = {tail_tc, 10'd0} + 32'(delta);
   assign output_load = delta_valid && !output_blocked;
 
-  always_ff @(posedge output_clk) begin
+  always_ff @(posedge gated_clk) begin
     if (output_load) begin
       single_time <= corrected_time;
       single_key <= tail_key + 22'($signed(delta[15:10]));
