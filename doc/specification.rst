@@ -702,41 +702,6 @@ registers keep their own load conditions.
      - ``clk``
      - ``finished``, one cycle after ``finishing``
      - ``candidate_tc``, ``candidate_n``, ``candidate_sum_y``, ``candidate_sum_ty``, ``candidate_charge``
-   * - channel ``u_edge_gate``
-     - ``clk``
-     - ``(state[1] | finished) & (first_sample | edge_sample)``
-     - ``edge_count``, ``edge_sum_y``, ``edge_sum_ty``
-   * - fitter ``u_address_gate``
-     - ``clk``
-     - ``clock_enable & stage[1]``
-     - ``walk_read_address``, ``walk_fraction``
-   * - fitter ``u_walk_multiplier.g_stage_gate[s]``, s = 0 to 4
-     - ``clk``
-     - ``clock_enable & stage[s+4]``
-     - one stage each: ``digit_product`` and ``offset_held``, ``low_product``,
-       ``high_product`` and ``offset_odd``, ``sum``, ``rounded``, ``walk``
-   * - fitter ``u_skew_gate``
-     - ``clk``
-     - ``clock_enable & stage[8]``
-     - ``channel_skew``
-   * - fitter ``u_tail_gate``
-     - ``clk``
-     - ``clock_enable & stage[9]``
-     - ``tail_offset``, ``tail_tc``, ``tail_key``, ``tail_charge``, ``tail_index``
-   * - fitter ``u_result_gate``
-     - ``clk``
-     - ``clock_enable & divider_last``
-     - ``result_complement``, ``result_nofit``
-   * - fitter ``u_delta_gate``
-     - ``clk``
-     - ``clock_enable & result_valid``
-     - ``delta``, ``delta_nofit``
-   * - fitter ``u_output_gate``
-     - ``clk``
-     - ``clock_enable & delta_valid``, with the registers' own load on
-       ``output_load``
-     - ``single_time``, ``single_key``, ``single_charge``, ``single_index``,
-       ``single_nofit``
    * - sorter ``g_rank_gate[k]``, k = 1 to 5
      - ``clk``
      - ``clock_enable & pass_stage[k-1]``
@@ -753,6 +718,11 @@ registers keep their own load conditions.
      - ``clock_enable & ~pass_running``, with the slots' own load on
        ``pass_start``
      - ``payload``
+   * - fitter ``u_walk_multiplier.g_stage_gate[s]``, s = 0 to 4
+     - ``clk``
+     - ``clock_enable & stage[s+4]``
+     - one stage each: ``digit_product`` and ``offset_held``, ``low_product``,
+       ``high_product`` and ``offset_odd``, ``sum``, ``rounded``, ``walk``
    * - coincidence ``u_history_gate``
      - ``clk``
      - ``clock_enable & accept``
@@ -771,21 +741,11 @@ their own value except in the first one, and the candidate fields loaded
 only with ``finishing``, which is set only in an accumulating state. The
 held sample was already loaded only on ``state_next[1]``, which is set when
 the next state is GATE or EDGE, the two states whose sample is accumulated
-in the following cycle. The edge count and sums add nothing and keep their
-value in an accumulated sample that is neither the first nor an edge
-sample, so their gate passes only the edges at which they change.
-
-A fit passes the fitter's stages once, one stage a cycle, and a new fit
-starts at least 8 cycles after the last, so each stage bank loads in one
-cycle of the fit, on its bit of ``stage``, and holds its value until the
-next fit reaches it. No stage reads a register of an earlier stage after
-that register's next load, so the walk multiply's parity bit of the offset
-is one flop in place of a two-flop delay line. The result and delta
-registers load on ``divider_last`` and ``result_valid``, which qualify
-them already. The output register's exact load condition takes the
-sorter's ready through the output hold, so its gate opens in every cycle
-in which a delta waits (``delta_valid``), which is one cycle of a fit
-unless the sorter holds the output, and the register keeps its own load.
+in the following cycle. A fit passes the walk multiply's stages once, one
+stage a cycle, and the next fit starts at least 8 cycles later, so each
+stage loads in one cycle of the fit and holds until the next fit reaches
+it. The parity bit of the offset is therefore one flop, read two cycles
+after it loads, in place of a two-flop delay line.
 
 A bank gate sits among its registers, as a sink of its parent tree, so its
 clock arrives the gate's own delay and its small tree (about 0.5 ns) ahead
@@ -795,8 +755,7 @@ lead the launching register by about 1.3 ns at 6.666 ns, and the enable
 keeps some 5.1 ns of the period for the launching register, its logic and
 wire and the latch setup. The enables that pass through logic (the held
 sample's from the sample comparators, ``take_head`` from the registered
-head test, ``accept`` from two flops of the coincidence unit, the fitter's
-``divider_last`` from the divider's step count) are not moved
+head test, ``accept`` from two flops of the coincidence unit) are not moved
 into flops, unlike the root gates' enables. They are accepted on the setup slack
 at every gate enable, which the clock reports give and the sign-off's gating
 check judges on the routed design. An enable that fails there is computed a
@@ -806,9 +765,8 @@ cycle ahead into a flop of its own, as the root gates' enables are. In
 
 Every bank gate is fed from ``clk``, with its root gate's condition in its
 enable (``clock_enable`` of the sorter, the coincidence unit and the
-fitters, ``state[1]`` of the channel, which ``finishing`` implies, and the
-accumulator gate's ``state[1] | finished`` for the edge sums), so it passes
-the same edges as
+fitters, ``state[1]`` of the channel, which ``finishing`` implies), so it
+passes the same edges as
 a gate behind the root gate would. A gate behind a gate added a gate and
 the root gate's tree to the bank's clock path. In the first trial of the
 flow (7_cts of commit 7e1d779) the sorter's rank registers arrived 3.3 ns
@@ -818,17 +776,14 @@ other branch to match, with up to 18 delay buffers on a path and a mean
 insertion delay of 3.5 ns. At idle the bank gates cost their own clock pins
 (about 3 uW each) and are closed in every cycle.
 
-The fitters' fit registers, the numerator and denominator sums and the
-divider stay on their root gates. The sums and the divider step in most
-cycles of a fit, and the fit registers load on ``start``, which depends on
-the sorter's ready through the output hold. Release 1.2 left every fitter
-bank on its root gate, because idle power is bound as a share of full-load
-power (Idle power): with them all gated, full load would have come to about
-34 mW, and idle would have had to fall to 6.1 mW, below what the free tree
-can give up. Release 2.0 gates the stage banks alone. They hold in about 15
-of every 16 cycles at full load and include the walk multiply's registers
-added for 150 MHz, and the ratio stays under its bound (Power, in Timing at
-150 MHz).
+The fitters' other banks are left on their root gates. They hold in about
+96% of cycles, but idle power is bound as a share of full-load power (Idle
+power), and every bank gate fed from ``clk`` adds to idle through its clock
+pin and the free tree that reaches it. With every stage bank of both fitters
+and the channels' edge sums behind gates of their own (38 gates), the
+estimate on the global-route database of release 2.0 gave 41.13 mW at full
+load and 8.43 mW at idle, 20.5%. Only the walk multiply's stages, the
+registers added for 150 MHz, are gated.
 
 On record power-5, the gates above would take full load from 68.2 to about
 40 mW, and the held-sample gate would take idle from 10.3 to about 8.1 mW,
@@ -1281,9 +1236,11 @@ corrected time is formed by a single add: the result register holds t0 with
 its bits inverted when it is negative, and the tail holds the negated skew
 and walk with the one that completes the two's complement.
 
-About 136 registers are added in each fitter, behind its root gate, which is
-closed at idle. Like the data registers beside them they have no reset, and
-the valid bits that qualify them are reset.
+About 136 registers are added in each fitter. The walk multiply's stages
+are clocked only in their own cycle of a fit by bank gates (Bank gates), and
+the single key stays on the root gate. All are closed at idle. Like the data
+registers beside them they have no reset, and the valid bits that qualify
+them are reset.
 
 Sorter
 ~~~~~~
