@@ -435,3 +435,21 @@ streamed or signed off, so its figures are the flow's own extraction.
      - 0
      - 0
      - 1,955,916
+   * - power-8, trial A
+     - 45aa4c0
+     - global route and power estimate, 38 bank gates in the fitters and channels
+     - -0.04
+     - -0.09
+     - -0.10
+     - 0
+     - n/a
+     - 1,951,593
+   * - power-8, trial B
+     - 895982e
+     - global route and power estimate, 10 bank gates of the walk multiply
+     - -0.43
+     - -0.90
+     - -0.10
+     - 0
+     - n/a
+     - 1,956,905
