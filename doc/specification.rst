@@ -718,6 +718,11 @@ registers keep their own load conditions.
      - ``clock_enable & ~pass_running``, with the slots' own load on
        ``pass_start``
      - ``payload``
+   * - fitter ``u_walk_multiplier.g_stage_gate[s]``, s = 0 to 4
+     - ``clk``
+     - ``clock_enable & stage[s+4]``
+     - one stage each: ``digit_product`` and ``offset_held``, ``low_product``,
+       ``high_product`` and ``offset_odd``, ``sum``, ``rounded``, ``walk``
    * - coincidence ``u_history_gate``
      - ``clk``
      - ``clock_enable & accept``
@@ -736,7 +741,11 @@ their own value except in the first one, and the candidate fields loaded
 only with ``finishing``, which is set only in an accumulating state. The
 held sample was already loaded only on ``state_next[1]``, which is set when
 the next state is GATE or EDGE, the two states whose sample is accumulated
-in the following cycle.
+in the following cycle. A fit passes the walk multiply's stages once, one
+stage a cycle, and the next fit starts at least 8 cycles later, so each
+stage loads in one cycle of the fit and holds until the next fit reaches
+it. The parity bit of the offset is therefore one flop, read two cycles
+after it loads, in place of a two-flop delay line.
 
 A bank gate sits among its registers, as a sink of its parent tree, so its
 clock arrives the gate's own delay and its small tree (about 0.5 ns) ahead
@@ -755,8 +764,9 @@ cycle ahead into a flop of its own, as the root gates' enables are. In
 ``scan_en`` low each gate behaves as in ``func``.
 
 Every bank gate is fed from ``clk``, with its root gate's condition in its
-enable (``clock_enable`` of the sorter and the coincidence unit, ``state[1]``
-of the channel, which ``finishing`` implies), so it passes the same edges as
+enable (``clock_enable`` of the sorter, the coincidence unit and the
+fitters, ``state[1]`` of the channel, which ``finishing`` implies), so it
+passes the same edges as
 a gate behind the root gate would. A gate behind a gate added a gate and
 the root gate's tree to the bank's clock path. In the first trial of the
 flow (7_cts of commit 7e1d779) the sorter's rank registers arrived 3.3 ns
@@ -766,11 +776,14 @@ other branch to match, with up to 18 delay buffers on a path and a mean
 insertion delay of 3.5 ns. At idle the bank gates cost their own clock pins
 (about 3 uW each) and are closed in every cycle.
 
-The fitters' banks are left on their root gates. They hold in about 96% of
-cycles, with some 6 mW between them, but idle power is bound as a share of
-full-load power (Idle power). With them gated, full load would come to
-about 34 mW and idle would have to fall to 6.1 mW, below what the free
-tree can give up.
+The fitters' other banks are left on their root gates. They hold in about
+96% of cycles, but idle power is bound as a share of full-load power (Idle
+power), and every bank gate fed from ``clk`` adds to idle through its clock
+pin and the free tree that reaches it. With every stage bank of both fitters
+and the channels' edge sums behind gates of their own (38 gates), the
+estimate on the global-route database of release 2.0 gave 41.13 mW at full
+load and 8.43 mW at idle, 20.5%. Only the walk multiply's stages, the
+registers added for 150 MHz, are gated.
 
 On record power-5, the gates above would take full load from 68.2 to about
 40 mW, and the held-sample gate would take idle from 10.3 to about 8.1 mW,
@@ -1223,9 +1236,11 @@ corrected time is formed by a single add: the result register holds t0 with
 its bits inverted when it is negative, and the tail holds the negated skew
 and walk with the one that completes the two's complement.
 
-About 136 registers are added in each fitter, behind its root gate, which is
-closed at idle. Like the data registers beside them they have no reset, and
-the valid bits that qualify them are reset.
+About 136 registers are added in each fitter. The walk multiply's stages
+are clocked only in their own cycle of a fit by bank gates (Bank gates), and
+the single key stays on the root gate. All are closed at idle. Like the data
+registers beside them they have no reset, and the valid bits that qualify
+them are reset.
 
 Sorter
 ~~~~~~

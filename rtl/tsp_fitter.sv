@@ -288,12 +288,13 @@ module tsp_fitter #(
   );
 
   tsp_walk_multiplier u_walk_multiplier (
-    .clk         (gated_clk),
-    .slope       (walk_entry[31:16]),
-    .offset      (walk_entry[15:0]),
-    .fraction    (walk_fraction),
-    .result_load (stage[8]),
-    .walk        (walk)
+    .clk        (clk),
+    .scan_en    (scan_en),
+    .stage_load ({5{clock_enable}} & stage[8:4]),
+    .slope      (walk_entry[31:16]),
+    .offset     (walk_entry[15:0]),
+    .fraction   (walk_fraction),
+    .walk       (walk)
   );
 
   // skew, walk and the coarse time wait in the tail until the quotient is done
