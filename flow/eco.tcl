@@ -117,35 +117,54 @@ repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 # SRAM inputs
 # The lower banks' write data runs through the channel between the stacks, where detours left a few
 # small drivers with more wire than the macro pins' slew limit of 0.6 ns allows, and repair, which
-# sizes on estimated wire, passed them over. Such a driver takes a strong buffer instead.
+# sizes on estimated wire, passed them over. Such a driver takes a strong buffer instead. A driver that
+# is a logic gate, such as the a21oi_1 on an address pin of the east walk SRAM in run signoff-10
+# (0.644 ns at the slow corner), keeps its function and gets a strong buffer beside it that drives the
+# wire. The pins are judged again after hold repair, whose delay cells may drive a macro pin.
 set macro_input_slew 0.6
 set macro_input_buffer sg13g2_buf_8
-set strengthened 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
+set ::macro_input_index [llength [lsearch -all [lmap inst [$block getInsts] {$inst getName}] macro_input_buffer_*]]
+proc repair_macro_inputs {stage} {
+  set block [ord::get_db_block]
+  set strengthened 0
+  set buffered 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]} {
+        continue
+      }
+      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      if {[get_property $pin slew_max] <= $::macro_input_slew * (1.0 - $::repair_slew_margin / 100.0)} {
+        continue
+      }
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set driver_inst [$driver getInst]
+      set driver_master [[$driver_inst getMaster] getName]
+      if {$driver_master eq $::macro_input_buffer || [$driver_inst isDoNotTouch]} {
+        continue
+      }
+      if {[string match sg13g2_buf_* $driver_master]} {
+        replace_cell [$driver_inst getName] $::macro_input_buffer
+        incr strengthened
+      } else {
+        lassign [$driver getAvgXY] found driver_x driver_y
+        insert_buffer -buffer_cell $::macro_input_buffer -net [get_nets [[$iterm getNet] getName]] \
+          -location [list [ord::dbu_to_microns $driver_x] [ord::dbu_to_microns $driver_y]] \
+          -buffer_name macro_input_buffer_$::macro_input_index -net_name macro_input_net_$::macro_input_index
+        incr ::macro_input_index
+        incr buffered
+      }
+    }
   }
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]} {
-      continue
-    }
-    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-    if {[get_property $pin slew_max] <= $macro_input_slew * (1.0 - $repair_slew_margin / 100.0)} {
-      continue
-    }
-    set driver [[$iterm getNet] getFirstOutput]
-    if {$driver eq "NULL"} {
-      continue
-    }
-    set driver_inst [$driver getInst]
-    if {[string match sg13g2_buf_* [[$driver_inst getMaster] getName]] &&
-        [[$driver_inst getMaster] getName] ne $macro_input_buffer && ![$driver_inst isDoNotTouch]} {
-      replace_cell [$driver_inst getName] $macro_input_buffer
-      incr strengthened
-    }
-  }
+  puts "eco: $stage: $strengthened buffers on SRAM inputs over the slew limit strengthened, $buffered gates given a buffer"
 }
-puts "eco: $strengthened drivers of SRAM inputs over the slew limit strengthened"
+repair_macro_inputs "after repair"
 
 # SRAM outputs
 # Repair buffers no macro output. An SRAM output whose load comes within the margin of its limit gets
@@ -203,6 +222,7 @@ source constraints/shift.sdc
 repair_timing -hold -hold_margin $eco_hold_margin
 source constraints/func.sdc
 repair_timing -setup -setup_margin $eco_setup_margin
+repair_macro_inputs "after hold repair"
 foreach net $port_nets {
   $net setDoNotTouch 0
 }
@@ -278,8 +298,8 @@ global_connect
 write_db $target.odb
 
 # extracted timing
-# The round is met when setup and hold hold at every corner in both modes. The next round, if any,
-# starts from this database.
+# The round is met when setup and hold hold at every corner in both modes and no pin breaks its slew or
+# capacitance limit. The next round, if any, starts from this database.
 extract_corners $target $eco_corners
 report_stage $report_dir/timing_$round.txt
 # The timing tool keeps times in seconds.
@@ -289,10 +309,16 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 source constraints/shift.sdc
 set shift_hold [expr {[sta::worst_slack_cmd min] * 1e9}]
 source constraints/func.sdc
+# Slew and capacitance are judged with the extracted wires too, macro pins included, since the round
+# of route-6 met timing with one SRAM address pin over its slew limit.
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators
+set electrical_violations [regexp -all {VIOLATED} [sta::redirect_string_end]]
 set status [open $report_dir/round_$round.txt w]
-puts $status [format "setup %.4f hold %.4f shift_hold %.4f" $worst_setup $worst_hold $shift_hold]
+puts $status [format "setup %.4f hold %.4f shift_hold %.4f electrical %d" $worst_setup $worst_hold \
+  $shift_hold $electrical_violations]
 close $status
-if {$worst_setup >= 0 && $worst_hold >= 0 && $shift_hold >= 0} {
+if {$worst_setup >= 0 && $worst_hold >= 0 && $shift_hold >= 0 && $electrical_violations == 0} {
   close [open $target.met w]
 }
 
