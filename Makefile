@@ -315,6 +315,22 @@ compare-views: $(LAYOUT_VIEWS) $(TIMING_VIEWS) $(NOMINAL_MODELS)
 	  --work build/compare_views --threads $(THREADS) --table build/compare_views/table.rst || status=1; \
 	exit $$status
 
+# clock arrivals against the edge at the clock pins
+# The models are written at the edge of the SDC's driver. These reports give the registers' arrivals at
+# an ideal edge, at that edge and at slower ones, without the driver's own delay.
+CLOCK_EDGE_REPORTS = $(foreach corner,$(CLOCK_CORNERS),$(REPORT_DIR)/10_final/clock_edges_$(corner).txt)
+
+.PHONY: clock-edges
+
+clock-edges: $(CLOCK_EDGE_REPORTS)
+	cat $^
+
+$(REPORT_DIR)/10_final/clock_edges_%.txt: $(FLOW_DIR)/10_final.odb $(VIEW_DIR)/sinu_tsp_%_edges.tcl \
+  $(SDC_FILES) flow/settings.tcl flow/clock_edges.tcl
+	@mkdir -p $(LOG_DIR) $(@D)
+	CLOCK_DESIGN=$< CLOCK_CORNER=$* CLOCK_SPEF=$(FLOW_DIR)/9_eco.$*.spef CLOCK_EDGES=$(VIEW_DIR)/sinu_tsp_$*_edges.tcl \
+	  CLOCK_REPORT=$@ $(OPENROAD_RUN) -log $(LOG_DIR)/10_final_clock_edges_$*.log flow/clock_edges.tcl > /dev/null
+
 # supply feed points for the IR-drop check
 TOPMETAL2_PITCH ?= 100
 
