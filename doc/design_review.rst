@@ -16,7 +16,9 @@ alone, before their RTL was frozen. Rows T1 to T10 come from a review of the
 plan of release 2.0 at 150 MHz, made on the specification with that plan
 and the interface document alone. It ran while the RTL of 2.0 was written,
 so its findings were applied to a written RTL, where they changed only the
-documents.
+documents. Rows W1 to W4 come from a review of the walk multiply's stage
+gates of release 2.0, made on the merged RTL, the specification and record
+power-8. Their fixes are still to be made.
 
 .. list-table::
    :header-rows: 1
@@ -374,6 +376,56 @@ documents.
      - minor
      - Reworded. The interface allows a setting to apply at its stage.
      - this document
+   * - W1
+     - A fit loads ``offset_held`` in its fourth cycle, and the next fit
+       reloads it in its own fourth cycle, at least 16 cycles later, because
+       a start waits for the second half of the running divide. Bit 0 of
+       ``offset_held`` therefore still holds the fit's parity when the
+       rounding reads it in the seventh cycle, and ``offset_odd`` only
+       repeats it, one flop in each fitter that serves no function.
+     - minor
+     - Read ``offset_held[0]`` in the rounding and remove ``offset_odd``.
+       The Bank gates section then says that the rounding reads the parity
+       from the held offset, and its table gives stage 1 as ``low_product``
+       and ``high_product`` alone.
+     - locked bench (every run that checks corrected times)
+   * - W2
+     - The Power section of Timing at 150 MHz counts every new register as
+       power at full load alone, but the ten stage gates take ``clk`` in
+       every cycle, so their clock pins and the free tree that reaches them
+       run in both windows. In trial B of record power-8 they add 0.128 mW
+       at idle. Against 1.2's energy per cycle, trial B's 46.839 and
+       8.132 mW give ``df`` = 1.736 mW and ``db`` = 0.223 mW, within the
+       rule's 0.59 mW, so the ratio of 17.36% is met with about 0.37 mW of
+       power in both windows to spare, or 0.30 mW at idle alone.
+     - minor
+     - The sentence counts the bank gates' clock pins in ``db``. None
+       needed in the RTL.
+     - ``make power`` on the final layout; record power-8 (estimate at
+       global route) until then
+   * - W3
+     - The Clocks section says that a root gate's enable flop drives its
+       gate alone. Each fitter's ``clock_enable`` now also feeds the five
+       stage gates' enables, as the sorter's and the coincidence unit's
+       feed their bank gates and ready outputs.
+     - minor
+     - The section names the bank gates' enables as the other loads that a
+       root gate's enable flop may drive. Each gate is judged on its own
+       gating check (row T4). At the tree stage of trial B no gate had less
+       than +1.24 ns, and the stage gates had +3.26 ns or more.
+     - gating checks of the tree stage (record power-8) and of the sign-off
+   * - W4
+     - Whether ``clock_enable`` in a stage gate's enable can add or remove
+       a load. It is loaded from ``|stage`` among other terms, so it is set
+       in every cycle that follows one with a stage bit set, and
+       ``stage[4]`` to ``stage[8]`` are never set without it. The term
+       changes no load in ``func``. In scan capture the stage bits hold
+       shifted values, and the term makes each gate pass only the edges
+       that a gate behind the root gate would.
+     - none
+     - None needed. The term keeps the rule of the Bank gates section for
+       scan capture.
+     - locked bench (each fit loads every stage in its own cycle)
 
 Open weaknesses
 ---------------
