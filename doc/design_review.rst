@@ -18,7 +18,8 @@ and the interface document alone. It ran while the RTL of 2.0 was written,
 so its findings were applied to a written RTL, where they changed only the
 documents. Rows W1 to W4 come from a review of the walk multiply's stage
 gates of release 2.0, made on the merged RTL, the specification and record
-power-8. Their fixes are still to be made.
+power-8. The fixes of W2 and W3 are in the specification. W1 is left to a
+later release, because the layout of 2.0 was built with the flop.
 
 .. list-table::
    :header-rows: 1
@@ -386,8 +387,9 @@ power-8. Their fixes are still to be made.
      - minor
      - Read ``offset_held[0]`` in the rounding and remove ``offset_odd``.
        The Bank gates section then says that the rounding reads the parity
-       from the held offset, and its table gives stage 1 as ``low_product``
-       and ``high_product`` alone.
+       from the held offset. Not applied in release 2.0, whose layout was
+       built with the flop. The Bank gates table now names each stage's
+       registers.
      - locked bench (every run that checks corrected times)
    * - W2
      - The Power section of Timing at 150 MHz counts every new register as

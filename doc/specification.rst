@@ -660,7 +660,9 @@ flop, computed one cycle ahead, so that the enable reaches its gate from a
 register over a short wire. Logic of the unit that
 needs the same signal takes it from a copy of the flop inside the unit, as
 the baseline adder's select does, so that the enable flop drives its gate
-alone. The event buffer's record register is the exception: a record gives
+alone besides the enables of the bank gates behind the same condition (the
+sorter's, the coincidence unit's and the fitters' walk stages), each judged
+on its own gating check. The event buffer's record register is the exception: a record gives
 no notice a cycle ahead, so its gate opens from ``record_valid``, which is
 itself a flop in the coincidence unit.
 
@@ -721,8 +723,9 @@ registers keep their own load conditions.
    * - fitter ``u_walk_multiplier.g_stage_gate[s]``, s = 0 to 4
      - ``clk``
      - ``clock_enable & stage[s+4]``
-     - one stage each: ``digit_product`` and ``offset_held``, ``low_product``,
-       ``high_product`` and ``offset_odd``, ``sum``, ``rounded``, ``walk``
+     - stage 0 ``digit_product`` and ``offset_held``, stage 1
+       ``low_product``, ``high_product`` and ``offset_odd``, stage 2 ``sum``,
+       stage 3 ``rounded``, stage 4 ``walk``
    * - coincidence ``u_history_gate``
      - ``clk``
      - ``clock_enable & accept``
@@ -1351,7 +1354,8 @@ the ratio, and power that runs in both windows (``db``: the free tree,
 upsized cells on the free clock, leakage) raises it, so the ratio holds while
 ``db <= 0.21 + 0.22 * df`` mW, and the idle bound while ``db <= 0.79`` mW.
 The new registers are all behind gates that are closed at idle, so they add
-to ``df``. The measured figures are in the power record of the release.
+to ``df``. The walk multiply's stage gates take ``clk`` in every cycle, so
+their clock pins and the free tree that reaches them add to ``db``. The measured figures are in the power record of the release.
 
 Floorplan and clock tree
 ~~~~~~~~~~~~~~~~~~~~~~~~
