@@ -456,6 +456,12 @@ fixed.
 - No case of the locked testbench uses a gate of one sample (G = 1), so the
   accumulator gate's enable of release 2.0 (row T3) is shown correct only by
   the reading of the RTL's state sequence.
+- The tree stage moves an enable flop with its clock gate only when the
+  flop's output drives the gate alone, but scan stitching puts the next
+  flop's scan input on every such net. In the scan netlist of route-7, 61
+  gates are enabled from a flop and none of those flops drives its gate
+  alone, so none moved. The gating checks pass without the move (+1.08 ns
+  least on route-6).
 - A record that arrives in the cycle in which a loss record is written is
   dropped and counted in the next loss record, so the end of an overflow
   gives a short run of loss records with a count of 1 (the overflow run
