@@ -1,0 +1,702 @@
+`timescale 1ns / 1ps
+
+module sinu_tsp_extra_tb;
+
+  localparam int CHANNELS = 16;
+  localparam int PULSE_DEPTH = 2048;
+  localparam int RECORD_DEPTH = 4096;
+  localparam int APB_TIMEOUT_CYCLES = 200;
+
+  localparam real PCLK_PERIOD_NS = 20.0;
+  localparam real PCLK_PHASE_NS = 3.1;
+  localparam real RESET_MINIMUM_NS = 160.0;
+  localparam real EDGE_CLEARANCE_NS = 0.4;
+
+  localparam logic [11:0] ADDRESS_ID = 12'h000;
+  localparam logic [11:0] ADDRESS_CHANNEL_ENABLE = 12'h004;
+  localparam logic [11:0] ADDRESS_THRESHOLD = 12'h008;
+  localparam logic [11:0] ADDRESS_GATE = 12'h00C;
+  localparam logic [11:0] ADDRESS_WALK_SHIFT = 12'h010;
+  localparam logic [11:0] ADDRESS_WINDOW = 12'h014;
+  localparam logic [11:0] ADDRESS_PRESCALE = 12'h018;
+  localparam logic [11:0] ADDRESS_TIME = 12'h01C;
+  localparam logic [11:0] ADDRESS_LOST_SINGLES = 12'h020;
+  localparam logic [11:0] ADDRESS_FORCED_RELEASES = 12'h024;
+  localparam logic [11:0] ADDRESS_LATE_SINGLES = 12'h028;
+  localparam logic [11:0] ADDRESS_MULTIPLICITY = 12'h02C;
+  localparam logic [11:0] ADDRESS_DROPPED_RECORDS = 12'h030;
+  localparam logic [11:0] ADDRESS_SKEW = 12'h040;
+  localparam logic [11:0] ADDRESS_WALK0 = 12'h400;
+  localparam logic [11:0] ADDRESS_WALK1 = 12'h800;
+
+  localparam logic [31:0] ID_VALUE = 32'h5453_5031;
+
+  // Every pulse is one sample above HIGH with a gate of one sample, so it has no edge sample, the
+  // fit gives no-fit with t0 = 0, and with a walk shift of 15 and a flat bin 0 the time is
+  // Tc * 1024 - skew - offset.
+  localparam logic [11:0] BASELINE = 12'd100;
+  localparam logic [11:0] HEIGHT = 12'd1000;
+  localparam int WALK_SHIFT = 15;
+
+  // ports
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+  logic rst_n = 1'b1;
+  logic presetn = 1'b1;
+  logic [191:0] adc_data = {CHANNELS{BASELINE}};
+  logic [63:0] link_data;
+  logic link_valid;
+  logic link_ready = 1'b1;
+  logic apb_psel = 1'b0;
+  logic apb_penable = 1'b0;
+  logic apb_pwrite = 1'b0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [7:0] scan_in = '0;
+  logic [7:0] scan_out;
+
+  sinu_tsp dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .pclk        (pclk),
+    .presetn     (presetn),
+    .adc_data    (adc_data),
+    .link_data   (link_data),
+    .link_valid  (link_valid),
+    .link_ready  (link_ready),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // bench state
+  string test_name = "";
+  real period_ns = 6.666;
+  int error_count = 0;
+  longint cycle_count = 0;
+  longint watchdog_cycles = 200000;
+  logic monitor_armed = 1'b0;
+
+  int release_edges = 0;
+  logic core_running = 1'b0;
+  logic [21:0] bench_time = '0;
+  int core_reset_events = 0;
+  int edge_reset_events = 0;
+
+  // pulse schedule, in time base order
+  logic [21:0] pulse_time [PULSE_DEPTH];
+  logic [3:0] pulse_channel [PULSE_DEPTH];
+  int pulse_count = 0;
+  int pulse_next = 0;
+
+  // singles of the model and records
+  logic [31:0] single_time [PULSE_DEPTH];
+  logic [3:0] single_channel [PULSE_DEPTH];
+  int single_count = 0;
+  logic [63:0] expected [RECORD_DEPTH];
+  int expected_count = 0;
+  logic [63:0] received [RECORD_DEPTH];
+  logic [21:0] received_time [RECORD_DEPTH];
+  int received_count = 0;
+  longint last_receive_cycle = 0;
+  logic hold_pending = 1'b0;
+  logic [63:0] held_data = '0;
+
+  // settings as written
+  logic [13:0] skew_setting [CHANNELS];
+  logic [15:0] offset_setting [CHANNELS];
+  logic [9:0] window_setting = 10'd546;
+  logic [7:0] prescale_setting = 8'd0;
+
+  // helpers
+  function automatic void fail(input string message);
+    error_count++;
+    if (error_count <= 25)
+      $display("BENCH FAIL %s (cycle %0d, time base %0d)", message, cycle_count, bench_time);
+  endfunction
+
+  function automatic void finish_run();
+    $display("FIGURE cycles %0d", cycle_count);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors in %s", error_count, test_name);
+    $finish;
+  endfunction
+
+  function automatic string describe(input logic [63:0] record);
+    case (record[63:62])
+      2'b01: return $sformatf("pair %0d-%0d difference %0d time %h", record[61:58], record[57:54], record[53:44], record[31:0]);
+      2'b10: return $sformatf("single %0d late %0b nofit %0b charge %0d time %h", record[61:58], record[57], record[56], record[49:32], record[31:0]);
+      2'b11: return $sformatf("loss %0d", record[31:0]);
+      default: return $sformatf("malformed %h", record);
+    endcase
+  endfunction
+
+  function automatic real edge_distance(input real moment);
+    real half;
+    real phase;
+    real clk_distance;
+    real pclk_distance;
+    half = period_ns / 2.0;
+    phase = moment - half * $floor(moment / half);
+    clk_distance = phase < half - phase ? phase : half - phase;
+    phase = (moment - PCLK_PHASE_NS) - 10.0 * $floor((moment - PCLK_PHASE_NS) / 10.0);
+    pclk_distance = phase < 10.0 - phase ? phase : 10.0 - phase;
+    return clk_distance < pclk_distance ? clk_distance : pclk_distance;
+  endfunction
+
+  // a reset edge that meets a clock edge is a race in zero-delay simulation, so keep it clear of both
+  task automatic wait_clear_of_edges(input real length_ns);
+    while (edge_distance($realtime) < EDGE_CLEARANCE_NS || edge_distance($realtime + length_ns) < EDGE_CLEARANCE_NS)
+      #0.1;
+  endtask
+
+  // clocks
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 6.666;
+    forever begin
+      #(period_ns / 2.0);
+      clk = 1'b1;
+      #(period_ns / 2.0);
+      clk = 1'b0;
+    end
+  end
+
+  initial begin
+    #(PCLK_PHASE_NS);
+    forever begin
+      pclk = 1'b1;
+      #(PCLK_PERIOD_NS / 2.0);
+      pclk = 1'b0;
+      #(PCLK_PERIOD_NS / 2.0);
+    end
+  end
+
+  always @(negedge rst_n) begin
+    core_reset_events++;
+    #0.2;
+    if (monitor_armed && link_valid)
+      fail("link_valid stays high after rst_n falls");
+  end
+
+  // core clock side
+  always @(posedge clk) begin
+    logic was_running;
+    logic reset_since_edge;
+    logic [191:0] sample;
+    cycle_count++;
+    was_running = core_running;
+    reset_since_edge = core_reset_events != edge_reset_events;
+    edge_reset_events = core_reset_events;
+
+    if (cycle_count > watchdog_cycles) begin
+      fail("watchdog expired");
+      finish_run();
+    end
+
+    // time base
+    if (!rst_n) begin
+      release_edges = 0;
+      core_running = 1'b0;
+    end else if (!core_running) begin
+      release_edges++;
+      if (release_edges == 2) begin
+        core_running = 1'b1;
+        bench_time = '0;
+      end
+    end else begin
+      bench_time++;
+    end
+
+    // link
+    if (!was_running || reset_since_edge) begin
+      if (monitor_armed && link_valid && !reset_since_edge)
+        fail("link_valid high while the core is in reset");
+      hold_pending = 1'b0;
+    end else begin
+      if (hold_pending && !(link_valid && link_data == held_data))
+        fail($sformatf("link word %h withdrawn or changed before it was taken", held_data));
+      if (link_valid && link_ready) begin
+        if (received_count < RECORD_DEPTH) begin
+          received[received_count] = link_data;
+          received_time[received_count] = bench_time - 22'd1;
+        end
+        received_count++;
+        last_receive_cycle = cycle_count;
+      end
+      hold_pending = link_valid && !link_ready;
+      held_data = link_data;
+    end
+
+    // adc samples, one cycle of HEIGHT above the baseline for each scheduled pulse
+    sample = {CHANNELS{BASELINE}};
+    if (core_running) begin
+      while (pulse_next < pulse_count && pulse_time[pulse_next] == bench_time) begin
+        sample[12 * pulse_channel[pulse_next] +: 12] = BASELINE + HEIGHT;
+        pulse_next++;
+      end
+    end
+    adc_data <= sample;
+  end
+
+  // apb master
+  task automatic apb_access(input logic write, input logic [11:0] address, input logic [31:0] write_data,
+                            output logic answered, output logic error, output logic [31:0] read_data);
+    int cycles;
+    answered = 1'b0;
+    error = 1'b0;
+    read_data = '0;
+    cycles = 0;
+    @(posedge pclk);
+    while (!presetn)
+      @(posedge pclk);
+    apb_psel <= 1'b1;
+    apb_penable <= 1'b0;
+    apb_pwrite <= write;
+    apb_paddr <= address;
+    apb_pwdata <= write_data;
+    @(posedge pclk);
+    apb_penable <= 1'b1;
+    while (!answered && cycles < APB_TIMEOUT_CYCLES) begin
+      @(posedge pclk);
+      cycles++;
+      if (apb_pready) begin
+        answered = 1'b1;
+        error = apb_pslverr;
+        read_data = apb_prdata;
+      end
+    end
+    if (!answered)
+      fail($sformatf("APB access to %h not answered", address));
+    apb_psel <= 1'b0;
+    apb_penable <= 1'b0;
+  endtask
+
+  task automatic write_register(input logic [11:0] address, input logic [31:0] data);
+    logic answered;
+    logic error;
+    logic [31:0] unused;
+    apb_access(1'b1, address, data, answered, error, unused);
+    if (!answered || error)
+      fail($sformatf("write of %h to %h refused", data, address));
+  endtask
+
+  task automatic read_register(input logic [11:0] address, output logic [31:0] data);
+    logic answered;
+    logic error;
+    apb_access(1'b0, address, '0, answered, error, data);
+    if (!answered || error)
+      fail($sformatf("read of %h refused", address));
+  endtask
+
+  task automatic check_register(input logic [11:0] address, input logic [31:0] value, input string what);
+    logic [31:0] data;
+    read_register(address, data);
+    if (data !== value)
+      fail($sformatf("%s: %h reads %h, expected %h", what, address, data, value));
+  endtask
+
+  task automatic wait_cycles(input int cycles);
+    repeat (cycles)
+      @(posedge clk);
+  endtask
+
+  task automatic wait_time(input logic [21:0] moment);
+    while (!core_running || bench_time != moment)
+      @(posedge clk);
+  endtask
+
+  // resets
+  task automatic reset_at_start();
+    // a pulse ahead of the first clock edge clears a synchronizer that starts released, so that the
+    // real assertion gives every flop an edge to reset on from any start state
+    #0.1;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    #0.1;
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    fork
+      begin
+        repeat (2)
+          @(posedge clk);
+        #(period_ns * 0.3);
+        rst_n = 1'b0;
+      end
+      begin
+        repeat (2)
+          @(posedge pclk);
+        #7.0;
+        presetn = 1'b0;
+      end
+    join
+    monitor_armed = 1'b1;
+    #200.0;
+    wait_clear_of_edges(0.0);
+    rst_n = 1'b1;
+    #13.0;
+    wait_clear_of_edges(0.0);
+    presetn = 1'b1;
+    while (!core_running)
+      @(posedge clk);
+    repeat (10)
+      @(posedge pclk);
+  endtask
+
+  task automatic pulse_core_reset(input real length_ns);
+    wait_clear_of_edges(length_ns);
+    rst_n = 1'b0;
+    #(length_ns);
+    rst_n = 1'b1;
+    while (!core_running)
+      @(posedge clk);
+    repeat (10)
+      @(posedge pclk);
+  endtask
+
+  // configuration
+  task automatic write_skew(input int channel, input int value);
+    skew_setting[channel] = 14'(value);
+    write_register(ADDRESS_SKEW + 12'(4 * channel), 32'(value) & 32'h3FFF);
+  endtask
+
+  task automatic write_offset(input int channel, input int value);
+    offset_setting[channel] = 16'(value);
+    write_register((channel < 8 ? ADDRESS_WALK0 : ADDRESS_WALK1) + 12'(4 * 32 * (channel % 8)), 32'(value) & 32'hFFFF);
+  endtask
+
+  // bin 0 of every channel flat at offset 0, gates of one sample, every single on the link
+  task automatic configure(input logic [9:0] window, input logic [7:0] prescale);
+    for (int c = 0; c < CHANNELS; c++) begin
+      write_offset(c, 0);
+      write_skew(c, 0);
+    end
+    write_register(ADDRESS_GATE, 32'h0);
+    write_register(ADDRESS_WALK_SHIFT, 32'(WALK_SHIFT));
+    write_register(ADDRESS_PRESCALE, 32'(prescale));
+    write_register(ADDRESS_WINDOW, 32'(window));
+    write_register(ADDRESS_CHANNEL_ENABLE, 32'hFFFF);
+    window_setting = window;
+    prescale_setting = prescale;
+  endtask
+
+  // T of a pulse on a channel at coarse time tc
+  function automatic logic [31:0] pulse_single_time(input logic [21:0] tc, input int channel);
+    int walk;
+    walk = int'($signed(offset_setting[channel]));
+    if (walk > 8191)
+      walk = 8191;
+    if (walk < -8192)
+      walk = -8192;
+    return 32'(longint'(tc) * 1024 - longint'($signed(skew_setting[channel])) - longint'(walk));
+  endfunction
+
+  task automatic schedule_pulse(input logic [21:0] tc, input int channel);
+    if (pulse_count > pulse_next && 22'(tc - pulse_time[pulse_count - 1]) > 22'h1FFFFF)
+      fail("pulses scheduled out of order");
+    pulse_time[pulse_count] = tc;
+    pulse_channel[pulse_count] = 4'(channel);
+    pulse_count++;
+    single_time[single_count] = pulse_single_time(tc, channel);
+    single_channel[single_count] = 4'(channel);
+    single_count++;
+  endtask
+
+  // model
+  // Singles leave in time order, equal times in channel order, and each is compared with the last
+  // single of every other channel, most recent first. The first seven within the window give pair
+  // records, then every Nth single gives a single record.
+  function automatic logic key_before(input int a, input int b);
+    logic [31:0] difference;
+    difference = single_time[a] - single_time[b];
+    if (difference == 0)
+      return single_channel[a] < single_channel[b];
+    return difference[31];
+  endfunction
+
+  task automatic build_expected();
+    int order [PULSE_DEPTH];
+    int history [CHANNELS];
+    int history_length;
+    int pairs;
+    int count;
+    int single;
+    int entry;
+    logic [31:0] difference;
+    logic [31:0] earlier_time;
+    logic first_earlier;
+    for (int i = 0; i < single_count; i++) begin
+      int j;
+      j = i;
+      order[i] = i;
+      while (j > 0 && key_before(order[j], order[j - 1])) begin
+        order[j] = order[j - 1];
+        order[j - 1] = i;
+        j--;
+      end
+    end
+    expected_count = 0;
+    history_length = 0;
+    count = 0;
+    for (int i = 0; i < single_count; i++) begin
+      single = order[i];
+      pairs = 0;
+      for (int k = 0; k < history_length; k++) begin
+        entry = history[k];
+        if (single_channel[entry] == single_channel[single])
+          continue;
+        difference = single_time[single] - single_time[entry];
+        if (difference[31])
+          difference = -difference;
+        if (difference > 32'(window_setting))
+          continue;
+        if (pairs < 7) begin
+          first_earlier = key_before(entry, single);
+          earlier_time = first_earlier ? single_time[entry] : single_time[single];
+          expected[expected_count] = {2'b01, first_earlier ? single_channel[entry] : single_channel[single],
+                                      first_earlier ? single_channel[single] : single_channel[entry],
+                                      10'(difference), 12'd0, earlier_time};
+          expected_count++;
+        end
+        pairs++;
+      end
+      if (prescale_setting != 0) begin
+        count++;
+        if (count >= int'(prescale_setting)) begin
+          expected[expected_count] = {2'b10, single_channel[single], 1'b0, 1'b1, 6'd0, 18'(HEIGHT), single_time[single]};
+          expected_count++;
+          count = 0;
+        end
+      end
+      for (int k = 0; k < history_length; k++)
+        if (single_channel[history[k]] == single_channel[single]) begin
+          for (int m = k; m < history_length - 1; m++)
+            history[m] = history[m + 1];
+          history_length--;
+          break;
+        end
+      for (int m = history_length; m > 0; m--)
+        history[m] = history[m - 1];
+      history[0] = single;
+      history_length++;
+    end
+  endtask
+
+  task automatic compare_records(input string what);
+    int mismatches;
+    int limit;
+    mismatches = 0;
+    limit = received_count < expected_count ? received_count : expected_count;
+    for (int i = 0; i < limit; i++)
+      if (received[i] !== expected[i]) begin
+        if (mismatches < 5)
+          fail($sformatf("%s record %0d at time base %0d: got %s, expected %s", what, i, received_time[i],
+                         describe(received[i]), describe(expected[i])));
+        mismatches++;
+      end
+    if (received_count != expected_count) begin
+      fail($sformatf("%s: %0d records received, %0d expected", what, received_count, expected_count));
+      if (received_count > expected_count)
+        fail($sformatf("%s: first extra record %s", what, describe(received[expected_count])));
+      else
+        fail($sformatf("%s: first missing record %s", what, describe(expected[received_count])));
+    end
+    $display("%s: %0d records received, %0d expected, %0d mismatches", what, received_count, expected_count, mismatches);
+  endtask
+
+  task automatic drain(input string what);
+    while (pulse_next < pulse_count)
+      @(posedge clk);
+    wait_cycles(400);
+    while (cycle_count - last_receive_cycle < 400)
+      @(posedge clk);
+    build_expected();
+    compare_records(what);
+  endtask
+
+  // tests
+
+  // A single that reaches the sorter's input queue while all eight lanes are held must leave at once
+  // when it is the earliest, also when its key differs from the head's only in the channel or in the
+  // low bits of the time. The eight channels of one fitter start together, so the last one fitted
+  // arrives behind seven singles of its own fitter and one of the other, and the fitter's queue keeps
+  // the watermark below all of them until then.
+  task automatic test_close_times();
+    int frames;
+    int fitter;
+    int last;
+    int head;
+    int last_skew [8];
+    int head_skew [8];
+    logic [21:0] start;
+    frames = 8;
+    // equal times, a few LSB apart, a difference at bit 8 or bit 2, and across a cycle boundary
+    last_skew = '{0, -3, 0, 1, 0, -3, -200, 1};
+    head_skew = '{0, -8, -256, -1, 0, -8, -204, -1};
+    set_watchdog_cycles(200000);
+    reset_at_start();
+    configure(10'd16, 8'd1);
+    for (int frame = 0; frame < frames; frame++) begin
+      fitter = frame < 4 ? 0 : 1;
+      last = fitter == 0 ? 7 : 15;
+      head = fitter == 0 ? 8 : 0;
+      for (int c = 0; c < 7; c++)
+        write_skew(8 * fitter + c, -1000 * (c + 1));
+      write_skew(last, last_skew[frame]);
+      write_skew(head, head_skew[frame]);
+      start = bench_time + 22'd20;
+      for (int c = 0; c < 8; c++)
+        schedule_pulse(start, 8 * fitter + c);
+      schedule_pulse(start, head);
+      wait_time(start + 22'd300);
+    end
+    drain("close times");
+    check_register(ADDRESS_LATE_SINGLES, 32'd0, "no single leaves late");
+  endtask
+
+  // The history keeps the last single of every channel for as long as traffic holds off the quiet
+  // period, so an entry can be 16,383 cycles older than a new single whose cycle number ends in 14
+  // ones. Such an entry is far outside the window and must give no pair. The entry of channel 3 is
+  // the oldest of the sixteen when channel 9 gives its single, and singles every 24 cycles on the
+  // other channels keep a single held in the sorter throughout.
+  task automatic test_cycle_edges();
+    logic [21:0] moment;
+    int channel;
+    set_watchdog_cycles(80000);
+    reset_at_start();
+    configure(10'd546, 8'd1);
+
+    // channel 3 in cycle 0x8000 at fraction 16, channel 9 in cycle 0xBFFF at fraction 1000
+    write_skew(3, 1008);
+    write_skew(9, 24);
+    schedule_pulse(22'h8001, 3);
+    moment = 22'h8001;
+    channel = 0;
+    while (moment + 22'd48 < 22'hC000) begin
+      moment += 22'd24;
+      schedule_pulse(moment, channel);
+      channel = channel == 15 ? 0 : channel + 1;
+      if (channel == 3)
+        channel = 4;
+    end
+    schedule_pulse(22'hC000, 9);
+    drain("cycle edges");
+  endtask
+
+  // A core reset in mid-traffic returns every register to its reset value and clears the counters, keeps
+  // the walk tables, and leaves nothing of the traffic before it on the link or in the history.
+  task automatic test_reset_reads();
+    logic [31:0] data;
+    logic [21:0] moment;
+    int taken;
+    set_watchdog_cycles(100000);
+    reset_at_start();
+    configure(10'd546, 8'd1);
+    write_offset(5, 700);
+    write_offset(13, -700);
+    for (int c = 0; c < CHANNELS; c++)
+      write_skew(c, 37 * c - 300);
+    write_register(ADDRESS_THRESHOLD, 32'h0300_0040);
+    write_register(ADDRESS_GATE, 32'h0);
+
+    // traffic with pairs, cut by the reset while singles are in every unit
+    moment = bench_time + 22'd20;
+    for (int k = 0; k < 40; k++) begin
+      schedule_pulse(moment, k % 8);
+      schedule_pulse(moment, 8 + (k + 3) % 8);
+      moment += 22'd18;
+    end
+    wait_time(moment - 22'd300);
+    pulse_core_reset(RESET_MINIMUM_NS);
+    taken = received_count;
+    pulse_next = pulse_count;
+    $display("core reset after %0d records", taken);
+
+    // registers
+    check_register(ADDRESS_ID, ID_VALUE, "ID after rst_n");
+    check_register(ADDRESS_CHANNEL_ENABLE, 32'h0, "CHANNEL_ENABLE after rst_n");
+    check_register(ADDRESS_THRESHOLD, 32'h0200_0020, "THRESHOLD after rst_n");
+    check_register(ADDRESS_GATE, 32'h3F, "GATE after rst_n");
+    check_register(ADDRESS_WALK_SHIFT, 32'h8, "WALK_SHIFT after rst_n");
+    check_register(ADDRESS_WINDOW, 32'd546, "WINDOW after rst_n");
+    check_register(ADDRESS_PRESCALE, 32'h0, "PRESCALE after rst_n");
+    for (int c = 0; c < CHANNELS; c++)
+      check_register(ADDRESS_SKEW + 12'(4 * c), 32'h0, "SKEW after rst_n");
+    check_register(ADDRESS_LOST_SINGLES, 32'h0, "LOST_SINGLES after rst_n");
+    check_register(ADDRESS_FORCED_RELEASES, 32'h0, "FORCED_RELEASES after rst_n");
+    check_register(ADDRESS_LATE_SINGLES, 32'h0, "LATE_SINGLES after rst_n");
+    check_register(ADDRESS_MULTIPLICITY, 32'h0, "MULTIPLICITY after rst_n");
+    check_register(ADDRESS_DROPPED_RECORDS, 32'h0, "DROPPED_RECORDS after rst_n");
+    check_register(ADDRESS_WALK0 + 12'(4 * 32 * 5), 32'(700) & 32'hFFFF, "walk word after rst_n");
+    check_register(ADDRESS_WALK1 + 12'(4 * 32 * 5), 32'(-700) & 32'hFFFF, "walk word after rst_n");
+    read_register(ADDRESS_TIME, data);
+    if (data > 32'd2000)
+      fail($sformatf("TIME reads %0d soon after rst_n", data));
+    wait_cycles(200);
+    if (received_count != taken)
+      fail($sformatf("%0d records on the link after rst_n", received_count - taken));
+
+    // the same traffic again, against the model from an empty block
+    received_count = 0;
+    single_count = 0;
+    pulse_count = 0;
+    pulse_next = 0;
+    for (int c = 0; c < CHANNELS; c++)
+      skew_setting[c] = '0;
+    window_setting = 10'd546;
+    prescale_setting = 8'd0;
+    check_register(ADDRESS_LATE_SINGLES, 32'h0, "LATE_SINGLES after the traffic was cut");
+    for (int c = 0; c < CHANNELS; c++)
+      write_skew(c, 37 * c - 300);
+    write_register(ADDRESS_GATE, 32'h0);
+    write_register(ADDRESS_WALK_SHIFT, 32'(WALK_SHIFT));
+    write_register(ADDRESS_PRESCALE, 32'd3);
+    prescale_setting = 8'd3;
+    write_register(ADDRESS_CHANNEL_ENABLE, 32'hFFFF);
+    moment = bench_time + 22'd20;
+    for (int k = 0; k < 40; k++) begin
+      schedule_pulse(moment, k % 8);
+      schedule_pulse(moment, 8 + (k + 3) % 8);
+      moment += 22'd18;
+    end
+    drain("after rst_n");
+    check_register(ADDRESS_LATE_SINGLES, 32'h0, "LATE_SINGLES after the traffic");
+  endtask
+
+  task automatic set_watchdog_cycles(input longint cycles);
+    watchdog_cycles = cycle_count + cycles;
+  endtask
+
+  // main
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    for (int c = 0; c < CHANNELS; c++) begin
+      skew_setting[c] = '0;
+      offset_setting[c] = '0;
+    end
+    case (test_name)
+      "close_times": test_close_times();
+      "cycle_edges": test_cycle_edges();
+      "reset_reads": test_reset_reads();
+      default: fail({"unknown test '", test_name, "'"});
+    endcase
+    finish_run();
+  end
+
+endmodule
