@@ -604,7 +604,10 @@ module sinu_tsp_extra_tb;
   task automatic test_reset_reads();
     logic [31:0] data;
     logic [21:0] moment;
+    logic [31:0] last_time;
     int taken;
+    int last;
+    int channel;
     set_watchdog_cycles(100000);
     reset_at_start();
     configure(10'd546, 8'd1);
@@ -616,7 +619,7 @@ module sinu_tsp_extra_tb;
     write_register(ADDRESS_GATE, 32'h0);
 
     // traffic with pairs, cut by the reset while singles are in every unit
-    moment = bench_time + 22'd20;
+    moment = 22'd4000;
     for (int k = 0; k < 40; k++) begin
       schedule_pulse(moment, k % 8);
       schedule_pulse(moment, 8 + (k + 3) % 8);
@@ -652,6 +655,18 @@ module sinu_tsp_extra_tb;
     if (received_count != taken)
       fail($sformatf("%0d records on the link after rst_n", received_count - taken));
 
+    // The time base starts again from 0, so a single of another channel can be placed within the
+    // window of the last single released before the reset. Only a history that kept its entries
+    // through the reset pairs the two.
+    last = -1;
+    for (int i = 0; i < taken; i++)
+      if (received[i][63:62] == 2'b10)
+        last = i;
+    if (last < 0)
+      fail("no single released before rst_n");
+    last_time = received[last][31:0];
+    channel = (int'(received[last][61:58]) + 3) % 8;
+
     // the same traffic again, against the model from an empty block
     received_count = 0;
     single_count = 0;
@@ -669,7 +684,11 @@ module sinu_tsp_extra_tb;
     write_register(ADDRESS_PRESCALE, 32'd3);
     prescale_setting = 8'd3;
     write_register(ADDRESS_CHANNEL_ENABLE, 32'hFFFF);
-    moment = bench_time + 22'd20;
+    moment = 22'((longint'(last_time) + longint'($signed(skew_setting[channel])) + 512) / 1024);
+    if (22'(moment - bench_time) > 22'h1FFFFF || 22'(moment - bench_time) < 22'd10)
+      fail($sformatf("time base at %0d, past the single at %0d", bench_time, moment));
+    schedule_pulse(moment, channel);
+    moment += 22'd40;
     for (int k = 0; k < 40; k++) begin
       schedule_pulse(moment, k % 8);
       schedule_pulse(moment, 8 + (k + 3) % 8);
