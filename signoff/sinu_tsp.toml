@@ -10,6 +10,12 @@ gds = "build/flow/10_final.gds"
 figure = "power_mw"
 max = 18.29
 
+# top-level runs for close sorter keys, the coincidence unit's cycle test and a core reset in mid-traffic
+[[extra_bench]]
+top = "sinu_tsp_extra_tb"
+files = ["tests/sinu_tsp_extra_tb.sv"]
+plusargs = ["+test=close_times", "+test=cycle_edges", "+test=reset_reads"]
+
 # The hand-off views that the chip reads are committed, and must equal those that make views writes
 # from the final layout.
 [[rebuilt]]
