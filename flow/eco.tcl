@@ -79,9 +79,17 @@ set_dont_use $sequential_cells
 puts "eco: [llength $clock_nets] clock nets, [dict size $clock_cells] tree cells and [llength $sequential_cells] sequential cells kept out of repair"
 
 # cells before the change
+proc instance_nets {inst} {
+  lmap iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    expr {$net eq "NULL" ? "" : [$net getName]}
+  }
+}
 set placed_before {}
+set nets_before {}
 foreach inst [$block getInsts] {
   dict set placed_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  dict set nets_before [$inst getName] [instance_nets $inst]
 }
 
 foreach {layer adjustment} $route_layer_adjustments {
@@ -114,20 +122,39 @@ puts "eco: [llength $removed_buffers] hold buffers removed from failing setup pa
 # repair
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 
+# strong drivers
+# A buffer driver becomes the strong buffer. Any other driver keeps its function and gets the strong
+# buffer beside it, which then drives the wire.
+set strong_buffer sg13g2_buf_8
+set ::strong_index [llength [lsearch -all [lmap inst [$block getInsts] {$inst getName}] strong_buffer_*]]
+proc strengthen_driver {driver} {
+  set driver_inst [$driver getInst]
+  set driver_master [[$driver_inst getMaster] getName]
+  if {$driver_master eq $::strong_buffer || [$driver_inst isDoNotTouch]} {
+    return 0
+  }
+  if {[string match sg13g2_buf_* $driver_master]} {
+    replace_cell [$driver_inst getName] $::strong_buffer
+  } else {
+    lassign [$driver getAvgXY] found driver_x driver_y
+    insert_buffer -buffer_cell $::strong_buffer -net [get_nets [[$driver getNet] getName]] \
+      -location [list [ord::dbu_to_microns $driver_x] [ord::dbu_to_microns $driver_y]] \
+      -buffer_name strong_buffer_$::strong_index -net_name strong_net_$::strong_index
+    incr ::strong_index
+  }
+  return 1
+}
+
 # SRAM inputs
 # The lower banks' write data runs through the channel between the stacks, where detours left a few
 # small drivers with more wire than the macro pins' slew limit of 0.6 ns allows, and repair, which
-# sizes on estimated wire, passed them over. Such a driver takes a strong buffer instead. A driver that
-# is a logic gate, such as the a21oi_1 on an address pin of the east walk SRAM in run signoff-10
-# (0.644 ns at the slow corner), keeps its function and gets a strong buffer beside it that drives the
-# wire. The pins are judged again after hold repair, whose delay cells may drive a macro pin.
+# sizes on estimated wire, passed them over, among them an a21oi_1 on an address pin of the east walk
+# SRAM in run signoff-10 (0.644 ns at the slow corner). The pins are judged again after hold repair,
+# whose delay cells may drive a macro pin.
 set macro_input_slew 0.6
-set macro_input_buffer sg13g2_buf_8
-set ::macro_input_index [llength [lsearch -all [lmap inst [$block getInsts] {$inst getName}] macro_input_buffer_*]]
 proc repair_macro_inputs {stage} {
   set block [ord::get_db_block]
   set strengthened 0
-  set buffered 0
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
       continue
@@ -141,30 +168,59 @@ proc repair_macro_inputs {stage} {
         continue
       }
       set driver [[$iterm getNet] getFirstOutput]
-      if {$driver eq "NULL"} {
-        continue
-      }
-      set driver_inst [$driver getInst]
-      set driver_master [[$driver_inst getMaster] getName]
-      if {$driver_master eq $::macro_input_buffer || [$driver_inst isDoNotTouch]} {
-        continue
-      }
-      if {[string match sg13g2_buf_* $driver_master]} {
-        replace_cell [$driver_inst getName] $::macro_input_buffer
-        incr strengthened
-      } else {
-        lassign [$driver getAvgXY] found driver_x driver_y
-        insert_buffer -buffer_cell $::macro_input_buffer -net [get_nets [[$iterm getNet] getName]] \
-          -location [list [ord::dbu_to_microns $driver_x] [ord::dbu_to_microns $driver_y]] \
-          -buffer_name macro_input_buffer_$::macro_input_index -net_name macro_input_net_$::macro_input_index
-        incr ::macro_input_index
-        incr buffered
+      if {$driver ne "NULL"} {
+        incr strengthened [strengthen_driver $driver]
       }
     }
   }
-  puts "eco: $stage: $strengthened buffers on SRAM inputs over the slew limit strengthened, $buffered gates given a buffer"
+  puts "eco: $stage: $strengthened drivers of SRAM inputs over the slew limit strengthened"
 }
 repair_macro_inputs "after repair"
+
+# register outputs over their load limit
+# Registers are left out of repair, so a capture register that drives its long wire to the output
+# queue alone stayed over its capacitance limit (read_data[7] of bank 1 in route-7, 0.36 pF against
+# 0.30 pF) in every round.
+sta::redirect_string_begin
+report_check_types -max_capacitance -violators
+set capacitance_report [sta::redirect_string_end]
+set buffered_registers 0
+foreach {line pin_name} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $capacitance_report] {
+  set pin [get_pins $pin_name]
+  if {[llength $pin] != 1} {
+    error "eco: no pin $pin_name in the design"
+  }
+  set driver [sta::sta_to_db_pin $pin]
+  if {[[[$driver getInst] getMaster] isSequential]} {
+    incr buffered_registers [strengthen_driver $driver]
+  }
+}
+puts "eco: $buffered_registers register outputs over their capacitance limit buffered"
+
+# weak drivers on near-critical paths
+# One path of route-7 stayed 0.11 to 0.16 ns short in each of three rounds: an a221oi_1, which has no
+# larger size, drove 0.078 pF of routed wire at a 1.57 ns slew, and the repair swapped pins and judged
+# the changed net on placement estimates. A driver at such a slew on a path within this margin gets a
+# strong buffer, judged on the extracted wire.
+set weak_path_margin 0.3
+set weak_drive_slew 1.0
+set weak_drivers {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $weak_path_margin] {
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output" || [get_property $pin is_port] ||
+        [get_property $pin slew_max] <= $weak_drive_slew} {
+      continue
+    }
+    dict set weak_drivers [get_full_name $pin] [sta::sta_to_db_pin $pin]
+  }
+}
+set strengthened_weak 0
+dict for {name driver} $weak_drivers {
+  incr strengthened_weak [strengthen_driver $driver]
+}
+puts "eco: [dict size $weak_drivers] drivers over $weak_drive_slew ns on paths within $weak_path_margin ns, $strengthened_weak strengthened"
 
 # SRAM outputs
 # Repair buffers no macro output. An SRAM output whose load comes within the margin of its limit gets
@@ -246,12 +302,14 @@ foreach inst $locked {
 }
 check_placement -verbose -report_file_name $report_dir/check_placement_$round.txt
 
-# Every net on a new, resized or moved cell loses its wires and is routed again.
+# Every net on a new, resized or moved cell, or on a cell whose pins were swapped, loses its wires and
+# is routed again.
 set changed_nets {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {![dict exists $placed_before $name] || [dict get $placed_before $name] ne $now} {
+  if {![dict exists $placed_before $name] || [dict get $placed_before $name] ne $now ||
+      [dict get $nets_before $name] ne [instance_nets $inst]} {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} {
