@@ -302,19 +302,26 @@ foreach inst $locked {
 }
 check_placement -verbose -report_file_name $report_dir/check_placement_$round.txt
 
-# Every net on a new, resized or moved cell, or on a cell whose pins were swapped, loses its wires and
-# is routed again.
+# Every net on a new, resized or moved cell loses its wires and is routed again, and so does every net
+# that a cell's pin left or joined, as in a pin swap or a buffer behind a register.
 set changed_nets {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {![dict exists $placed_before $name] || [dict get $placed_before $name] ne $now ||
-      [dict get $nets_before $name] ne [instance_nets $inst]} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set changed_nets [$net getName] $net
+  if {![dict exists $placed_before $name] || [dict get $placed_before $name] ne $now} {
+    set names [instance_nets $inst]
+  } else {
+    set names {}
+    foreach before [dict get $nets_before $name] after [instance_nets $inst] {
+      if {$before ne $after} {
+        lappend names $before $after
       }
+    }
+  }
+  foreach net_name $names {
+    set net [$block findNet $net_name]
+    if {$net_name ne "" && $net ne "NULL" && ![$net isSpecial]} {
+      dict set changed_nets $net_name $net
     }
   }
 }
