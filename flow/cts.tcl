@@ -269,6 +269,41 @@ proc copy_below_gates {buffer gates copy_index} {
   return $copy_index
 }
 
+# first buffers of the gated trees
+# Once the balance has taken the delay buffers from below a late gate, the gate drives the wire to the
+# first buffer of its tree, wherever the tree builder put it: 287 um for the sorter's fourth rank gate
+# and 399 um for the west fitter's gate in route-7, whose registers then arrived 0.2 to 0.3 ns later
+# than this stage estimated and set the spread. That buffer stands beside the gate, or beside the last
+# delay buffer below it, and drives the wire itself.
+set gate_reach 50
+proc pull_first_buffers {} {
+  set pulled 0
+  foreach gate $::root_gates {
+    set driver $gate
+    set net [[$gate findITerm GCLK] getNet]
+    while 1 {
+      set loads [lmap iterm [$net getITerms] {if {[$iterm isInputSignal]} {$iterm getInst} else continue}]
+      if {[llength $loads] != 1 || ![string match sg13g2_buf_* [[[lindex $loads 0] getMaster] getName]]} {
+        break
+      }
+      set buffer [lindex $loads 0]
+      if {[string match delaybuf_gate_* [$buffer getName]] || [string match delaybuf_copy_* [$buffer getName]]} {
+        set driver $buffer
+        set net [[$buffer findITerm X] getNet]
+        continue
+      }
+      lassign [$driver getLocation] driver_x driver_y
+      lassign [$buffer getLocation] buffer_x buffer_y
+      if {abs($driver_x - $buffer_x) + abs($driver_y - $buffer_y) > [ord::microns_to_dbu $::gate_reach]} {
+        $buffer setLocation $driver_x $driver_y
+        incr pulled
+      }
+      break
+    }
+  }
+  return $pulled
+}
+
 set delay_master [[ord::get_db] findMaster $cts_delay_buffer]
 set copied_delay_buffers 0
 set delay_copies 0
@@ -276,6 +311,7 @@ set added_delay_buffers 0
 set removed_delay_buffers 0
 set bypassed_delay_buffers 0
 set moved_delay_buffers 0
+set pulled_buffers 0
 for {set pass 1} {$pass <= $cts_balance_passes} {incr pass} {
   foreach gate $root_gates {
     set clock_pin [$gate findITerm CLK]
@@ -288,6 +324,7 @@ for {set pass 1} {$pass <= $cts_balance_passes} {incr pass} {
       incr moved_delay_buffers
     }
   }
+  incr pulled_buffers [pull_first_buffers]
   set copied 1
   while {$copied} {
     set copied 0
@@ -398,6 +435,8 @@ for {set pass 1} {$pass <= $cts_balance_passes} {incr pass} {
 }
 puts "$removed_delay_buffers delay buffers removed, $bypassed_delay_buffers bypassed, $added_delay_buffers added and $moved_delay_buffers moved below root gates"
 puts "$copied_delay_buffers delay buffers ahead of root gates alone replaced by $delay_copies copies below them"
+incr pulled_buffers [pull_first_buffers]
+puts "$pulled_buffers first buffers of gated trees moved beside their gates"
 
 # SRAM clocks
 # The tree builder delays each SRAM's clock to the latency of the registers beside it, so a read started
