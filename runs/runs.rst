@@ -471,3 +471,12 @@ streamed or signed off, so its figures are the flow's own extraction.
      - 0
      - n/a
      - 1,956,905
+   * - route-7
+     - c7a6d60
+     - final layout with the walk stage gates; three repair rounds, none met (setup, one register's load, spread 0.805 ns); full load 46.717 mW
+     - -0.162
+     - -0.16
+     - +0.052
+     - 0
+     - 0
+     - 1,959,057
