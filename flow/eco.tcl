@@ -255,7 +255,46 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $buffered SRAM outputs over their load limit buffered"
 
+# setup
+# The repair judges each net that it changes on placement estimates, and the same paths came out of
+# detailed routing 0.23 to 0.32 ns slower than it had judged them, in each of the four rounds of route-7
+# and route-8. Setup is therefore repaired to a margin above that, in place of the settings' 0.1 ns.
+set eco_setup_margin 0.35
 repair_timing -setup -setup_margin $eco_setup_margin
+
+# input buffers
+# Placement gives every input a buffer beside its pin except those under case analysis and the scan
+# inputs, so scan_en drove its fanout tree across the die from the pin, and a hold buffer put on that
+# net in the middle of the die missed shift-mode hold by 0.35 to 0.39 ns once routed (first rounds of
+# route-7 and route-8). Such a port gets its buffer here, and hold is repaired behind it.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net isSpecial] ||
+      [$net isDoNotTouch]} {
+    continue
+  }
+  set loads [lmap iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq $antenna_diode} continue
+    $iterm getInst
+  }]
+  if {[llength $loads] == 0 ||
+      ([llength $loads] == 1 && [string match sg13g2_buf_* [[[lindex $loads 0] getMaster] getName]])} {
+    continue
+  }
+  set pins [$bterm getBPins]
+  if {[llength $pins] == 0} {
+    error "eco: no pin for port [$bterm getName]"
+  }
+  set box [lindex [[lindex $pins 0] getBoxes] 0]
+  set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set port_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  insert_buffer -buffer_cell $strong_buffer -net [get_nets [$net getName]] \
+    -location [list [ord::dbu_to_microns $port_x] [ord::dbu_to_microns $port_y]] \
+    -buffer_name input_port_[$bterm getName] -net_name input_port_net_[$bterm getName]
+  incr port_buffers
+}
+puts "eco: $port_buffers input ports without a buffer given one"
 
 # A hold delay on an input port's own net would delay every path from that port, so the nets from
 # ports to their input buffers are kept as they are and hold is repaired behind the buffers. Ports
