@@ -480,3 +480,12 @@ streamed or signed off, so its figures are the flow's own extraction.
      - 0
      - 0
      - 1,959,057
+   * - route-8
+     - d84765f
+     - the repair of route-7 again with strong drivers, first round (stopped in the second)
+     - -0.116
+     - -0.12
+     - +0.050
+     - 0
+     - 0
+     - n/a
