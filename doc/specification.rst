@@ -955,11 +955,12 @@ The tree stage builds ``clk`` in these steps:
 
 #. The clock input buffer is placed beside the ``clk`` pin (Clock input
    buffer), and the tree starts from its output.
-#. Every clock gate moves to the mean position of the registers behind it,
-   and an enable flop that drives its gate alone moves with it. Placement
-   had left some gates by the logic that their enable flop reads, up to
-   840 um from their registers, and the gate's weak output then drove that
-   wire.
+#. Every clock gate moves to the mean position of the registers behind it.
+   Placement had left some gates by the logic that their enable flop reads,
+   up to 840 um from their registers, and the gate's weak output then drove
+   that wire. The step would also move an enable flop that drives its gate
+   alone, but scan stitching loads every such flop's output as well, so
+   none moves (design review, Open weaknesses).
 #. The tree builder puts ``sg13g2_buf_8`` root and trunk buffers up to
    400 um apart on Metal4 and Metal5, clusters the registers in groups of at
    most eight within 60 um behind ``sg13g2_buf_4`` leaves, because the kit's
@@ -978,7 +979,14 @@ The tree stage builds ``clk`` in these steps:
    and its tree, so that they stop with the gate at idle. A chain that the
    tree builder put ahead of one gate moves below it, and a delay buffer
    whose tree ends only at gates is copied below each of those gates and
-   removed, where the net ahead of it can take its loads.
+   removed, where the net ahead of it can take its loads. In each pass, and
+   after the last, the first buffer of a gated tree that stands more than
+   50 um from its gate, or from the last delay buffer below it, moves
+   beside it. Once the balance had removed the delay buffers below a late
+   gate, the gate's weak output drove the wire to that buffer, 287 um for
+   the sorter's fourth rank and 399 um for the west fitter in run route-7,
+   and those registers arrived 0.2 to 0.3 ns later after routing than on
+   the estimate.
 #. The delay buffers that the tree builder put on each SRAM's own clock
    branch, below the last buffer that it shares with registers, are
    removed, so that the macro is clocked ahead of its capture register
