@@ -294,15 +294,25 @@ def wrapper_verilog(ports):
             f"  {DESIGN} u_block (\n" + ",\n".join(connections) + "\n  );\nendmodule\n")
 
 
+# report_checks prints four significant digits, 10 ps on the APB's 10 ns slacks, which is the optimism
+# limit itself, so each worst slack is written at full precision from its path end.
+SLACK_PROC = """proc write_slacks {file path_ends} {
+  set out [open $file w]
+  set checks [lmap path_end $path_ends {format {{"slack": %.9e}} [$path_end slack]}]
+  puts $out "{\\"checks\\": \\[[join $checks {, }]\\]}"
+  close $out
+}
+"""
+
+
 def groups_tcl(work, timing):
-    lines = []
+    lines = [SLACK_PROC]
     for name, direction, ports in GROUPS:
         option = "-from" if direction == "in" else "-to"
         for side in ("max", "min"):
             report = f"{work}/{name}_{direction}_{side}_{timing}.json"
-            lines.append(f"sta::redirect_file_begin {report}")
-            lines.append(f"report_checks {option} [get_ports {{{ports}}}] -path_delay {side} -format json")
-            lines.append("sta::redirect_file_end")
+            lines.append(f"write_slacks {report} [find_timing_paths {option} [get_ports {{{ports}}}] "
+                         f"-path_delay {side}]")
     return "\n".join(lines) + "\n"
 
 

@@ -131,3 +131,18 @@ def test_clock_tree_arcs_off_the_registers_fail():
 
     failures = compare_views.tree_failures("slow clk", block, {"max": 2.489}, 60.0)
     assert failures == ["slow clk tree min: no min_clock_tree_path arc in the model"]
+
+
+def test_slacks_are_read_below_the_optimism_limit(tmp_path):
+    script = compare_views.groups_tcl(tmp_path, "derated")
+    assert "report_checks" not in script
+    assert "%.9e" in script and "[$path_end slack]" in script
+    report = tmp_path / "slacks.json"
+    report.write_text('{"checks": [{"slack": 1.018685047e-08}, {"slack": 1.018203122e-08}]}')
+    assert compare_views.worst_slack(report) == pytest.approx(10.18203122)
+    slacks = {(side, timing, kind): (None, None) for timing, kind, _ in compare_views.COMPARISONS
+              for side in ("max", "min")}
+    slacks["max", "nominal", "nominal model"] = (10.18203, 10.18685)
+    assert compare_views.slack_failures("slow APB in", slacks, 60.0, 10.0) == []
+    slacks["max", "nominal", "nominal model"] = (10.18203, 10.19300)
+    assert len(compare_views.slack_failures("slow APB in", slacks, 60.0, 10.0)) == 1
