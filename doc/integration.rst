@@ -8,32 +8,55 @@ interface document.
 Release 2.0 at 150 MHz
 ----------------------
 
-Release 2.0 is in progress, and the views in ``views/`` are still those of
-release 1.2. For the chip, 2.0 changes the following, from the layout of run
-route-6 (records signoff-10 and power-7):
+Release 2.0 runs ``clk`` at 150 MHz (6.666 ns) with the pins and outline of
+1.2, and ``views/`` holds its models, written by ``make views`` from the
+final layout of run route-9 (record views-7). For the chip it changes the
+following:
 
-- ``clk`` runs at 150 MHz (6.666 ns). The ADC buses keep their budget of
-  2.6 ns, so each converter must present its sample within 2.6 ns after the
-  clock edge at the block's pins, out of a cycle of 6.666 ns. The link keeps
-  3.75 ns in and out, and the APB 8 ns on ``pclk`` at 50 MHz.
-- The pins and outline are those of 1.2: the LEF written from route-6
-  equals 1.2's byte for byte.
-- The ``clk`` arrivals at the registers have a mean of 2.644 ns at the slow
-  corner and 0.968 ns at the fast corner (1.2: 2.584 and 0.954 ns), with
-  the SRAM clock pins at 2.28 to 2.37 ns at the slow corner, ahead of their
-  capture registers.
-- Standard-cell power at 150 MHz is 49.565 mW at full load and 8.041 mW at
-  idle (typical corner), and the sign-off's power figure is 17.812 mW.
+- The ADC buses keep their budget of 2.6 ns, so each converter must present
+  its sample within 2.6 ns after the clock edge at the block's pins, out of
+  a cycle of 6.666 ns. The link keeps 3.75 ns in and out, and the APB 8 ns
+  on ``pclk`` at 50 MHz.
+- The pins and outline are those of 1.2: the LEF equals 1.2's byte for
+  byte.
+- The ``clk`` arrivals at the registers, with the SDC's driver, have a mean
+  of 2.662 ns at the slow corner and 0.981 ns at the fast corner (1.2: 2.461
+  and 1.004 ns in views-6), and the model's tree arcs span 2.140 to
+  2.787 ns and 0.854 to 1.140 ns. The SRAM clock pins are clocked ahead of
+  their capture registers, from 2.27 ns at the slow corner.
+- Standard-cell power at 150 MHz is 46.588 mW at full load and 8.112 mW at
+  idle (typical corner, record signoff-11), against 39.893 and 7.030 mW at
+  133 MHz.
 
-The models of 2.0 pass ``make compare-views`` on route-6. Their sensitivity
-to the chip's input clock edge (the method of record views-5) has not been
-measured for 2.0.
+.. table:: ``clk`` and ``pclk`` mean arrival at the registers against the edge at the clock pin, without the driver's own delay (ns, ``make clock-edges`` on route-9)
+
+   ======  =====  =====  ===========  ======  ======  ======
+   Corner  Clock  Ideal  Driver edge  0.1 ns  0.2 ns  0.4 ns
+   ======  =====  =====  ===========  ======  ======  ======
+   slow    clk    2.602  2.636        2.663   2.709   2.778
+   slow    pclk   0.828  0.884        0.889   0.934   1.001
+   fast    clk    0.962  0.971        0.999   1.021   1.052
+   fast    pclk   0.324  0.338        0.360   0.382   0.412
+   ======  =====  =====  ===========  ======  ======  ======
+
+The SDC's ``sg13g2_buf_4`` gives an edge of 55 ps on ``clk`` and 91 ps on
+``pclk`` at the slow corner (24 and 37 ps at the fast corner), at which the
+models are written. A sharper edge makes every register earlier by up to
+34 ps on ``clk`` and 56 ps on ``pclk`` at the slow corner, and a slower one
+later by about 0.4 ns per ns of edge on ``clk``. The spread of the
+registers does not change with the edge. The chip should balance its tree
+to the mean arrival at its own edge rate, and the models hold at the edge
+that they were written at.
+
+The sections below give the figures of release 1.2 where they name no
+other run. The model comparison of 2.0 is in record views-7, and its
+sign-off figures in record signoff-11.
 
 Views
 -----
 
-``make views`` writes the hand-off views from the final database of release
-1.2 (``build/flow/10_final.odb``) into ``build/views``. The netlist, the LEF
+``make views`` writes the hand-off views from the final database of the
+release on main (``build/flow/10_final.odb``) into ``build/views``. The netlist, the LEF
 abstract and the SPEF come from one OpenROAD session. Each timing model is
 written in a session of its own with one corner loaded, because a session
 with several corners gives the fast model the slow corner's clock-to-output

@@ -489,3 +489,21 @@ streamed or signed off, so its figures are the flow's own extraction.
      - 0
      - 0
      - n/a
+   * - route-9
+     - 72b6408
+     - final layout of 2.0 from the tree stage, first buffers beside their gates; two repair rounds; spread 0.679 ns
+     - +0.212
+     - 0.00
+     - +0.050
+     - 0
+     - 0
+     - 1,958,674
+   * - views-7
+     - f538fef
+     - views of route-9, model comparison (both runs pass after full-precision slacks), clock edges
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
