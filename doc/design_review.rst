@@ -453,9 +453,11 @@ fixed.
 - The coincidence window reaches 3.554 ns at 6.666 ns, below the 4 ns of
   the requirements (row T1), because the locked testbench holds the
   ``WINDOW`` clamp at 546 LSB.
-- No case of the locked testbench uses a gate of one sample (G = 1), so the
-  accumulator gate's enable of release 2.0 (row T3) is shown correct only by
-  the reading of the RTL's state sequence.
+- No case of the locked testbench uses a gate of one sample (G = 1). The
+  extra bench (``tests/sinu_tsp_extra_tb.sv``) sends every pulse with a gate
+  of one sample and checks each single's time, so the accumulator gate's
+  enable of release 2.0 (row T3) is run there, but a release counts the
+  locked bench alone.
 - The tree stage moves an enable flop with its clock gate only when the
   flop's output drives the gate alone, but scan stitching puts the next
   flop's scan input on every such net. In the scan netlist of route-7, 61
