@@ -289,9 +289,11 @@ foreach bterm [$block getBTerms] {
   set box [lindex [[lindex $pins 0] getBoxes] 0]
   set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set port_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  # A bracket of a bus port's name in an instance name broke the sign-off's reading of its parasitics.
+  set port_name [string map {[ _ ] _} [$bterm getName]]
   insert_buffer -buffer_cell $strong_buffer -net [get_nets [$net getName]] \
     -location [list [ord::dbu_to_microns $port_x] [ord::dbu_to_microns $port_y]] \
-    -buffer_name input_port_[$bterm getName] -net_name input_port_net_[$bterm getName]
+    -buffer_name input_port_$port_name -net_name input_port_net_$port_name
   incr port_buffers
 }
 puts "eco: $port_buffers input ports without a buffer given one"
