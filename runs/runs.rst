@@ -507,3 +507,12 @@ streamed or signed off, so its figures are the flow's own extraction.
      - n/a
      - n/a
      - n/a
+   * - signoff-11
+     - a7c1908 (database of route-9)
+     - every check, extra DRC rules included: SIGNOFF FAIL, 26 passed; power, IR, parasitics and goals stopped by bracketed buffer names; make power 46.588 and 8.112 mW
+     - +0.212
+     - 0.00
+     - +0.050
+     - 0
+     - 0
+     - 1,486,975
