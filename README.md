@@ -8,12 +8,13 @@ pairs singles from different crystals for a 64-bit readout link. The block is
 hardened flat as `sinu_tsp` in IHP SG13G2, with six SRAM macros and an APB3
 configuration port on its own clock. Release 1.2 runs at 133 MHz and is
 signed off; release 2.0, the 150 MHz speed grade with the same function,
-pins and outline, is in progress on main.
+pins and outline, is on main and not signed off.
 
-![floorplan of the final layout](runs/floorplan.png)
+![floorplan of the final layout](runs/route-9.png)
 
-The picture is drawn by `make picture` from the final DEF of release 1.2
-(run route-5), and `runs/route.png` shows the same layout with every
+The picture is drawn by `flow/picture.py` (as `make picture` runs it) from
+the final DEF of release 2.0 (run route-9). `runs/floorplan.png` shows
+release 1.2 (run route-5), and `runs/route.png` that layout with every
 wire. Synthesis flattens the design, so only the registers,
 clock gates and macros keep their unit's instance name: they are drawn in
 the unit's color, and the unnamed logic in gray. The four event-buffer
@@ -25,66 +26,72 @@ mark the pin groups.
 
 ## Status
 
-### Release 2.0, 150 MHz (in progress)
+### Release 2.0, 150 MHz (not signed off)
 
 Release 2.0 is the 150 MHz speed grade: the function, pins and outline of
 1.2 with `clk` at 6.666 ns, under the locked limits of that grade. Release
 1.2's layout timed at 6.666 ns missed setup by 0.722 ns on 1,165 endpoints
-(record measure-1), led by logic too deep for the period (the fitters'
-oldest-time search, the channels' accumulators, the coincidence unit's
-window search, the event buffer's bank requests) and by wire (the sorter's
-layers and release, the SRAM reads). The plan in the specification (section
-Timing at 150 MHz, design review rows T1 to T10) shortens those paths in
-RTL, places each SRAM capture register under its pin and clocks the SRAMs
-ahead of it. No cycle figure moves except the channel latency (3 to 4
-cycles).
+(record measure-1). The plan in the specification (section Timing at 150
+MHz, design review rows T1 to T10) shortens those paths in RTL, places each
+SRAM capture register under its pin and clocks the SRAMs ahead of it. No
+cycle figure moves except the channel latency (3 to 4 cycles). Each
+fitter's walk multiply has five stage gates, which took full load from
+49.565 to 46.6 mW (records power-8 and route-7, design review rows W1 to
+W4).
 
-The layout of the RTL on main, run route-6 (the flow inputs of commit
-c911ed8, built at f5b8828), met setup (+0.206 ns) and hold (+0.041 ns) at
-every corner in both modes in one repair round, with the `clk` spread at
-0.782 ns within the 0.80 ns budget, and its LEF equals 1.2's byte for byte.
-Release 2.0 is not signed off. Open, each on the pending list:
+The RTL of 2.0 is that of commit f481e2a. Its layout is run route-9 (flow
+of commit 72b6408): setup and hold met at every corner in both modes after
+two repair rounds, the `clk` spread at 0.679 ns within the 0.80 ns budget,
+and the LEF equal to 1.2's byte for byte. Its sign-off, run signoff-11 with
+the kit's extra DRC rules, passed 26 groups and the own checks, and stopped
+in the power, IR, parasitics and goal groups on the bracketed names that
+route-9's ECO gave the scan inputs' new buffers. The ECO names them without
+brackets since commit 65a9c4b, and that stage is to be made again and
+signed off. Release 2.0 is not signed off. Open:
 
-- full-load power, 49.565 mW against the 49.37 mW bound (record power-7),
-  because the fitters' new walk stages load in every cycle of their root
-  gate; a bank gate for them is the next change;
-- the mutant bar, 24 of 30 mutants caught by the locked bench (bar 85%),
-  with the survivors in the sorter's compare trees and the coincidence
-  unit's cycle test;
+- the sign-off's power, IR and parasitics groups and the `power_mw` goal
+  on a layout with the renamed buffers, and `runs/signoff.csv`, which still
+  holds 1.2's figures;
+- the mutant bar at a release: the locked bench alone catches 24 of 30
+  mutants (80%, bar 85%), with the survivors in the sorter's compare trees,
+  the coincidence unit's cycle test and the APB core side. The extra bench
+  `tests/sinu_tsp_extra_tb.sv` catches two of them, so `make mutants` passes
+  (26 of 30 and 14 of 20), but a release counts the locked bench alone and
+  `tb/` is locked;
 - the coincidence window, whose clamp of 546 LSB is 3.554 ns at 6.666 ns,
   under the 4 ns of the requirements, while the locked bench holds the
-  clamp at 546 (design review row T1);
-- the release run of 2.0, its views and the integration notes of 2.0.
+  clamp at 546 (pending list; design review row T1);
+- the release run of 2.0 (`make signoff SIGNOFF_ARGS=--release` from an
+  empty checkout), not made.
 
-The sign-off of that layout, run signoff-10 (`make signoff` in its build
-folder, the kit's extra DRC rules included), passed 27 groups, timing at
-every corner and mode, DRC, LVS and IR drop among them, and failed
-`mutants`, `electrical` (one SRAM address pin at 0.644 ns against its
-0.595 ns slew limit at the slow corner), `rebuilt` and `record` (the
-committed views and recorded figures are still those of 1.2). Every one of
-these is on the pending list. The figures below come from signoff-10 and the
-project's own checks on the same layout, unless another run is named.
+Figures are from signoff-11 and the own checks of the same run, on the
+database of route-9, unless another run is named.
 
 | Target of 2.0 | Limit | Measured | Run |
 |---|---|---|---|
-| `clk`, slow corner, `func`, 225 ps uncertainty, 5% OCV | 6.666 ns, setup slack >= 0 | +0.206 ns | signoff-10 |
-| Hold, every corner, both modes | >= 0 | +0.041 ns (fast), +0.053 (typical), +0.051 (slow) | signoff-10 |
-| Port budgets (ADC 2.6 ns, link 3.75 ns, APB 8 ns) | met at the mean clock arrival | met, port skew 0.382 ns | signoff-10 |
-| Sign-off power figure `power_mw` | at most 18.29 mW (goal) | 17.812 mW | signoff-10 |
-| Static IR drop | at most 3% per rail | 0.062% | signoff-10 |
-| Slew, capacitance, fanout | sign-off limits | one SRAM address pin over its slew limit (open) | signoff-10 |
-| DRC, LVS, antennas | clean | clean, the kit's extra DRC rules included | signoff-10 |
-| Gating checks of every clock gate | >= 0 | +1.08 ns least (channel 8's held-sample gate) | route-6 |
-| `clk` spread, clock tree report, slow and fast corner | 0.80 and 0.40 ns (specification, Clock trees) | 0.782 and 0.252 ns | route-6 |
-| Full-load standard-cell power, `make power` | at most 49.37 mW | 49.565 mW (open) | power-7 |
-| Idle standard-cell power, `make power` | at most 8.70 mW | 8.041 mW | power-7 |
-| Idle ratio, standard cells and with macros | at most 18% | 16.22%, 16.13% | power-7 |
-| Throughput, locked bench | at least 125 singles per 1,000 cycles | 125.0 | `make bench` at c911ed8 |
-| Sorter latency, locked sorter bench | at most 7 cycles | 6 cycles | `make mutants` at c911ed8 (coverage check) |
-| Mutants, locked bench alone | 85% of all, 70% of control | 80% (24 of 30, open), 70% (14 of 20) | `make mutants` at c911ed8 |
-| Outline, pins, pin order, sides | equal to 1.2 | LEF equal to 1.2's byte for byte | route-6 (`make views`) |
-| Models | `make compare-views` passes | passes, both runs | route-6 (`make signoff` checks) |
-| Own checks | pass | scan shift, reset x-check, floorplan (59 checks), quiet-period run, TopMetal2 pass | route-6 (`make signoff` checks) |
+| `clk`, slow corner, `func`, 225 ps uncertainty, 5% OCV | 6.666 ns, setup slack >= 0 | +0.212 ns | signoff-11 |
+| Hold, every corner, both modes | >= 0 | +0.050 ns (fast), +0.072 (typical), +0.114 (slow) | signoff-11 |
+| Port budgets (ADC 2.6 ns, link 3.75 ns, APB 8 ns) | met at the mean clock arrival | met, port skew 0.324 ns | signoff-11 |
+| Gating checks of every clock gate | >= 0 | +0.944 ns least | route-9 |
+| `clk` spread, clock tree report, slow and fast corner | 0.80 and 0.40 ns (specification), never above 0.9 ns | 0.679 and 0.272 ns | route-9 |
+| Slew, capacitance, fanout | sign-off limits | met; worst 0.477 of 0.595 ns, 290.6 of 300 fF | signoff-11 |
+| DRC, LVS, antennas | clean | clean, the kit's extra DRC rules included | signoff-11 |
+| Full-load standard-cell power, `make power` | at most 49.37 mW | 46.588 mW | signoff-11 |
+| Idle standard-cell power, `make power` | at most 8.70 mW | 8.112 mW | signoff-11 |
+| Idle ratio, standard cells and with macros | at most 18% | 17.41%, 17.30% | signoff-11 |
+| Sign-off power figure `power_mw` | at most 18.29 mW (goal) | not measured (open); 17.812 mW on route-6 | signoff-10 |
+| Static IR drop | at most 3% per rail | not measured (open); 0.062% on route-6 | signoff-10 |
+| Throughput, locked bench | at least 125 singles per 1,000 cycles | 125.0 | signoff-11 |
+| Sorter latency, locked sorter bench | at most 7 cycles | 6 cycles | signoff-11 (coverage check) |
+| Mutants, locked bench alone | 85% of all, 70% of control | 80% (24 of 30, open), 70% (14 of 20) | signoff-11 |
+| Outline, pins, pin order, sides | equal to 1.2 | LEF equal to 1.2's byte for byte | views-7 |
+| Models | `make compare-views` passes | passes, both runs, within 6 ps | views-7 |
+| Own checks | pass | scan shift, reset x-check, floorplan (59 checks), quiet-period run, TopMetal2, clock reports pass | signoff-11 |
+
+The models' sensitivity to the chip's clock edge is in the integration
+notes (`make clock-edges`, record views-7): the registers' mean `clk`
+arrival moves 34 ps between an ideal edge and the SDC driver's at the slow
+corner, and about 0.4 ns per ns of slower edge.
 
 ### Release 1.2, 133 MHz (signed off)
 
