@@ -230,7 +230,9 @@ it holds, and release 1.1 from commit c860d79.
 Other targets: `make synth`, `make place`, `make chains`, `make cts`,
 `make groute`, `make route`, `make eco`, `make finish` (each stage after
 the ones before it), `make clock-tree` (the clock tree reports of the final
-layout, which `make cts` also writes for the tree), `make compare-views`
+layout, which `make cts` also writes for the tree), `make clock-edges`
+(the registers' clock arrivals at an ideal edge, the SDC driver's edge and
+slower ones, at each corner), `make compare-views`
 (the timing models against the block's own timing, tabled in the
 integration notes), `make picture` (the picture above, from the final DEF
 or the one that `PICTURE_DEF` names), `make model` (regenerates
