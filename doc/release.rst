@@ -6,7 +6,7 @@ Sinu-TSP 2.0 (not signed off)
 
 Sinu-TSP 2.0 is the 150 MHz speed grade of the function of 1.2, with its
 ports, pins and outline, under the locked limits of that grade (``clk`` at
-6.666 ns, crossings bounded by 6.666 ns). Its RTL (commit f481e2a) shortens
+6.666 ns, crossings bounded by 6.666 ns). Its RTL, frozen at commit f481e2a, shortens
 the paths that record measure-1 found too deep or too long for the period
 (specification, Timing at 150 MHz; design review rows T1 to T10) and gates
 the fitters' new walk stages (rows W1 to W4). The flow places each SRAM

@@ -39,7 +39,7 @@ fitter's walk multiply has five stage gates, which took full load from
 49.565 to 46.6 mW (records power-8 and route-7, design review rows W1 to
 W4).
 
-The RTL of 2.0 is that of commit f481e2a. Its layout is run route-9 (flow
+The RTL of 2.0 is frozen at commit f481e2a. Its layout is run route-9 (flow
 of commit 72b6408): setup and hold met at every corner in both modes after
 two repair rounds, the `clk` spread at 0.679 ns within the 0.80 ns budget,
 and the LEF equal to 1.2's byte for byte. Its sign-off, run signoff-11 with
