@@ -37,8 +37,9 @@ last gate sample to its candidate); every other cycle figure of 1.2 stays.
 For the chip: the pins, the outline and the LEF are those of 1.2 (equal byte
 for byte, run views-7), and the timing models are new (integration notes,
 Release 2.0 at 150 MHz). It is not released. Its sign-off (signoff-11)
-passed 26 groups, and the power, IR, parasitics and goal groups are to be
-run again once the ECO's renamed input buffers are in the layout. At a
+passed 26 groups on route-9, and signoff-12 passed the power, IR,
+parasitics, goal and rebuilt groups on route-10, the same layout with six
+buffers renamed (``power_mw`` 17.098 mW against 18.29 mW). At a
 release the locked bench alone catches 24 of 30 mutants against a bar of
 85%, and the coincidence window is 3.554 ns against the 4 ns of the
 requirements while the locked bench holds its clamp. No release run has

@@ -516,3 +516,21 @@ streamed or signed off, so its figures are the flow's own extraction.
      - 0
      - 0
      - 1,486,975
+   * - route-10
+     - 65a9c4b
+     - route-9's repair with the input buffers renamed; figures equal to route-9's
+     - +0.212
+     - 0.00
+     - +0.050
+     - 0
+     - 0
+     - 1,958,674
+   * - signoff-12
+     - 65a9c4b (database of route-10)
+     - parasitics, power, IR, slack, electrical, goals and rebuilt: all pass; power_mw 17.098 mW, IR 0.042%
+     - +0.212
+     - 0.00
+     - +0.050
+     - 0
+     - n/a
+     - n/a

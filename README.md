@@ -45,13 +45,15 @@ two repair rounds, the `clk` spread at 0.679 ns within the 0.80 ns budget,
 and the LEF equal to 1.2's byte for byte. Its sign-off, run signoff-11 with
 the kit's extra DRC rules, passed 26 groups and the own checks, and stopped
 in the power, IR, parasitics and goal groups on the bracketed names that
-route-9's ECO gave the scan inputs' new buffers. The ECO names them without
-brackets since commit 65a9c4b, and that stage is to be made again and
-signed off. Release 2.0 is not signed off. Open:
+route-9's ECO gave the scan inputs' new buffers. Run route-10 (commit
+65a9c4b) made that repair again with the names fixed and gave route-9's
+figures to the last digit, and run signoff-12 passed those groups and
+`rebuilt` on it (`power_mw` 17.098 mW, IR drop 0.042%). The committed views
+are route-10's. Release 2.0 is not signed off. Open:
 
-- the sign-off's power, IR and parasitics groups and the `power_mw` goal
-  on a layout with the renamed buffers, and `runs/signoff.csv`, which still
-  holds 1.2's figures;
+- one whole sign-off run on route-10 with `--record` (the other groups
+  passed on route-9, whose layout differs in six buffer names), so
+  `runs/signoff.csv` still holds 1.2's figures;
 - the mutant bar at a release: the locked bench alone catches 24 of 30
   mutants (80%, bar 85%), with the survivors in the sorter's compare trees,
   the coincidence unit's cycle test and the APB core side. The extra bench
@@ -65,7 +67,8 @@ signed off. Release 2.0 is not signed off. Open:
   empty checkout), not made.
 
 Figures are from signoff-11 and the own checks of the same run, on the
-database of route-9, unless another run is named.
+database of route-9, unless another run is named; signoff-12 gives those of
+route-10.
 
 | Target of 2.0 | Limit | Measured | Run |
 |---|---|---|---|
@@ -79,8 +82,8 @@ database of route-9, unless another run is named.
 | Full-load standard-cell power, `make power` | at most 49.37 mW | 46.588 mW | signoff-11 |
 | Idle standard-cell power, `make power` | at most 8.70 mW | 8.112 mW | signoff-11 |
 | Idle ratio, standard cells and with macros | at most 18% | 17.41%, 17.30% | signoff-11 |
-| Sign-off power figure `power_mw` | at most 18.29 mW (goal) | not measured (open); 17.812 mW on route-6 | signoff-10 |
-| Static IR drop | at most 3% per rail | not measured (open); 0.062% on route-6 | signoff-10 |
+| Sign-off power figure `power_mw` | at most 18.29 mW (goal) | 17.098 mW | signoff-12 |
+| Static IR drop | at most 3% per rail | 0.042% (VSS), 0.033% (VDD) | signoff-12 |
 | Throughput, locked bench | at least 125 singles per 1,000 cycles | 125.0 | signoff-11 |
 | Sorter latency, locked sorter bench | at most 7 cycles | 6 cycles | signoff-11 (coverage check) |
 | Mutants, locked bench alone | 85% of all, 70% of control | 80% (24 of 30, open), 70% (14 of 20) | signoff-11 |
