@@ -10,7 +10,8 @@ Release 2.0 at 150 MHz
 
 Release 2.0 runs ``clk`` at 150 MHz (6.666 ns) with the pins and outline of
 1.2, and ``views/`` holds its models, written by ``make views`` from the
-final layout of run route-9 (record views-7). For the chip it changes the
+final layout of run route-10, which is route-9's with six buffers renamed
+(records views-7 and route-10). For the chip it changes the
 following:
 
 - The ADC buses keep their budget of 2.6 ns, so each converter must present

@@ -64,6 +64,15 @@ registers is the same at every edge (0.679 ns at the slow corner). Release
 1.1 gave 35 and 10 ps between the ideal edge and the driver's (views-5),
 and 2.0 gives 34 and 9 ps. The full table is in the integration notes.
 
+Route-10
+--------
+
+The views of route-10 (commit c9d191f) replace these. Its LEF is the same,
+and its models differ at the scan inputs alone, whose buffer nets had lost
+their parasitics in route-9 under bracketed names (``scan_in[6]`` presents
+10.8 fF in place of 8.2 fF). ``make compare-views`` passed both runs on
+them.
+
 Not run
 -------
 
