@@ -58,7 +58,7 @@ set scan_core_balance 0.10
 
 # A chain that ends on the first stage of a synchronizer gives that flop the scan_out port as a second
 # load, and the synchronizer then fails the crossing check.
-set scan_chain_end_excluded {*.stage1_reg}
+set scan_chain_end_excluded {*.stage1_reg *.clocked_stage1_reg}
 
 # floorplan
 # The outline is fixed at RTL freeze. The core is 4,701 sites by 398 rows, so the scan-inserted cells

@@ -168,12 +168,14 @@ class Channel:
         self.baseline = sample * 64
         self.state = IDLE
         self.out_of_range = 0
-        self.run_broken = True
+        self.run_seen = False
+        self.chained = False
 
     def settled(self, sample, configuration):
         if not configuration.enabled(self.number):
             return self.state == IDLE and self.baseline == sample * 64
-        return self.state == IDLE and self.out_of_range == 0 and self.baseline >> 6 == sample
+        return (self.state == IDLE and self.out_of_range == 0 and not self.run_seen
+                and self.baseline >> 6 == sample)
 
     def step(self, sample, cycle, configuration):
         # the baseline moves only with the samples of the channel's own phase
@@ -182,7 +184,7 @@ class Channel:
             if baseline_step:
                 self.baseline = sample * 64
                 self.out_of_range = 0
-            self.run_broken = True
+            self.run_seen = False
             self.state = IDLE
             return None
 
@@ -192,27 +194,29 @@ class Channel:
         high = configuration.high
 
         # baseline reload after a step of the DC level
-        # The count holds the step samples of the present run of out-of-range samples.
-        outside = False
+        # The count holds the step intervals of the present run that were not quiet, and a pulse that
+        # starts during a run counts as out of range in all its samples.
+        in_run = self.out_of_range != 0 or self.run_seen
         if self.state == DONE:
             outside = abs(height) > low
         elif self.state == IDLE:
-            outside = height < -low
-        if baseline_step:
-            if not outside:
-                self.out_of_range = 0
-            elif self.run_broken:
-                self.out_of_range = 1
-            else:
-                self.out_of_range += 1
-            self.run_broken = not outside
+            outside = height < -low or (height > low and in_run)
         else:
-            self.run_broken = self.run_broken or not outside
-        if self.out_of_range == RELOAD_COUNT:
-            self.out_of_range = 0
-            self.baseline = sample * 64
-            self.state = IDLE
-            return None
+            outside = self.chained
+        if baseline_step:
+            if not self.run_seen and not outside:
+                self.out_of_range = 0
+            elif outside and self.out_of_range == RELOAD_COUNT - 1:
+                self.out_of_range = 0
+                self.run_seen = False
+                self.baseline = sample * 64
+                self.state = IDLE
+                return None
+            else:
+                self.out_of_range = min(self.out_of_range + 1, RELOAD_COUNT - 1)
+            self.run_seen = False
+        else:
+            self.run_seen = self.run_seen or outside
 
         if self.state == IDLE:
             if height <= low:
@@ -220,6 +224,7 @@ class Channel:
                     self.baseline += sample - baseline
                 return None
             self.start = cycle
+            self.chained = in_run
             self.gate = configuration.gate
             self.elapsed = 1
             self.charge = height

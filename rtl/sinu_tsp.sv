@@ -33,6 +33,7 @@ module sinu_tsp (
   localparam int PER_FITTER = NUM_CHANNELS / 2;
 
   logic core_reset_n;
+  logic core_clocked_reset_n;
   logic apb_reset_n;
 
   logic [21:0] now;
@@ -109,17 +110,19 @@ module sinu_tsp (
 
   // resets
   tsp_reset_sync u_core_reset (
-    .clk         (clk),
-    .reset_n_in  (rst_n),
-    .test_mode   (test_mode),
-    .reset_n_out (core_reset_n)
+    .clk             (clk),
+    .reset_n_in      (rst_n),
+    .test_mode       (test_mode),
+    .reset_n_out     (core_reset_n),
+    .clocked_reset_n (core_clocked_reset_n)
   );
 
   tsp_reset_sync u_apb_reset (
-    .clk         (pclk),
-    .reset_n_in  (presetn),
-    .test_mode   (test_mode),
-    .reset_n_out (apb_reset_n)
+    .clk             (pclk),
+    .reset_n_in      (presetn),
+    .test_mode       (test_mode),
+    .reset_n_out     (apb_reset_n),
+    .clocked_reset_n ()
   );
 
   tsp_time_base u_time_base (
@@ -178,6 +181,7 @@ module sinu_tsp (
     ) u_fitter (
       .clk               (clk),
       .rst_n             (core_reset_n),
+      .clocked_rst_n     (core_clocked_reset_n),
       .scan_en           (scan_en),
       .candidate_valid   (candidate_valid[PER_FITTER*f +: PER_FITTER]),
       .candidate_tc      (candidate_tc[22*PER_FITTER*f +: 22*PER_FITTER]),
@@ -313,6 +317,7 @@ module sinu_tsp (
     .presetn           (apb_reset_n),
     .clk               (clk),
     .rst_n             (core_reset_n),
+    .clocked_rst_n     (core_clocked_reset_n),
     .scan_en           (scan_en),
     .apb_psel          (apb_psel),
     .apb_pwrite        (apb_pwrite),

@@ -3,6 +3,7 @@ module tsp_apb_bridge (
   input  logic        presetn,
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        clocked_rst_n,
   input  logic        scan_en,
   input  logic        apb_psel,
   input  logic        apb_pwrite,
@@ -51,6 +52,7 @@ module tsp_apb_bridge (
   tsp_core_side u_core_side (
     .clk               (clk),
     .rst_n             (rst_n),
+    .clocked_rst_n     (clocked_rst_n),
     .scan_en           (scan_en),
     .request           (request),
     .hold_write        (hold_write),

@@ -59,7 +59,9 @@ module tsp_channel #(
   logic within_high;
   logic below_low;
   logic out_of_range;
-  logic run_broken;
+  logic run_seen;
+  logic in_run;
+  logic chained;
   logic [2:0] run_steps;
   logic reload;
 
@@ -141,29 +143,31 @@ module tsp_channel #(
   end
 
   // baseline reload after a step of the DC level
-  // The run flag is on the free clock, so that a sample in range between two steps also ends a run,
-  // while the step count is clocked with the baseline and stays at 0 at idle.
+  // A run ends only at a step sample whose interval of 16 samples was wholly in range, so that a level
+  // which straddles LOW still reloads. A pulse that starts during a run counts as out of range in all
+  // its samples, and its start flag is taken while it is still in the sample register.
   // The sample that finishes a pulse is handled in the done state, while the state register still
   // reads its last pulse state, so that sample takes the done state's range test.
-  assign out_of_range = enable && (state == DONE || finishing ? above_low || below_low : state == IDLE && below_low);
-  assign reload = baseline_select && out_of_range && !run_broken && run_steps == 3'(RELOAD_COUNT - 1);
+  assign in_run = run_seen || run_steps != 3'd0;
+  assign out_of_range = enable && (state == DONE || finishing ? above_low || below_low :
+                                   state == IDLE ? below_low || (above_low && in_run) :
+                                   starting ? in_run : chained);
+  assign reload = baseline_select && out_of_range && run_steps == 3'(RELOAD_COUNT - 1);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      run_broken <= 1'b1;
+      run_seen <= 1'b0;
     end else begin
-      run_broken <= !out_of_range || (run_broken && !baseline_select);
+      run_seen <= enable && !baseline_select && (run_seen || out_of_range);
     end
   end
 
   always_ff @(posedge baseline_clk or negedge rst_n) begin
     if (!rst_n) begin
       run_steps <= '0;
-    end else if (!out_of_range || reload) begin
+    end else if (!enable || reload || !(run_seen || out_of_range)) begin
       run_steps <= '0;
-    end else if (run_broken) begin
-      run_steps <= 3'd1;
-    end else begin
+    end else if (run_steps != 3'(RELOAD_COUNT - 1)) begin
       run_steps <= run_steps + 3'd1;
     end
   end
@@ -273,6 +277,7 @@ module tsp_channel #(
   always_ff @(posedge start_clk) begin
     gate_length <= gate_minus_one;
     start_time <= now;
+    chained <= in_run;
   end
 
   // candidate register

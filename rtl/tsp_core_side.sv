@@ -1,6 +1,7 @@
 module tsp_core_side (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        clocked_rst_n,
   input  logic        scan_en,
   input  logic        request,
   input  logic        hold_write,
@@ -38,7 +39,6 @@ module tsp_core_side (
       settle <= '0;
       core_ready <= 1'b0;
       busy <= 1'b0;
-      capture_enable <= 1'b0;
       access_valid <= 1'b0;
       acknowledge <= 1'b0;
     end else begin
@@ -47,13 +47,22 @@ module tsp_core_side (
         core_ready <= 1'b1;
       end
       busy <= start | (busy & ~access_done);
-      capture_enable <= start;
       access_valid <= capture_enable;
       if (access_done) begin
         acknowledge <= 1'b1;
       end else if (!request_seen) begin
         acknowledge <= 1'b0;
       end
+    end
+  end
+
+  // The access registers reach the walk SRAMs, whose words survive a core reset, so their gate's
+  // enable is reset only at a clock edge.
+  always_ff @(posedge clk) begin
+    if (!clocked_rst_n) begin
+      capture_enable <= 1'b0;
+    end else begin
+      capture_enable <= start;
     end
   end
 

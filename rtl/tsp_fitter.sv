@@ -3,6 +3,7 @@ module tsp_fitter #(
 ) (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            clocked_rst_n,
   input  logic            scan_en,
   input  logic [7:0]      candidate_valid,
   input  logic [8*22-1:0] candidate_tc,
@@ -127,9 +128,12 @@ module tsp_fitter #(
   end
 
   // clock root
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      clock_enable <= 1'b0;
+  // The walk read address and the read enable behind this gate reach a walk SRAM, whose words survive
+  // a core reset, so the gate and the stage register are reset only at clock edges. The gate stays
+  // open through the reset, which clears the stages.
+  always_ff @(posedge clk) begin
+    if (!clocked_rst_n) begin
+      clock_enable <= 1'b1;
     end else begin
       clock_enable <= |candidate_valid || |stage || tail_valid || single_valid || oldest_busy;
     end
@@ -160,8 +164,8 @@ module tsp_fitter #(
   assign start = waiting && spacing_ok && !output_blocked;
   assign candidate_take = oldest & {8{start}};
 
-  always_ff @(posedge gated_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge gated_clk) begin
+    if (!clocked_rst_n) begin
       stage <= '0;
     end else begin
       stage <= {stage[8:1], start};
@@ -274,6 +278,7 @@ module tsp_fitter #(
   tsp_walk_table u_walk_table (
     .clk              (clk),
     .rst_n            (rst_n),
+    .clocked_rst_n    (clocked_rst_n),
     .scan_en          (scan_en),
     .fitter_read_next (stage[1]),
     .fitter_read      (stage[2]),

@@ -1,6 +1,7 @@
 module tsp_walk_table (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        clocked_rst_n,
   input  logic        scan_en,
   input  logic        fitter_read_next,
   input  logic        fitter_read,
@@ -29,23 +30,26 @@ module tsp_walk_table (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bus_access <= 1'b0;
       bus_capture <= 1'b0;
       bus_copy <= 1'b0;
       walk_done <= 1'b0;
     end else begin
-      bus_access <= bus_grant;
       bus_capture <= bus_access;
       bus_copy <= bus_capture;
       walk_done <= bus_copy;
     end
   end
 
-  // memory clock root
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // memory clock root and access
+  // The words survive a core reset, so every macro input and the gate's enable change only at clock
+  // edges. An asynchronous clear would move them inside the macro's hold window after the edge of a
+  // write, which could write another word.
+  always_ff @(posedge clk) begin
+    if (!clocked_rst_n) begin
+      bus_access <= 1'b0;
       memory_enable <= 1'b0;
     end else begin
+      bus_access <= bus_grant;
       memory_enable <= fitter_read_next || bus_grant || fitter_read || bus_access || bus_capture;
     end
   end

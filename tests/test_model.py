@@ -280,18 +280,65 @@ def test_fall_holds_baseline_until_reload():
     assert (channel.baseline, channel.out_of_range) == (200 * 64, 0)
 
 
-def test_sample_within_low_restarts_count():
-    # six step samples count before the dip at 116, and eight more after the second pulse
+def test_sample_within_low_keeps_run():
+    # the dip at 116 returns the channel to idle, the next sample starts a pulse inside the run, and
+    # the eighth interval of the run reloads at 144
     samples = [300] * 16 + [380] * 100 + [340] + [380] * 150
+    channel = model.Channel(0, 300)
+    setup = configuration(low=40, gate=8)
+    starts = []
+    for cycle, sample in enumerate(samples):
+        candidate = channel.step(sample, cycle, setup)
+        if candidate:
+            starts.append(candidate.start)
+        if cycle == 116:
+            assert channel.state == model.IDLE
+        if cycle == 143:
+            assert (channel.state, channel.baseline, channel.out_of_range) == (model.DONE, 300 * 64, 7)
+        if cycle == 144:
+            assert (channel.state, channel.baseline, channel.out_of_range) == (model.IDLE, 380 * 64, 0)
+    assert starts == [16, 117]
+
+
+def test_quiet_interval_ends_run():
+    # 16 samples in range up to a step sample end the run, so the next pulse is handled as a first one
+    samples = [300] * 16 + [380] * 40 + [300] * 40 + [380] * 20
     channel = model.Channel(0, 300)
     setup = configuration(low=40, gate=8)
     for cycle, sample in enumerate(samples):
         channel.step(sample, cycle, setup)
-        if cycle == 116:
-            assert channel.state == model.IDLE
-        if cycle == 239:
-            assert (channel.state, channel.baseline, channel.out_of_range) == (model.DONE, 300 * 64, 7)
-    assert (channel.state, channel.baseline) == (model.IDLE, 380 * 64)
+        if cycle == 79:
+            assert channel.out_of_range == 3
+        if cycle == 95:
+            assert (channel.out_of_range, channel.run_seen) == (0, False)
+        if cycle == 96:
+            assert (channel.state, channel.chained) == (model.EDGE, False)
+
+
+def test_pulse_inside_run_counts_out_of_range():
+    # one sample in 16 within LOW, never a step sample, returns the channel to idle between pulses
+    samples = [300] * 16 + [300 if k % 16 == 8 else 380 for k in range(400)]
+    channel = model.Channel(0, 300)
+    setup = configuration(low=40, gate=8)
+    for cycle, sample in enumerate(samples):
+        channel.step(sample, cycle, setup)
+        if channel.baseline == 380 * 64:
+            break
+    # the run starts after the second pulse's gate at 33, and its eighth interval ends at 160
+    assert cycle == 160
+
+
+def test_noisy_level_is_followed():
+    # a step of 62 with noise of +-30 leaves about one sample in seven within LOW of the old baseline
+    import random
+    generator = random.Random(25)
+    setup = configuration(low=40, high=400, gate=16)
+    samples = [200] * 64 + [262 + generator.randint(-30, 30) for _ in range(20000)]
+    channel, candidates = run_channel(samples, setup)
+    # without the run across pulses, this input gave a single every 23 cycles for good
+    assert len(candidates) < 100
+    assert max(c.start for c in candidates) < 64 + 4000
+    assert abs((channel.baseline >> 6) - 262) <= 10
 
 
 def test_long_tail_after_gate_is_kept():
