@@ -20,6 +20,9 @@ following:
   on ``pclk`` at 50 MHz.
 - The pins and outline are those of 1.2: the LEF equals 1.2's byte for
   byte.
+- The resets are bounded at one core period, 6.666 ns against 7.5 ns in
+  1.2, so the chip must bring each reset to its pin within 6.666 ns less the
+  model's reset arc (see Timing models against the block).
 - The ``clk`` arrivals at the registers, with the SDC's driver, have a mean
   of 2.662 ns at the slow corner and 0.981 ns at the fast corner (1.2: 2.461
   and 1.004 ns in views-6), and the model's tree arcs span 2.140 to
@@ -49,9 +52,10 @@ registers does not change with the edge. The chip should balance its tree
 to the mean arrival at its own edge rate, and the models hold at the edge
 that they were written at.
 
-The sections below give the figures of release 1.2 where they name no
-other run. The model comparison of 2.0 is in record views-7, and its
-sign-off figures in record signoff-11.
+The clock periods, the reset bound and the reset arcs in the sections
+below are those of 2.0. Their other figures are those of release 1.2 where
+they name no other run. The model comparison of 2.0 is in record views-7,
+and its sign-off figures in record signoff-11.
 
 Views
 -----
@@ -257,7 +261,7 @@ Clocks
    =========  =========  =========  ======================================================
    Clock      ``func``   ``shift``  Drives
    =========  =========  =========  ======================================================
-   ``clk``    7.5 ns     40 ns      the core and every port but APB, scan chains 0 to 6
+   ``clk``    6.666 ns   40 ns      the core and every port but APB, scan chains 0 to 6
    ``pclk``   20 ns      40 ns      the APB side of the bridge and its ports, scan chain 7
    =========  =========  =========  ======================================================
 
@@ -330,12 +334,13 @@ running, so that every synchronizer and the bridge handshake are cleared.
 
 Either reset may be asserted alone at any time, and they may be released in
 either order or together. While the core is in reset, and until the APB side
-has seen its release, every APB access is refused at once with
-``apb_pslverr`` and writes nothing, and ``link_valid`` stays low. An access
-that starts within eight ``pclk`` cycles after ``rst_n`` rises may be refused
-in the same way, so configuration should start after that time. In scan test
-``test_mode`` bypasses both synchronizers, and the tester holds both resets
-released through shift and capture.
+has seen its release, every APB access is refused with ``apb_pslverr`` and
+writes nothing (interface, APB), and ``link_valid`` stays low. An access
+that starts within eight ``pclk`` cycles after ``rst_n`` rises at the
+nominal clocks (five ``clk`` cycles and three ``pclk`` cycles in general)
+may be refused in the same way, so configuration should start after that
+time. In scan test ``test_mode`` bypasses both synchronizers, and the tester
+holds both resets released through shift and capture.
 
 Port budgets
 ------------
@@ -441,15 +446,18 @@ model is pessimistic by the block's derates (up to 0.195 ns at the slow
 corner and 0.079 ns at the fast corner in run views-4, on release 1.0) but
 never optimistic.
 
-The resets are bounded in the block with ``set_max_delay 7.5
--ignore_clock_latency``. OpenSTA states such a bound as a setup arc less
-the clock insertion delay, which let the chip take that delay as credit
-(2.46 ns on ``rst_n`` and 0.76 ns on ``presetn`` at the slow corner in the
-models of release 1.0). The reset arcs now hold the block's own part of the
-bound, 0.357 ns on ``rst_n`` and 0.346 ns on ``presetn`` at the slow
-corner (run views-6), so the chip must bring each reset to its pin within 7.5 ns less that
-figure. Timed as an ordinary setup check against the clock pin, the arc is
-pessimistic by the insertion delay.
+The resets are bounded in the block with ``set_max_delay 6.666
+-ignore_clock_latency``, one core period, in both modes. OpenSTA states such
+a bound as a setup arc less the clock insertion delay, which let the chip
+take that delay as credit (2.46 ns on ``rst_n`` and 0.76 ns on ``presetn``
+at the slow corner in the models of release 1.0). The reset arcs hold the
+block's own part of the bound instead. In the committed models, written
+from the final layout of run route-10 (record views-7), they are 0.478 ns on
+``rst_n`` and 0.453 ns on ``presetn`` at the slow corner, and 0.179 and
+0.171 ns at the fast corner. The chip must bring each reset to its pin
+within 6.666 ns less that figure, which is 6.188 ns on ``rst_n`` and
+6.213 ns on ``presetn`` at the slow corner. Timed as an ordinary setup check
+against the clock pin, the arc is pessimistic by the insertion delay.
 
 OpenSTA folds the SDC's output loads into the reduced output nets when the
 budgets are first timed, and ``write_timing_model`` removes them from its

@@ -55,16 +55,20 @@ Accesses follow APB3: a setup cycle with ``apb_psel`` high and
 is high. An access to the core takes nine or ten ``pclk`` cycles from the
 setup cycle at the nominal clocks, because the request and its acknowledge
 each cross two synchronizers. The bridge starts an access in its setup
-cycle. An access to an
-address that no register uses is refused with ``apb_pslverr`` and has no
-effect, and reads 0.
+cycle. An access to an address that no register uses takes as long as any
+other access to the core, is refused with ``apb_pslverr``, has no effect and
+reads 0.
 
 While the core is in reset, and until the APB side has seen its release,
 every access completes in its first access cycle with ``apb_pslverr`` high,
-writes nothing and reads 0. An access that starts within eight ``pclk``
-cycles after ``rst_n`` rises is either refused in this way or carried out
-normally; either outcome is correct. While the APB side itself is in reset,
-``apb_pready`` is low.
+writes nothing and reads 0. An access whose setup cycle begins at the first
+``pclk`` edge after ``rst_n`` falls is refused in the same way, one cycle
+later. An access that starts within eight ``pclk`` cycles after ``rst_n``
+rises at the nominal clocks (five ``clk`` cycles and three ``pclk`` cycles in
+general) is either refused in this way or carried out normally, and either
+outcome is correct. An access in progress when ``rst_n`` falls completes
+normally or is refused with ``apb_pslverr``, and a refused write may have
+been made. While the APB side itself is in reset, ``apb_pready`` is low.
 
 Registers
 ---------
@@ -103,8 +107,9 @@ the write has completed.
 
 RC registers are counters: a read returns the count, which saturates at
 65535, and a write of any value clears it. An event in the cycle of the
-clearing write is lost. A write of ``WINDOW`` above 546 stores 546. A write
-to ``ID`` or ``TIME`` is ignored and completes without an error.
+clearing write is lost. A write of ``WINDOW`` whose bits 9:0 exceed 546
+stores 546. A write to ``ID`` or ``TIME`` is ignored and completes without
+an error.
 
 The walk word address ``a`` is ``{channel modulo 8, bin}``, with the channel
 in bits 7:5 and the bin in bits 4:0. Walk SRAM contents are not reset, so
@@ -126,7 +131,8 @@ Requests that meet
                                              pass; their order is then set by time and channel
    two candidates of one fitter finish in    they are fitted in channel order, lowest first
    the same cycle
-   APB access while the core is in reset     refused at once with ``apb_pslverr``; no write is made
+   APB access while the core is in reset     refused with ``apb_pslverr`` as given under APB; no write
+                                             is made
    configuration write during traffic        takes effect two core cycles after the core side
                                              performs it; a pulse that has started keeps its gate
                                              length; each single uses the walk shift, window and

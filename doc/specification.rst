@@ -190,9 +190,12 @@ at most 18 bits.
 When a pulse finishes, ``{Tc, n, Sy, Sty, Q}`` is loaded into the channel's
 candidate register and marked valid. If the register still holds a valid
 candidate that the fitter has not taken, the older candidate is replaced and
-the lost-singles counter advances. A disabled channel stays idle and finishes
-no pulse. A channel that is disabled in the middle of a pulse returns to
-idle and drops the pulse without counting it.
+the lost-singles counter advances. A candidate that becomes valid in the
+cycle in which the fitter starts the channel's waiting one replaces nothing
+and waits. A disabled channel stays idle and finishes no pulse. A channel
+that is disabled in the middle of a pulse returns to idle and drops the
+pulse without counting it. A candidate that already waits when its channel
+is disabled is still fitted.
 
 Baseline recovery
 ~~~~~~~~~~~~~~~~~
@@ -242,7 +245,8 @@ Queue and schedule
 
 Each fitter keeps the order in which its channels' candidates became valid.
 Candidates that become valid in the same cycle are ordered by channel number,
-lowest first. The fitter starts one candidate every 16 cycles at most, and
+lowest first. A candidate that replaces a waiting one takes its place in
+this order. The fitter starts one candidate every 16 cycles at most, and
 starts the oldest waiting one as soon as its divider is free. A started
 candidate leaves the channel's candidate register in the cycle it is started.
 
@@ -586,6 +590,9 @@ held high, the link carries one record per cycle while the buffer is not
 empty. Once ``link_valid`` is high, ``link_data`` holds until the word is
 taken.
 
+A stalled link holds 1,030 records before one is dropped: 1,024 in the banks
+and six in the output queue, the skid entry and the link register.
+
 Register bus and APB bridge
 ---------------------------
 
@@ -815,10 +822,10 @@ follows that edge.
    rst_n       160 ns      Every core register with a reset returns to its
                            reset value. While the core is in reset, and until
                            its release has been seen on the APB side, the
-                           bridge answers every APB access at once with
-                           PSLVERR and writes nothing, and ``link_valid`` is
-                           low. A core that leaves reset ignores a request
-                           that was already high.
+                           bridge refuses every APB access with PSLVERR and
+                           writes nothing (interface, APB), and
+                           ``link_valid`` is low. A core that leaves reset
+                           ignores a request that was already high.
    presetn     160 ns      The APB side returns to idle. An access cut short
                            by the reset is not answered. The core side
                            finishes an access that it had started and its
