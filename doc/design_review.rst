@@ -19,7 +19,9 @@ so its findings were applied to a written RTL, where they changed only the
 documents. Rows W1 to W4 come from a review of the walk multiply's stage
 gates of release 2.0, made on the merged RTL, the specification and record
 power-8. The fixes of W2 and W3 are in the specification. W1 is left to a
-later release, because the layout of 2.0 was built with the flop.
+later release, because the layout of 2.0 was built with the flop. Rows F1
+and F2 are design faults found in the RTL of 2.0 after its layout, and
+their fixes went into a new layout.
 
 .. list-table::
    :header-rows: 1
@@ -183,11 +185,10 @@ later release, because the layout of 2.0 was built with the flop.
        and enabled again. A fall by 150 codes leaves the baseline 150 codes
        above the input for thousands of cycles.
      - serious
-     - The eighth step sample of a run of consecutive out-of-range samples
+     - A run of out-of-range samples that lasts eight step samples
        reloads the baseline from the input and returns the channel to idle,
-       at the latest with sample s + G + 127 after a step at sample s. A
-       pulse whose tail is within LOW less than 113 samples after its gate
-       is not affected.
+       at the latest with sample s + G + 127 after a step at sample s
+       (specification, Baseline recovery, with the run of row F1).
      - model tests of the recovery bound for rises above LOW and HIGH and
        for falls; bench run ``recovery`` (case ``dc_step``, whose generator
        checks that a pulse just after the bound gives its single, and case
@@ -428,12 +429,47 @@ later release, because the layout of 2.0 was built with the flop.
      - None needed. The term keeps the rule of the Bank gates section for
        scan capture.
      - locked bench (each fit loads every stage in its own cycle)
+   * - F1
+     - The level steps by 62 codes with noise of +-30 and LOW at 40, so
+       about one sample in seven lies within LOW of the old baseline. Each
+       such sample returns the channel from done to idle, the next one
+       starts a pulse, and a sample within LOW ended the run of consecutive
+       out-of-range samples. The channel gave a single about every 23
+       cycles for as long as the level held, and its baseline never moved.
+     - serious
+     - A run ends only at a step sample whose interval of 16 samples was
+       wholly in range, and a pulse that starts inside a run counts as out
+       of range. A pulse that starts 32 or more samples after the last
+       out-of-range sample is handled as before. Every locked case keeps
+       its records.
+     - model tests of the run (``tests/test_model.py``); extra bench run
+       ``dark_step``; every locked case
+   * - F2
+     - A core reset that falls just after the edge of a walk SRAM write
+       cleared ``bus_access`` at once, which moved the macro's address,
+       enable and write inside its hold window after the edge, so the data
+       could be written to another word. The clock gate's enable, also
+       cleared at once, could change as its latch closed.
+     - serious
+     - Every register whose output reaches a walk SRAM's inputs or its
+       gate's enable is reset from a clocked copy of the core reset, at a
+       clock edge (specification, Resets).
+     - extra bench run ``walk_reset_edge``; ``make macro-reset`` on the
+       netlist
 
 Open weaknesses
 ---------------
 
 The following were found while building and testing the design and are not
 fixed.
+
+- A reload takes the baseline from one sample. When a new level's samples
+  spread over more than LOW about their mean, a reload from a sample near
+  the edge of that spread leaves samples beyond LOW, which start pulses
+  until a later run reloads from a better sample or the idle updates move
+  the baseline. In the model test of row F1 (a step of 62 codes with noise
+  of +-30, gate 16), the channel gives 44 singles, the last one 1,547
+  cycles after the step.
 
 - The repair at global routing reads placement estimates, because the
   router's route updates during repair stopped a run with a heap underflow

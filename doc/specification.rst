@@ -144,8 +144,9 @@ Baseline recovery. The baseline is
 ``b = floor(B / 64)``, and the pulse height of a sample is ``y = x - b``, a
 signed 13-bit value.
 
-The baseline therefore follows the input with a time constant of 1,024
-cycles (6.8 us). It is updated at one sample in 16 because its 18 flops would
+While the channel is idle, the baseline therefore follows the input with a
+time constant of 1,024 cycles (6.8 us). A step of the level that leaves
+samples beyond LOW is followed by the reload of Baseline recovery instead. It is updated at one sample in 16 because its 18 flops would
 otherwise be clocked in every cycle at idle, which alone kept the idle power
 above 18% of full load. The phases differ by channel, so the channels step
 in turn.
@@ -201,41 +202,71 @@ Baseline recovery
 ~~~~~~~~~~~~~~~~~
 
 The dark level of a SiPM drifts with temperature, so the input's DC level
-can step. A rise by more than LOW would hold a channel in the done state for
-good, because the baseline moves only in the idle state, and a fall by more
-than LOW would leave the baseline above the input for thousands of cycles.
-Each channel therefore reloads its baseline from the input once the input
-has stayed away from it for long enough.
+can step. A rise by more than LOW would hold a channel in the done state or
+give a single after every few samples for good, because the baseline moves
+only in the idle state, and a fall by more than LOW would leave the baseline
+above the input for thousands of cycles. Each channel therefore reloads its
+baseline from the input once the input has stayed away from it for long
+enough.
 
-A sample of an enabled channel is out of range when it is handled in the
-done state with y > LOW or y < -LOW, or in the idle state with y < -LOW.
-Every other sample, including one in the edge or gate state and one that
-starts a pulse, is in range. The channel counts the step samples of each
-run of consecutive out-of-range samples, and an out-of-range step sample
-leaves ``B`` as it is. The eighth step sample of a run loads ``B = 64 x``
-from its own sample ``x``, returns the channel to idle and ends the run, and
-it starts no pulse. If the next sample is still out of range, it begins a
-new run.
+A sample of an enabled channel is out of range when it is handled in one of
+these ways:
 
-Eight step samples span 113 samples. Let the input step to a new level at
-sample ``s`` and stay there, every sample from ``s`` on differing from the
-baseline held before the step by more than LOW in the same direction. The reload is then made at the latest with sample ``s + G + 127``,
-where G is the gate length of the pulse that is running or that the step
-starts, and every later sample is handled in the idle state against a
-baseline equal to a sample of the new level. This holds for a rise above LOW,
-a rise above HIGH and a fall below -LOW. A rise that finds the channel idle
-starts a pulse with sample ``s`` (with edge samples below HIGH, without them
-above), and that pulse gives one single. A fall starts no pulse. A step that
-leaves some samples within LOW of the baseline cannot hold the channel,
-because each such sample returns it to idle, and the baseline then follows
-the input as described in Baseline.
+- in the done state with y > LOW or y < -LOW,
+- in the idle state with y < -LOW, or with y > LOW while a run is in
+  progress,
+- in the edge or gate state of a pulse that started while a run was in
+  progress.
 
-A reload needs at least 113 consecutive out-of-range samples, all of them
-after the gate of the last pulse has ended. A pulse that falls back to
-within LOW of the baseline less than 113 samples after its gate, as every
-pulse at full load does (a gate of up to 64 samples and one pulse per
-channel in 128 cycles), is handled exactly as it would be without the
-reload.
+Every other sample is in range. A run begins with an out-of-range sample and
+ends at a step sample whose interval, that step sample and the 15 samples
+before it, holds no out-of-range sample. The channel counts the step
+samples of each run, and an out-of-range step sample leaves ``B`` as it is.
+From the eighth step sample of a run on, the first one that is out of range
+loads ``B = 64 x`` from its own sample ``x``, returns the channel to idle and
+ends the run. It starts no pulse, and a pulse in progress is dropped without
+a single. The next out-of-range sample begins a new run.
+
+A run lasts from its first out-of-range sample ``u`` to its eighth step
+sample, which comes at ``u + 112`` at the earliest, so a reload needs at
+least 113 samples. Let the input step to a new level at sample ``s`` and
+stay there, and let G be the gate length of the pulse that is running or
+that the step starts.
+
+- If every sample from ``s`` on differs from the baseline held before the
+  step by more than LOW in the same direction, the run begins once that
+  pulse's gate has ended, and the reload is made at the latest with sample
+  ``s + G + 127``. This holds for a rise above LOW, a rise above HIGH and a
+  fall below -LOW. A rise that finds the channel idle starts a pulse with
+  sample ``s`` (with edge samples below HIGH, without them above), and that
+  pulse gives one single. A fall starts no pulse.
+- If some samples of the new level lie within LOW of the old baseline, a
+  rise ends each pulse's done state at the first of them, and the next
+  sample beyond LOW starts a pulse. The run begins with the first sample
+  beyond LOW that is handled in the done state (or below -LOW in the idle
+  state), at ``u``, and every pulse after it starts inside the run. As long
+  as no 16 consecutive samples lie within LOW, the run holds, and the
+  reload is made with the first step sample from ``u + 112`` on that lies
+  more than LOW from the baseline. If a share q of the samples lies within
+  LOW independently of the others, the run begins after 1/(1 - q) pulses on
+  average.
+
+After the reload the baseline equals one sample ``x`` of the new level. If
+every later sample lies within LOW of ``x``, the channel stays idle and
+gives no single, and the baseline follows the level as described in
+Baseline. If the level's samples spread further, those beyond LOW start
+pulses and a later run reloads again from another sample. For a level whose
+samples lie within N of its mean, with N below LOW, the first reload from a
+sample within LOW - N of the mean is the last one.
+
+A run ends at the latest 31 samples after its last out-of-range sample,
+because the first step sample 16 or more samples later has an interval
+wholly in range. A pulse that starts 32 or more samples after the last
+out-of-range sample is therefore handled exactly as it would be without the
+reload, and so is its tail if the tail returns within LOW less than 113
+samples after the gate and stays there. At full load, with a gate of up to
+64 samples and one pulse per channel in 128 cycles, this holds for every
+pulse whose tail is back within LOW 32 samples after its gate ends.
 
 Fitter
 ------
@@ -661,8 +692,9 @@ configuration copies of each channel group, each fitter and the coincidence
 unit. Each channel's baseline accumulator and its out-of-range count share a
 gate that opens for the channel's step samples. Only the sample registers,
 the threshold comparisons, the channel states and the run flag of the
-baseline reload, the time base, the idle state of the register bus and the
-gate enable flops run on the free clock. Each root gate's enable is a single
+baseline reload, the time base, the idle state of the register bus, the
+reset synchronizers and the gate enable flops run on the free clock. Each
+root gate's enable is a single
 flop, computed one cycle ahead, so that the enable reaches its gate from a
 register over a short wire. Logic of the unit that
 needs the same signal takes it from a copy of the flop inside the unit, as
@@ -832,6 +864,20 @@ follows that edge.
                            acknowledge is discarded. Traffic in the core is
                            not affected.
    ==========  ==========  =================================================
+
+The walk words survive a core reset (interface, Registers). The registers
+whose outputs reach a walk SRAM's inputs or the enable of its clock gate are
+therefore reset only at a clock edge: the walk table's bus access flop and
+memory gate enable, the fitter's stage register and root gate enable, and
+the core side's capture gate enable. They take a clocked copy of the core
+reset from ``tsp_reset_sync``, which two flops without a reset assert at the
+second ``clk`` edge that sees ``rst_n`` low and release together with the
+core reset, and they are reset at the next edge. The fitter's root gate
+stays open while the copy is asserted, so that its stage register is
+cleared. An asynchronous clear would move the macro's enable, write and
+address inside its hold window after the edge of a write, and the data could
+then be written to another word. A word that is being written when
+``rst_n`` falls holds its old or its new value.
 
 160 ns is eight ``pclk`` cycles and more than 21 ``clk`` cycles, which covers
 the two-flop synchronizers on both sides and the four phases of one

@@ -5,7 +5,10 @@ The units of ``sinu_tsp`` connect as listed here. Every unit receives the free
 core clock ``clk``, the synchronized core reset ``rst_n`` (active low,
 asynchronous assertion) and ``scan_en``, and instantiates its own
 ``tsp_clock_gate`` at its clock root with a one-flop enable computed a cycle
-ahead. Buses of several channels are flattened, channel 0 in the lowest bits.
+ahead. The fitters and the APB bridge also receive ``clocked_rst_n``, a copy
+of the core reset that is asserted and released at ``clk`` edges, for the
+registers that reach a walk SRAM (specification, Resets). Buses of several
+channels are flattened, channel 0 in the lowest bits.
 A pulse signal is high for one cycle per event.
 
 Time base
