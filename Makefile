@@ -381,6 +381,16 @@ KIT_LAYER_MAP = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 check-topmetal2: $(FLOW_DIR)/10_final.gds
 	$(PYTHON_EXE) scripts/check_topmetal2.py $< --layer-map $(KIT_LAYER_MAP)
 
+# walk SRAM inputs against asynchronous resets
+# The second target reads the hand-off netlist as it stands and does not rebuild it.
+.PHONY: macro-reset macro-reset-views
+
+macro-reset: $(FLOW_DIR)/10_final.v
+	$(PYTHON_EXE) scripts/check_macro_reset.py $<
+
+macro-reset-views:
+	$(PYTHON_EXE) scripts/check_macro_reset.py $(VIEW_DIR)/sinu_tsp.v
+
 # whole sign-off
 # The sign-off and the project's own checks run side by side on the final database. The target fails if
 # any of them fails.
