@@ -149,7 +149,7 @@ early: $(FLOW_DIR)/5_place.odb
 
 test: pytest xcheck mutants bench-quiet
 
-ci: test place check-floorplan early
+ci: test place check-floorplan early macro-reset-scan
 
 .PHONY: chains scan-shift
 
@@ -382,14 +382,14 @@ check-topmetal2: $(FLOW_DIR)/10_final.gds
 	$(PYTHON_EXE) scripts/check_topmetal2.py $< --layer-map $(KIT_LAYER_MAP)
 
 # walk SRAM inputs against asynchronous resets
-# The second target reads the hand-off netlist as it stands and does not rebuild it.
-.PHONY: macro-reset macro-reset-views
+# CI reads the scan netlist, and the sign-off the final one.
+.PHONY: macro-reset macro-reset-scan
 
 macro-reset: $(FLOW_DIR)/10_final.v
 	$(PYTHON_EXE) scripts/check_macro_reset.py $<
 
-macro-reset-views:
-	$(PYTHON_EXE) scripts/check_macro_reset.py $(VIEW_DIR)/sinu_tsp.v
+macro-reset-scan: $(FLOW_DIR)/2_scan.odb
+	$(PYTHON_EXE) scripts/check_macro_reset.py $(FLOW_DIR)/2_scan.v
 
 # whole sign-off
 # The sign-off and the project's own checks run side by side on the final database. The target fails if
@@ -414,4 +414,5 @@ signoff-checks: finish views
 	$(MAKE) check-topmetal2 || status=1; \
 	$(MAKE) $(CTS_CLOCK_REPORTS) $(FINAL_CLOCK_REPORTS) CLOCK_POWER=build/power_final/workload_instances.rpt || status=1; \
 	$(MAKE) compare-views || status=1; \
+	$(MAKE) macro-reset || status=1; \
 	exit $$status
