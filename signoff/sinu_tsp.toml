@@ -10,11 +10,12 @@ gds = "build/flow/10_final.gds"
 figure = "power_mw"
 max = 18.29
 
-# top-level runs for close sorter keys, the coincidence unit's cycle test and a core reset in mid-traffic
+# top-level runs for close sorter keys, the coincidence unit's cycle test, a core reset in mid-traffic,
+# a noisy step of one channel's dark level and a core reset during a walk SRAM write
 [[extra_bench]]
 top = "sinu_tsp_extra_tb"
 files = ["tests/sinu_tsp_extra_tb.sv"]
-plusargs = ["+test=close_times", "+test=cycle_edges", "+test=reset_reads"]
+plusargs = ["+test=close_times", "+test=cycle_edges", "+test=reset_reads", "+test=dark_step", "+test=walk_reset_edge"]
 
 # The hand-off views that the chip reads are committed, and must equal those that make views writes
 # from the final layout.

@@ -1,10 +1,105 @@
 `timescale 1ns / 1ps
 
+package walk_watch;
+
+  // A zero-delay flop changes in the time step of its clock edge, so a later change of a walk SRAM
+  // input or of its gate enable comes from an asynchronous path.
+  localparam real WINDOW_NS = 0.1;
+
+  bit armed = 1'b0;
+  real period_ns = 6.666;
+  int macros = 0;
+  int gates = 0;
+  int write_starts = 0;
+  int writes = 0;
+  int stray_changes = 0;
+
+  function automatic void note_change(input string pin, input real moment);
+    real phase;
+    phase = moment - period_ns / 2.0;
+    phase = phase - period_ns * $floor(phase / period_ns);
+    if (!armed || phase <= WINDOW_NS || phase >= period_ns - 0.001)
+      return;
+    stray_changes++;
+    if (stray_changes <= 8)
+      $display("%s changed %.3f ns after a rising clk edge, at %.3f ns", pin, phase, moment);
+  endfunction
+
+  function automatic bit in_walk_table(input string path);
+    for (int i = 0; i + 12 <= path.len(); i++)
+      if (path.substr(i, i + 11) == "u_walk_table")
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+endpackage
+
+// The monitors are bound to the macro and gate cells by module name, because the mutant runs simulate
+// a flattened design in which the RTL hierarchy has no scopes left.
+module walk_macro_watch (
+  input logic        A_CLK,
+  input logic        A_MEN,
+  input logic        A_WEN,
+  input logic [7:0]  A_ADDR,
+  input logic [31:0] A_DIN
+);
+
+  string path;
+  logic write_enabled;
+
+  initial begin
+    path = $sformatf("%m");
+    walk_watch::macros++;
+  end
+
+  assign write_enabled = A_MEN && A_WEN;
+
+  always @(A_MEN)
+    walk_watch::note_change({path, " A_MEN"}, $realtime);
+
+  always @(A_WEN)
+    walk_watch::note_change({path, " A_WEN"}, $realtime);
+
+  always @(A_ADDR)
+    walk_watch::note_change({path, " A_ADDR"}, $realtime);
+
+  always @(A_DIN)
+    walk_watch::note_change({path, " A_DIN"}, $realtime);
+
+  always @(posedge write_enabled)
+    walk_watch::write_starts++;
+
+  always @(posedge A_CLK)
+    if (A_MEN && A_WEN)
+      walk_watch::writes++;
+
+endmodule
+
+module walk_gate_watch (
+  input logic GATE
+);
+
+  string path;
+  bit watched = 1'b0;
+
+  initial begin
+    path = $sformatf("%m");
+    watched = walk_watch::in_walk_table(path);
+    if (watched)
+      walk_watch::gates++;
+  end
+
+  always @(GATE)
+    if (watched)
+      walk_watch::note_change({path, " GATE"}, $realtime);
+
+endmodule
+
 module sinu_tsp_extra_tb;
 
   localparam int CHANNELS = 16;
-  localparam int PULSE_DEPTH = 2048;
-  localparam int RECORD_DEPTH = 4096;
+  localparam int PULSE_DEPTH = 4096;
+  localparam int RECORD_DEPTH = 8192;
   localparam int APB_TIMEOUT_CYCLES = 200;
 
   localparam real PCLK_PERIOD_NS = 20.0;
@@ -37,6 +132,19 @@ module sinu_tsp_extra_tb;
   localparam logic [11:0] BASELINE = 12'd100;
   localparam logic [11:0] HEIGHT = 12'd1000;
   localparam int WALK_SHIFT = 15;
+
+  // dark step
+  localparam logic [11:0] DARK_LEVEL = 12'd200;
+  localparam int STEPPED_CHANNEL = 5;
+  localparam int STEP_HEIGHT = 62;
+  localparam int STEP_NOISE = 30;
+  localparam int STEP_CYCLES = 30000;
+  localparam int STEP_SETTLE_CYCLES = 4000;
+  localparam int STEP_SINGLES_MAX = 100;
+
+  // walk words
+  localparam int WALK_WORDS = 512;
+  localparam real RESET_DELAY_NS = 0.3;
 
   // ports
   logic clk = 1'b0;
@@ -83,6 +191,9 @@ module sinu_tsp_extra_tb;
     .scan_out    (scan_out)
   );
 
+  bind RM_IHPSG13_1P_256x32_c2_bm_bist walk_macro_watch u_walk_macro_watch (.*);
+  bind sg13g2_slgcp_1 walk_gate_watch u_walk_gate_watch (.GATE(GATE));
+
   // bench state
   string test_name = "";
   real period_ns = 6.666;
@@ -116,6 +227,13 @@ module sinu_tsp_extra_tb;
   logic hold_pending = 1'b0;
   logic [63:0] held_data = '0;
 
+  // input levels
+  logic [11:0] dark_level = BASELINE;
+  int step_channel = -1;
+  logic [21:0] step_start = '0;
+  int step_length = 0;
+  logic [31:0] noise_state = 32'h2545_F491;
+
   // settings as written
   logic [13:0] skew_setting [CHANNELS];
   logic [15:0] offset_setting [CHANNELS];
@@ -147,17 +265,28 @@ module sinu_tsp_extra_tb;
     endcase
   endfunction
 
+  function automatic real pclk_distance(input real moment);
+    real phase;
+    phase = (moment - PCLK_PHASE_NS) - 10.0 * $floor((moment - PCLK_PHASE_NS) / 10.0);
+    return phase < 10.0 - phase ? phase : 10.0 - phase;
+  endfunction
+
   function automatic real edge_distance(input real moment);
     real half;
     real phase;
     real clk_distance;
-    real pclk_distance;
     half = period_ns / 2.0;
     phase = moment - half * $floor(moment / half);
     clk_distance = phase < half - phase ? phase : half - phase;
-    phase = (moment - PCLK_PHASE_NS) - 10.0 * $floor((moment - PCLK_PHASE_NS) / 10.0);
-    pclk_distance = phase < 10.0 - phase ? phase : 10.0 - phase;
-    return clk_distance < pclk_distance ? clk_distance : pclk_distance;
+    return clk_distance < pclk_distance(moment) ? clk_distance : pclk_distance(moment);
+  endfunction
+
+  // xorshift, so that a run repeats on any simulator
+  function automatic logic [31:0] next_noise(input logic [31:0] state);
+    logic [31:0] value;
+    value = state ^ (state << 13);
+    value = value ^ (value >> 17);
+    return value ^ (value << 5);
   endfunction
 
   // a reset edge that meets a clock edge is a race in zero-delay simulation, so keep it clear of both
@@ -244,12 +373,16 @@ module sinu_tsp_extra_tb;
       held_data = link_data;
     end
 
-    // adc samples, one cycle of HEIGHT above the baseline for each scheduled pulse
-    sample = {CHANNELS{BASELINE}};
+    // adc samples, one cycle of HEIGHT above the dark level for each scheduled pulse
+    sample = {CHANNELS{dark_level}};
     if (core_running) begin
       while (pulse_next < pulse_count && pulse_time[pulse_next] == bench_time) begin
-        sample[12 * pulse_channel[pulse_next] +: 12] = BASELINE + HEIGHT;
+        sample[12 * pulse_channel[pulse_next] +: 12] = dark_level + HEIGHT;
         pulse_next++;
+      end
+      if (step_channel >= 0 && 22'(bench_time - step_start) < 22'(step_length)) begin
+        noise_state = next_noise(noise_state);
+        sample[12 * step_channel +: 12] = 12'(int'(dark_level) + STEP_HEIGHT + int'(noise_state % (2 * STEP_NOISE + 1)) - STEP_NOISE);
       end
     end
     adc_data <= sample;
@@ -520,12 +653,16 @@ module sinu_tsp_extra_tb;
     $display("%s: %0d records received, %0d expected, %0d mismatches", what, received_count, expected_count, mismatches);
   endtask
 
-  task automatic drain(input string what);
+  task automatic wait_link_quiet();
     while (pulse_next < pulse_count)
       @(posedge clk);
     wait_cycles(400);
     while (cycle_count - last_receive_cycle < 400)
       @(posedge clk);
+  endtask
+
+  task automatic drain(input string what);
+    wait_link_quiet();
     build_expected();
     compare_records(what);
   endtask
@@ -698,6 +835,236 @@ module sinu_tsp_extra_tb;
     check_register(ADDRESS_LATE_SINGLES, 32'h0, "LATE_SINGLES after the traffic");
   endtask
 
+  // One channel's input steps from the dark level by 62 with noise of +-30 and stays there for 30,000
+  // cycles, so about one sample in seven lies within LOW of the old baseline. The channel must follow
+  // the new level and stop giving singles from it within 4,000 cycles, while full-rate pulses on the
+  // other fifteen channels each give their single. Those pulses are one sample high and the rest of
+  // their gate of 16 samples sits at the baseline, so their times and charges are as elsewhere here.
+  task automatic test_dark_step();
+    logic [21:0] first;
+    logic [21:0] start;
+    logic [21:0] last_start;
+    logic [21:0] since;
+    logic [31:0] difference;
+    logic [31:0] forced;
+    logic [31:0] lost;
+    logic [63:0] record;
+    int frames;
+    int stored;
+    int channel;
+    int stepped_singles;
+    int stepped_pairs;
+    int stepped_late;
+    int matched;
+    int missing;
+    int unexpected;
+    int next_pulse [CHANNELS];
+    dark_level = DARK_LEVEL;
+    set_watchdog_cycles(60000);
+    reset_at_start();
+    configure(10'd546, 8'd1);
+    write_register(ADDRESS_THRESHOLD, {4'd0, 12'd400, 4'd0, 12'd40});
+    write_register(ADDRESS_GATE, 32'd15);
+
+    // traffic, with the step 1,024 cycles in
+    first = bench_time + 22'd200;
+    step_start = first + 22'd1024;
+    frames = (1024 + STEP_CYCLES + 2048) / 128;
+    for (int frame = 0; frame < frames; frame++)
+      for (int c = 0; c < CHANNELS; c++)
+        if (c != STEPPED_CHANNEL)
+          schedule_pulse(first + 22'(128 * frame + 8 * c), c);
+    step_length = STEP_CYCLES;
+    step_channel = STEPPED_CHANNEL;
+    wait_link_quiet();
+    read_register(ADDRESS_FORCED_RELEASES, forced);
+    read_register(ADDRESS_LOST_SINGLES, lost);
+
+    // singles by channel
+    stored = received_count < RECORD_DEPTH ? received_count : RECORD_DEPTH;
+    if (received_count > RECORD_DEPTH)
+      fail($sformatf("%0d records, more than the %0d that the bench keeps", received_count, RECORD_DEPTH));
+    stepped_singles = 0;
+    stepped_pairs = 0;
+    stepped_late = 0;
+    matched = 0;
+    missing = 0;
+    unexpected = 0;
+    last_start = step_start;
+    for (int c = 0; c < CHANNELS; c++)
+      next_pulse[c] = 0;
+    for (int i = 0; i < stored; i++) begin
+      record = received[i];
+      if (record[63:62] == 2'b01 && (record[61:58] == STEPPED_CHANNEL || record[57:54] == STEPPED_CHANNEL))
+        stepped_pairs++;
+      if (record[63:62] != 2'b10)
+        continue;
+      channel = int'(record[61:58]);
+
+      // t0 moves a single at most 8 cycles from its start
+      if (channel == STEPPED_CHANNEL) begin
+        start = record[31:10];
+        since = start - step_start;
+        stepped_singles++;
+        last_start = start;
+        if (since > 22'(STEP_SETTLE_CYCLES) && since < 22'(STEP_CYCLES)) begin
+          if (stepped_late < 3)
+            fail($sformatf("channel %0d gives a single %0d cycles after its input stepped: %s", channel, since, describe(record)));
+          stepped_late++;
+        end
+        continue;
+      end
+
+      // earlier pulses of this channel gave no single
+      while (next_pulse[channel] < pulse_count) begin
+        if (pulse_channel[next_pulse[channel]] != 4'(channel)) begin
+          next_pulse[channel]++;
+          continue;
+        end
+        difference = single_time[next_pulse[channel]] - record[31:0];
+        if (!difference[31])
+          break;
+        if (missing < 3)
+          fail($sformatf("no single for the pulse of channel %0d at time base %0d", channel, pulse_time[next_pulse[channel]]));
+        missing++;
+        next_pulse[channel]++;
+      end
+      if (next_pulse[channel] < pulse_count && single_time[next_pulse[channel]] == record[31:0] && record[49:32] == 18'(HEIGHT)) begin
+        matched++;
+        next_pulse[channel]++;
+      end else begin
+        if (unexpected < 3)
+          fail($sformatf("record %0d at time base %0d matches no pulse: %s", i, received_time[i], describe(record)));
+        unexpected++;
+      end
+    end
+    for (int c = 0; c < CHANNELS; c++)
+      for (int k = next_pulse[c]; k < pulse_count; k++)
+        if (pulse_channel[k] == 4'(c)) begin
+          if (missing < 3)
+            fail($sformatf("no single for the pulse of channel %0d at time base %0d", c, pulse_time[k]));
+          missing++;
+        end
+    if (stepped_singles >= STEP_SINGLES_MAX)
+      fail($sformatf("channel %0d gives %0d singles from a held step, %0d at most", STEPPED_CHANNEL, stepped_singles, STEP_SINGLES_MAX - 1));
+
+    $display("dark step: channel %0d gives %0d singles, %0d of them more than %0d cycles into the step, the last starting about %0d cycles after the step",
+             STEPPED_CHANNEL, stepped_singles, stepped_late, STEP_SETTLE_CYCLES, 22'(last_start - step_start));
+    $display("dark step: %0d pair records with channel %0d, %0d forced releases, %0d lost singles", stepped_pairs, STEPPED_CHANNEL, forced, lost);
+    $display("dark step: other channels give %0d singles for %0d pulses, %0d missing, %0d unmatched", matched, pulse_count, missing, unexpected);
+  endtask
+
+  function automatic logic [11:0] walk_word_address(input int word);
+    return (word < WALK_WORDS / 2 ? ADDRESS_WALK0 : ADDRESS_WALK1) + 12'(4 * (word % (WALK_WORDS / 2)));
+  endfunction
+
+  // An odd multiplier maps distinct word and round numbers to distinct values.
+  function automatic logic [31:0] walk_word_value(input int word, input int round);
+    return 32'(word + WALK_WORDS * round) * 32'h9E37_79B1;
+  endfunction
+
+  // A reset that would fall near a pclk edge is left out, and the write then completes.
+  task automatic write_walk_across_reset(input int word, input logic [31:0] data, input logic at_write,
+                                         output logic reset_made);
+    int seen;
+    string edge_name;
+    logic answered;
+    logic error;
+    logic [31:0] unused;
+    reset_made = 1'b0;
+    seen = at_write ? walk_watch::writes : walk_watch::write_starts;
+    edge_name = at_write ? "is written" : "reaches the macro";
+    fork
+      apb_access(1'b1, walk_word_address(word), data, answered, error, unused);
+      begin
+        if (at_write)
+          wait (walk_watch::writes != seen);
+        else
+          wait (walk_watch::write_starts != seen);
+        if (pclk_distance($realtime + RESET_DELAY_NS) >= EDGE_CLEARANCE_NS) begin
+          #(RESET_DELAY_NS);
+          rst_n = 1'b0;
+          reset_made = 1'b1;
+          $display("rst_n falls %.1f ns after the edge at which walk word %0d %s", RESET_DELAY_NS, word, edge_name);
+          #(RESET_MINIMUM_NS);
+          wait_clear_of_edges(0.0);
+          rst_n = 1'b1;
+        end
+      end
+    join
+    if (reset_made) begin
+      while (!core_running)
+        @(posedge clk);
+      repeat (10)
+        @(posedge pclk);
+    end else if (!answered || error) begin
+      fail($sformatf("write of walk word %0d refused", word));
+    end
+  endtask
+
+  // A core reset that falls during a walk SRAM write keeps every other walk word, and the word being
+  // written holds its old or its new value. Zero-delay simulation writes the macro from the values at
+  // the edge, so no macro input or walk gate enable may change away from a rising clk edge either,
+  // because in the layout that change can fall inside the macro's hold window.
+  task automatic test_walk_reset_edge();
+    logic [31:0] expected_word [WALK_WORDS];
+    logic [31:0] old_word [WALK_WORDS];
+    logic either_word [WALK_WORDS];
+    logic [31:0] data;
+    logic reset_made;
+    int word;
+    int resets;
+    int wrong;
+    set_watchdog_cycles(120000);
+    reset_at_start();
+    walk_watch::period_ns = period_ns;
+    if (walk_watch::macros != 2 || walk_watch::gates != 2)
+      fail($sformatf("%0d walk SRAMs and %0d walk gates watched, 2 of each expected", walk_watch::macros, walk_watch::gates));
+    walk_watch::armed = 1'b1;
+
+    for (int w = 0; w < WALK_WORDS; w++) begin
+      expected_word[w] = walk_word_value(w, 0);
+      old_word[w] = expected_word[w];
+      either_word[w] = 1'b0;
+      write_register(walk_word_address(w), expected_word[w]);
+    end
+
+    // reset in the cycle of the write, then after the writing edge
+    word = 37;
+    for (int at_write = 0; at_write < 2; at_write++) begin
+      reset_made = 1'b0;
+      while (!reset_made && word < 64) begin
+        data = walk_word_value(word, 1);
+        write_walk_across_reset(word, data, 1'(at_write), reset_made);
+        old_word[word] = expected_word[word];
+        expected_word[word] = data;
+        either_word[word] = reset_made;
+        word++;
+      end
+      if (!reset_made)
+        fail("no walk write was clear of the pclk edges");
+    end
+
+    resets = 0;
+    wrong = 0;
+    for (int w = 0; w < WALK_WORDS; w++) begin
+      read_register(walk_word_address(w), data);
+      if (either_word[w])
+        resets++;
+      if (data === expected_word[w] || (either_word[w] && data === old_word[w]))
+        continue;
+      if (wrong < 5)
+        fail($sformatf("walk word %0d (%h) reads %h, written %h%s", w, walk_word_address(w), data, expected_word[w],
+                       either_word[w] ? $sformatf(" or %h before", old_word[w]) : ""));
+      wrong++;
+    end
+    walk_watch::armed = 1'b0;
+    $display("walk reset edge: %0d resets during writes, %0d of %0d words wrong, %0d walk SRAM writes, %0d changes away from a clk edge",
+             resets, wrong, WALK_WORDS, walk_watch::writes, walk_watch::stray_changes);
+    if (walk_watch::stray_changes != 0)
+      fail($sformatf("%0d walk SRAM input or gate enable changes away from a rising clk edge", walk_watch::stray_changes));
+  endtask
+
   task automatic set_watchdog_cycles(input longint cycles);
     watchdog_cycles = cycle_count + cycles;
   endtask
@@ -713,6 +1080,8 @@ module sinu_tsp_extra_tb;
       "close_times": test_close_times();
       "cycle_edges": test_cycle_edges();
       "reset_reads": test_reset_reads();
+      "dark_step": test_dark_step();
+      "walk_reset_edge": test_walk_reset_edge();
       default: fail({"unknown test '", test_name, "'"});
     endcase
     finish_run();
