@@ -142,6 +142,19 @@ module sinu_tsp_extra_tb;
   localparam int STEP_SETTLE_CYCLES = 4000;
   localparam int STEP_SINGLES_MAX = 100;
 
+  // channel steps
+  // Every fourth step sample of the stepped channel dips to 36 above the old baseline, within LOW, and
+  // the other samples lie 52 to 72 above it. The run holds through each dip, so the reload comes at the
+  // latest one step sample after s + G + 127, at s + 159 for a gate of 16. Every single from the step
+  // starts before the reload, and t0 moves its time by up to 8 cycles.
+  localparam int PHASE_CYCLES = 2048;
+  localparam int CHANNEL_STEP_DELAY = 512;
+  localparam int CHANNEL_STEP_CYCLES = 1024;
+  localparam int CHANNEL_STEP_NOISE = 10;
+  localparam int DIP_HEIGHT = 36;
+  localparam int CHANNEL_STEP_SETTLE = 167;
+  localparam int CHANNEL_STEP_SINGLES_MAX = 8;
+
   // walk words
   localparam int WALK_WORDS = 512;
   localparam real RESET_DELAY_NS = 0.3;
@@ -232,7 +245,16 @@ module sinu_tsp_extra_tb;
   int step_channel = -1;
   logic [21:0] step_start = '0;
   int step_length = 0;
+  int step_height = STEP_HEIGHT;
+  int step_noise = STEP_NOISE;
+  logic step_dips = 1'b0;
   logic [31:0] noise_state = 32'h2545_F491;
+
+  // pulses matched with their singles, in runs whose stepped channel gives singles of its own
+  int next_pulse [CHANNELS];
+  int matched_pulses = 0;
+  int missing_pulses = 0;
+  int unmatched_singles = 0;
 
   // settings as written
   logic [13:0] skew_setting [CHANNELS];
@@ -329,6 +351,7 @@ module sinu_tsp_extra_tb;
     logic was_running;
     logic reset_since_edge;
     logic [191:0] sample;
+    int level;
     cycle_count++;
     was_running = core_running;
     reset_since_edge = core_reset_events != edge_reset_events;
@@ -382,7 +405,10 @@ module sinu_tsp_extra_tb;
       end
       if (step_channel >= 0 && 22'(bench_time - step_start) < 22'(step_length)) begin
         noise_state = next_noise(noise_state);
-        sample[12 * step_channel +: 12] = 12'(int'(dark_level) + STEP_HEIGHT + int'(noise_state % (2 * STEP_NOISE + 1)) - STEP_NOISE);
+        level = int'(dark_level) + step_height + int'(noise_state % (2 * step_noise + 1)) - step_noise;
+        if (step_dips && bench_time[5:0] == 6'(step_channel))
+          level = int'(dark_level) + DIP_HEIGHT;
+        sample[12 * step_channel +: 12] = 12'(level);
       end
     end
     adc_data <= sample;
@@ -667,6 +693,54 @@ module sinu_tsp_extra_tb;
     compare_records(what);
   endtask
 
+  task automatic start_matching();
+    for (int c = 0; c < CHANNELS; c++)
+      next_pulse[c] = 0;
+    matched_pulses = 0;
+    missing_pulses = 0;
+    unmatched_singles = 0;
+  endtask
+
+  // A single must carry the time and charge of its channel's next pulse, and pulses before it gave none.
+  task automatic match_single(input int index);
+    logic [63:0] record;
+    logic [31:0] difference;
+    int channel;
+    record = received[index];
+    channel = int'(record[61:58]);
+    while (next_pulse[channel] < pulse_count) begin
+      if (pulse_channel[next_pulse[channel]] != 4'(channel)) begin
+        next_pulse[channel]++;
+        continue;
+      end
+      difference = single_time[next_pulse[channel]] - record[31:0];
+      if (!difference[31])
+        break;
+      if (missing_pulses < 3)
+        fail($sformatf("no single for the pulse of channel %0d at time base %0d", channel, pulse_time[next_pulse[channel]]));
+      missing_pulses++;
+      next_pulse[channel]++;
+    end
+    if (next_pulse[channel] < pulse_count && single_time[next_pulse[channel]] == record[31:0] && record[49:32] == 18'(HEIGHT)) begin
+      matched_pulses++;
+      next_pulse[channel]++;
+    end else begin
+      if (unmatched_singles < 3)
+        fail($sformatf("record %0d at time base %0d matches no pulse: %s", index, received_time[index], describe(record)));
+      unmatched_singles++;
+    end
+  endtask
+
+  task automatic finish_matching();
+    for (int c = 0; c < CHANNELS; c++)
+      for (int k = next_pulse[c]; k < pulse_count; k++)
+        if (pulse_channel[k] == 4'(c)) begin
+          if (missing_pulses < 3)
+            fail($sformatf("no single for the pulse of channel %0d at time base %0d", c, pulse_time[k]));
+          missing_pulses++;
+        end
+  endtask
+
   // tests
 
   // A single that reaches the sorter's input queue while all eight lanes are held must leave at once
@@ -845,7 +919,6 @@ module sinu_tsp_extra_tb;
     logic [21:0] start;
     logic [21:0] last_start;
     logic [21:0] since;
-    logic [31:0] difference;
     logic [31:0] forced;
     logic [31:0] lost;
     logic [63:0] record;
@@ -855,10 +928,6 @@ module sinu_tsp_extra_tb;
     int stepped_singles;
     int stepped_pairs;
     int stepped_late;
-    int matched;
-    int missing;
-    int unexpected;
-    int next_pulse [CHANNELS];
     dark_level = DARK_LEVEL;
     set_watchdog_cycles(60000);
     reset_at_start();
@@ -887,12 +956,8 @@ module sinu_tsp_extra_tb;
     stepped_singles = 0;
     stepped_pairs = 0;
     stepped_late = 0;
-    matched = 0;
-    missing = 0;
-    unexpected = 0;
     last_start = step_start;
-    for (int c = 0; c < CHANNELS; c++)
-      next_pulse[c] = 0;
+    start_matching();
     for (int i = 0; i < stored; i++) begin
       record = received[i];
       if (record[63:62] == 2'b01 && (record[61:58] == STEPPED_CHANNEL || record[57:54] == STEPPED_CHANNEL))
@@ -914,44 +979,112 @@ module sinu_tsp_extra_tb;
         end
         continue;
       end
-
-      // earlier pulses of this channel gave no single
-      while (next_pulse[channel] < pulse_count) begin
-        if (pulse_channel[next_pulse[channel]] != 4'(channel)) begin
-          next_pulse[channel]++;
-          continue;
-        end
-        difference = single_time[next_pulse[channel]] - record[31:0];
-        if (!difference[31])
-          break;
-        if (missing < 3)
-          fail($sformatf("no single for the pulse of channel %0d at time base %0d", channel, pulse_time[next_pulse[channel]]));
-        missing++;
-        next_pulse[channel]++;
-      end
-      if (next_pulse[channel] < pulse_count && single_time[next_pulse[channel]] == record[31:0] && record[49:32] == 18'(HEIGHT)) begin
-        matched++;
-        next_pulse[channel]++;
-      end else begin
-        if (unexpected < 3)
-          fail($sformatf("record %0d at time base %0d matches no pulse: %s", i, received_time[i], describe(record)));
-        unexpected++;
-      end
+      match_single(i);
     end
-    for (int c = 0; c < CHANNELS; c++)
-      for (int k = next_pulse[c]; k < pulse_count; k++)
-        if (pulse_channel[k] == 4'(c)) begin
-          if (missing < 3)
-            fail($sformatf("no single for the pulse of channel %0d at time base %0d", c, pulse_time[k]));
-          missing++;
-        end
+    finish_matching();
     if (stepped_singles >= STEP_SINGLES_MAX)
       fail($sformatf("channel %0d gives %0d singles from a held step, %0d at most", STEPPED_CHANNEL, stepped_singles, STEP_SINGLES_MAX - 1));
 
     $display("dark step: channel %0d gives %0d singles, %0d of them more than %0d cycles into the step, the last starting about %0d cycles after the step",
              STEPPED_CHANNEL, stepped_singles, stepped_late, STEP_SETTLE_CYCLES, 22'(last_start - step_start));
     $display("dark step: %0d pair records with channel %0d, %0d forced releases, %0d lost singles", stepped_pairs, STEPPED_CHANNEL, forced, lost);
-    $display("dark step: other channels give %0d singles for %0d pulses, %0d missing, %0d unmatched", matched, pulse_count, missing, unexpected);
+    $display("dark step: other channels give %0d singles for %0d pulses, %0d missing, %0d unmatched", matched_pulses, pulse_count, missing_pulses,
+             unmatched_singles);
+  endtask
+
+  // Each channel in turn steps from the dark level for 1,024 cycles to a noisy level that straddles LOW,
+  // with full-rate pulses on the other fifteen channels. A channel whose run ended at an in-range step
+  // sample would restart its count at every dip and never reload, so every channel must stop giving
+  // singles from the step within the bound, and every pulse of another channel must give its single.
+  task automatic test_channel_steps();
+    logic [21:0] first;
+    logic [21:0] phase_start;
+    logic [21:0] start;
+    logic [21:0] since;
+    logic [63:0] record;
+    int frames;
+    int stored;
+    int channel;
+    int phase;
+    int total;
+    int latest;
+    int late;
+    int stepped_singles [CHANNELS];
+    int last_since [CHANNELS];
+    dark_level = DARK_LEVEL;
+    step_height = STEP_HEIGHT;
+    step_noise = CHANNEL_STEP_NOISE;
+    step_dips = 1'b1;
+    set_watchdog_cycles(60000);
+    reset_at_start();
+    configure(10'd546, 8'd1);
+    write_register(ADDRESS_THRESHOLD, {4'd0, 12'd400, 4'd0, 12'd40});
+    write_register(ADDRESS_GATE, 32'd15);
+
+    // pulses on every channel but the one that steps in that phase
+    first = bench_time + 22'd200;
+    frames = CHANNELS * PHASE_CYCLES / 128;
+    for (int frame = 0; frame < frames; frame++)
+      for (int c = 0; c < CHANNELS; c++)
+        if (c != 128 * frame / PHASE_CYCLES)
+          schedule_pulse(first + 22'(128 * frame + 8 * c), c);
+
+    // steps
+    step_length = CHANNEL_STEP_CYCLES;
+    for (int c = 0; c < CHANNELS; c++) begin
+      phase_start = first + 22'(PHASE_CYCLES * c);
+      wait_time(phase_start);
+      step_start = phase_start + 22'(CHANNEL_STEP_DELAY);
+      step_channel = c;
+    end
+    wait_link_quiet();
+    step_channel = -1;
+
+    // singles by channel, those of a channel in its own phase from the step
+    stored = received_count < RECORD_DEPTH ? received_count : RECORD_DEPTH;
+    if (received_count > RECORD_DEPTH)
+      fail($sformatf("%0d records, more than the %0d that the bench keeps", received_count, RECORD_DEPTH));
+    for (int c = 0; c < CHANNELS; c++) begin
+      stepped_singles[c] = 0;
+      last_since[c] = -1;
+    end
+    late = 0;
+    start_matching();
+    for (int i = 0; i < stored; i++) begin
+      record = received[i];
+      if (record[63:62] != 2'b10)
+        continue;
+      channel = int'(record[61:58]);
+      start = record[31:10];
+      phase = int'(22'(start - first)) / PHASE_CYCLES;
+      if (22'(start - first) < 22'(CHANNELS * PHASE_CYCLES) && phase == channel) begin
+        since = start - (first + 22'(PHASE_CYCLES * channel + CHANNEL_STEP_DELAY));
+        stepped_singles[channel]++;
+        last_since[channel] = int'($signed(since));
+        if (!since[21] && since > 22'(CHANNEL_STEP_SETTLE)) begin
+          if (late < 3)
+            fail($sformatf("channel %0d gives a single %0d cycles after its input stepped: %s", channel, since, describe(record)));
+          late++;
+        end
+        continue;
+      end
+      match_single(i);
+    end
+    finish_matching();
+
+    total = 0;
+    latest = -1;
+    for (int c = 0; c < CHANNELS; c++) begin
+      total += stepped_singles[c];
+      if (last_since[c] > latest)
+        latest = last_since[c];
+      if (stepped_singles[c] == 0 || stepped_singles[c] > CHANNEL_STEP_SINGLES_MAX)
+        fail($sformatf("channel %0d gives %0d singles from its step, 1 to %0d expected", c, stepped_singles[c], CHANNEL_STEP_SINGLES_MAX));
+    end
+    $display("channel steps: %0d singles from %0d steps, %0d of them more than %0d cycles after the step, the last starting %0d cycles after its step",
+             total, CHANNELS, late, CHANNEL_STEP_SETTLE, latest);
+    $display("channel steps: other channels give %0d singles for %0d pulses, %0d missing, %0d unmatched", matched_pulses, pulse_count,
+             missing_pulses, unmatched_singles);
   endtask
 
   function automatic logic [11:0] walk_word_address(input int word);
@@ -1081,6 +1214,7 @@ module sinu_tsp_extra_tb;
       "cycle_edges": test_cycle_edges();
       "reset_reads": test_reset_reads();
       "dark_step": test_dark_step();
+      "channel_steps": test_channel_steps();
       "walk_reset_edge": test_walk_reset_edge();
       default: fail({"unknown test '", test_name, "'"});
     endcase
