@@ -535,6 +535,33 @@ fixed.
        are in reset, so it holds its reset value from the second clock edge
        of a reset of the specified length.
 
+The sign-off's mutant check on the RTL of commit f70cfeb leaves three
+mutants in the sorter's quiet-period test, each at one node of the compare
+tree, which no legal traffic can bring to a record:
+
+- The equality of bit 28, or of bits 27:26, held true in the order of the
+  watermark against the last release. The order comes out wrong only once
+  the watermark has crossed a multiple of 2^28 or 2^26 LSB just above the
+  release while its lower bits are still below the release's. The clear
+  then waits until those bits catch up, at most 2^18 cycles, or until the
+  next release becomes the reference. Every single released meanwhile lies
+  above the watermark and so more than 2,048 LSB after every history entry
+  and the late-flag reference, and the wait stays well inside the 2^20
+  cycles after which the coincidence unit drops an entry itself. Only the
+  sorter's root clock shows it, since it stays on and takes the first
+  single after the gap one cycle earlier, which the interface leaves free.
+- The order of bits 7:0 inverted in the near test. This clears the history
+  when the watermark lies 0 to 255 LSB above the last release within the
+  same 256 LSB. The watermark does not fall after a release, because a new
+  candidate's bound lies at or above the idle bound and a fitted single at
+  or above its candidate's bound, and it lies above the released time. A
+  bound from the time base or a candidate is a whole cycle and cannot fall
+  in that range. A bound with a fraction is the time of a single in a
+  fitter's output register or the input queue, and in every cycle in which
+  it has reached the watermark register that single is in a pass or held,
+  or the release register is full, so the clear waits until that single has
+  left and become the reference itself.
+
 The branch not taken is the ``test_mode`` bypass of the reset synchronizer.
 Four mutants of the baseline reload (channels 2, 7 and 10) are reached only
 by the recovery run, which catches each of them. The bench's twelve runs
