@@ -504,12 +504,16 @@ fixed.
   dropped and counted in the next loss record, so the end of an overflow
   gives a short run of loss records with a count of 1 (the overflow run
   shows five).
-- The mutants of ``make mutants`` at commit ae161aa (the merged RTL with the
-  recovery fix of commit 3b49829) give, by the top-level bench alone, which
-  is what binds at a release, 28 of 30 mutants over all modules (93.3%) and
-  17 of 20 in control logic (85.0%), against bars of 26 and 14. Coverage of
-  the same run is 100% of lines and 99.7% of branches. The survivors are
-  listed in the table below.
+- The mutant check of the sign-off on the RTL of commit f70cfeb (the
+  mended RTL of rows F1 and F2, with the extra bench) catches 26 of 30
+  mutants over all modules (86.7%, bar 85%) and 13 of 20 in control logic
+  (65%, bar 70%), one proved equivalent in each draw. The locked bench
+  alone, which is what binds at a release, catches 24 of 30 (80%) and 11 of
+  20 (55%). Coverage of the same run is 100% of lines and 99.2% of
+  branches. The control bar is on the pending list. The extra bench's runs
+  ``dark_step`` and ``channel_steps`` catch the two baseline mutants of the
+  control draw (channels 4 and 8). The survivors are listed in the table
+  below.
 
 .. list-table::
    :header-rows: 1
@@ -517,27 +521,39 @@ fixed.
 
    * - Survivor
      - Reason
-   * - bit 20 of a candidate time in fitter 1's oldest-time search
-     - The time base must pass 2^20 cycles, which takes over a million
-       cycles in every run, and the term that is 2^20 cycles too early then
-       only holds the watermark back, which shows as extra forced releases.
    * - the core side's test of its own acknowledge before it starts an
-       access
+       access (all)
      - Without the test the access is repeated until the request falls,
        with the same address and data. A repeated write stores the same
        value and a repeated read answers within the same APB access. Only
        a counter cleared while it counts would show it, and the interface
        does not fix the cycle of an access closely enough to judge that.
+   * - a node of the sorter's compare tree in the first rank's swap (all)
+     - Found in release 2.0's compare trees, whose rare time orders the
+       locked bench does not reach. No test of the extra bench has caught
+       it.
+   * - a node of the sorter's quiet-period test (all)
+     - Of the same kind as the three of the control draw below.
+   * - the coincidence unit's cycle test of an older history entry (all)
+     - The same kind of rare time order. No test has caught it.
+   * - ``|stage`` held at 0 in fitter 1's root gate enable (control)
+     - A fit starts only from a valid candidate, which sets the oldest-time
+       search busy in the next cycle, and the search stays busy through
+       every stage until ``tail_valid`` takes over. The term decides alone
+       only in the cycles between ``rst_n`` falling and the clocked reset,
+       in which the stages are cleared anyway.
+   * - three nodes of the sorter's quiet-period test (control)
+     - No legal traffic brings them to a record, as given below the table.
    * - the inside flag of fitter 0's oldest-time search, channel 14's
        baseline step enable and the register bus's root gate enable, each
-       without its reset
+       without its reset (control)
      - Each is on the free clock and loaded in every cycle from flops that
        are in reset, so it holds its reset value from the second clock edge
        of a reset of the specified length.
 
-The sign-off's mutant check on the RTL of commit f70cfeb leaves three
-mutants in the sorter's quiet-period test, each at one node of the compare
-tree, which no legal traffic can bring to a record:
+The three mutants in the sorter's quiet-period test of the control draw
+are each at one node of the compare tree, and no legal traffic can bring
+them to a record:
 
 - The equality of bit 28, or of bits 27:26, held true in the order of the
   watermark against the last release. The order comes out wrong only once
