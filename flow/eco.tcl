@@ -97,6 +97,60 @@ foreach {layer adjustment} $route_layer_adjustments {
 }
 global_route -start_incremental
 
+# clock leaves
+# The sign-off holds the clock slew at register pins to 150 ps at the typical corner, which the tree
+# stage does not judge. A leaf buffer that stands far from some of its registers (the event buffer's
+# record register in route-11, 181 ps at the end of 310 um) becomes the largest buffer, and its nets
+# are routed again. Nothing else on a clock net changes.
+set clock_pin_slew 0.150
+set clock_leaf_buffer sg13g2_buf_16
+proc worst_register_clock_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![[[$iterm getInst] getMaster] isSequential]} {
+      continue
+    }
+    sta::redirect_string_begin
+    report_slews -scenes typical -digits 4 [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set line [sta::redirect_string_end]
+    if {![regexp {\^ ([0-9.]+):[0-9.]+ v ([0-9.]+):} $line -> rise fall]} {
+      error "eco: unread slew report: $line"
+    }
+    set worst [expr {max($worst, $rise, $fall)}]
+  }
+  return $worst
+}
+set leaf_nets {}
+foreach net $clock_nets {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set driver_inst [$driver getInst]
+  set driver_master [[$driver_inst getMaster] getName]
+  if {$driver_master eq $clock_leaf_buffer || ![string match sg13g2_buf_* $driver_master] ||
+      [worst_register_clock_slew $net] <= $clock_pin_slew} {
+    continue
+  }
+  set driver_nets {}
+  foreach iterm [$driver_inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+      lappend driver_nets [$iterm getNet]
+      lappend leaf_nets [[$iterm getNet] getName]
+    }
+  }
+  foreach driver_net $driver_nets {
+    $driver_net setDoNotTouch 0
+  }
+  $driver_inst setDoNotTouch 0
+  replace_cell [$driver_inst getName] $clock_leaf_buffer
+  $driver_inst setDoNotTouch 1
+  foreach driver_net $driver_nets {
+    $driver_net setDoNotTouch 1
+  }
+}
+puts "eco: [expr {[llength $leaf_nets] / 2}] clock leaf buffers over $clock_pin_slew ns at register pins strengthened"
+
 # hold buffers on failing setup paths
 # Hold repair before routing judged on estimates and put delay cells on shared nets, such as the link's
 # ready input, that setup cannot afford once extracted. Those on a path that fails setup are removed,
@@ -373,7 +427,7 @@ foreach name $removed_nets {
   }
 }
 dict for {name net} $changed_nets {
-  if {[$net getSigType] eq "CLOCK"} {
+  if {[$net getSigType] eq "CLOCK" && $name ni $leaf_nets} {
     error "eco: clock net $name changed"
   }
   set wire [$net getWire]
@@ -420,11 +474,19 @@ source constraints/func.sdc
 sta::redirect_string_begin
 report_check_types -max_slew -max_capacitance -violators
 set electrical_violations [regexp -all {VIOLATED} [sta::redirect_string_end]]
+set block [ord::get_db_block]
+set clock_slew 0.0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    set clock_slew [expr {max($clock_slew, [worst_register_clock_slew $net])}]
+  }
+}
 set status [open $report_dir/round_$round.txt w]
-puts $status [format "setup %.4f hold %.4f shift_hold %.4f electrical %d" $worst_setup $worst_hold \
-  $shift_hold $electrical_violations]
+puts $status [format "setup %.4f hold %.4f shift_hold %.4f electrical %d clock_slew %.4f" $worst_setup \
+  $worst_hold $shift_hold $electrical_violations $clock_slew]
 close $status
-if {$worst_setup >= 0 && $worst_hold >= 0 && $shift_hold >= 0 && $electrical_violations == 0} {
+if {$worst_setup >= 0 && $worst_hold >= 0 && $shift_hold >= 0 && $electrical_violations == 0 &&
+    $clock_slew <= $clock_pin_slew} {
   close [open $target.met w]
 }
 
