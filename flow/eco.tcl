@@ -97,6 +97,31 @@ foreach {layer adjustment} $route_layer_adjustments {
 }
 global_route -start_incremental
 
+# hold buffers on failing setup paths
+# Hold repair before routing judged on estimates and put delay cells on shared nets, such as the link's
+# ready input, that setup cannot afford once extracted. Those on a path that fails setup are removed,
+# and hold is repaired again below on the extracted parasitics.
+set removed_nets {}
+set removed_buffers {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match hold* $name] && [get_property [get_pins $name/X] slack_max] < 0} {
+    lappend removed_buffers $name
+    foreach iterm [$inst getITerms] {
+      if {([$iterm isInputSignal] || [$iterm isOutputSignal]) && [$iterm getNet] ne "NULL"} {
+        lappend removed_nets [[$iterm getNet] getName]
+      }
+    }
+  }
+}
+if {[llength $removed_buffers] > 0} {
+  remove_buffers {*}$removed_buffers
+}
+puts "eco: [llength $removed_buffers] hold buffers removed from failing setup paths"
+
+# repair
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+
 # clock leaves
 # The sign-off holds the clock slew at register pins to 150 ps at the typical corner, which the tree
 # stage does not judge. A leaf buffer that stands far from some of its registers (the event buffer's
@@ -150,31 +175,6 @@ foreach net $clock_nets {
   }
 }
 puts "eco: [expr {[llength $leaf_nets] / 2}] clock leaf buffers over $clock_pin_slew ns at register pins strengthened"
-
-# hold buffers on failing setup paths
-# Hold repair before routing judged on estimates and put delay cells on shared nets, such as the link's
-# ready input, that setup cannot afford once extracted. Those on a path that fails setup are removed,
-# and hold is repaired again below on the extracted parasitics.
-set removed_nets {}
-set removed_buffers {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[string match hold* $name] && [get_property [get_pins $name/X] slack_max] < 0} {
-    lappend removed_buffers $name
-    foreach iterm [$inst getITerms] {
-      if {([$iterm isInputSignal] || [$iterm isOutputSignal]) && [$iterm getNet] ne "NULL"} {
-        lappend removed_nets [[$iterm getNet] getName]
-      }
-    }
-  }
-}
-if {[llength $removed_buffers] > 0} {
-  remove_buffers {*}$removed_buffers
-}
-puts "eco: [llength $removed_buffers] hold buffers removed from failing setup paths"
-
-# repair
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 
 # strong drivers
 # A buffer driver becomes the strong buffer. Any other driver keeps its function and gets the strong
