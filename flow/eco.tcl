@@ -124,7 +124,8 @@ repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 
 # clock leaves
 # The sign-off holds the clock slew at register pins to 150 ps at the typical corner, which the tree
-# stage does not judge. A leaf buffer that stands far from some of its registers (the event buffer's
+# stage does not judge. SRAM and clock gate pins are not registers here: a stronger trunk leaf before
+# the fitters' gates moved their trees 80 ps earlier and the spread past its budget. A leaf buffer that stands far from some of its registers (the event buffer's
 # record register in route-11, 181 ps at the end of 310 um) becomes the largest buffer, and its nets
 # are routed again. Nothing else on a clock net changes.
 set clock_pin_slew 0.150
@@ -132,7 +133,9 @@ set clock_leaf_buffer sg13g2_buf_16
 proc worst_register_clock_slew {net} {
   set worst 0.0
   foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal] || ![[[$iterm getInst] getMaster] isSequential]} {
+    set master [[$iterm getInst] getMaster]
+    if {![$iterm isInputSignal] || ![$master isSequential] || [$master isBlock] ||
+        [$master getName] eq $::clock_gate_cell} {
       continue
     }
     sta::redirect_string_begin
