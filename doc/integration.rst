@@ -452,11 +452,11 @@ a bound as a setup arc less the clock insertion delay, which let the chip
 take that delay as credit (2.46 ns on ``rst_n`` and 0.76 ns on ``presetn``
 at the slow corner in the models of release 1.0). The reset arcs hold the
 block's own part of the bound instead. In the committed models, written
-from the final layout of run route-10 (record views-7), they are 0.478 ns on
-``rst_n`` and 0.453 ns on ``presetn`` at the slow corner, and 0.179 and
-0.171 ns at the fast corner. The chip must bring each reset to its pin
-within 6.666 ns less that figure, which is 6.188 ns on ``rst_n`` and
-6.213 ns on ``presetn`` at the slow corner. Timed as an ordinary setup check
+from the final layout of run route-11 (record views-8), they are 0.601 ns on
+``rst_n`` and 0.471 ns on ``presetn`` at the slow corner, and 0.233 and
+0.177 ns at the fast corner. The chip must bring each reset to its pin
+within 6.666 ns less that figure, which is 6.065 ns on ``rst_n`` and
+6.195 ns on ``presetn`` at the slow corner. Timed as an ordinary setup check
 against the clock pin, the arc is pessimistic by the insertion delay.
 
 OpenSTA folds the SDC's output loads into the reduced output nets when the

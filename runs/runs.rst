@@ -534,3 +534,21 @@ streamed or signed off, so its figures are the flow's own extraction.
      - 0
      - n/a
      - n/a
+   * - route-11
+     - 2645b22
+     - the mended RTL of rows F1 and F2 from synthesis; three repair rounds, the third met
+     - +0.351
+     - 0.00
+     - +0.051
+     - 0
+     - 0
+     - 1,965,030
+   * - signoff-13
+     - 60ca241 (database of route-11)
+     - every group but drc and frozen: SIGNOFF FAIL, 27 passed; clocks failed on 8 register pins at 181 ps (limit 150 ps, typical corner); mutants open
+     - +0.351
+     - 0.00
+     - +0.051
+     - 0
+     - n/a
+     - 1,493,300
