@@ -6,45 +6,47 @@ Sinu-TSP 2.0 (not signed off)
 
 Sinu-TSP 2.0 is the 150 MHz speed grade of the function of 1.2, with its
 ports, pins and outline, under the locked limits of that grade (``clk`` at
-6.666 ns, crossings bounded by 6.666 ns). Its RTL, frozen at commit f481e2a, shortens
-the paths that record measure-1 found too deep or too long for the period
-(specification, Timing at 150 MHz; design review rows T1 to T10) and gates
-the fitters' new walk stages (rows W1 to W4). The flow places each SRAM
-capture register under its pin, clocks the SRAMs ahead of it, puts the
+6.666 ns, crossings bounded by 6.666 ns). Its RTL shortens the paths that
+record measure-1 found too deep or too long for the period (specification,
+Timing at 150 MHz; design review rows T1 to T10), gates the fitters' new
+walk stages (rows W1 to W4), and mends two faults found after the first
+layout (rows F1 and F2, commit 2645b22): the baseline now follows a held
+step of the dark level whose samples straddle LOW, and no input of a walk
+SRAM or of its clock gate moves when ``rst_n`` falls. The flow places each
+SRAM capture register under its pin, clocks the SRAMs ahead of it, puts the
 first buffer of each gated tree beside its gate, and repairs with strong
-drivers on long wires. The channel takes one cycle more (4 cycles from the
-last gate sample to its candidate); every other cycle figure of 1.2 stays.
+drivers on long wires and on clock leaves over the clock slew limit. The
+channel takes one cycle more (4 cycles from the last gate sample to its
+candidate); every other cycle figure of 1.2 stays.
 
-.. table:: Figures of release 2.0 (route-9, signoff-11) against 1.2
+.. table:: Figures of release 2.0 (route-13, signoff-14) against 1.2
 
    ===============================================  ==================  ==================
-   Figure                                           1.2 (release-3)     2.0 (signoff-11)
+   Figure                                           1.2 (release-3)     2.0 (signoff-14)
    ===============================================  ==================  ==================
    ``clk`` period                                   7.5 ns              6.666 ns
-   setup slack, slow corner, ``func``               +0.112 ns           +0.212 ns
-   hold slack, fast, typical and slow corners       +0.052, +0.082,     +0.050, +0.072,
-                                                    +0.114 ns           +0.114 ns
-   full-load standard-cell power, ``make power``    39.893 mW           46.588 mW
-   idle standard-cell power                         7.030 mW            8.112 mW
-   idle share, standard cells and with macros       17.62%, 17.51%      17.41%, 17.30%
-   ``clk`` spread, slow and fast                    0.717, 0.248 ns     0.679, 0.272 ns
-   ``clk`` mean arrival with the SDC's driver,      2.461, 1.004 ns     2.662, 0.981 ns
+   setup slack, slow corner, ``func``               +0.112 ns           +0.347 ns
+   hold slack, fast, typical and slow corners       +0.052, +0.082,     +0.051, +0.096,
+                                                    +0.114 ns           +0.163 ns
+   full-load standard-cell power, ``make power``    39.893 mW           46.181 mW
+   idle standard-cell power                         7.030 mW            8.147 mW
+   idle share, standard cells and with macros       17.62%, 17.51%      17.64%, 17.53%
+   ``clk`` spread, slow and fast                    0.717, 0.248 ns     0.753, 0.281 ns
+   ``clk`` mean arrival with the SDC's driver,      2.461, 1.004 ns     2.455, 0.904 ns
    slow and fast
-   clock gate cells, flops                          118, 9,775          128, 10,358
-   placed cells                                     90,662              95,657
+   clock gate cells, flops                          118, 9,775          128, 10,376
+   placed cells                                     90,662              96,110
    ===============================================  ==================  ==================
 
 For the chip: the pins, the outline and the LEF are those of 1.2 (equal byte
-for byte, run views-7), and the timing models are new (integration notes,
-Release 2.0 at 150 MHz). It is not released. Its sign-off (signoff-11)
-passed 26 groups on route-9, and signoff-12 passed the power, IR,
-parasitics, goal and rebuilt groups on route-10, the same layout with six
-buffers renamed (``power_mw`` 17.098 mW against 18.29 mW). At a
-release the locked bench alone catches 24 of 30 mutants against a bar of
-85%, and the coincidence window is 3.554 ns against the 4 ns of the
-requirements while the locked bench holds its clamp. No release run has
-been made. Release 1.2 is built from commit e099f07 with the 133 MHz
-limits that it holds.
+for byte, run route-13), and the timing models are new (integration notes,
+Release 2.0 at 150 MHz). The reset arcs of the models changed with the
+clocked reset copy. It is not released: at a release the locked bench
+alone catches 24 of 30 and 11 of 20 mutants against bars of 85% and 70%,
+and the coincidence window is 3.554 ns against the 4 ns of the
+requirements while the locked bench holds its clamp. RELEASE_SENTENCE
+Release 1.2 is built from commit e099f07 with the 133 MHz limits that it
+holds.
 
 Sinu-TSP 1.2
 ------------

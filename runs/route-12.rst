@@ -25,3 +25,24 @@ register.
     route-12  setup 0.0179 hold 0.0250 shift_hold -0.2154 electrical 0 clock_slew 0.1351
     route-12  setup 0.3039 hold 0.0503 shift_hold 0.0503 electrical 0 clock_slew 0.1351
     route-13  setup 0.1033 hold 0.0505 shift_hold -0.2418 electrical 0 clock_slew 0.1096
+    route-13  setup 0.3030 hold 0.0514 shift_hold -0.1070 electrical 0 clock_slew 0.1096
+    route-13  setup 0.3466 hold 0.0510 shift_hold 0.0510 electrical 0 clock_slew 0.1096
+
+.. table:: Route-11 against route-13 (the repair stage's extraction)
+
+   =========================================  ===============  ===============
+   Figure                                     route-11         route-13
+   =========================================  ===============  ===============
+   setup, hold after repair                   +0.351, +0.051   +0.347, +0.051
+   repair rounds                              3 of 3           3 of 3
+   clock slew at register pins, typical       0.181 ns         0.110 ns
+   ``clk`` spread, slow and fast              0.753, 0.281 ns  0.753, 0.281 ns
+   least gating check slack                   +1.171 ns        +1.172 ns
+   area with macros (um2)                     1,965,030        1,965,059
+   =========================================  ===============  ===============
+
+Each round of route-13 strengthened the same two leaves in its first
+pass, and the third round met shift-mode hold, as in route-11. The spread
+is route-11's, since the two leaves reach no register that sets the
+earliest or latest arrival. The LEF of ``make views`` equals 1.2's byte
+for byte. The sign-off of route-13 is in record signoff-14.

@@ -552,3 +552,39 @@ streamed or signed off, so its figures are the flow's own extraction.
      - 0
      - n/a
      - 1,493,300
+   * - route-12
+     - 0891331
+     - route-11's repair with four clock leaves strengthened, the fitters' trunk leaves among them; spread 0.854 ns over its budget, not used
+     - +0.304
+     - 0.00
+     - +0.050
+     - 0
+     - 0
+     - 1,965,255
+   * - route-13
+     - 4dba1b8
+     - route-11's repair with the record register's two clock leaves strengthened; three rounds, the third met; clock slew 0.110 ns, spread 0.753 ns
+     - +0.347
+     - 0.00
+     - +0.051
+     - 0
+     - 0
+     - 1,965,059
+   * - views-8
+     - 4dba1b8
+     - views of route-13, model comparison (both runs pass), clock edges
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - signoff-14
+     - 4dba1b8 (database of route-13)
+     - every group but drc and frozen: 28 passed; record failed against 1.2's figures; mutants open; make power 46.181 and 8.147 mW
+     - +0.347
+     - 0.00
+     - +0.051
+     - 0
+     - n/a
+     - 1,493,360

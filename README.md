@@ -10,10 +10,10 @@ configuration port on its own clock. Release 1.2 runs at 133 MHz and is
 signed off; release 2.0, the 150 MHz speed grade with the same function,
 pins and outline, is on main and not signed off.
 
-![floorplan of the final layout](runs/route-9.png)
+![floorplan of the final layout](runs/route-13.png)
 
 The picture is drawn by `flow/picture.py` (as `make picture` runs it) from
-the final DEF of release 2.0 (run route-9). `runs/floorplan.png` shows
+the final DEF of release 2.0 (run route-13). `runs/floorplan.png` shows
 release 1.2 (run route-5), and `runs/route.png` that layout with every
 wire. Synthesis flattens the design, so only the registers,
 clock gates and macros keep their unit's instance name: they are drawn in
@@ -39,61 +39,67 @@ fitter's walk multiply has five stage gates, which took full load from
 49.565 to 46.6 mW (records power-8 and route-7, design review rows W1 to
 W4).
 
-The RTL of 2.0 is frozen at commit f481e2a. Its layout is run route-9 (flow
-of commit 72b6408): setup and hold met at every corner in both modes after
-two repair rounds, the `clk` spread at 0.679 ns within the 0.80 ns budget,
-and the LEF equal to 1.2's byte for byte. Its sign-off, run signoff-11 with
-the kit's extra DRC rules, passed 26 groups and the own checks, and stopped
-in the power, IR, parasitics and goal groups on the bracketed names that
-route-9's ECO gave the scan inputs' new buffers. Run route-10 (commit
-65a9c4b) made that repair again with the names fixed and gave route-9's
-figures to the last digit, and run signoff-12 passed those groups and
-`rebuilt` on it (`power_mw` 17.098 mW, IR drop 0.042%). The committed views
-are route-10's. Release 2.0 is not signed off. Open:
+The RTL of 2.0 was frozen at commit f481e2a and laid out in run route-9.
+Two design faults were then found and mended at commit 2645b22 (design
+review rows F1 and F2): a held step of the dark level whose samples
+straddle LOW gave a single every few samples for good and never moved the
+baseline, and a core reset during a walk SRAM write could write another
+word. The baseline run now spans pulses (specification, Baseline
+recovery), and every register that reaches a walk SRAM's inputs or its
+clock gate's enable is reset at a clock edge from a clocked copy of the
+core reset (specification, Resets). Every locked case keeps its records.
+The extra bench `tests/sinu_tsp_extra_tb.sv` shows both faults on the RTL
+before the mend and passes after it (runs `dark_step`, `channel_steps` and
+`walk_reset_edge`), and `make macro-reset` checks the final netlist for
+the second.
 
-- one whole sign-off run on route-10 with `--record` (the other groups
-  passed on route-9, whose layout differs in six buffer names), so
-  `runs/signoff.csv` still holds 1.2's figures;
-- the mutant bar at a release: the locked bench alone catches 24 of 30
-  mutants (80%, bar 85%), with the survivors in the sorter's compare trees,
-  the coincidence unit's cycle test and the APB core side. The extra bench
-  `tests/sinu_tsp_extra_tb.sv` catches two of them, so `make mutants` passes
-  (26 of 30 and 14 of 20), but a release counts the locked bench alone and
-  `tb/` is locked;
+The layout of the mended RTL is run route-11, from synthesis, with its
+repair made again in run route-13 (record route-12), which gives the two
+clock leaves of the event buffer's record register the largest buffer:
+sign-off run signoff-13 on route-11 had failed the clock slew limit on
+eight of their register pins (181 ps against 150 ps). The committed views
+are route-13's, and the LEF equals 1.2's byte for byte. Release 2.0 is not
+signed off. Open:
+
+- the mutant bar: the control draw of the mended RTL catches 13 of 20
+  (65%, bar 70%) with the extra bench, and the seven survivors cannot
+  reach a record under legal traffic (pending list; design review, Open
+  weaknesses). At a release the locked bench alone counts: 24 of 30 (80%,
+  bar 85%) and 11 of 20 (55%, bar 70%), and `tb/` is locked;
 - the coincidence window, whose clamp of 546 LSB is 3.554 ns at 6.666 ns,
   under the 4 ns of the requirements, while the locked bench holds the
   clamp at 546 (pending list; design review row T1);
-- the release run of 2.0 (`make signoff SIGNOFF_ARGS=--release` from an
-  empty checkout), not made.
+- the release run of 2.0 (`make signoff SIGNOFF_ARGS="--release --record"`
+  from an empty checkout of commit 4dba1b8), RELEASE_STATUS.
 
-Figures are from signoff-11 and the own checks of the same run, on the
-database of route-9, unless another run is named; signoff-12 gives those of
-route-10.
+Figures are from run signoff-14 and the own checks of the same run, on the
+database of route-13 (commit 4dba1b8), unless another run is named.
 
 | Target of 2.0 | Limit | Measured | Run |
 |---|---|---|---|
-| `clk`, slow corner, `func`, 225 ps uncertainty, 5% OCV | 6.666 ns, setup slack >= 0 | +0.212 ns | signoff-11 |
-| Hold, every corner, both modes | >= 0 | +0.050 ns (fast), +0.072 (typical), +0.114 (slow) | signoff-11 |
-| Port budgets (ADC 2.6 ns, link 3.75 ns, APB 8 ns) | met at the mean clock arrival | met, port skew 0.324 ns | signoff-11 |
-| Gating checks of every clock gate | >= 0 | +0.944 ns least | route-9 |
-| `clk` spread, clock tree report, slow and fast corner | 0.80 and 0.40 ns (specification), never above 0.9 ns | 0.679 and 0.272 ns | route-9 |
-| Slew, capacitance, fanout | sign-off limits | met; worst 0.477 of 0.595 ns, 290.6 of 300 fF | signoff-11 |
-| DRC, LVS, antennas | clean | clean, the kit's extra DRC rules included | signoff-11 |
-| Full-load standard-cell power, `make power` | at most 49.37 mW | 46.588 mW | signoff-11 |
-| Idle standard-cell power, `make power` | at most 8.70 mW | 8.112 mW | signoff-11 |
-| Idle ratio, standard cells and with macros | at most 18% | 17.41%, 17.30% | signoff-11 |
-| Sign-off power figure `power_mw` | at most 18.29 mW (goal) | 17.098 mW | signoff-12 |
-| Static IR drop | at most 3% per rail | 0.042% (VSS), 0.033% (VDD) | signoff-12 |
-| Throughput, locked bench | at least 125 singles per 1,000 cycles | 125.0 | signoff-11 |
-| Sorter latency, locked sorter bench | at most 7 cycles | 6 cycles | signoff-11 (coverage check) |
-| Mutants, locked bench alone | 85% of all, 70% of control | 80% (24 of 30, open), 70% (14 of 20) | signoff-11 |
-| Outline, pins, pin order, sides | equal to 1.2 | LEF equal to 1.2's byte for byte | views-7 |
-| Models | `make compare-views` passes | passes, both runs, within 6 ps | views-7 |
-| Own checks | pass | scan shift, reset x-check, floorplan (59 checks), quiet-period run, TopMetal2, clock reports pass | signoff-11 |
+| `clk`, slow corner, `func`, 225 ps uncertainty, 5% OCV | 6.666 ns, setup slack >= 0 | +0.347 ns | signoff-14 |
+| Hold, every corner, both modes | >= 0 | +0.051 ns (fast), +0.096 (typical), +0.163 (slow) | signoff-14 |
+| Port budgets (ADC 2.6 ns, link 3.75 ns, APB 8 ns) | met at the mean clock arrival | met, port skew 0.308 ns | signoff-14 |
+| Gating checks of every clock gate | >= 0 | +1.172 ns least | route-13 |
+| `clk` spread, clock tree report, slow and fast corner | 0.80 and 0.40 ns (specification), never above 0.9 ns | 0.753 and 0.281 ns | route-13 |
+| Clock slew at register pins, typical corner | at most 150 ps | 109.6 ps | signoff-14 |
+| Slew, capacitance, fanout | sign-off limits | met; worst 0.445 of 0.595 ns, 298.7 of 300 fF | signoff-14 |
+| DRC, LVS, antennas | clean | DRC_FIGURE | DRC_RUN |
+| Full-load standard-cell power, `make power` | at most 49.37 mW | 46.181 mW | signoff-14 |
+| Idle standard-cell power, `make power` | at most 8.70 mW | 8.147 mW | signoff-14 |
+| Idle ratio, standard cells and with macros | at most 18% | 17.64%, 17.53% | signoff-14 |
+| Sign-off power figure `power_mw` | at most 18.29 mW (goal) | 17.013 mW | signoff-14 |
+| Static IR drop | at most 3% per rail | 0.071% (VDD), 0.045% (VSS) | signoff-14 |
+| Throughput, locked bench | at least 125 singles per 1,000 cycles | 125.0 | signoff-14 |
+| Sorter latency, locked sorter bench | at most 7 cycles | 6 cycles | signoff-14 (coverage check) |
+| Mutants | 85% of all, 70% of control | 86.7% (26 of 30), 65% (13 of 20, open); locked bench alone 80% and 55% | signoff-14 |
+| Outline, pins, pin order, sides | equal to 1.2 | LEF equal to 1.2's byte for byte | route-13 |
+| Models | `make compare-views` passes | passes, both runs | signoff-14 |
+| Own checks | pass | scan shift, reset x-check, floorplan (59 checks), quiet-period run, TopMetal2, clock reports, `make macro-reset` pass | signoff-14 |
 
 The models' sensitivity to the chip's clock edge is in the integration
-notes (`make clock-edges`, record views-7): the registers' mean `clk`
-arrival moves 34 ps between an ideal edge and the SDC driver's at the slow
+notes (`make clock-edges`, record views-8): the registers' mean `clk`
+arrival moves 35 ps between an ideal edge and the SDC driver's at the slow
 corner, and about 0.4 ns per ns of slower edge.
 
 ### Release 1.2, 133 MHz (signed off)
@@ -209,8 +215,9 @@ OpenROAD flow scripts' platform in `$FLOW_HOME`.
 This runs the project's pytest suites, the four-state reset check,
 `signoff run signoff/sinu_tsp.toml --only lock,design,bench,coverage,mutants`,
 the quiet-period bench run that needs over seven million cycles, the flow
-through placement, the floorplan check and `signoff run --early` on the
-placed database. `.ci/run` calls it after installing what the machine lacks.
+through placement, the floorplan check, `signoff run --early` on the
+placed database and the walk SRAM reset check on the scan netlist (`make
+macro-reset-scan`). `.ci/run` calls it after installing what the machine lacks.
 
 `make signoff` builds every stage from synthesis to the GDS of the release
 on main, 2.0 (`make finish`) and the hand-off views (`make views`: GDS, LEF, Liberty at
@@ -220,8 +227,10 @@ checks on the final database: scan shift through every chain, the
 four-state reset check, the power check (`make power`), the floorplan check
 with the chain report, the quiet-period run, a check that the GDS draws no
 shape on TopMetal2, the clock tree reports (`flow/clock_tree.tcl`) after the
-tree and on the final layout at the slow and fast corners, and the model
-comparison (`make compare-views`). The SDC sets no clock-path transition
+tree and on the final layout at the slow and fast corners, the model
+comparison (`make compare-views`) and the walk SRAM reset check on the
+final netlist (`make macro-reset`: no asynchronous clear or set reaches a
+walk SRAM's inputs or its clock gate's enable). The SDC sets no clock-path transition
 limit, so no own clock-slew check runs. `make signoff
 SIGNOFF_ARGS=--release` applies the release bars. It takes about two and a
 quarter hours (release-3)
