@@ -70,7 +70,7 @@ signed off. Open:
   under the 4 ns of the requirements, while the locked bench holds the
   clamp at 546 (pending list; design review row T1);
 - the release run of 2.0 (`make signoff SIGNOFF_ARGS="--release --record"`
-  from an empty checkout of commit 4dba1b8), RELEASE_STATUS.
+  from an empty checkout of commit 4dba1b8), not finished at this commit.
 
 Figures are from run signoff-14 and the own checks of the same run, on the
 database of route-13 (commit 4dba1b8), unless another run is named.
@@ -84,7 +84,7 @@ database of route-13 (commit 4dba1b8), unless another run is named.
 | `clk` spread, clock tree report, slow and fast corner | 0.80 and 0.40 ns (specification), never above 0.9 ns | 0.753 and 0.281 ns | route-13 |
 | Clock slew at register pins, typical corner | at most 150 ps | 109.6 ps | signoff-14 |
 | Slew, capacitance, fanout | sign-off limits | met; worst 0.445 of 0.595 ns, 298.7 of 300 fF | signoff-14 |
-| DRC, LVS, antennas | clean | DRC_FIGURE | DRC_RUN |
+| DRC, LVS, antennas | clean | LVS and antennas clean; DRC of route-13 not yet read | signoff-14 |
 | Full-load standard-cell power, `make power` | at most 49.37 mW | 46.181 mW | signoff-14 |
 | Idle standard-cell power, `make power` | at most 8.70 mW | 8.147 mW | signoff-14 |
 | Idle ratio, standard cells and with macros | at most 18% | 17.64%, 17.53% | signoff-14 |
