@@ -500,6 +500,10 @@ fixed.
   gates are enabled from a flop and none of those flops drives its gate
   alone, so none moved. The gating checks pass without the move (+1.08 ns
   least on route-6).
+- In route-13 one net reaches 298.7 fF against its capacitance limit of
+  300 fF at the slow corner (the output of ``_183496_``, run signoff-14).
+  The repair judges capacitance with a margin on estimated wires, and the
+  extracted wire came within 0.5% of the limit.
 - A record that arrives in the cycle in which a loss record is written is
   dropped and counted in the next loss record, so the end of an overflow
   gives a short run of loss records with a count of 1 (the overflow run

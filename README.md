@@ -70,7 +70,11 @@ signed off. Open:
   under the 4 ns of the requirements, while the locked bench holds the
   clamp at 546 (pending list; design review row T1);
 - the release run of 2.0 (`make signoff SIGNOFF_ARGS="--release --record"`
-  from an empty checkout of commit 4dba1b8), not finished at this commit.
+  from an empty checkout of commit 4dba1b8), not finished at this commit,
+  so `runs/signoff.csv` still holds 1.2's figures;
+- one net sits at 298.7 of its 300 fF capacitance limit at the slow corner
+  (the output of `_183496_`, signoff-14), which leaves little room for a
+  later repair.
 
 Figures are from run signoff-14 and the own checks of the same run, on the
 database of route-13 (commit 4dba1b8), unless another run is named.
