@@ -110,7 +110,7 @@ check-floorplan: $(FLOW_DIR)/5_place.odb
 
 SIGNOFF_CONFIG = signoff/sinu_tsp.toml
 SIGNOFF_JOBS ?= 4
-# The release run adds --record, which renews runs/signoff.csv.
+# runs/signoff.csv is renewed by a run of its own with --record, since a release run only compares with it.
 SIGNOFF_ARGS ?=
 SIM_DIR = build/sim
 SRAM_VERILOG = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog

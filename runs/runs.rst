@@ -5,7 +5,7 @@ Each run that decided something has a record of its own beside this table.
 Slacks are at the slow corner in ``func`` with OCV and uncertainty, and
 before the clock tree they use ideal clocks. Hold before the clock tree is
 not meaningful and is given only for completeness. ``runs/signoff.csv`` holds
-the main figures of signoff-9 (release 1.2, commit 770c11d) and is written
+the main figures of signoff-15 (release 2.0, route-13) and is written
 by the sign-off itself (``signoff run signoff/sinu_tsp.toml --record``). The eco-round-2 run was not
 streamed or signed off, so its figures are the flow's own extraction.
 
@@ -582,6 +582,15 @@ streamed or signed off, so its figures are the flow's own extraction.
    * - signoff-14
      - 4dba1b8 (database of route-13)
      - every group but drc and frozen: 28 passed; record failed against 1.2's figures; mutants open; make power 46.181 and 8.147 mW
+     - +0.347
+     - 0.00
+     - +0.051
+     - 0
+     - n/a
+     - 1,493,360
+   * - signoff-15
+     - 9a77d86 (database of route-13)
+     - every group but drc and frozen, with --record: 28 passed, mutants open; runs/signoff.csv renewed with route-13's figures
      - +0.347
      - 0.00
      - +0.051

@@ -1,5 +1,5 @@
 name,figure,value
-sinu_tsp,bench_cycles,42363
+sinu_tsp,bench_cycles,42377
 sinu_tsp,bench_forced_releases_dc_step,0
 sinu_tsp,bench_forced_releases_order_all,192
 sinu_tsp,bench_forced_releases_order_both,1856
@@ -12,8 +12,8 @@ sinu_tsp,bench_forced_releases_queue,0
 sinu_tsp,bench_forced_releases_r1,0
 sinu_tsp,bench_forced_releases_r3,215
 sinu_tsp,bench_forced_releases_recovery,0
-sinu_tsp,bench_idle_end_ns,297964
-sinu_tsp,bench_idle_start_ns,215284
+sinu_tsp,bench_idle_end_ns,264857
+sinu_tsp,bench_idle_start_ns,191371
 sinu_tsp,bench_late_singles_dc_step,0
 sinu_tsp,bench_late_singles_order_all,37
 sinu_tsp,bench_late_singles_order_both,0
@@ -33,18 +33,18 @@ sinu_tsp,bench_lateness_lsb_order_fitter1,250
 sinu_tsp,bench_lateness_lsb_order_skew0,16389
 sinu_tsp,bench_lateness_lsb_order_skew1,16389
 sinu_tsp,bench_singles_per_kcycle,125
-sinu_tsp,bench_workload_end_ns,292084
-sinu_tsp,bench_workload_start_ns,215284
-sinu_tsp,cell_area_um2,1.41281e+06
+sinu_tsp,bench_workload_end_ns,259631
+sinu_tsp,bench_workload_start_ns,191371
+sinu_tsp,cell_area_um2,1.49336e+06
 sinu_tsp,core_area_um2,3.39474e+06
 sinu_tsp,die_area_um2,3.59339e+06
-sinu_tsp,excepted_endpoints,3050
+sinu_tsp,excepted_endpoints,3120
 sinu_tsp,exceptions,8
-sinu_tsp,hold_slack_ns,0.051578
-sinu_tsp,max_delays_ns,7.5
-sinu_tsp,period_ns,7.5
-sinu_tsp,power_mw,14.7758
-sinu_tsp,setup_slack_ns,0.112466
-sinu_tsp,synth_cells,145842
-sinu_tsp,timed_endpoints,52931
-sinu_tsp,wire_length_um,4.44841e+06
+sinu_tsp,hold_slack_ns,0.050974
+sinu_tsp,max_delays_ns,6.666
+sinu_tsp,period_ns,6.666
+sinu_tsp,power_mw,17.0126
+sinu_tsp,setup_slack_ns,0.346578
+sinu_tsp,synth_cells,157947
+sinu_tsp,timed_endpoints,55977
+sinu_tsp,wire_length_um,4.9652e+06

@@ -69,9 +69,12 @@ signed off. Open:
 - the coincidence window, whose clamp of 546 LSB is 3.554 ns at 6.666 ns,
   under the 4 ns of the requirements, while the locked bench holds the
   clamp at 546 (pending list; design review row T1);
-- the release run of 2.0 (`make signoff SIGNOFF_ARGS="--release --record"`
-  from an empty checkout of commit 4dba1b8), not finished at this commit,
-  so `runs/signoff.csv` still holds 1.2's figures;
+- the release run of 2.0 (record release-4): its flow, views and own
+  checks from an empty checkout of commit 4dba1b8 repeat route-13 exactly,
+  but its sign-off compared the figures with 1.2's `runs/signoff.csv`,
+  because `--release --record` is refused and the figures were renewed in
+  a run of their own (signoff-15) beside it. A release run at the commit
+  that holds route-13's figures has not been made;
 - one net sits at 298.7 of its 300 fF capacitance limit at the slow corner
   (the output of `_183496_`, signoff-14), which leaves little room for a
   later repair.
