@@ -44,8 +44,11 @@ Release 2.0 at 150 MHz). The reset arcs of the models changed with the
 clocked reset copy. It is not released: at a release the locked bench
 alone catches 24 of 30 and 11 of 20 mutants against bars of 85% and 70%,
 and the coincidence window is 3.554 ns against the 4 ns of the
-requirements while the locked bench holds its clamp.
-Release 1.2 is built from commit e099f07 with the 133 MHz limits that it
+requirements while the locked bench holds its clamp. Its release run
+(record release-4) rebuilt route-13 exactly from an empty checkout and
+passed every own check and 29 sign-off groups with the release bars, and
+failed the mutant bar and the record, which it compared with 1.2's
+figures. Release 1.2 is built from commit e099f07 with the 133 MHz limits that it
 holds.
 
 Sinu-TSP 1.2

@@ -597,3 +597,12 @@ streamed or signed off, so its figures are the flow's own extraction.
      - 0
      - n/a
      - 1,493,360
+   * - release-4
+     - 4dba1b8
+     - make signoff from an empty checkout: route-13 rebuilt exactly, every own check passes; signoff --release: 29 passed, mutants (locked bench 24 of 30, 11 of 20) and record (against 1.2's figures) failed
+     - +0.347
+     - 0.00
+     - +0.051
+     - 0
+     - 0
+     - 1,493,360

@@ -71,10 +71,12 @@ signed off. Open:
   clamp at 546 (pending list; design review row T1);
 - the release run of 2.0 (record release-4): its flow, views and own
   checks from an empty checkout of commit 4dba1b8 repeat route-13 exactly,
-  but its sign-off compared the figures with 1.2's `runs/signoff.csv`,
-  because `--release --record` is refused and the figures were renewed in
-  a run of their own (signoff-15) beside it. A release run at the commit
-  that holds route-13's figures has not been made;
+  and its sign-off with the release bars passed 29 groups and failed the
+  mutant bar and the record. The record compared with 1.2's
+  `runs/signoff.csv`, because `--release --record` is refused and the
+  figures were renewed in a run of their own (signoff-15) beside it. Its
+  figures equal those that commit 83332f6 holds, but a release run at that
+  commit has not been made;
 - one net sits at 298.7 of its 300 fF capacitance limit at the slow corner
   (the output of `_183496_`, signoff-14), which leaves little room for a
   later repair.
@@ -91,7 +93,7 @@ database of route-13 (commit 4dba1b8), unless another run is named.
 | `clk` spread, clock tree report, slow and fast corner | 0.80 and 0.40 ns (specification), never above 0.9 ns | 0.753 and 0.281 ns | route-13 |
 | Clock slew at register pins, typical corner | at most 150 ps | 109.6 ps | signoff-14 |
 | Slew, capacitance, fanout | sign-off limits | met; worst 0.445 of 0.595 ns, 298.7 of 300 fF | signoff-14 |
-| DRC, LVS, antennas | clean | LVS and antennas clean; DRC of route-13 not yet read | signoff-14 |
+| DRC, LVS, antennas | clean | clean with the kit's deck (release-4); the kit's extra rules not finished on route-13 (clean on route-9, signoff-11) | signoff-14, release-4 |
 | Full-load standard-cell power, `make power` | at most 49.37 mW | 46.181 mW | signoff-14 |
 | Idle standard-cell power, `make power` | at most 8.70 mW | 8.147 mW | signoff-14 |
 | Idle ratio, standard cells and with macros | at most 18% | 17.64%, 17.53% | signoff-14 |
