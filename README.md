@@ -241,10 +241,13 @@ comparison (`make compare-views`) and the walk SRAM reset check on the
 final netlist (`make macro-reset`: no asynchronous clear or set reaches a
 walk SRAM's inputs or its clock gate's enable). The SDC sets no clock-path transition
 limit, so no own clock-slew check runs. `make signoff
-SIGNOFF_ARGS=--release` applies the release bars. It takes about two and a
-quarter hours (release-3)
-and runs outside CI. The figures of `runs/signoff.csv` are written by
-`signoff run signoff/sinu_tsp.toml --record`. Release 1.2 is built by the
+SIGNOFF_ARGS=--release` applies the release bars. It took about two hours
+in release-4 and runs outside CI. The figures of `runs/signoff.csv` are
+written by `signoff run signoff/sinu_tsp.toml --record` in a run of its
+own, since a release run only compares with them. `.ci/run` passed on a
+clean clone of commit 4dba1b8 with an empty `HOME` in 21 minutes; the
+commits after it change documents and records, the Makefile's comment and
+`runs/signoff.csv`. Release 1.2 is built by the
 same command from a checkout of commit e099f07, with the 133 MHz limits that
 it holds, and release 1.1 from commit c860d79.
 
