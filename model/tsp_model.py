@@ -18,6 +18,7 @@ CORRECTION_MAX = 8191
 EDGE_SAMPLES = 6
 BASELINE_PERIOD = 16
 RELOAD_COUNT = 8
+PULSE_SPACING = 128
 HISTORY = 7
 WINDOW_MAX = 546
 
@@ -170,6 +171,7 @@ class Channel:
         self.out_of_range = 0
         self.run_seen = False
         self.chained = False
+        self.last_start = None
 
     def settled(self, sample, configuration):
         if not configuration.enabled(self.number):
@@ -185,6 +187,7 @@ class Channel:
                 self.baseline = sample * 64
                 self.out_of_range = 0
             self.run_seen = False
+            self.last_start = None
             self.state = IDLE
             return None
 
@@ -194,16 +197,21 @@ class Channel:
         high = configuration.high
 
         # baseline reload after a step of the DC level
-        # The count holds the step intervals of the present run that were not quiet, and a pulse that
-        # starts during a run counts as out of range in all its samples.
+        # A pulse that starts at least 128 samples after the channel's previous start ends any run and
+        # is in range. One that starts sooner during a run is out of range in all its samples.
         in_run = self.out_of_range != 0 or self.run_seen
+        starting = self.state == IDLE and height > low
+        recent = self.last_start is not None and cycle - self.last_start < PULSE_SPACING
         if self.state == DONE:
             outside = abs(height) > low
         elif self.state == IDLE:
-            outside = height < -low or (height > low and in_run)
+            outside = height < -low or (height > low and in_run and recent)
         else:
             outside = self.chained
-        if baseline_step:
+        if starting and not recent:
+            self.out_of_range = 0
+            self.run_seen = False
+        elif baseline_step:
             if not self.run_seen and not outside:
                 self.out_of_range = 0
             elif outside and self.out_of_range == RELOAD_COUNT - 1:
@@ -224,7 +232,8 @@ class Channel:
                     self.baseline += sample - baseline
                 return None
             self.start = cycle
-            self.chained = in_run
+            self.last_start = cycle
+            self.chained = outside
             self.gate = configuration.gate
             self.elapsed = 1
             self.charge = height

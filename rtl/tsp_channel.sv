@@ -23,6 +23,7 @@ module tsp_channel #(
   localparam int FRONT_END_LATENCY = 4;
   localparam int BASELINE_PERIOD = 16;
   localparam int RELOAD_COUNT = 8;
+  localparam int PULSE_SPACING = 128;
 
   // bit 1 is set in the states whose sample is accumulated in the next cycle, so it
   // also opens the accumulator clock gate
@@ -60,10 +61,15 @@ module tsp_channel #(
   logic below_low;
   logic out_of_range;
   logic run_seen;
+  logic run_cut;
   logic in_run;
   logic chained;
   logic [2:0] run_steps;
   logic reload;
+  logic recent;
+  logic fresh;
+  logic [6:0] pulse_age;
+  logic age_clk;
 
   logic held_clk;
   logic accumulate_clk;
@@ -143,32 +149,60 @@ module tsp_channel #(
   end
 
   // baseline reload after a step of the DC level
-  // A run ends only at a step sample whose interval of 16 samples was wholly in range, so that a level
-  // which straddles LOW still reloads. A pulse that starts during a run counts as out of range in all
-  // its samples, and its start flag is taken while it is still in the sample register.
-  // The sample that finishes a pulse is handled in the done state, while the state register still
-  // reads its last pulse state, so that sample takes the done state's range test.
-  assign in_run = run_seen || run_steps != 3'd0;
+  // A run ends at a step sample whose interval of 16 samples was wholly in range, so that a level which
+  // straddles LOW still reloads, or at the start of a pulse 128 or more samples after the previous one,
+  // which legal traffic keeps to. A pulse that starts sooner during a run counts as out of range in all
+  // its samples, and its start flag is taken while it is still in the sample register. The sample that
+  // finishes a pulse is handled in the done state, while the state register still reads its last pulse
+  // state, so that sample takes the done state's range test.
+  assign recent = pulse_age != 7'd0;
+  assign fresh = enable && state == IDLE && above_low && !recent;
+  assign in_run = run_seen || (run_steps != 3'd0 && !run_cut);
   assign out_of_range = enable && (state == DONE || finishing ? above_low || below_low :
-                                   state == IDLE ? below_low || (above_low && in_run) :
+                                   state == IDLE ? below_low || (above_low && in_run && recent) :
                                    starting ? in_run : chained);
-  assign reload = baseline_select && out_of_range && run_steps == 3'(RELOAD_COUNT - 1);
+  assign reload = baseline_select && out_of_range && run_steps == 3'(RELOAD_COUNT - 1) && !run_cut;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       run_seen <= 1'b0;
+      run_cut <= 1'b0;
     end else begin
-      run_seen <= enable && !baseline_select && (run_seen || out_of_range);
+      run_seen <= enable && !baseline_select && !fresh && (run_seen || out_of_range);
+      run_cut <= enable && (fresh || (run_cut && !baseline_select));
     end
   end
 
   always_ff @(posedge baseline_clk or negedge rst_n) begin
     if (!rst_n) begin
       run_steps <= '0;
-    end else if (!enable || reload || !(run_seen || out_of_range)) begin
+    end else if (!enable || reload || fresh || !(run_seen || out_of_range)) begin
       run_steps <= '0;
+    end else if (run_cut) begin
+      run_steps <= 3'd1;
     end else if (run_steps != 3'(RELOAD_COUNT - 1)) begin
       run_steps <= run_steps + 3'd1;
+    end
+  end
+
+  // samples since the last pulse start, counted down from 127 to 0
+  // The counter stops at zero, so its clock runs only in the 128 cycles after each start.
+  tsp_clock_gate u_age_gate (
+    .clk       (clk),
+    .enable    (recent || (state == IDLE && above_low)),
+    .scan_en   (scan_en),
+    .gated_clk (age_clk)
+  );
+
+  always_ff @(posedge age_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pulse_age <= '0;
+    end else if (!enable) begin
+      pulse_age <= '0;
+    end else if (state == IDLE && above_low && !reload) begin
+      pulse_age <= 7'(PULSE_SPACING - 1);
+    end else if (recent) begin
+      pulse_age <= pulse_age - 7'd1;
     end
   end
 

@@ -353,6 +353,84 @@ def test_long_tail_after_gate_is_kept():
         assert channel.baseline == 300 * 64
 
 
+def tail_pulse():
+    # rises by 150 a sample to 1,000, then falls with a time constant of 30 samples
+    import math
+    rise = [150 * (k + 1) for k in range(6)] + [1000]
+    return rise + [round(1000 * math.exp(-k / 30)) for k in range(1, 122)]
+
+
+@pytest.mark.parametrize("phase", range(16))
+def test_full_rate_tails_never_reload(phase):
+    # a gate of 64 samples, a tail above LOW until 39 samples after it and one pulse every 128 cycles
+    shape = tail_pulse()
+    assert (shape[63], max(k for k, y in enumerate(shape) if y > 40), shape[127]) == (150, 102, 18)
+    samples = [200] * (64 + phase) + [200 + y for _ in range(40) for y in shape] + [200] * 256
+    channel = model.Channel(0, 200)
+    setup = configuration(low=40, high=400, gate=64)
+    starts = []
+    baselines = set()
+    for cycle, sample in enumerate(samples):
+        candidate = channel.step(sample, cycle, setup)
+        if candidate:
+            starts.append(candidate.start)
+        baselines.add(channel.baseline >> 6)
+    assert starts == [64 + phase + 128 * f for f in range(40)]
+    # the tail samples within LOW move the baseline by up to 23, and a reload would move it by more than LOW
+    assert min(baselines) == 200
+    assert max(baselines) <= 225
+
+
+@pytest.mark.parametrize("gate, tail, spacing", [(1, 112, 128), (4, 112, 128), (15, 112, 128), (16, 100, 128),
+                                                 (32, 95, 128), (48, 79, 128), (64, 63, 128), (64, 17, 128),
+                                                 (64, 31, 129), (17, 112, 143)])
+def test_legal_traffic_never_reloads(gate, tail, spacing):
+    # each pulse's tail stays above LOW for the given number of samples after its gate, and the
+    # baseline carries noise within LOW
+    import random
+    for phase in range(16):
+        generator = random.Random(phase)
+        samples = [200 + generator.randint(-10, 10) for _ in range(64 + phase)]
+        for _ in range(30):
+            samples += [700] * gate + [260] * tail
+            samples += [200 + generator.randint(-10, 10) for _ in range(spacing - gate - tail)]
+        samples += [200] * 256
+        channel, candidates = run_channel(samples, configuration(low=40, high=400, gate=gate), first=200)
+        assert [c.start for c in candidates] == [64 + phase + spacing * f for f in range(30)]
+        assert abs((channel.baseline >> 6) - 200) <= 10
+
+
+def test_pulse_after_spacing_ends_run():
+    # the tail of the pulse at 16 begins a run at 24; the pulse at 144 starts 128 samples after it,
+    # ends the run and is in range, while one at 143 would have been out of range
+    for start, chained in [(144, False), (143, True)]:
+        samples = [300] * 16 + [400] * 8 + [380] * 100 + [300] * (start - 124) + [400] * 8 + [300] * 40
+        channel = model.Channel(0, 300)
+        setup = configuration(low=40, gate=8)
+        for cycle, sample in enumerate(samples):
+            channel.step(sample, cycle, setup)
+            if cycle == start:
+                assert channel.chained == chained
+                assert (channel.out_of_range == 0 and not channel.run_seen) == (not chained)
+
+
+@pytest.mark.parametrize("step, noise, dip", [(60, 30, 0), (70, 30, 0), (-60, 30, 0), (-70, 30, 0), (50, 30, 0),
+                                              (120, 0, 100)])
+def test_held_level_is_followed(step, noise, dip):
+    # levels that straddle LOW, or hold the channel with a return to the old level every 100 samples
+    import random
+    setup = configuration(low=40, high=400, gate=16)
+    for seed in range(20):
+        generator = random.Random(seed)
+        samples = [200] * 64
+        for k in range(12000):
+            sample = 200 + step + generator.randint(-noise, noise)
+            samples.append(200 if dip and k % dip == dip - 1 else sample)
+        channel, candidates = run_channel(samples, setup)
+        assert len(candidates) < 100
+        assert max([c.start for c in candidates], default=0) < 64 + 4000
+
+
 # coincidence unit
 
 def test_window_is_inclusive():
