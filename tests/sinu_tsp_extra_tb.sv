@@ -155,6 +155,22 @@ module sinu_tsp_extra_tb;
   localparam int CHANNEL_STEP_SETTLE = 167;
   localparam int CHANNEL_STEP_SINGLES_MAX = 8;
 
+  // thresholds of the tail run
+  localparam int LOW = 40;
+  localparam int HIGH = 400;
+
+  // full rate tails
+  // Each pulse rises by 150 per sample to 1,000 and decays with a time constant of 30 samples. It is
+  // 150 at the last sample of its gate of 64, above LOW until 39 samples after the gate and 18 when the
+  // channel's next pulse restarts the table, which is legal traffic. The fit moves t0 at most 8 cycles.
+  localparam int TAIL_FRAMES = 40;
+  localparam int TAIL_RISE = 150;
+  localparam int TAIL_PEAK = 1000;
+  localparam real TAIL_TIME_CONSTANT = 30.0;
+  localparam int TAIL_GATE = 64;
+  localparam int SHAPE_LENGTH = 240;
+  localparam int TIME_TOLERANCE = 8192;
+
   // walk words
   localparam int WALK_WORDS = 512;
   localparam real RESET_DELAY_NS = 0.3;
@@ -249,6 +265,11 @@ module sinu_tsp_extra_tb;
   int step_noise = STEP_NOISE;
   logic step_dips = 1'b0;
   logic [31:0] noise_state = 32'h2545_F491;
+
+  // shaped pulses, one table index per channel
+  logic shaped_pulses = 1'b0;
+  int shape [SHAPE_LENGTH];
+  int shape_index [CHANNELS];
 
   // pulses matched with their singles, in runs whose stepped channel gives singles of its own
   int next_pulse [CHANNELS];
@@ -400,9 +421,17 @@ module sinu_tsp_extra_tb;
     sample = {CHANNELS{dark_level}};
     if (core_running) begin
       while (pulse_next < pulse_count && pulse_time[pulse_next] == bench_time) begin
-        sample[12 * pulse_channel[pulse_next] +: 12] = dark_level + HEIGHT;
+        if (shaped_pulses)
+          shape_index[pulse_channel[pulse_next]] = 0;
+        else
+          sample[12 * pulse_channel[pulse_next] +: 12] = dark_level + HEIGHT;
         pulse_next++;
       end
+      for (int c = 0; c < CHANNELS; c++)
+        if (shape_index[c] < SHAPE_LENGTH) begin
+          sample[12 * c +: 12] = 12'(int'(dark_level) + shape[shape_index[c]]);
+          shape_index[c]++;
+        end
       if (step_channel >= 0 && 22'(bench_time - step_start) < 22'(step_length)) begin
         noise_state = next_noise(noise_state);
         level = int'(dark_level) + step_height + int'(noise_state % (2 * step_noise + 1)) - step_noise;
@@ -740,6 +769,49 @@ module sinu_tsp_extra_tb;
           missing_pulses++;
         end
   endtask
+
+  // A single of a shaped pulse must lie within the t0 range of its channel's next pulse, and pulses
+  // whose range it has passed gave none. The index of the matched pulse is returned, else -1.
+  task automatic match_near_single(input int index, output int pulse);
+    logic [63:0] record;
+    logic [31:0] difference;
+    int channel;
+    record = received[index];
+    channel = int'(record[61:58]);
+    pulse = -1;
+    while (next_pulse[channel] < pulse_count) begin
+      if (pulse_channel[next_pulse[channel]] != 4'(channel)) begin
+        next_pulse[channel]++;
+        continue;
+      end
+      difference = record[31:0] - single_time[next_pulse[channel]];
+      if ($signed(difference) <= TIME_TOLERANCE)
+        break;
+      if (missing_pulses < 3)
+        fail($sformatf("no single for the pulse of channel %0d at time base %0d", channel, pulse_time[next_pulse[channel]]));
+      missing_pulses++;
+      next_pulse[channel]++;
+    end
+    if (next_pulse[channel] < pulse_count && $signed(difference) >= -TIME_TOLERANCE) begin
+      pulse = next_pulse[channel];
+      matched_pulses++;
+      next_pulse[channel]++;
+    end else begin
+      if (unmatched_singles < 3)
+        fail($sformatf("record %0d at time base %0d matches no pulse: %s", index, received_time[index], describe(record)));
+      unmatched_singles++;
+    end
+  endtask
+
+  function automatic void build_shape();
+    int peak;
+    peak = (TAIL_PEAK + TAIL_RISE - 1) / TAIL_RISE - 1;
+    for (int i = 0; i < SHAPE_LENGTH; i++)
+      if (i < peak)
+        shape[i] = TAIL_RISE * (i + 1);
+      else
+        shape[i] = $rtoi(real'(TAIL_PEAK) * $exp(-real'(i - peak) / TAIL_TIME_CONSTANT) + 0.5);
+  endfunction
 
   // tests
 
@@ -1087,6 +1159,142 @@ module sinu_tsp_extra_tb;
              missing_pulses, unmatched_singles);
   endtask
 
+  // Every channel takes a shaped pulse in every 128-cycle frame, so each tail is still above LOW while
+  // the channel is done and comes back within LOW 39 samples after its gate. No sample of this legal
+  // traffic may reload a baseline: every pulse must give its single, and the charge of each single is
+  // the shape's sum over the gate less 64 times a baseline that only the idle samples between the
+  // pulses move, by at most 3 from one pulse to the next and never beyond LOW.
+  task automatic test_full_rate_tails();
+    logic [21:0] first;
+    logic [31:0] forced;
+    logic [31:0] lost;
+    logic [31:0] dropped;
+    logic [31:0] late;
+    logic [63:0] record;
+    string short_channels;
+    int gate_sum;
+    int stored;
+    int channel;
+    int pulse;
+    int pulse_frame;
+    int excess;
+    int baseline;
+    int offset;
+    int pairs;
+    int no_fits;
+    int wrong_charges;
+    int short_count;
+    int lowest_offset;
+    int highest_offset;
+    int singles [CHANNELS];
+    int lowest_baseline [CHANNELS];
+    int highest_baseline [CHANNELS];
+    int last_baseline [CHANNELS];
+    dark_level = DARK_LEVEL;
+    shaped_pulses = 1'b1;
+    set_watchdog_cycles(30000);
+    reset_at_start();
+    configure(10'd546, 8'd1);
+    write_register(ADDRESS_THRESHOLD, {4'd0, 12'(HIGH), 4'd0, 12'(LOW)});
+    write_register(ADDRESS_GATE, 32'(TAIL_GATE - 1));
+
+    // channel c at 8c in every frame
+    first = bench_time + 22'd200;
+    for (int frame = 0; frame < TAIL_FRAMES; frame++)
+      for (int c = 0; c < CHANNELS; c++)
+        schedule_pulse(first + 22'(128 * frame + 8 * c), c);
+    wait_link_quiet();
+    read_register(ADDRESS_FORCED_RELEASES, forced);
+    read_register(ADDRESS_LOST_SINGLES, lost);
+    read_register(ADDRESS_DROPPED_RECORDS, dropped);
+    read_register(ADDRESS_LATE_SINGLES, late);
+
+    gate_sum = 0;
+    for (int i = 0; i < TAIL_GATE; i++)
+      gate_sum += shape[i];
+
+    // singles by channel
+    stored = received_count < RECORD_DEPTH ? received_count : RECORD_DEPTH;
+    for (int c = 0; c < CHANNELS; c++) begin
+      singles[c] = 0;
+      lowest_baseline[c] = 4096;
+      highest_baseline[c] = -1;
+      last_baseline[c] = int'(DARK_LEVEL);
+    end
+    pairs = 0;
+    no_fits = 0;
+    wrong_charges = 0;
+    lowest_offset = TIME_TOLERANCE;
+    highest_offset = -TIME_TOLERANCE;
+    start_matching();
+    for (int i = 0; i < stored; i++) begin
+      record = received[i];
+      if (record[63:62] == 2'b01) begin
+        if (pairs < 3)
+          fail($sformatf("pair record from singles at least 8 cycles apart: %s", describe(record)));
+        pairs++;
+        continue;
+      end
+      if (record[63:62] != 2'b10)
+        continue;
+      channel = int'(record[61:58]);
+      match_near_single(i, pulse);
+      if (pulse < 0)
+        continue;
+      singles[channel]++;
+      offset = int'($signed(record[31:0] - single_time[pulse]));
+      if (offset < lowest_offset)
+        lowest_offset = offset;
+      if (offset > highest_offset)
+        highest_offset = offset;
+      if (record[56]) begin
+        if (no_fits < 3)
+          fail($sformatf("a pulse with two edge samples gives no fit: %s", describe(record)));
+        no_fits++;
+      end
+
+      // charge against the baseline it implies, which starts at the dark level
+      pulse_frame = pulse / CHANNELS;
+      excess = gate_sum + TAIL_GATE * int'(DARK_LEVEL) - int'(record[49:32]);
+      baseline = excess / TAIL_GATE;
+      if (excess % TAIL_GATE != 0 || baseline < int'(DARK_LEVEL) || baseline > int'(DARK_LEVEL) + LOW
+          || baseline - last_baseline[channel] > 3 || last_baseline[channel] - baseline > 3
+          || (pulse_frame == 0 && baseline != int'(DARK_LEVEL))) begin
+        if (wrong_charges < 5)
+          fail($sformatf("channel %0d: charge %0d of the pulse at time base %0d is not the shape's %0d less 64 times a baseline near %0d",
+                         channel, record[49:32], pulse_time[pulse], gate_sum, last_baseline[channel]));
+        wrong_charges++;
+      end
+      last_baseline[channel] = baseline;
+      if (baseline < lowest_baseline[channel])
+        lowest_baseline[channel] = baseline;
+      if (baseline > highest_baseline[channel])
+        highest_baseline[channel] = baseline;
+    end
+    finish_matching();
+
+    short_count = 0;
+    short_channels = "";
+    for (int c = 0; c < CHANNELS; c++) begin
+      $display("full rate tails: channel %0d gives %0d singles of %0d, implied baseline %0d to %0d", c, singles[c], TAIL_FRAMES,
+               lowest_baseline[c], highest_baseline[c]);
+      if (singles[c] != TAIL_FRAMES) begin
+        short_channels = {short_channels, $sformatf(" %0d (%0d of %0d)", c, singles[c], TAIL_FRAMES)};
+        short_count++;
+      end
+    end
+    if (short_count > 0)
+      fail($sformatf("%0d channels give fewer singles than pulses:%s", short_count, short_channels));
+    if (lost != 0)
+      fail($sformatf("LOST_SINGLES reads %0d", lost));
+    if (dropped != 0)
+      fail($sformatf("DROPPED_RECORDS reads %0d", dropped));
+    $display("full rate tails: %0d singles for %0d pulses, %0d missing, %0d unmatched, %0d with a wrong charge, %0d pair records",
+             matched_pulses, pulse_count, missing_pulses, unmatched_singles, wrong_charges, pairs);
+    $display("full rate tails: times %0d to %0d LSB from the first sample, %0d lost singles, %0d dropped records, %0d forced releases, %0d late singles",
+             lowest_offset, highest_offset, lost, dropped, forced, late);
+  endtask
+
   function automatic logic [11:0] walk_word_address(input int word);
     return (word < WALK_WORDS / 2 ? ADDRESS_WALK0 : ADDRESS_WALK1) + 12'(4 * (word % (WALK_WORDS / 2)));
   endfunction
@@ -1208,7 +1416,9 @@ module sinu_tsp_extra_tb;
     for (int c = 0; c < CHANNELS; c++) begin
       skew_setting[c] = '0;
       offset_setting[c] = '0;
+      shape_index[c] = SHAPE_LENGTH;
     end
+    build_shape();
     case (test_name)
       "close_times": test_close_times();
       "cycle_edges": test_cycle_edges();
@@ -1216,6 +1426,7 @@ module sinu_tsp_extra_tb;
       "dark_step": test_dark_step();
       "channel_steps": test_channel_steps();
       "walk_reset_edge": test_walk_reset_edge();
+      "full_rate_tails": test_full_rate_tails();
       default: fail({"unknown test '", test_name, "'"});
     endcase
     finish_run();
