@@ -98,7 +98,7 @@ endmodule
 module sinu_tsp_extra_tb;
 
   localparam int CHANNELS = 16;
-  localparam int PULSE_DEPTH = 4096;
+  localparam int PULSE_DEPTH = 8192;
   localparam int RECORD_DEPTH = 8192;
   localparam int APB_TIMEOUT_CYCLES = 200;
 
@@ -155,7 +155,7 @@ module sinu_tsp_extra_tb;
   localparam int CHANNEL_STEP_SETTLE = 167;
   localparam int CHANNEL_STEP_SINGLES_MAX = 8;
 
-  // thresholds of the tail run
+  // thresholds of the tail and held-level runs
   localparam int LOW = 40;
   localparam int HIGH = 400;
 
@@ -170,6 +170,15 @@ module sinu_tsp_extra_tb;
   localparam int TAIL_GATE = 64;
   localparam int SHAPE_LENGTH = 240;
   localparam int TIME_TOLERANCE = 8192;
+
+  // held levels
+  localparam int HELD_CASES = 6;
+  localparam int HELD_DELAY = 256;
+  localparam int HELD_CYCLES = 5120;
+  localparam int HELD_RECOVERY = 512;
+  localparam int HELD_PHASE_CYCLES = HELD_DELAY + HELD_CYCLES + HELD_RECOVERY;
+  localparam int HELD_SETTLE_CYCLES = 4000;
+  localparam int HELD_DIP_INTERVAL = 100;
 
   // walk words
   localparam int WALK_WORDS = 512;
@@ -264,6 +273,7 @@ module sinu_tsp_extra_tb;
   int step_height = STEP_HEIGHT;
   int step_noise = STEP_NOISE;
   logic step_dips = 1'b0;
+  int dip_interval = 0;
   logic [31:0] noise_state = 32'h2545_F491;
 
   // shaped pulses, one table index per channel
@@ -437,6 +447,8 @@ module sinu_tsp_extra_tb;
         level = int'(dark_level) + step_height + int'(noise_state % (2 * step_noise + 1)) - step_noise;
         if (step_dips && bench_time[5:0] == 6'(step_channel))
           level = int'(dark_level) + DIP_HEIGHT;
+        if (dip_interval > 0 && int'(22'(bench_time - step_start)) % dip_interval == dip_interval - 1)
+          level = int'(dark_level);
         sample[12 * step_channel +: 12] = 12'(level);
       end
     end
@@ -1295,6 +1307,129 @@ module sinu_tsp_extra_tb;
              lowest_offset, highest_offset, lost, dropped, forced, late);
   endtask
 
+  // One channel at a time holds a level that lies mostly beyond LOW of its dark baseline, while the
+  // other fifteen take full-rate pulses that must each give their single. The held channel must give no
+  // single that starts later than 4,000 cycles after its step, and a bounded number before. After the
+  // hold it returns to the dark level, which gives one single after a fall and none after a rise. With
+  // one held channel at a time, seven channels of legal traffic share its fitter, and LOST_SINGLES
+  // counts its replaced candidates alone. Each case has a channel of its own, so a single of a held
+  // channel that recovers late cannot be taken for one of the next case.
+  task automatic test_held_levels();
+    // A noisy level gives singles until a reload lands within LOW - 30 of its mean, which took up to 19
+    // singles with other noise seeds. The dipped level gives one single from the step and one after its
+    // first dip, ahead of the reload.
+    int held_channel [HELD_CASES] = '{2, 13, 6, 9, 4, 11};
+    int held_height [HELD_CASES] = '{60, 70, -60, -70, 50, 120};
+    int held_noise [HELD_CASES] = '{30, 30, 30, 30, 30, 0};
+    int held_dips [HELD_CASES] = '{0, 0, 0, 0, 0, HELD_DIP_INTERVAL};
+    int held_singles_max [HELD_CASES] = '{24, 24, 24, 24, 24, 4};
+    logic [21:0] first;
+    logic [21:0] step_time [HELD_CASES];
+    logic [21:0] start;
+    logic [31:0] count;
+    logic [63:0] record;
+    int lost [HELD_CASES];
+    int held_singles [HELD_CASES];
+    int return_singles [HELD_CASES];
+    int last_since [HELD_CASES];
+    int late_singles;
+    int stored;
+    int channel;
+    int held;
+    int since;
+    dark_level = DARK_LEVEL;
+    set_watchdog_cycles(60000);
+    reset_at_start();
+    configure(10'd546, 8'd1);
+    write_register(ADDRESS_THRESHOLD, {4'd0, 12'(HIGH), 4'd0, 12'(LOW)});
+    write_register(ADDRESS_GATE, 32'd15);
+
+    // pulses on every channel but the one held in that phase
+    first = bench_time + 22'd200;
+    for (int frame = 0; frame < HELD_CASES * HELD_PHASE_CYCLES / 128; frame++)
+      for (int c = 0; c < CHANNELS; c++)
+        if (c != held_channel[128 * frame / HELD_PHASE_CYCLES])
+          schedule_pulse(first + 22'(128 * frame + 8 * c), c);
+
+    // holds, with the lost singles of each phase
+    step_length = HELD_CYCLES;
+    for (int k = 0; k < HELD_CASES; k++) begin
+      wait_time(first + 22'(HELD_PHASE_CYCLES * k));
+      step_time[k] = first + 22'(HELD_PHASE_CYCLES * k + HELD_DELAY);
+      step_start = step_time[k];
+      step_height = held_height[k];
+      step_noise = held_noise[k];
+      dip_interval = held_dips[k];
+      step_channel = held_channel[k];
+      if (k > 0) begin
+        read_register(ADDRESS_LOST_SINGLES, count);
+        lost[k - 1] = int'(count);
+      end
+      write_register(ADDRESS_LOST_SINGLES, 32'd0);
+    end
+    wait_link_quiet();
+    read_register(ADDRESS_LOST_SINGLES, count);
+    lost[HELD_CASES - 1] = int'(count);
+    step_channel = -1;
+
+    // singles of a held channel within its own phase, and matched pulses of the others
+    stored = received_count < RECORD_DEPTH ? received_count : RECORD_DEPTH;
+    if (received_count > RECORD_DEPTH)
+      fail($sformatf("%0d records, more than the %0d that the bench keeps", received_count, RECORD_DEPTH));
+    for (int k = 0; k < HELD_CASES; k++) begin
+      held_singles[k] = 0;
+      return_singles[k] = 0;
+      last_since[k] = -1;
+    end
+    late_singles = 0;
+    start_matching();
+    for (int i = 0; i < stored; i++) begin
+      record = received[i];
+      if (record[63:62] != 2'b10)
+        continue;
+      channel = int'(record[61:58]);
+      start = record[31:10];
+      held = int'(22'(start - first)) / HELD_PHASE_CYCLES;
+      if (22'(start - first) < 22'(HELD_CASES * HELD_PHASE_CYCLES) && channel == held_channel[held]) begin
+        since = int'($signed(22'(start - step_time[held])));
+
+        // t0 can place a single up to 8 cycles ahead of its pulse
+        if (since < -8)
+          fail($sformatf("channel %0d gives a single %0d cycles before its step: %s", channel, -since, describe(record)));
+        else if (since >= HELD_CYCLES - 8)
+          return_singles[held]++;
+        else begin
+          held_singles[held]++;
+          last_since[held] = since;
+          if (since > HELD_SETTLE_CYCLES) begin
+            if (late_singles < 3)
+              fail($sformatf("channel %0d gives a single %0d cycles into its held level: %s", channel, since, describe(record)));
+            late_singles++;
+          end
+        end
+        continue;
+      end
+      match_single(i);
+    end
+    finish_matching();
+
+    for (int k = 0; k < HELD_CASES; k++) begin
+      $display("held levels: channel %0d at %s%0d +-%0d%s gives %0d singles (at most %0d), the last starting %0d cycles after the step, %0d lost, %0d on the return",
+               held_channel[k], held_height[k] < 0 ? "-" : "+", held_height[k] < 0 ? -held_height[k] : held_height[k], held_noise[k], held_dips[k] > 0 ? $sformatf(" with a dip every %0d", held_dips[k]) : "",
+               held_singles[k], held_singles_max[k], last_since[k], lost[k], return_singles[k]);
+      if (held_singles[k] > held_singles_max[k])
+        fail($sformatf("channel %0d gives %0d singles from its held level, %0d at most", held_channel[k], held_singles[k], held_singles_max[k]));
+      if (held_height[k] > 0 && held_singles[k] == 0)
+        fail($sformatf("channel %0d gives no single from a rise of %0d", held_channel[k], held_height[k]));
+      if (return_singles[k] != (held_height[k] < 0 ? 1 : 0))
+        fail($sformatf("channel %0d gives %0d singles on its return to the dark level, %0d expected", held_channel[k], return_singles[k],
+                       held_height[k] < 0 ? 1 : 0));
+    end
+    $display("held levels: %0d singles more than %0d cycles into a held level", late_singles, HELD_SETTLE_CYCLES);
+    $display("held levels: other channels give %0d singles for %0d pulses, %0d missing, %0d unmatched", matched_pulses, pulse_count,
+             missing_pulses, unmatched_singles);
+  endtask
+
   function automatic logic [11:0] walk_word_address(input int word);
     return (word < WALK_WORDS / 2 ? ADDRESS_WALK0 : ADDRESS_WALK1) + 12'(4 * (word % (WALK_WORDS / 2)));
   endfunction
@@ -1427,6 +1562,7 @@ module sinu_tsp_extra_tb;
       "channel_steps": test_channel_steps();
       "walk_reset_edge": test_walk_reset_edge();
       "full_rate_tails": test_full_rate_tails();
+      "held_levels": test_held_levels();
       default: fail({"unknown test '", test_name, "'"});
     endcase
     finish_run();
