@@ -98,7 +98,7 @@ endmodule
 module sinu_tsp_extra_tb;
 
   localparam int CHANNELS = 16;
-  localparam int PULSE_DEPTH = 4096;
+  localparam int PULSE_DEPTH = 8192;
   localparam int RECORD_DEPTH = 8192;
   localparam int APB_TIMEOUT_CYCLES = 200;
 
@@ -154,6 +154,31 @@ module sinu_tsp_extra_tb;
   localparam int DIP_HEIGHT = 36;
   localparam int CHANNEL_STEP_SETTLE = 167;
   localparam int CHANNEL_STEP_SINGLES_MAX = 8;
+
+  // thresholds of the tail and held-level runs
+  localparam int LOW = 40;
+  localparam int HIGH = 400;
+
+  // full rate tails
+  // Each pulse rises by 150 per sample to 1,000 and decays with a time constant of 30 samples. It is
+  // 150 at the last sample of its gate of 64, above LOW until 39 samples after the gate and 18 when the
+  // channel's next pulse restarts the table, which is legal traffic. The fit moves t0 at most 8 cycles.
+  localparam int TAIL_FRAMES = 40;
+  localparam int TAIL_RISE = 150;
+  localparam int TAIL_PEAK = 1000;
+  localparam real TAIL_TIME_CONSTANT = 30.0;
+  localparam int TAIL_GATE = 64;
+  localparam int SHAPE_LENGTH = 240;
+  localparam int TIME_TOLERANCE = 8192;
+
+  // held levels
+  localparam int HELD_CASES = 6;
+  localparam int HELD_DELAY = 256;
+  localparam int HELD_CYCLES = 5120;
+  localparam int HELD_RECOVERY = 512;
+  localparam int HELD_PHASE_CYCLES = HELD_DELAY + HELD_CYCLES + HELD_RECOVERY;
+  localparam int HELD_SETTLE_CYCLES = 4000;
+  localparam int HELD_DIP_INTERVAL = 100;
 
   // walk words
   localparam int WALK_WORDS = 512;
@@ -248,7 +273,13 @@ module sinu_tsp_extra_tb;
   int step_height = STEP_HEIGHT;
   int step_noise = STEP_NOISE;
   logic step_dips = 1'b0;
+  int dip_interval = 0;
   logic [31:0] noise_state = 32'h2545_F491;
+
+  // shaped pulses, one table index per channel
+  logic shaped_pulses = 1'b0;
+  int shape [SHAPE_LENGTH];
+  int shape_index [CHANNELS];
 
   // pulses matched with their singles, in runs whose stepped channel gives singles of its own
   int next_pulse [CHANNELS];
@@ -400,14 +431,24 @@ module sinu_tsp_extra_tb;
     sample = {CHANNELS{dark_level}};
     if (core_running) begin
       while (pulse_next < pulse_count && pulse_time[pulse_next] == bench_time) begin
-        sample[12 * pulse_channel[pulse_next] +: 12] = dark_level + HEIGHT;
+        if (shaped_pulses)
+          shape_index[pulse_channel[pulse_next]] = 0;
+        else
+          sample[12 * pulse_channel[pulse_next] +: 12] = dark_level + HEIGHT;
         pulse_next++;
       end
+      for (int c = 0; c < CHANNELS; c++)
+        if (shape_index[c] < SHAPE_LENGTH) begin
+          sample[12 * c +: 12] = 12'(int'(dark_level) + shape[shape_index[c]]);
+          shape_index[c]++;
+        end
       if (step_channel >= 0 && 22'(bench_time - step_start) < 22'(step_length)) begin
         noise_state = next_noise(noise_state);
         level = int'(dark_level) + step_height + int'(noise_state % (2 * step_noise + 1)) - step_noise;
         if (step_dips && bench_time[5:0] == 6'(step_channel))
           level = int'(dark_level) + DIP_HEIGHT;
+        if (dip_interval > 0 && int'(22'(bench_time - step_start)) % dip_interval == dip_interval - 1)
+          level = int'(dark_level);
         sample[12 * step_channel +: 12] = 12'(level);
       end
     end
@@ -740,6 +781,49 @@ module sinu_tsp_extra_tb;
           missing_pulses++;
         end
   endtask
+
+  // A single of a shaped pulse must lie within the t0 range of its channel's next pulse, and pulses
+  // whose range it has passed gave none. The index of the matched pulse is returned, else -1.
+  task automatic match_near_single(input int index, output int pulse);
+    logic [63:0] record;
+    logic [31:0] difference;
+    int channel;
+    record = received[index];
+    channel = int'(record[61:58]);
+    pulse = -1;
+    while (next_pulse[channel] < pulse_count) begin
+      if (pulse_channel[next_pulse[channel]] != 4'(channel)) begin
+        next_pulse[channel]++;
+        continue;
+      end
+      difference = record[31:0] - single_time[next_pulse[channel]];
+      if ($signed(difference) <= TIME_TOLERANCE)
+        break;
+      if (missing_pulses < 3)
+        fail($sformatf("no single for the pulse of channel %0d at time base %0d", channel, pulse_time[next_pulse[channel]]));
+      missing_pulses++;
+      next_pulse[channel]++;
+    end
+    if (next_pulse[channel] < pulse_count && $signed(difference) >= -TIME_TOLERANCE) begin
+      pulse = next_pulse[channel];
+      matched_pulses++;
+      next_pulse[channel]++;
+    end else begin
+      if (unmatched_singles < 3)
+        fail($sformatf("record %0d at time base %0d matches no pulse: %s", index, received_time[index], describe(record)));
+      unmatched_singles++;
+    end
+  endtask
+
+  function automatic void build_shape();
+    int peak;
+    peak = (TAIL_PEAK + TAIL_RISE - 1) / TAIL_RISE - 1;
+    for (int i = 0; i < SHAPE_LENGTH; i++)
+      if (i < peak)
+        shape[i] = TAIL_RISE * (i + 1);
+      else
+        shape[i] = $rtoi(real'(TAIL_PEAK) * $exp(-real'(i - peak) / TAIL_TIME_CONSTANT) + 0.5);
+  endfunction
 
   // tests
 
@@ -1087,6 +1171,265 @@ module sinu_tsp_extra_tb;
              missing_pulses, unmatched_singles);
   endtask
 
+  // Every channel takes a shaped pulse in every 128-cycle frame, so each tail is still above LOW while
+  // the channel is done and comes back within LOW 39 samples after its gate. No sample of this legal
+  // traffic may reload a baseline: every pulse must give its single, and the charge of each single is
+  // the shape's sum over the gate less 64 times a baseline that only the idle samples between the
+  // pulses move, by at most 3 from one pulse to the next and never beyond LOW.
+  task automatic test_full_rate_tails();
+    logic [21:0] first;
+    logic [31:0] forced;
+    logic [31:0] lost;
+    logic [31:0] dropped;
+    logic [31:0] late;
+    logic [63:0] record;
+    string short_channels;
+    int gate_sum;
+    int stored;
+    int channel;
+    int pulse;
+    int pulse_frame;
+    int excess;
+    int baseline;
+    int offset;
+    int pairs;
+    int no_fits;
+    int wrong_charges;
+    int short_count;
+    int lowest_offset;
+    int highest_offset;
+    int singles [CHANNELS];
+    int lowest_baseline [CHANNELS];
+    int highest_baseline [CHANNELS];
+    int last_baseline [CHANNELS];
+    dark_level = DARK_LEVEL;
+    shaped_pulses = 1'b1;
+    set_watchdog_cycles(30000);
+    reset_at_start();
+    configure(10'd546, 8'd1);
+    write_register(ADDRESS_THRESHOLD, {4'd0, 12'(HIGH), 4'd0, 12'(LOW)});
+    write_register(ADDRESS_GATE, 32'(TAIL_GATE - 1));
+
+    // channel c at 8c in every frame
+    first = bench_time + 22'd200;
+    for (int frame = 0; frame < TAIL_FRAMES; frame++)
+      for (int c = 0; c < CHANNELS; c++)
+        schedule_pulse(first + 22'(128 * frame + 8 * c), c);
+    wait_link_quiet();
+    read_register(ADDRESS_FORCED_RELEASES, forced);
+    read_register(ADDRESS_LOST_SINGLES, lost);
+    read_register(ADDRESS_DROPPED_RECORDS, dropped);
+    read_register(ADDRESS_LATE_SINGLES, late);
+
+    gate_sum = 0;
+    for (int i = 0; i < TAIL_GATE; i++)
+      gate_sum += shape[i];
+
+    // singles by channel
+    stored = received_count < RECORD_DEPTH ? received_count : RECORD_DEPTH;
+    for (int c = 0; c < CHANNELS; c++) begin
+      singles[c] = 0;
+      lowest_baseline[c] = 4096;
+      highest_baseline[c] = -1;
+      last_baseline[c] = int'(DARK_LEVEL);
+    end
+    pairs = 0;
+    no_fits = 0;
+    wrong_charges = 0;
+    lowest_offset = TIME_TOLERANCE;
+    highest_offset = -TIME_TOLERANCE;
+    start_matching();
+    for (int i = 0; i < stored; i++) begin
+      record = received[i];
+      if (record[63:62] == 2'b01) begin
+        if (pairs < 3)
+          fail($sformatf("pair record from singles at least 8 cycles apart: %s", describe(record)));
+        pairs++;
+        continue;
+      end
+      if (record[63:62] != 2'b10)
+        continue;
+      channel = int'(record[61:58]);
+      match_near_single(i, pulse);
+      if (pulse < 0)
+        continue;
+      singles[channel]++;
+      offset = int'($signed(record[31:0] - single_time[pulse]));
+      if (offset < lowest_offset)
+        lowest_offset = offset;
+      if (offset > highest_offset)
+        highest_offset = offset;
+      if (record[56]) begin
+        if (no_fits < 3)
+          fail($sformatf("a pulse with two edge samples gives no fit: %s", describe(record)));
+        no_fits++;
+      end
+
+      // charge against the baseline it implies, which starts at the dark level
+      pulse_frame = pulse / CHANNELS;
+      excess = gate_sum + TAIL_GATE * int'(DARK_LEVEL) - int'(record[49:32]);
+      baseline = excess / TAIL_GATE;
+      if (excess % TAIL_GATE != 0 || baseline < int'(DARK_LEVEL) || baseline > int'(DARK_LEVEL) + LOW
+          || baseline - last_baseline[channel] > 3 || last_baseline[channel] - baseline > 3
+          || (pulse_frame == 0 && baseline != int'(DARK_LEVEL))) begin
+        if (wrong_charges < 5)
+          fail($sformatf("channel %0d: charge %0d of the pulse at time base %0d is not the shape's %0d less 64 times a baseline near %0d",
+                         channel, record[49:32], pulse_time[pulse], gate_sum, last_baseline[channel]));
+        wrong_charges++;
+      end
+      last_baseline[channel] = baseline;
+      if (baseline < lowest_baseline[channel])
+        lowest_baseline[channel] = baseline;
+      if (baseline > highest_baseline[channel])
+        highest_baseline[channel] = baseline;
+    end
+    finish_matching();
+
+    short_count = 0;
+    short_channels = "";
+    for (int c = 0; c < CHANNELS; c++) begin
+      $display("full rate tails: channel %0d gives %0d singles of %0d, implied baseline %0d to %0d", c, singles[c], TAIL_FRAMES,
+               lowest_baseline[c], highest_baseline[c]);
+      if (singles[c] != TAIL_FRAMES) begin
+        short_channels = {short_channels, $sformatf(" %0d (%0d of %0d)", c, singles[c], TAIL_FRAMES)};
+        short_count++;
+      end
+    end
+    if (short_count > 0)
+      fail($sformatf("%0d channels give fewer singles than pulses:%s", short_count, short_channels));
+    if (lost != 0)
+      fail($sformatf("LOST_SINGLES reads %0d", lost));
+    if (dropped != 0)
+      fail($sformatf("DROPPED_RECORDS reads %0d", dropped));
+    $display("full rate tails: %0d singles for %0d pulses, %0d missing, %0d unmatched, %0d with a wrong charge, %0d pair records",
+             matched_pulses, pulse_count, missing_pulses, unmatched_singles, wrong_charges, pairs);
+    $display("full rate tails: times %0d to %0d LSB from the first sample, %0d lost singles, %0d dropped records, %0d forced releases, %0d late singles",
+             lowest_offset, highest_offset, lost, dropped, forced, late);
+  endtask
+
+  // One channel at a time holds a level that lies mostly beyond LOW of its dark baseline, while the
+  // other fifteen take full-rate pulses that must each give their single. The held channel must give no
+  // single that starts later than 4,000 cycles after its step, and a bounded number before. After the
+  // hold it returns to the dark level, which gives one single after a fall and none after a rise. With
+  // one held channel at a time, seven channels of legal traffic share its fitter, and LOST_SINGLES
+  // counts its replaced candidates alone. Each case has a channel of its own, so a single of a held
+  // channel that recovers late cannot be taken for one of the next case.
+  task automatic test_held_levels();
+    // A noisy level gives singles until a reload lands within LOW - 30 of its mean, which took up to 19
+    // singles with other noise seeds. The dipped level gives one single from the step and one after its
+    // first dip, ahead of the reload.
+    int held_channel [HELD_CASES] = '{2, 13, 6, 9, 4, 11};
+    int held_height [HELD_CASES] = '{60, 70, -60, -70, 50, 120};
+    int held_noise [HELD_CASES] = '{30, 30, 30, 30, 30, 0};
+    int held_dips [HELD_CASES] = '{0, 0, 0, 0, 0, HELD_DIP_INTERVAL};
+    int held_singles_max [HELD_CASES] = '{24, 24, 24, 24, 24, 4};
+    logic [21:0] first;
+    logic [21:0] step_time [HELD_CASES];
+    logic [21:0] start;
+    logic [31:0] count;
+    logic [63:0] record;
+    int lost [HELD_CASES];
+    int held_singles [HELD_CASES];
+    int return_singles [HELD_CASES];
+    int last_since [HELD_CASES];
+    int late_singles;
+    int stored;
+    int channel;
+    int held;
+    int since;
+    dark_level = DARK_LEVEL;
+    set_watchdog_cycles(60000);
+    reset_at_start();
+    configure(10'd546, 8'd1);
+    write_register(ADDRESS_THRESHOLD, {4'd0, 12'(HIGH), 4'd0, 12'(LOW)});
+    write_register(ADDRESS_GATE, 32'd15);
+
+    // pulses on every channel but the one held in that phase
+    first = bench_time + 22'd200;
+    for (int frame = 0; frame < HELD_CASES * HELD_PHASE_CYCLES / 128; frame++)
+      for (int c = 0; c < CHANNELS; c++)
+        if (c != held_channel[128 * frame / HELD_PHASE_CYCLES])
+          schedule_pulse(first + 22'(128 * frame + 8 * c), c);
+
+    // holds, with the lost singles of each phase
+    step_length = HELD_CYCLES;
+    for (int k = 0; k < HELD_CASES; k++) begin
+      wait_time(first + 22'(HELD_PHASE_CYCLES * k));
+      step_time[k] = first + 22'(HELD_PHASE_CYCLES * k + HELD_DELAY);
+      step_start = step_time[k];
+      step_height = held_height[k];
+      step_noise = held_noise[k];
+      dip_interval = held_dips[k];
+      step_channel = held_channel[k];
+      if (k > 0) begin
+        read_register(ADDRESS_LOST_SINGLES, count);
+        lost[k - 1] = int'(count);
+      end
+      write_register(ADDRESS_LOST_SINGLES, 32'd0);
+    end
+    wait_link_quiet();
+    read_register(ADDRESS_LOST_SINGLES, count);
+    lost[HELD_CASES - 1] = int'(count);
+    step_channel = -1;
+
+    // singles of a held channel within its own phase, and matched pulses of the others
+    stored = received_count < RECORD_DEPTH ? received_count : RECORD_DEPTH;
+    if (received_count > RECORD_DEPTH)
+      fail($sformatf("%0d records, more than the %0d that the bench keeps", received_count, RECORD_DEPTH));
+    for (int k = 0; k < HELD_CASES; k++) begin
+      held_singles[k] = 0;
+      return_singles[k] = 0;
+      last_since[k] = -1;
+    end
+    late_singles = 0;
+    start_matching();
+    for (int i = 0; i < stored; i++) begin
+      record = received[i];
+      if (record[63:62] != 2'b10)
+        continue;
+      channel = int'(record[61:58]);
+      start = record[31:10];
+      held = int'(22'(start - first)) / HELD_PHASE_CYCLES;
+      if (22'(start - first) < 22'(HELD_CASES * HELD_PHASE_CYCLES) && channel == held_channel[held]) begin
+        since = int'($signed(22'(start - step_time[held])));
+
+        // t0 can place a single up to 8 cycles ahead of its pulse
+        if (since < -8)
+          fail($sformatf("channel %0d gives a single %0d cycles before its step: %s", channel, -since, describe(record)));
+        else if (since >= HELD_CYCLES - 8)
+          return_singles[held]++;
+        else begin
+          held_singles[held]++;
+          last_since[held] = since;
+          if (since > HELD_SETTLE_CYCLES) begin
+            if (late_singles < 3)
+              fail($sformatf("channel %0d gives a single %0d cycles into its held level: %s", channel, since, describe(record)));
+            late_singles++;
+          end
+        end
+        continue;
+      end
+      match_single(i);
+    end
+    finish_matching();
+
+    for (int k = 0; k < HELD_CASES; k++) begin
+      $display("held levels: channel %0d at %s%0d +-%0d%s gives %0d singles (at most %0d), the last starting %0d cycles after the step, %0d lost, %0d on the return",
+               held_channel[k], held_height[k] < 0 ? "-" : "+", held_height[k] < 0 ? -held_height[k] : held_height[k], held_noise[k], held_dips[k] > 0 ? $sformatf(" with a dip every %0d", held_dips[k]) : "",
+               held_singles[k], held_singles_max[k], last_since[k], lost[k], return_singles[k]);
+      if (held_singles[k] > held_singles_max[k])
+        fail($sformatf("channel %0d gives %0d singles from its held level, %0d at most", held_channel[k], held_singles[k], held_singles_max[k]));
+      if (held_height[k] > 0 && held_singles[k] == 0)
+        fail($sformatf("channel %0d gives no single from a rise of %0d", held_channel[k], held_height[k]));
+      if (return_singles[k] != (held_height[k] < 0 ? 1 : 0))
+        fail($sformatf("channel %0d gives %0d singles on its return to the dark level, %0d expected", held_channel[k], return_singles[k],
+                       held_height[k] < 0 ? 1 : 0));
+    end
+    $display("held levels: %0d singles more than %0d cycles into a held level", late_singles, HELD_SETTLE_CYCLES);
+    $display("held levels: other channels give %0d singles for %0d pulses, %0d missing, %0d unmatched", matched_pulses, pulse_count,
+             missing_pulses, unmatched_singles);
+  endtask
+
   function automatic logic [11:0] walk_word_address(input int word);
     return (word < WALK_WORDS / 2 ? ADDRESS_WALK0 : ADDRESS_WALK1) + 12'(4 * (word % (WALK_WORDS / 2)));
   endfunction
@@ -1208,7 +1551,9 @@ module sinu_tsp_extra_tb;
     for (int c = 0; c < CHANNELS; c++) begin
       skew_setting[c] = '0;
       offset_setting[c] = '0;
+      shape_index[c] = SHAPE_LENGTH;
     end
+    build_shape();
     case (test_name)
       "close_times": test_close_times();
       "cycle_edges": test_cycle_edges();
@@ -1216,6 +1561,8 @@ module sinu_tsp_extra_tb;
       "dark_step": test_dark_step();
       "channel_steps": test_channel_steps();
       "walk_reset_edge": test_walk_reset_edge();
+      "full_rate_tails": test_full_rate_tails();
+      "held_levels": test_held_levels();
       default: fail({"unknown test '", test_name, "'"});
     endcase
     finish_run();
