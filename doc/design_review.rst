@@ -20,7 +20,7 @@ documents. Rows W1 to W4 come from a review of the walk multiply's stage
 gates of release 2.0, made on the merged RTL, the specification and record
 power-8. The fixes of W2 and W3 are in the specification. W1 is left to a
 later release, because the layout of 2.0 was built with the flop. Rows F1
-and F2 are design faults found in the RTL of 2.0 after its layout, and
+to F3 are design faults found in the RTL of 2.0 after its layout, and
 their fixes went into a new layout.
 
 .. list-table::
@@ -438,12 +438,12 @@ their fixes went into a new layout.
        cycles for as long as the level held, and its baseline never moved.
      - serious
      - A run ends only at a step sample whose interval of 16 samples was
-       wholly in range, and a pulse that starts inside a run counts as out
-       of range. A pulse that starts 32 or more samples after the last
-       out-of-range sample is handled as before. Every locked case keeps
+       wholly in range (or at a spaced pulse, row F3), and a pulse that
+       starts inside a run counts as out of range. Every locked case keeps
        its records.
-     - model tests of the run (``tests/test_model.py``); extra bench run
-       ``dark_step``; every locked case
+     - model tests of the run (``tests/test_model.py``); extra bench runs
+       ``dark_step``, ``channel_steps`` and ``held_levels``; every locked
+       case
    * - F2
      - A core reset that falls just after the edge of a walk SRAM write
        cleared ``bus_access`` at once, which moved the macro's address,
@@ -456,6 +456,24 @@ their fixes went into a new layout.
        clock edge (specification, Resets).
      - extra bench run ``walk_reset_edge``; ``make macro-reset`` on the
        netlist
+   * - F3
+     - Legal full-rate pulses with a gate of 64 samples, one every 128
+       cycles on each channel, rise to 1,000 and fall with a time constant
+       of 30 samples, so each tail stays above LOW (40) until 39 samples
+       after its gate. With the run of row F1 the run begun by a tail was
+       still in progress when the next pulse started, that pulse counted as
+       out of range, and the eighth step sample of the run fell in its
+       gate. The baseline was reloaded from a pulse sample and the pulse
+       dropped, on 6 of 16 channels for 39 of every 40 pulses.
+     - serious
+     - A pulse 128 or more samples after the channel's previous pulse
+       start is spaced: it ends any run and is in range. Legal traffic has
+       only spaced pulses and is never reloaded (specification, Baseline
+       recovery). Each channel counts down 128 samples after a start on a
+       clock gate of its own.
+     - model tests of legal traffic at every step phase and of held levels;
+       extra bench runs ``full_rate_tails`` and ``held_levels``; every
+       locked case
 
 Open weaknesses
 ---------------
@@ -468,8 +486,16 @@ fixed.
   the edge of that spread leaves samples beyond LOW, which start pulses
   until a later run reloads from a better sample or the idle updates move
   the baseline. In the model test of row F1 (a step of 62 codes with noise
-  of +-30, gate 16), the channel gives 44 singles, the last one 1,547
+  of +-30, gate 16), the channel gives 44 singles, the last one 1,483
   cycles after the step.
+
+- A held level whose pulses come 128 or more samples apart, each with fewer
+  than 113 out-of-range samples after it, is handled as legal traffic and
+  never reloaded (specification, Baseline recovery). In the model, a level
+  62 codes up with noise of +-10 that returns to 36 codes up once in 64
+  samples, with a gate of 64 samples, gives a single every 128 cycles for
+  as long as it lasts, where it was reloaded before row F3. With a gate of
+  16 samples the same level is reloaded.
 
 - The repair at global routing reads placement estimates, because the
   router's route updates during repair stopped a run with a heap underflow

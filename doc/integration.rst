@@ -379,25 +379,25 @@ Scan
 
 Scan is full, with every flop in one of eight chains. Chain i runs from
 ``scan_in[i]`` to ``scan_out[i]``. Shift runs at 25 MHz (40 ns) on both
-clocks, and the lengths below are from the chain report of run route-5
-(release 1.2; the lengths are those of 1.1).
+clocks, and the lengths below are from the chain report of run route-14
+(release 2.0).
 
 .. table:: Scan chains
 
    =====  ========  ======  =============================================
    Chain  Clock     Flops   First and last flop
    =====  ========  ======  =============================================
-   0      ``clk``   1,383   channel 0 sample, channel 15 baseline sum
-   1      ``clk``   1,383   channel 0 edge sum, channel 14 candidate sum
-   2      ``clk``   1,383   channel 0 gate count, fitter 1 divider remainder
-   3      ``clk``   1,383   fitter 0 numerator, fitter 1 result magnitude
-   4      ``clk``   1,383   fitter 0 walk multiplier, fitter 1 walk multiplier
-   5      ``clk``   1,383   fitter 0 walk table read data, fitter 1 walk multiplier
-   6      ``clk``   1,386   event-buffer bank 2 read data, sorter payload
-   7      ``pclk``  91      APB side request, APB reset synchronizer
+   0      ``clk``   1,487   channel 0 sample, channel 15 baseline sum
+   1      ``clk``   1,487   channel 0 edge sum, channel 14 candidate sum
+   2      ``clk``   1,487   channel 0 candidate sum, channel 14 candidate sum
+   3      ``clk``   1,487   fitter 0 numerator, fitter 1 divider divisor
+   4      ``clk``   1,487   fitter 0 walk multiplier, fitter 1 walk multiplier
+   5      ``clk``   1,487   fitter 0 walk table read data, fitter 1 walk multiplier
+   6      ``clk``   1,491   event-buffer bank 2 read data, event-buffer bank 1 read data
+   7      ``pclk``  91      APB side acknowledge synchronizer, APB read data
    =====  ========  ======  =============================================
 
-A pattern needs 1,386 shift cycles for the longest chain. ``test_mode`` is
+A pattern needs 1,491 shift cycles for the longest chain. ``test_mode`` is
 held high for the whole test and takes both resets straight from their pins.
 ``scan_en`` high selects shift, makes every clock gate transparent and holds
 every SRAM enable off, so the macros are neither read nor written during

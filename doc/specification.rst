@@ -209,47 +209,83 @@ above the input for thousands of cycles. Each channel therefore reloads its
 baseline from the input once the input has stayed away from it for long
 enough.
 
+A pulse is spaced when its first sample comes 128 or more samples after the
+first sample of the channel's previous pulse, or when the channel has had no
+pulse since reset or since it was last enabled. Legal traffic has at most
+one pulse on each channel per 128 cycles, so every one of its pulses is
+spaced. A sample at which the baseline is reloaded starts no pulse.
+
 A sample of an enabled channel is out of range when it is handled in one of
 these ways:
 
 - in the done state with y > LOW or y < -LOW,
-- in the idle state with y < -LOW, or with y > LOW while a run is in
-  progress,
-- in the edge or gate state of a pulse that started while a run was in
-  progress.
+- in the idle state with y < -LOW,
+- as the first sample of a pulse that is not spaced and starts while a run
+  is in progress, or in the edge or gate state of such a pulse.
 
-Every other sample is in range. A run begins with an out-of-range sample and
-ends at a step sample whose interval, that step sample and the 15 samples
-before it, holds no out-of-range sample. The channel counts the step
+Every other sample is in range. Every sample of a pulse that is not spaced
+and starts during a run is out of range, whatever its height. A run begins
+with an out-of-range sample. It ends at a step sample whose interval, that
+step sample and the 15 samples before it, holds no out-of-range sample, and
+it ends at the first sample of a spaced pulse. The channel counts the step
 samples of each run, and an out-of-range step sample leaves ``B`` as it is.
 From the eighth step sample of a run on, the first one that is out of range
 loads ``B = 64 x`` from its own sample ``x``, returns the channel to idle and
-ends the run. It starts no pulse, and a pulse in progress is dropped without
-a single. The next out-of-range sample begins a new run.
+ends the run. That sample can lie within LOW of the baseline when it belongs
+to a pulse that is not spaced. The reload starts no pulse, and a pulse in
+progress is dropped without a single. The next out-of-range sample begins a
+new run.
 
 A run lasts from its first out-of-range sample ``u`` to its eighth step
-sample, which comes at ``u + 112`` at the earliest, so a reload needs at
-least 113 samples. Let the input step to a new level at sample ``s`` and
-stay there, and let G be the gate length of the pulse that is running or
-that the step starts.
+sample, which comes at ``u + 112`` at the earliest, so a reload needs a run
+of at least 113 samples.
+
+Legal traffic is never reloaded, at any phase of the step samples. Let each
+pulse of a channel have a gate of up to 64 samples, let its tail fall back
+within LOW less than 113 samples after the gate ends and before the
+channel's next pulse starts, and let the idle samples lie within LOW. Each
+pulse is spaced, so it ends any run at its first sample and all its own
+samples are in range. The only out-of-range samples are those of its tail in
+the done state, at most 111 of them. The eighth step sample of the run that
+they begin therefore lies after the tail and is in range, and the run ends
+by the next pulse at the latest. Every pulse gives its single, and the
+baseline follows the idle samples as described in Baseline.
+
+Let the input step to a new level at sample ``s`` and stay there, and let G
+be the gate length of the pulse that is running or that the step starts.
 
 - If every sample from ``s`` on differs from the baseline held before the
   step by more than LOW in the same direction, the run begins once that
-  pulse's gate has ended, and the reload is made at the latest with sample
-  ``s + G + 127``. This holds for a rise above LOW, a rise above HIGH and a
-  fall below -LOW. A rise that finds the channel idle starts a pulse with
-  sample ``s`` (with edge samples below HIGH, without them above), and that
-  pulse gives one single. A fall starts no pulse.
+  pulse's gate has ended, or at ``s`` for a fall, and the reload is made at
+  the latest with sample ``s + G + 127``. This holds for a rise above LOW, a
+  rise above HIGH and a fall below -LOW. A rise that finds the channel idle
+  starts a pulse with sample ``s`` (with edge samples below HIGH, without
+  them above), and that pulse gives one single. A fall starts no pulse.
 - If some samples of the new level lie within LOW of the old baseline, a
   rise ends each pulse's done state at the first of them, and the next
-  sample beyond LOW starts a pulse. The run begins with the first sample
-  beyond LOW that is handled in the done state (or below -LOW in the idle
-  state), at ``u``, and every pulse after it starts inside the run. As long
-  as no 16 consecutive samples lie within LOW, the run holds, and the
-  reload is made with the first step sample from ``u + 112`` on that lies
-  more than LOW from the baseline. If a share q of the samples lies within
-  LOW independently of the others, the run begins after 1/(1 - q) pulses on
+  sample beyond LOW starts a pulse. The run begins with the first
+  out-of-range sample ``u``, one beyond LOW in the done state (or below
+  -LOW in the idle state). A pulse that then starts less than 128 samples
+  after the previous one is out of range in all its samples. The run holds
+  while no interval of a step sample is wholly in range and no spaced pulse
+  starts, and the reload is made with the first out-of-range step sample
+  from ``u + 112`` on. If a share q of the samples lies within LOW
+  independently of the others, the run begins after 1/(1 - q) pulses on
   average.
+
+A level whose pulses come 128 or more samples apart has only spaced pulses,
+so each pulse ends the run and a reload needs a run of 113 samples after one
+pulse alone. While each pulse is followed by fewer than 113 out-of-range
+samples, the level cannot be told from legal traffic, and it is never
+reloaded. Each of its pulses gives a single. With 113 to 127 out-of-range
+samples after each pulse, the reload waits for a pulse whose run has its
+eighth step sample out of range, which for some periods and phases never
+comes. With 128 or more, the run after the first such pulse reloads. For
+example, a level above LOW that returns within LOW for one sample in every
+N, with a gate of 16 samples, is never reloaded for N of 128 or 129, and
+is reloaded at some phases only for N of 130, 132, 136 and 144. For N from
+19 to 127 and above 144 it gives no single that starts 128 or more samples
+after the step.
 
 After the reload the baseline equals one sample ``x`` of the new level. If
 every later sample lies within LOW of ``x``, the channel stays idle and
@@ -258,15 +294,6 @@ Baseline. If the level's samples spread further, those beyond LOW start
 pulses and a later run reloads again from another sample. For a level whose
 samples lie within N of its mean, with N below LOW, the first reload from a
 sample within LOW - N of the mean is the last one.
-
-A run ends at the latest 31 samples after its last out-of-range sample,
-because the first step sample 16 or more samples later has an interval
-wholly in range. A pulse that starts 32 or more samples after the last
-out-of-range sample is therefore handled exactly as it would be without the
-reload, and so is its tail if the tail returns within LOW less than 113
-samples after the gate and stays there. At full load, with a gate of up to
-64 samples and one pulse per channel in 128 cycles, this holds for every
-pulse whose tail is back within LOW 32 samples after its gate ends.
 
 Fitter
 ------
@@ -690,8 +717,10 @@ a gate of their own, enabled by any of its users' requests for the next
 cycle. The configuration registers have their own gate, as do the
 configuration copies of each channel group, each fitter and the coincidence
 unit. Each channel's baseline accumulator and its out-of-range count share a
-gate that opens for the channel's step samples. Only the sample registers,
-the threshold comparisons, the channel states and the run flag of the
+gate that opens for the channel's step samples. Each channel's count of the
+128 samples after a pulse start (``pulse_age``) has a gate that opens with
+``(pulse_age != 0) | (state == IDLE) & above_low``, so it is shut at idle. Only the sample registers,
+the threshold comparisons, the channel states and the two run flags of the
 baseline reload, the time base, the idle state of the register bus, the
 reset synchronizers and the gate enable flops run on the free clock. Each
 root gate's enable is a single
@@ -738,7 +767,7 @@ registers keep their own load conditions.
    * - channel ``u_start_gate``
      - ``clk``
      - ``state[1] & starting``
-     - ``start_time``, ``gate_length``
+     - ``start_time``, ``gate_length``, ``chained``
    * - channel ``u_candidate_gate``
      - ``clk``
      - ``finished``, one cycle after ``finishing``

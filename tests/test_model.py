@@ -431,6 +431,33 @@ def test_held_level_is_followed(step, noise, dip):
         assert max([c.start for c in candidates], default=0) < 64 + 4000
 
 
+def returning_level_singles(period, phase, gate=16):
+    # 120 above the baseline, back at the baseline for one sample in every period
+    samples = [200] * (64 + phase) + [200 if k % period == period - 1 else 320 for k in range(6000)]
+    _, candidates = run_channel(samples, configuration(low=40, high=400, gate=gate))
+    return [c.start - 64 - phase for c in candidates]
+
+
+@pytest.mark.parametrize("period", [128, 129])
+def test_spaced_returning_level_is_not_reloaded(period):
+    # each pulse is followed by 111 or 112 out-of-range samples, as legal traffic can be
+    for phase in range(16):
+        assert returning_level_singles(period, phase) == [period * k for k in range(6000 // period + 1)]
+
+
+@pytest.mark.parametrize("period, missed", [(19, 0), (100, 0), (127, 0), (130, 8), (132, 4), (136, 2), (144, 1),
+                                            (145, 0), (200, 0)])
+def test_returning_level_reload_by_phase(period, missed):
+    never = 0
+    for phase in range(16):
+        starts = returning_level_singles(period, phase)
+        if starts[-1] > 5000:
+            never += 1
+        else:
+            assert starts[-1] < (128 if missed == 0 else 1000)
+    assert never == missed
+
+
 # coincidence unit
 
 def test_window_is_inclusive():
