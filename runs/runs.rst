@@ -5,7 +5,7 @@ Each run that decided something has a record of its own beside this table.
 Slacks are at the slow corner in ``func`` with OCV and uncertainty, and
 before the clock tree they use ideal clocks. Hold before the clock tree is
 not meaningful and is given only for completeness. ``runs/signoff.csv`` holds
-the main figures of signoff-15 (release 2.0, route-13) and is written
+the main figures of signoff-16 (release 2.0, route-14) and is written
 by the sign-off itself (``signoff run signoff/sinu_tsp.toml --record``). The eco-round-2 run was not
 streamed or signed off, so its figures are the flow's own extraction.
 
@@ -606,3 +606,30 @@ streamed or signed off, so its figures are the flow's own extraction.
      - 0
      - 0
      - 1,493,360
+   * - route-14
+     - a281a22
+     - the spaced-pulse RTL of row F3 from synthesis; one repair round met; clock slew 0.144 ns, spread 0.774 ns
+     - +0.367
+     - 0.00
+     - +0.009
+     - 0
+     - 0
+     - 1,977,268
+   * - views-9
+     - 26fd173
+     - views of route-14, model comparison (both runs pass), clock edges
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - signoff-16
+     - 26fd173 (database of route-14)
+     - every group but drc and frozen, with --record: 28 passed, mutants open (control 10 of 20); make power 49.351 and 8.510 mW
+     - +0.367
+     - 0.00
+     - +0.009
+     - 0
+     - n/a
+     - 1,505,569
