@@ -526,10 +526,22 @@ fixed.
   gates are enabled from a flop and none of those flops drives its gate
   alone, so none moved. The gating checks pass without the move (+1.08 ns
   least on route-6).
-- In route-13 one net reaches 298.7 fF against its capacitance limit of
-  300 fF at the slow corner (the output of ``_183496_``, run signoff-14).
-  The repair judges capacitance with a margin on estimated wires, and the
-  extracted wire came within 0.5% of the limit.
+- In route-14 one net reaches 298.2 fF against its capacitance limit of
+  300 fF at the slow corner (``u_event_buffer.record_word[32]_reg/Q``, run
+  signoff-16). The repair judges capacitance with a margin on estimated
+  wires, and the extracted wire came within 0.6% of the limit.
+- Route-14 meets hold by +0.009 ns at the fast corner, with 144.0 ps of
+  the 150 ps clock slew limit used and the ``clk`` spread at 0.774 of
+  0.80 ns. The repair round is met at zero slack, and the second routing
+  of the repaired nets took 41 ps of the hold margin of 0.05 ns (record
+  route-14).
+- The age counts of row F3 run in 127 of 128 cycles at full load, each on
+  a gate with six balancing delay buffers, and took full-load power from
+  46.181 to 49.351 mW (records route-14 and signoff-16), 0.019 mW under
+  the bound of 49.37 mW, and ``power_mw`` from 17.013 to 18.082 mW against
+  its goal of 18.29 mW. A count of step samples with the start's phase
+  would give the same spacing test on the baseline gate's clock, without a
+  gate of its own, and was not built.
 - A record that arrives in the cycle in which a loss record is written is
   dropped and counted in the next loss record, so the end of an overflow
   gives a short run of loss records with a count of 1 (the overflow run

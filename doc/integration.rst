@@ -10,9 +10,9 @@ Release 2.0 at 150 MHz
 
 Release 2.0 runs ``clk`` at 150 MHz (6.666 ns) with the pins and outline of
 1.2, and ``views/`` holds its models, written by ``make views`` from the
-final layout of run route-13, the layout of the RTL with the mends of
-design review rows F1 and F2 (records route-11, route-12 and views-8). For
-the chip it changes the following:
+final layout of run route-14, the layout of the RTL with the mends of
+design review rows F1 to F3 (records route-14 and views-9). For the chip
+it changes the following:
 
 - The ADC buses keep their budget of 2.6 ns, so each converter must present
   its sample within 2.6 ns after the clock edge at the block's pins, out of
@@ -24,29 +24,29 @@ the chip it changes the following:
   1.2, so the chip must bring each reset to its pin within 6.666 ns less the
   model's reset arc (see Timing models against the block).
 - The ``clk`` arrivals at the registers, with the SDC's driver, have a mean
-  of 2.455 ns at the slow corner and 0.904 ns at the fast corner (1.2: 2.461
-  and 1.004 ns in views-6), and the model's tree arcs span 1.904 to
-  2.622 ns and 0.771 to 1.067 ns. The SRAM clock pins are clocked ahead of
-  their capture registers, from 2.025 ns at the slow corner.
-- Standard-cell power at 150 MHz is 46.181 mW at full load and 8.147 mW at
-  idle (typical corner, record signoff-14), against 39.893 and 7.030 mW at
+  of 2.512 ns at the slow corner and 0.922 ns at the fast corner (1.2: 2.461
+  and 1.004 ns in views-6), and the model's tree arcs span 1.962 to
+  2.699 ns and 0.811 to 1.107 ns. The SRAM clock pins are clocked ahead of
+  their capture registers, from 2.085 ns at the slow corner.
+- Standard-cell power at 150 MHz is 49.351 mW at full load and 8.510 mW at
+  idle (typical corner, record signoff-16), against 39.893 and 7.030 mW at
   133 MHz.
 
-.. table:: ``clk`` and ``pclk`` mean arrival at the registers against the edge at the clock pin, without the driver's own delay (ns, ``make clock-edges`` on route-13)
+.. table:: ``clk`` and ``pclk`` mean arrival at the registers against the edge at the clock pin, without the driver's own delay (ns, ``make clock-edges`` on route-14)
 
    ======  =====  =====  ===========  ======  ======  ======
    Corner  Clock  Ideal  Driver edge  0.1 ns  0.2 ns  0.4 ns
    ======  =====  =====  ===========  ======  ======  ======
-   slow    clk    2.395  2.430        2.456   2.501   2.570
-   slow    pclk   0.830  0.888        0.890   0.934   1.002
-   fast    clk    0.885  0.894        0.921   0.944   0.974
-   fast    pclk   0.326  0.340        0.362   0.383   0.413
+   slow    clk    2.452  2.486        2.513   2.559   2.627
+   slow    pclk   0.823  0.877        0.884   0.929   0.996
+   fast    clk    0.902  0.911        0.939   0.962   0.992
+   fast    pclk   0.323  0.336        0.359   0.381   0.410
    ======  =====  =====  ===========  ======  ======  ======
 
-The SDC's ``sg13g2_buf_4`` gives an edge of 56 ps on ``clk`` and 96 ps on
-``pclk`` at the slow corner (24 and 38 ps at the fast corner), at which the
+The SDC's ``sg13g2_buf_4`` gives an edge of 56 ps on ``clk`` and 86 ps on
+``pclk`` at the slow corner (24 and 35 ps at the fast corner), at which the
 models are written. A sharper edge makes every register earlier by up to
-35 ps on ``clk`` and 58 ps on ``pclk`` at the slow corner, and a slower one
+34 ps on ``clk`` and 54 ps on ``pclk`` at the slow corner, and a slower one
 later by about 0.4 ns per ns of edge on ``clk``. The spread of the
 registers does not change with the edge. The chip should balance its tree
 to the mean arrival at its own edge rate, and the models hold at the edge
@@ -54,8 +54,8 @@ that they were written at.
 
 The clock periods, the reset bound and the reset arcs in the sections
 below are those of 2.0. Their other figures are those of release 1.2 where
-they name no other run. The model comparison of 2.0 is in record views-8,
-and its sign-off figures in record signoff-14.
+they name no other run. The model comparison of 2.0 is in record views-9,
+and its sign-off figures in record signoff-16.
 
 Views
 -----
@@ -452,11 +452,11 @@ a bound as a setup arc less the clock insertion delay, which let the chip
 take that delay as credit (2.46 ns on ``rst_n`` and 0.76 ns on ``presetn``
 at the slow corner in the models of release 1.0). The reset arcs hold the
 block's own part of the bound instead. In the committed models, written
-from the final layout of run route-13 (record views-8), they are 0.600 ns on
-``rst_n`` and 0.471 ns on ``presetn`` at the slow corner, and 0.233 and
-0.177 ns at the fast corner. The chip must bring each reset to its pin
-within 6.666 ns less that figure, which is 6.066 ns on ``rst_n`` and
-6.195 ns on ``presetn`` at the slow corner. Timed as an ordinary setup check
+from the final layout of run route-14 (record views-9), they are 0.649 ns on
+``rst_n`` and 0.421 ns on ``presetn`` at the slow corner, and 0.250 and
+0.162 ns at the fast corner. The chip must bring each reset to its pin
+within 6.666 ns less that figure, which is 6.017 ns on ``rst_n`` and
+6.245 ns on ``presetn`` at the slow corner. Timed as an ordinary setup check
 against the clock pin, the arc is pessimistic by the insertion delay.
 
 OpenSTA folds the SDC's output loads into the reduced output nets when the

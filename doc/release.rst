@@ -9,43 +9,44 @@ ports, pins and outline, under the locked limits of that grade (``clk`` at
 6.666 ns, crossings bounded by 6.666 ns). Its RTL shortens the paths that
 record measure-1 found too deep or too long for the period (specification,
 Timing at 150 MHz; design review rows T1 to T10), gates the fitters' new
-walk stages (rows W1 to W4), and mends two faults found after the first
-layout (rows F1 and F2, commit 2645b22): the baseline now follows a held
-step of the dark level whose samples straddle LOW, and no input of a walk
-SRAM or of its clock gate moves when ``rst_n`` falls. The flow places each
+walk stages (rows W1 to W4), and mends three faults found after the first
+layout (rows F1 and F2, commit 2645b22, and row F3, commit a281a22): the
+baseline follows a held step of the dark level whose samples straddle LOW,
+legal full-rate pulses with long tails never reload it, and no input of a
+walk SRAM or of its clock gate moves when ``rst_n`` falls. The flow places each
 SRAM capture register under its pin, clocks the SRAMs ahead of it, puts the
 first buffer of each gated tree beside its gate, and repairs with strong
 drivers on long wires and on clock leaves over the clock slew limit. The
 channel takes one cycle more (4 cycles from the last gate sample to its
 candidate); every other cycle figure of 1.2 stays.
 
-.. table:: Figures of release 2.0 (route-13, signoff-14) against 1.2
+.. table:: Figures of release 2.0 (route-14, signoff-16) against 1.2
 
    ===============================================  ==================  ==================
-   Figure                                           1.2 (release-3)     2.0 (signoff-14)
+   Figure                                           1.2 (release-3)     2.0 (signoff-16)
    ===============================================  ==================  ==================
    ``clk`` period                                   7.5 ns              6.666 ns
-   setup slack, slow corner, ``func``               +0.112 ns           +0.347 ns
-   hold slack, fast, typical and slow corners       +0.052, +0.082,     +0.051, +0.096,
-                                                    +0.114 ns           +0.163 ns
-   full-load standard-cell power, ``make power``    39.893 mW           46.181 mW
-   idle standard-cell power                         7.030 mW            8.147 mW
-   idle share, standard cells and with macros       17.62%, 17.51%      17.64%, 17.53%
-   ``clk`` spread, slow and fast                    0.717, 0.248 ns     0.753, 0.281 ns
-   ``clk`` mean arrival with the SDC's driver,      2.461, 1.004 ns     2.455, 0.904 ns
+   setup slack, slow corner, ``func``               +0.112 ns           +0.367 ns
+   hold slack, fast, typical and slow corners       +0.052, +0.082,     +0.009, +0.077,
+                                                    +0.114 ns           +0.130 ns
+   full-load standard-cell power, ``make power``    39.893 mW           49.351 mW
+   idle standard-cell power                         7.030 mW            8.510 mW
+   idle share, standard cells and with macros       17.62%, 17.51%      17.24%, 17.14%
+   ``clk`` spread, slow and fast                    0.717, 0.248 ns     0.774, 0.281 ns
+   ``clk`` mean arrival with the SDC's driver,      2.461, 1.004 ns     2.512, 0.922 ns
    slow and fast
-   clock gate cells, flops                          118, 9,775          128, 10,376
-   placed cells                                     90,662              96,110
+   clock gate cells, flops                          118, 9,775          144, 10,504
+   placed cells                                     90,662              97,587
    ===============================================  ==================  ==================
 
 For the chip: the pins, the outline and the LEF are those of 1.2 (equal byte
-for byte, run route-13), and the timing models are new (integration notes,
-Release 2.0 at 150 MHz). The reset arcs of the models changed with the
-clocked reset copy. It is not released: at a release the locked bench
-alone catches 24 of 30 and 11 of 20 mutants against bars of 85% and 70%,
-and the coincidence window is 3.554 ns against the 4 ns of the
-requirements while the locked bench holds its clamp. Its release run
-(record release-4) rebuilt route-13 exactly from an empty checkout and
+for byte, run route-14), and the timing models are new (integration notes,
+Release 2.0 at 150 MHz). It is not released: at a release the locked bench
+alone counts for the mutant bars of 85% and 70% (24 of 30 and 9 of 20 in
+run signoff-16), and the coincidence window is 3.554 ns against the 4 ns of
+the requirements while the locked bench holds its clamp. No release run
+has been made on route-14. The release run of the layout before row F3
+(record release-4, route-13) rebuilt it exactly from an empty checkout and
 passed every own check and 29 sign-off groups with the release bars, and
 failed the mutant bar and the record, which it compared with 1.2's
 figures. Release 1.2 is built from commit e099f07 with the 133 MHz limits that it

@@ -10,10 +10,10 @@ configuration port on its own clock. Release 1.2 runs at 133 MHz and is
 signed off; release 2.0, the 150 MHz speed grade with the same function,
 pins and outline, is on main and not signed off.
 
-![floorplan of the final layout](runs/route-13.png)
+![floorplan of the final layout](runs/route-14.png)
 
 The picture is drawn by `flow/picture.py` (as `make picture` runs it) from
-the final DEF of release 2.0 (run route-13). `runs/floorplan.png` shows
+the final DEF of release 2.0 (run route-14). `runs/floorplan.png` shows
 release 1.2 (run route-5), and `runs/route.png` that layout with every
 wire. Synthesis flattens the design, so only the registers,
 clock gates and macros keep their unit's instance name: they are drawn in
@@ -40,75 +40,82 @@ fitter's walk multiply has five stage gates, which took full load from
 W4).
 
 The RTL of 2.0 was frozen at commit f481e2a and laid out in run route-9.
-Two design faults were then found and mended at commit 2645b22 (design
-review rows F1 and F2): a held step of the dark level whose samples
-straddle LOW gave a single every few samples for good and never moved the
-baseline, and a core reset during a walk SRAM write could write another
-word. The baseline run now spans pulses (specification, Baseline
-recovery), and every register that reaches a walk SRAM's inputs or its
-clock gate's enable is reset at a clock edge from a clocked copy of the
-core reset (specification, Resets). Every locked case keeps its records.
-The extra bench `tests/sinu_tsp_extra_tb.sv` shows both faults on the RTL
-before the mend and passes after it (runs `dark_step`, `channel_steps` and
-`walk_reset_edge`), and `make macro-reset` checks the final netlist for
-the second.
+Three design faults were then found and mended (design review rows F1 to
+F3): a held step of the dark level whose samples straddle LOW gave a
+single every few samples for good and never moved the baseline, and a
+core reset during a walk SRAM write could write another word (both at
+commit 2645b22); the mend of the first then let the tail of a legal
+full-rate pulse join the next pulse to the baseline run, which reloaded
+the baseline from that pulse and dropped almost every single on 6 of 16
+channels (commit a281a22). The baseline run now spans pulses and ends at
+a spaced pulse, one that starts 128 or more samples after the channel's
+previous start, so legal traffic is never reloaded (specification,
+Baseline recovery), and every register that reaches a walk SRAM's inputs
+or its clock gate's enable is reset at a clock edge from a clocked copy of
+the core reset (specification, Resets). Every locked case keeps its
+records. The extra bench `tests/sinu_tsp_extra_tb.sv` shows each fault on
+the RTL before its mend and passes after it (runs `dark_step`,
+`channel_steps`, `full_rate_tails` and `walk_reset_edge`), `held_levels`
+holds the straddling and returning levels that must still be followed,
+and `make macro-reset` checks the final netlist for the second fault.
 
-The layout of the mended RTL is run route-11, from synthesis, with its
-repair made again in run route-13 (record route-12), which gives the two
-clock leaves of the event buffer's record register the largest buffer:
-sign-off run signoff-13 on route-11 had failed the clock slew limit on
-eight of their register pins (181 ps against 150 ps). The committed views
-are route-13's, and the LEF equals 1.2's byte for byte. Release 2.0 is not
+The layout of the mended RTL is run route-14, from synthesis at commit
+a281a22, with one repair round. Its views are committed (commit 26fd173),
+and the LEF equals 1.2's byte for byte. No ECO script or patch was used
+for it or for route-13, the layout before row F3. Release 2.0 is not
 signed off. Open:
 
-- the mutant bar: the control draw of the mended RTL catches 13 of 20
-  (65%, bar 70%) with the extra bench, and the seven survivors cannot
-  reach a record under legal traffic (pending list; design review, Open
-  weaknesses). At a release the locked bench alone counts: 24 of 30 (80%,
-  bar 85%) and 11 of 20 (55%, bar 70%), and `tb/` is locked;
+- the mutant bar: the control draw of the RTL of a281a22 catches 10 of 20
+  (50%, bar 70%) with the extra bench, of which three survivors are in the
+  new age count and run and the others cannot reach a record under legal
+  traffic (pending list; design review, Open weaknesses). At a release the
+  locked bench alone counts: 24 of 30 (80%, bar 85%) and 9 of 20 (45%,
+  bar 70%), and `tb/` is locked;
 - the coincidence window, whose clamp of 546 LSB is 3.554 ns at 6.666 ns,
   under the 4 ns of the requirements, while the locked bench holds the
   clamp at 546 (pending list; design review row T1);
-- the release run of 2.0 (record release-4): its flow, views and own
-  checks from an empty checkout of commit 4dba1b8 repeat route-13 exactly,
-  and its sign-off with the release bars passed 29 groups and failed the
-  mutant bar and the record. The record compared with 1.2's
-  `runs/signoff.csv`, because `--release --record` is refused and the
-  figures were renewed in a run of their own (signoff-15) beside it. Its
-  figures equal those that commit 83332f6 holds, but a release run at that
-  commit has not been made;
-- one net sits at 298.7 of its 300 fF capacitance limit at the slow corner
-  (the output of `_183496_`, signoff-14), which leaves little room for a
-  later repair.
+- the kit's DRC deck on route-14 (run drc-16, with its extra rules,
+  started after the sign-off and not finished when these figures were
+  written);
+- a release run of route-14 (`make signoff SIGNOFF_ARGS=--release` from an
+  empty checkout): not made. The release run of route-13 is record
+  release-4;
+- thin margins, all met: hold +0.009 ns at the fast corner, clock slew
+  144.0 of 150 ps, one net at 298.2 of 300 fF, and full-load power
+  0.019 mW under its bound, because the channels' age counts run at full
+  load (records route-14 and signoff-16);
+- a held level whose pulses come 128 or more samples apart cannot be told
+  from legal traffic and is never reloaded (specification, Baseline
+  recovery; design review, Open weaknesses).
 
-Figures are from run signoff-14 and the own checks of the same run, on the
-database of route-13 (commit 4dba1b8), unless another run is named.
+Figures are from run signoff-16 and the own checks of the same run, on the
+database of route-14 (views at commit 26fd173), unless another run is named.
 
 | Target of 2.0 | Limit | Measured | Run |
 |---|---|---|---|
-| `clk`, slow corner, `func`, 225 ps uncertainty, 5% OCV | 6.666 ns, setup slack >= 0 | +0.347 ns | signoff-14 |
-| Hold, every corner, both modes | >= 0 | +0.051 ns (fast), +0.096 (typical), +0.163 (slow) | signoff-14 |
-| Port budgets (ADC 2.6 ns, link 3.75 ns, APB 8 ns) | met at the mean clock arrival | met, port skew 0.308 ns | signoff-14 |
-| Gating checks of every clock gate | >= 0 | +1.172 ns least | route-13 |
-| `clk` spread, clock tree report, slow and fast corner | 0.80 and 0.40 ns (specification), never above 0.9 ns | 0.753 and 0.281 ns | route-13 |
-| Clock slew at register pins, typical corner | at most 150 ps | 109.6 ps | signoff-14 |
-| Slew, capacitance, fanout | sign-off limits | met; worst 0.445 of 0.595 ns, 298.7 of 300 fF | signoff-14 |
-| DRC, LVS, antennas | clean | clean with the kit's deck (release-4); the kit's extra rules not finished on route-13 (clean on route-9, signoff-11) | signoff-14, release-4 |
-| Full-load standard-cell power, `make power` | at most 49.37 mW | 46.181 mW | signoff-14 |
-| Idle standard-cell power, `make power` | at most 8.70 mW | 8.147 mW | signoff-14 |
-| Idle ratio, standard cells and with macros | at most 18% | 17.64%, 17.53% | signoff-14 |
-| Sign-off power figure `power_mw` | at most 18.29 mW (goal) | 17.013 mW | signoff-14 |
-| Static IR drop | at most 3% per rail | 0.071% (VDD), 0.045% (VSS) | signoff-14 |
-| Throughput, locked bench | at least 125 singles per 1,000 cycles | 125.0 | signoff-14 |
-| Sorter latency, locked sorter bench | at most 7 cycles | 6 cycles | signoff-14 (coverage check) |
-| Mutants | 85% of all, 70% of control | 86.7% (26 of 30), 65% (13 of 20, open); locked bench alone 80% and 55% | signoff-14 |
-| Outline, pins, pin order, sides | equal to 1.2 | LEF equal to 1.2's byte for byte | route-13 |
-| Models | `make compare-views` passes | passes, both runs | signoff-14 |
-| Own checks | pass | scan shift, reset x-check, floorplan (59 checks), quiet-period run, TopMetal2, clock reports, `make macro-reset` pass | signoff-14 |
+| `clk`, slow corner, `func`, 225 ps uncertainty, 5% OCV | 6.666 ns, setup slack >= 0 | +0.367 ns | signoff-16 |
+| Hold, every corner, both modes | >= 0 | +0.009 ns (fast), +0.077 (typical), +0.130 (slow) | signoff-16 |
+| Port budgets (ADC 2.6 ns, link 3.75 ns, APB 8 ns) | met at the mean clock arrival | met, port skew 0.331 ns | signoff-16 |
+| Gating checks of every clock gate | >= 0 | +1.380 ns least | route-14 |
+| `clk` spread, clock tree report, slow and fast corner | 0.80 and 0.40 ns (specification), never above 0.9 ns | 0.774 and 0.281 ns | route-14 |
+| Clock slew at register pins, typical corner | at most 150 ps | 144.0 ps | signoff-16 |
+| Slew, capacitance, fanout | sign-off limits | met; worst 0.485 of 0.595 ns, 298.2 of 300 fF | signoff-16 |
+| DRC, LVS, antennas | clean | LVS, antennas and the router's own DRC clean; the kit's DRC deck not finished on route-14 (run drc-16); the deck was clean on route-13 (release-4) and, with its extra rules, on route-9 (signoff-11) | signoff-16 |
+| Full-load standard-cell power, `make power` | at most 49.37 mW | 49.351 mW | signoff-16 |
+| Idle standard-cell power, `make power` | at most 8.70 mW | 8.510 mW | signoff-16 |
+| Idle ratio, standard cells and with macros | at most 18% | 17.24%, 17.14% | signoff-16 |
+| Sign-off power figure `power_mw` | at most 18.29 mW (goal) | 18.082 mW | signoff-16 |
+| Static IR drop | at most 3% per rail | 0.033% (VDD), 0.033% (VSS) | signoff-16 |
+| Throughput, locked bench | at least 125 singles per 1,000 cycles | 125.0 | signoff-16 |
+| Sorter latency, locked sorter bench | at most 7 cycles | 6 cycles | signoff-16 (coverage check) |
+| Mutants | 85% of all, 70% of control | 86.7% (26 of 30), 50% (10 of 20, open); locked bench alone 80% and 45% | signoff-16 |
+| Outline, pins, pin order, sides | equal to 1.2 | LEF equal to 1.2's byte for byte | route-14 |
+| Models | `make compare-views` passes | passes, both runs | signoff-16 |
+| Own checks | pass | scan shift, reset x-check, floorplan (59 checks), quiet-period run, TopMetal2, clock reports, `make macro-reset` pass | signoff-16 |
 
 The models' sensitivity to the chip's clock edge is in the integration
-notes (`make clock-edges`, record views-8): the registers' mean `clk`
-arrival moves 35 ps between an ideal edge and the SDC driver's at the slow
+notes (`make clock-edges`, record views-9): the registers' mean `clk`
+arrival moves 34 ps between an ideal edge and the SDC driver's at the slow
 corner, and about 0.4 ns per ns of slower edge.
 
 ### Release 1.2, 133 MHz (signed off)
