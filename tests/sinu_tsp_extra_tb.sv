@@ -180,6 +180,14 @@ module sinu_tsp_extra_tb;
   localparam int HELD_SETTLE_CYCLES = 4000;
   localparam int HELD_DIP_INTERVAL = 100;
 
+  // long tails
+  localparam int LONG_TAIL_FRAMES = 12;
+  localparam int LONG_TAIL_HEIGHT = 60;
+  localparam int LONG_TAIL_MAX = 111;
+
+  // channel levels
+  localparam int LEVEL_DEPTH = 256;
+
   // walk words
   localparam int WALK_WORDS = 512;
   localparam real RESET_DELAY_NS = 0.3;
@@ -249,6 +257,7 @@ module sinu_tsp_extra_tb;
   // pulse schedule, in time base order
   logic [21:0] pulse_time [PULSE_DEPTH];
   logic [3:0] pulse_channel [PULSE_DEPTH];
+  int pulse_charge [PULSE_DEPTH];
   int pulse_count = 0;
   int pulse_next = 0;
 
@@ -275,6 +284,13 @@ module sinu_tsp_extra_tb;
   logic step_dips = 1'b0;
   int dip_interval = 0;
   logic [31:0] noise_state = 32'h2545_F491;
+
+  // levels over the dark level, one schedule per channel in time base order
+  logic [21:0] level_time [CHANNELS][LEVEL_DEPTH];
+  int level_value [CHANNELS][LEVEL_DEPTH];
+  int level_count [CHANNELS];
+  int level_next [CHANNELS];
+  int level_offset [CHANNELS];
 
   // shaped pulses, one table index per channel
   logic shaped_pulses = 1'b0;
@@ -430,6 +446,13 @@ module sinu_tsp_extra_tb;
     // adc samples, one cycle of HEIGHT above the dark level for each scheduled pulse
     sample = {CHANNELS{dark_level}};
     if (core_running) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        while (level_next[c] < level_count[c] && level_time[c][level_next[c]] == bench_time) begin
+          level_offset[c] = level_value[c][level_next[c]];
+          level_next[c]++;
+        end
+        sample[12 * c +: 12] = 12'(int'(dark_level) + level_offset[c]);
+      end
       while (pulse_next < pulse_count && pulse_time[pulse_next] == bench_time) begin
         if (shaped_pulses)
           shape_index[pulse_channel[pulse_next]] = 0;
@@ -612,10 +635,46 @@ module sinu_tsp_extra_tb;
       fail("pulses scheduled out of order");
     pulse_time[pulse_count] = tc;
     pulse_channel[pulse_count] = 4'(channel);
+    pulse_charge[pulse_count] = int'(HEIGHT);
     pulse_count++;
     single_time[single_count] = pulse_single_time(tc, channel);
     single_channel[single_count] = 4'(channel);
     single_count++;
+  endtask
+
+  // A pulse may be given ahead of pulses scheduled for earlier times, as long as the run has not
+  // reached them yet.
+  task automatic insert_pulse(input logic [21:0] tc, input int channel, input int charge);
+    int k;
+    if (single_count != pulse_count || (pulse_next > 0 && 22'(tc - pulse_time[pulse_next - 1]) > 22'h1FFFFF))
+      fail("pulse inserted behind the run");
+    k = pulse_count;
+    while (k > pulse_next && 22'(tc - pulse_time[k - 1]) > 22'h1FFFFF) begin
+      pulse_time[k] = pulse_time[k - 1];
+      pulse_channel[k] = pulse_channel[k - 1];
+      pulse_charge[k] = pulse_charge[k - 1];
+      single_time[k] = single_time[k - 1];
+      single_channel[k] = single_channel[k - 1];
+      k--;
+    end
+    pulse_time[k] = tc;
+    pulse_channel[k] = 4'(channel);
+    pulse_charge[k] = charge;
+    single_time[k] = pulse_single_time(tc, channel);
+    single_channel[k] = 4'(channel);
+    pulse_count++;
+    single_count++;
+  endtask
+
+  // the channel's input is dark_level + offset from this time base on
+  task automatic schedule_level(input logic [21:0] moment, input int channel, input int offset);
+    int last;
+    last = level_count[channel] - 1;
+    if (level_count[channel] == LEVEL_DEPTH || (last >= level_next[channel] && 22'(moment - level_time[channel][last]) > 22'h1FFFFF))
+      fail($sformatf("level change of channel %0d scheduled out of order or beyond the schedule", channel));
+    level_time[channel][level_count[channel]] = moment;
+    level_value[channel][level_count[channel]] = offset;
+    level_count[channel]++;
   endtask
 
   // model
@@ -762,12 +821,18 @@ module sinu_tsp_extra_tb;
       missing_pulses++;
       next_pulse[channel]++;
     end
-    if (next_pulse[channel] < pulse_count && single_time[next_pulse[channel]] == record[31:0] && record[49:32] == 18'(HEIGHT)) begin
+    if (next_pulse[channel] < pulse_count && single_time[next_pulse[channel]] == record[31:0]
+        && record[49:32] == 18'(pulse_charge[next_pulse[channel]])) begin
       matched_pulses++;
       next_pulse[channel]++;
     end else begin
-      if (unmatched_singles < 3)
-        fail($sformatf("record %0d at time base %0d matches no pulse: %s", index, received_time[index], describe(record)));
+      if (unmatched_singles < 3) begin
+        if (next_pulse[channel] < pulse_count && single_time[next_pulse[channel]] == record[31:0])
+          fail($sformatf("channel %0d: charge %0d of the pulse at time base %0d, expected %0d", channel, record[49:32],
+                         pulse_time[next_pulse[channel]], pulse_charge[next_pulse[channel]]));
+        else
+          fail($sformatf("record %0d at time base %0d matches no pulse: %s", index, received_time[index], describe(record)));
+      end
       unmatched_singles++;
     end
   endtask
@@ -1430,6 +1495,94 @@ module sinu_tsp_extra_tb;
              missing_pulses, unmatched_singles);
   endtask
 
+  // Every pulse must give exactly its single, with its time and charge. No two channels start in the
+  // same cycle, so no pair record may appear.
+  task automatic check_channel_singles(input string what);
+    logic [31:0] lost;
+    logic [63:0] record;
+    string short_channels;
+    int singles [CHANNELS];
+    int pulses [CHANNELS];
+    int stored;
+    int channel;
+    int matched;
+    int pairs;
+    wait_link_quiet();
+    read_register(ADDRESS_LOST_SINGLES, lost);
+    stored = received_count < RECORD_DEPTH ? received_count : RECORD_DEPTH;
+    if (received_count > RECORD_DEPTH)
+      fail($sformatf("%0d records, more than the %0d that the bench keeps", received_count, RECORD_DEPTH));
+    for (int c = 0; c < CHANNELS; c++) begin
+      singles[c] = 0;
+      pulses[c] = 0;
+    end
+    for (int k = 0; k < pulse_count; k++)
+      pulses[pulse_channel[k]]++;
+    pairs = 0;
+    start_matching();
+    for (int i = 0; i < stored; i++) begin
+      record = received[i];
+      if (record[63:62] == 2'b01) begin
+        if (pairs < 3)
+          fail($sformatf("%s: pair record from singles of different cycles: %s", what, describe(record)));
+        pairs++;
+        continue;
+      end
+      if (record[63:62] != 2'b10)
+        continue;
+      channel = int'(record[61:58]);
+      matched = matched_pulses;
+      match_single(i);
+      if (matched_pulses != matched)
+        singles[channel]++;
+    end
+    finish_matching();
+
+    short_channels = "";
+    for (int c = 0; c < CHANNELS; c++)
+      if (singles[c] != pulses[c])
+        short_channels = {short_channels, $sformatf(" %0d (%0d of %0d)", c, singles[c], pulses[c])};
+    if (short_channels != "")
+      fail($sformatf("%s: channels without a matching single for every pulse:%s", what, short_channels));
+    if (lost != 0)
+      fail($sformatf("%s: LOST_SINGLES reads %0d", what, lost));
+    $display("%s: %0d singles for %0d pulses, %0d missing, %0d unmatched, %0d pair records, %0d lost singles", what,
+             matched_pulses, pulse_count, missing_pulses, unmatched_singles, pairs, lost);
+  endtask
+
+  // Every channel takes a pulse in every 128-cycle frame with a tail that stays above LOW for as long
+  // as legal traffic allows: 111 samples after the gate, or up to the sample before the next pulse.
+  // This is done with gates of 1, 16 and 64 samples, and the stagger of 8 cycles puts the sixteen
+  // channels at every phase of their step samples. No sample of this traffic may reload a baseline, so
+  // every single must carry the charge of its gate over the dark level.
+  task automatic test_long_tails();
+    int gates [3] = '{1, 16, 64};
+    logic [21:0] first;
+    logic [21:0] start;
+    int tail;
+    dark_level = DARK_LEVEL;
+    set_watchdog_cycles(40000);
+    reset_at_start();
+    configure(10'd546, 8'd1);
+    write_register(ADDRESS_THRESHOLD, {4'd0, 12'(HIGH), 4'd0, 12'(LOW)});
+
+    // the gate is changed while every channel is idle
+    foreach (gates[g]) begin
+      write_register(ADDRESS_GATE, 32'(gates[g] - 1));
+      tail = gates[g] + LONG_TAIL_MAX < 128 ? LONG_TAIL_MAX : 127 - gates[g];
+      first = bench_time + 22'd200;
+      for (int frame = 0; frame < LONG_TAIL_FRAMES; frame++)
+        for (int c = 0; c < CHANNELS; c++) begin
+          start = first + 22'(128 * frame + 8 * c);
+          insert_pulse(start, c, int'(HEIGHT) + LONG_TAIL_HEIGHT * (gates[g] - 1));
+          schedule_level(start + 22'd1, c, LONG_TAIL_HEIGHT);
+          schedule_level(start + 22'(gates[g] + tail), c, 0);
+        end
+      wait_time(first + 22'(128 * LONG_TAIL_FRAMES + 128));
+    end
+    check_channel_singles("long tails");
+  endtask
+
   function automatic logic [11:0] walk_word_address(input int word);
     return (word < WALK_WORDS / 2 ? ADDRESS_WALK0 : ADDRESS_WALK1) + 12'(4 * (word % (WALK_WORDS / 2)));
   endfunction
@@ -1552,6 +1705,9 @@ module sinu_tsp_extra_tb;
       skew_setting[c] = '0;
       offset_setting[c] = '0;
       shape_index[c] = SHAPE_LENGTH;
+      level_count[c] = 0;
+      level_next[c] = 0;
+      level_offset[c] = 0;
     end
     build_shape();
     case (test_name)
@@ -1563,6 +1719,7 @@ module sinu_tsp_extra_tb;
       "walk_reset_edge": test_walk_reset_edge();
       "full_rate_tails": test_full_rate_tails();
       "held_levels": test_held_levels();
+      "long_tails": test_long_tails();
       default: fail({"unknown test '", test_name, "'"});
     endcase
     finish_run();
