@@ -13,13 +13,15 @@ max = 18.29
 # top-level runs for close sorter keys, the coincidence unit's cycle test, a core reset in mid-traffic,
 # a noisy step of one channel's dark level, a core reset during a walk SRAM write, a step of each
 # channel in turn to a level that straddles LOW, full-rate pulses whose tails stay above LOW after the
-# gate, held steps of the dark level up and down, noisy or with dips, and full-rate pulses whose tails
-# stay above LOW as long as legal traffic allows, with short and long gates
+# gate, held steps of the dark level up and down, noisy or with dips, full-rate pulses whose tails
+# stay above LOW as long as legal traffic allows, with short and long gates, and pulses less than 128
+# samples apart that start after a run has ended
 [[extra_bench]]
 top = "sinu_tsp_extra_tb"
 files = ["tests/sinu_tsp_extra_tb.sv"]
 plusargs = ["+test=close_times", "+test=cycle_edges", "+test=reset_reads", "+test=dark_step", "+test=walk_reset_edge",
-            "+test=channel_steps", "+test=full_rate_tails", "+test=held_levels", "+test=long_tails"]
+            "+test=channel_steps", "+test=full_rate_tails", "+test=held_levels", "+test=long_tails",
+            "+test=close_pulses"]
 
 # The hand-off views that the chip reads are committed, and must equal those that make views writes
 # from the final layout.

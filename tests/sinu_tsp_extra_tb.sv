@@ -185,6 +185,13 @@ module sinu_tsp_extra_tb;
   localparam int LONG_TAIL_HEIGHT = 60;
   localparam int LONG_TAIL_MAX = 111;
 
+  // close pulses
+  localparam int CLOSE_ROUNDS = 4;
+  localparam int CLOSE_ROUND_CYCLES = 384;
+  localparam int CLOSE_SPACING = 110;
+  localparam int CLOSE_SHORT_TAIL = 8;
+  localparam int CLOSE_LONG_TAIL = 70;
+
   // channel levels
   localparam int LEVEL_DEPTH = 256;
 
@@ -1583,6 +1590,45 @@ module sinu_tsp_extra_tb;
     check_channel_singles("long tails");
   endtask
 
+  // pulse over the dark level with the rest of its gate and the tail after it held at one height
+  task automatic schedule_flat_pulse(input logic [21:0] tc, input int channel, input int gate, input int tail, input int height,
+                                     input int charge);
+    insert_pulse(tc, channel, charge);
+    schedule_level(tc + 22'd1, channel, height);
+    schedule_level(tc + 22'(gate + tail), channel, 0);
+  endtask
+
+  // Each channel takes rounds of three pulses with gates of 64 samples, 110 samples apart. The first is
+  // spaced, and its tail of 8 samples begins a run that the quiet stretch after it ends. The second and
+  // third are not spaced but start outside a run, so they are in range and give their singles. The tail
+  // of 70 samples after the third stays short of a reload, and the next round's spaced pulse must find
+  // the dark baseline. The channels start 8 cycles apart, at every step phase.
+  task automatic test_close_pulses();
+    logic [21:0] first;
+    logic [21:0] start;
+    int charge;
+    dark_level = DARK_LEVEL;
+    set_watchdog_cycles(30000);
+    reset_at_start();
+    configure(10'd546, 8'd1);
+    write_register(ADDRESS_THRESHOLD, {4'd0, 12'(HIGH), 4'd0, 12'(LOW)});
+    write_register(ADDRESS_GATE, 32'd63);
+
+    // the last round holds its spaced pulse alone
+    first = bench_time + 22'd200;
+    charge = int'(HEIGHT) + LONG_TAIL_HEIGHT * 63;
+    for (int round = 0; round <= CLOSE_ROUNDS; round++)
+      for (int c = 0; c < CHANNELS; c++) begin
+        start = first + 22'(CLOSE_ROUND_CYCLES * round + 8 * c);
+        schedule_flat_pulse(start, c, 64, CLOSE_SHORT_TAIL, LONG_TAIL_HEIGHT, charge);
+        if (round == CLOSE_ROUNDS)
+          continue;
+        schedule_flat_pulse(start + 22'(CLOSE_SPACING), c, 64, 0, LONG_TAIL_HEIGHT, charge);
+        schedule_flat_pulse(start + 22'(2 * CLOSE_SPACING), c, 64, CLOSE_LONG_TAIL, LONG_TAIL_HEIGHT, charge);
+      end
+    check_channel_singles("close pulses");
+  endtask
+
   function automatic logic [11:0] walk_word_address(input int word);
     return (word < WALK_WORDS / 2 ? ADDRESS_WALK0 : ADDRESS_WALK1) + 12'(4 * (word % (WALK_WORDS / 2)));
   endfunction
@@ -1720,6 +1766,7 @@ module sinu_tsp_extra_tb;
       "full_rate_tails": test_full_rate_tails();
       "held_levels": test_held_levels();
       "long_tails": test_long_tails();
+      "close_pulses": test_close_pulses();
       default: fail({"unknown test '", test_name, "'"});
     endcase
     finish_run();
