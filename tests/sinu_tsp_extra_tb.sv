@@ -192,6 +192,12 @@ module sinu_tsp_extra_tb;
   localparam int CLOSE_SHORT_TAIL = 8;
   localparam int CLOSE_LONG_TAIL = 70;
 
+  // reload spacing
+  localparam int SPACING_STAGGER = 24;
+  localparam int SPACING_LEVEL = 120;
+  localparam int SPACING_DELAY = 100;
+  localparam int SPACING_CHECK = 800;
+
   // channel levels
   localparam int LEVEL_DEPTH = 256;
 
@@ -1629,6 +1635,52 @@ module sinu_tsp_extra_tb;
     check_channel_singles("close pulses");
   endtask
 
+  // Each channel holds a level 120 above its dark baseline from a spaced pulse on. One sample back at
+  // the dark level returns it to idle, so that the next sample starts a second pulse 100 samples later,
+  // inside the run. Another such sample just before the run's eighth step sample makes the reload fall
+  // on a sample above LOW in the idle state. The input then drops to the dark level, which begins a new
+  // run, and a third pulse comes 100 samples after the reload. It is spaced from the second pulse, so it
+  // ends that run and gives its single against the reloaded baseline. A fourth pulse checks that the
+  // later run reloaded the dark level. The start of the channels 24 cycles apart, from a multiple of 16,
+  // puts them at every step phase without two singles in one cycle.
+  task automatic test_reload_spacing();
+    logic [21:0] first;
+    logic [21:0] start;
+    logic [21:0] reload_time;
+    int held_charge;
+    int delay;
+    dark_level = DARK_LEVEL;
+    set_watchdog_cycles(30000);
+    reset_at_start();
+    configure(10'd546, 8'd1);
+    write_register(ADDRESS_THRESHOLD, {4'd0, 12'(HIGH), 4'd0, 12'(LOW)});
+    write_register(ADDRESS_GATE, 32'd63);
+
+    first = bench_time + 22'd200;
+    first[3:0] = 4'd0;
+    held_charge = int'(HEIGHT) + SPACING_LEVEL * 63;
+    for (int c = 0; c < CHANNELS; c++) begin
+      start = first + 22'(SPACING_STAGGER * c);
+
+      // the run begins after the first gate, and its eighth step sample comes 112 samples after the first
+      delay = (c - int'(4'(start + 22'd64))) & 15;
+      reload_time = start + 22'(64 + delay + 112);
+
+      insert_pulse(start, c, held_charge);
+      schedule_level(start, c, SPACING_LEVEL);
+      schedule_level(start + 22'(SPACING_DELAY - 1), c, 0);
+      insert_pulse(start + 22'(SPACING_DELAY), c, held_charge);
+      schedule_level(start + 22'(SPACING_DELAY), c, SPACING_LEVEL);
+      schedule_level(reload_time - 22'd1, c, 0);
+      schedule_level(reload_time, c, SPACING_LEVEL);
+      schedule_level(reload_time + 22'd1, c, 0);
+      schedule_flat_pulse(reload_time + 22'(SPACING_DELAY), c, 64, 0, SPACING_LEVEL + LONG_TAIL_HEIGHT,
+                          int'(HEIGHT) - SPACING_LEVEL + LONG_TAIL_HEIGHT * 63);
+      schedule_flat_pulse(start + 22'(SPACING_CHECK), c, 64, 0, LONG_TAIL_HEIGHT, int'(HEIGHT) + LONG_TAIL_HEIGHT * 63);
+    end
+    check_channel_singles("reload spacing");
+  endtask
+
   function automatic logic [11:0] walk_word_address(input int word);
     return (word < WALK_WORDS / 2 ? ADDRESS_WALK0 : ADDRESS_WALK1) + 12'(4 * (word % (WALK_WORDS / 2)));
   endfunction
@@ -1767,6 +1819,7 @@ module sinu_tsp_extra_tb;
       "held_levels": test_held_levels();
       "long_tails": test_long_tails();
       "close_pulses": test_close_pulses();
+      "reload_spacing": test_reload_spacing();
       default: fail({"unknown test '", test_name, "'"});
     endcase
     finish_run();
