@@ -180,9 +180,12 @@ module sinu_tsp_extra_tb;
   localparam int HELD_SETTLE_CYCLES = 4000;
   localparam int HELD_DIP_INTERVAL = 100;
 
+  // flat pulses, HEIGHT at the first sample and FLAT_HEIGHT after it
+  localparam int FLAT_HEIGHT = 60;
+  localparam int LONG_GATE = 64;
+
   // long tails
   localparam int LONG_TAIL_FRAMES = 12;
-  localparam int LONG_TAIL_HEIGHT = 60;
   localparam int LONG_TAIL_MAX = 111;
 
   // close pulses
@@ -456,7 +459,7 @@ module sinu_tsp_extra_tb;
       held_data = link_data;
     end
 
-    // adc samples, one cycle of HEIGHT above the dark level for each scheduled pulse
+    // adc samples, the channel levels and one cycle of HEIGHT above the dark level for each scheduled pulse
     sample = {CHANNELS{dark_level}};
     if (core_running) begin
       for (int c = 0; c < CHANNELS; c++) begin
@@ -1587,8 +1590,8 @@ module sinu_tsp_extra_tb;
       for (int frame = 0; frame < LONG_TAIL_FRAMES; frame++)
         for (int c = 0; c < CHANNELS; c++) begin
           start = first + 22'(128 * frame + 8 * c);
-          insert_pulse(start, c, int'(HEIGHT) + LONG_TAIL_HEIGHT * (gates[g] - 1));
-          schedule_level(start + 22'd1, c, LONG_TAIL_HEIGHT);
+          insert_pulse(start, c, int'(HEIGHT) + FLAT_HEIGHT * (gates[g] - 1));
+          schedule_level(start + 22'd1, c, FLAT_HEIGHT);
           schedule_level(start + 22'(gates[g] + tail), c, 0);
         end
       wait_time(first + 22'(128 * LONG_TAIL_FRAMES + 128));
@@ -1596,7 +1599,7 @@ module sinu_tsp_extra_tb;
     check_channel_singles("long tails");
   endtask
 
-  // pulse over the dark level with the rest of its gate and the tail after it held at one height
+  // the rest of the gate and the tail after it are held at one height
   task automatic schedule_flat_pulse(input logic [21:0] tc, input int channel, input int gate, input int tail, input int height,
                                      input int charge);
     insert_pulse(tc, channel, charge);
@@ -1618,19 +1621,19 @@ module sinu_tsp_extra_tb;
     reset_at_start();
     configure(10'd546, 8'd1);
     write_register(ADDRESS_THRESHOLD, {4'd0, 12'(HIGH), 4'd0, 12'(LOW)});
-    write_register(ADDRESS_GATE, 32'd63);
+    write_register(ADDRESS_GATE, 32'(LONG_GATE - 1));
 
     // the last round holds its spaced pulse alone
     first = bench_time + 22'd200;
-    charge = int'(HEIGHT) + LONG_TAIL_HEIGHT * 63;
+    charge = int'(HEIGHT) + FLAT_HEIGHT * (LONG_GATE - 1);
     for (int round = 0; round <= CLOSE_ROUNDS; round++)
       for (int c = 0; c < CHANNELS; c++) begin
         start = first + 22'(CLOSE_ROUND_CYCLES * round + 8 * c);
-        schedule_flat_pulse(start, c, 64, CLOSE_SHORT_TAIL, LONG_TAIL_HEIGHT, charge);
+        schedule_flat_pulse(start, c, LONG_GATE, CLOSE_SHORT_TAIL, FLAT_HEIGHT, charge);
         if (round == CLOSE_ROUNDS)
           continue;
-        schedule_flat_pulse(start + 22'(CLOSE_SPACING), c, 64, 0, LONG_TAIL_HEIGHT, charge);
-        schedule_flat_pulse(start + 22'(2 * CLOSE_SPACING), c, 64, CLOSE_LONG_TAIL, LONG_TAIL_HEIGHT, charge);
+        schedule_flat_pulse(start + 22'(CLOSE_SPACING), c, LONG_GATE, 0, FLAT_HEIGHT, charge);
+        schedule_flat_pulse(start + 22'(2 * CLOSE_SPACING), c, LONG_GATE, CLOSE_LONG_TAIL, FLAT_HEIGHT, charge);
       end
     check_channel_singles("close pulses");
   endtask
@@ -1654,17 +1657,17 @@ module sinu_tsp_extra_tb;
     reset_at_start();
     configure(10'd546, 8'd1);
     write_register(ADDRESS_THRESHOLD, {4'd0, 12'(HIGH), 4'd0, 12'(LOW)});
-    write_register(ADDRESS_GATE, 32'd63);
+    write_register(ADDRESS_GATE, 32'(LONG_GATE - 1));
 
     first = bench_time + 22'd200;
     first[3:0] = 4'd0;
-    held_charge = int'(HEIGHT) + SPACING_LEVEL * 63;
+    held_charge = int'(HEIGHT) + SPACING_LEVEL * (LONG_GATE - 1);
     for (int c = 0; c < CHANNELS; c++) begin
       start = first + 22'(SPACING_STAGGER * c);
 
-      // the run begins after the first gate, and its eighth step sample comes 112 samples after the first
-      delay = (c - int'(4'(start + 22'd64))) & 15;
-      reload_time = start + 22'(64 + delay + 112);
+      // the run begins after the first gate, and its eighth step sample comes 112 samples after its first
+      delay = (c - int'(4'(start + 22'(LONG_GATE)))) & 15;
+      reload_time = start + 22'(LONG_GATE + delay + 112);
 
       insert_pulse(start, c, held_charge);
       schedule_level(start, c, SPACING_LEVEL);
@@ -1674,9 +1677,9 @@ module sinu_tsp_extra_tb;
       schedule_level(reload_time - 22'd1, c, 0);
       schedule_level(reload_time, c, SPACING_LEVEL);
       schedule_level(reload_time + 22'd1, c, 0);
-      schedule_flat_pulse(reload_time + 22'(SPACING_DELAY), c, 64, 0, SPACING_LEVEL + LONG_TAIL_HEIGHT,
-                          int'(HEIGHT) - SPACING_LEVEL + LONG_TAIL_HEIGHT * 63);
-      schedule_flat_pulse(start + 22'(SPACING_CHECK), c, 64, 0, LONG_TAIL_HEIGHT, int'(HEIGHT) + LONG_TAIL_HEIGHT * 63);
+      schedule_flat_pulse(reload_time + 22'(SPACING_DELAY), c, LONG_GATE, 0, SPACING_LEVEL + FLAT_HEIGHT,
+                          int'(HEIGHT) - SPACING_LEVEL + FLAT_HEIGHT * (LONG_GATE - 1));
+      schedule_flat_pulse(start + 22'(SPACING_CHECK), c, LONG_GATE, 0, FLAT_HEIGHT, int'(HEIGHT) + FLAT_HEIGHT * (LONG_GATE - 1));
     end
     check_channel_singles("reload spacing");
   endtask
