@@ -546,16 +546,17 @@ fixed.
   dropped and counted in the next loss record, so the end of an overflow
   gives a short run of loss records with a count of 1 (the overflow run
   shows five).
-- The mutant check of the sign-off on the RTL of commit f70cfeb (the
-  mended RTL of rows F1 and F2, with the extra bench) catches 26 of 30
-  mutants over all modules (86.7%, bar 85%) and 13 of 20 in control logic
-  (65%, bar 70%), one proved equivalent in each draw. The locked bench
-  alone, which is what binds at a release, catches 24 of 30 (80%) and 11 of
-  20 (55%). Coverage of the same run is 100% of lines and 99.2% of
-  branches. The control bar is on the pending list. The extra bench's runs
-  ``dark_step`` and ``channel_steps`` catch the two baseline mutants of the
-  control draw (channels 4 and 8). The survivors are listed in the table
-  below.
+- The mutant check of the sign-off on the RTL of commit a281a22 (the
+  mended RTL of rows F1 to F3), with the extra bench of commit d60fa15,
+  catches 26 of 30 mutants over all modules (86.7%, bar 85%) and 13 of 20
+  in control logic (65%, bar 70%), one proved equivalent in each draw. The
+  locked bench alone, which is what binds at a release, catches 24 of 30
+  (80%) and 9 of 20 (45%). Coverage is 100% of lines and 99.2% of
+  branches (run signoff-16). The control bar is on the pending list.
+  Three control mutants of the age count and run of row F3 survived the
+  extra bench of signoff-16 and are caught by its runs ``long_tails``,
+  ``close_pulses`` and ``reload_spacing``. The survivors are listed in the
+  table below.
 
 .. list-table::
    :header-rows: 1

@@ -57,7 +57,9 @@ records. The extra bench `tests/sinu_tsp_extra_tb.sv` shows each fault on
 the RTL before its mend and passes after it (runs `dark_step`,
 `channel_steps`, `full_rate_tails` and `walk_reset_edge`), `held_levels`
 holds the straddling and returning levels that must still be followed,
-and `make macro-reset` checks the final netlist for the second fault.
+`long_tails`, `close_pulses` and `reload_spacing` hold the spacing rule at
+its bounds, and `make macro-reset` checks the final netlist for the second
+fault.
 
 The layout of the mended RTL is run route-14, from synthesis at commit
 a281a22, with one repair round. Its views are committed (commit 26fd173),
@@ -65,12 +67,13 @@ and the LEF equals 1.2's byte for byte. No ECO script or patch was used
 for it or for route-13, the layout before row F3. Release 2.0 is not
 signed off. Open:
 
-- the mutant bar: the control draw of the RTL of a281a22 catches 10 of 20
-  (50%, bar 70%) with the extra bench, of which three survivors are in the
-  new age count and run and the others cannot reach a record under legal
-  traffic (pending list; design review, Open weaknesses). At a release the
-  locked bench alone counts: 24 of 30 (80%, bar 85%) and 9 of 20 (45%,
-  bar 70%), and `tb/` is locked;
+- the mutant bar: the control draw of the RTL of a281a22 catches 13 of 20
+  (65%, bar 70%) with the extra bench of commit d60fa15, and the seven
+  survivors cannot reach a record under legal traffic (pending list;
+  design review, Open weaknesses). Signoff-16 ran with the bench before
+  the runs `long_tails`, `close_pulses` and `reload_spacing` and caught
+  10 of 20. At a release the locked bench alone counts: 24 of 30 (80%,
+  bar 85%) and 9 of 20 (45%, bar 70%), and `tb/` is locked;
 - the coincidence window, whose clamp of 546 LSB is 3.554 ns at 6.666 ns,
   under the 4 ns of the requirements, while the locked bench holds the
   clamp at 546 (pending list; design review row T1);
@@ -108,7 +111,7 @@ database of route-14 (views at commit 26fd173), unless another run is named.
 | Static IR drop | at most 3% per rail | 0.033% (VDD), 0.033% (VSS) | signoff-16 |
 | Throughput, locked bench | at least 125 singles per 1,000 cycles | 125.0 | signoff-16 |
 | Sorter latency, locked sorter bench | at most 7 cycles | 6 cycles | signoff-16 (coverage check) |
-| Mutants | 85% of all, 70% of control | 86.7% (26 of 30), 50% (10 of 20, open); locked bench alone 80% and 45% | signoff-16 |
+| Mutants | 85% of all, 70% of control | 86.7% (26 of 30), 65% (13 of 20, open) with the extra bench of d60fa15 (10 of 20 in signoff-16); locked bench alone 80% and 45% | signoff-16, CI |
 | Outline, pins, pin order, sides | equal to 1.2 | LEF equal to 1.2's byte for byte | route-14 |
 | Models | `make compare-views` passes | passes, both runs | signoff-16 |
 | Own checks | pass | scan shift, reset x-check, floorplan (59 checks), quiet-period run, TopMetal2, clock reports, `make macro-reset` pass | signoff-16 |
