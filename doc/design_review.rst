@@ -551,8 +551,8 @@ fixed.
   catches 26 of 30 mutants over all modules (86.7%, bar 85%) and 13 of 20
   in control logic (65%, bar 70%), one proved equivalent in each draw. The
   locked bench alone, which is what binds at a release, catches 24 of 30
-  (80%) and 9 of 20 (45%). Coverage is 100% of lines and 99.2% of
-  branches (run signoff-16). The control bar is on the pending list.
+  (80%) and 9 of 20 (45%) (run ci-15, the CI run of commit b8d526c).
+  Coverage is 100% of lines and 99.2% of branches (run signoff-16). The control bar is on the pending list.
   Three control mutants of the age count and run of row F3 survived the
   extra bench of signoff-16 and are caught by its runs ``long_tails``,
   ``close_pulses`` and ``reload_spacing``. The survivors are listed in the

@@ -68,7 +68,7 @@ for it or for route-13, the layout before row F3. Release 2.0 is not
 signed off. Open:
 
 - the mutant bar: the control draw of the RTL of a281a22 catches 13 of 20
-  (65%, bar 70%) with the extra bench of commit d60fa15, and the seven
+  (65%, bar 70%) with the extra bench of commit d60fa15 (run ci-15), and the seven
   survivors cannot reach a record under legal traffic (pending list;
   design review, Open weaknesses). Signoff-16 ran with the bench before
   the runs `long_tails`, `close_pulses` and `reload_spacing` and caught
@@ -111,7 +111,7 @@ database of route-14 (views at commit 26fd173), unless another run is named.
 | Static IR drop | at most 3% per rail | 0.033% (VDD), 0.033% (VSS) | signoff-16 |
 | Throughput, locked bench | at least 125 singles per 1,000 cycles | 125.0 | signoff-16 |
 | Sorter latency, locked sorter bench | at most 7 cycles | 6 cycles | signoff-16 (coverage check) |
-| Mutants | 85% of all, 70% of control | 86.7% (26 of 30), 65% (13 of 20, open) with the extra bench of d60fa15 (10 of 20 in signoff-16); locked bench alone 80% and 45% | signoff-16, CI |
+| Mutants | 85% of all, 70% of control | 86.7% (26 of 30), 65% (13 of 20, open) with the extra bench of d60fa15 (10 of 20 in signoff-16); locked bench alone 80% and 45% | signoff-16, ci-15 |
 | Outline, pins, pin order, sides | equal to 1.2 | LEF equal to 1.2's byte for byte | route-14 |
 | Models | `make compare-views` passes | passes, both runs | signoff-16 |
 | Own checks | pass | scan shift, reset x-check, floorplan (59 checks), quiet-period run, TopMetal2, clock reports, `make macro-reset` pass | signoff-16 |
@@ -255,9 +255,9 @@ SIGNOFF_ARGS=--release` applies the release bars. It took about two hours
 in release-4 and runs outside CI. The figures of `runs/signoff.csv` are
 written by `signoff run signoff/sinu_tsp.toml --record` in a run of its
 own, since a release run only compares with them. `.ci/run` passed on a
-clean clone of commit 4dba1b8 with an empty `HOME` in 21 minutes; the
-commits after it change documents and records, the Makefile's comment and
-`runs/signoff.csv`. Release 1.2 is built by the
+clean clone of commit b8d526c with an empty `HOME` in 24 minutes (run
+ci-15, beside a release run), with the mutant check at 26 of 30 and 13 of
+20. Release 1.2 is built by the
 same command from a checkout of commit e099f07, with the 133 MHz limits that
 it holds, and release 1.1 from commit c860d79.
 
