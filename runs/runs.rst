@@ -633,3 +633,12 @@ streamed or signed off, so its figures are the flow's own extraction.
      - 0
      - n/a
      - 1,505,569
+   * - drc-16
+     - 26fd173 (GDS of route-14)
+     - the drc group alone, the kit's extra rules included: 862 rules, no marker (record signoff-16)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a

@@ -47,5 +47,13 @@ The own checks passed: scan shift through every chain, the reset x-check,
 ``make power`` (49.351 mW at full load, 8.510 mW at idle, 17.24% and 17.14%
 with the macros), the floorplan check (59 checks), the quiet-period run,
 the TopMetal2 check, the clock reports, ``make compare-views`` (both runs)
-and ``make macro-reset``. The kit's DRC deck with its extra rules runs
-apart (run drc-16).
+and ``make macro-reset``. The kit's DRC deck with its extra rules ran apart
+on the same GDS, as ``signoff run signoff/sinu_tsp.toml --only drc`` (run
+drc-16, 60 minutes)::
+
+    PASS  drc          3 of 3 items passed, 3599 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
+            note: density was not checked
+
+It ran 862 KLayout rules with no marker, and the GDS holds every shape and
+cell of the database.

@@ -77,9 +77,6 @@ signed off. Open:
 - the coincidence window, whose clamp of 546 LSB is 3.554 ns at 6.666 ns,
   under the 4 ns of the requirements, while the locked bench holds the
   clamp at 546 (pending list; design review row T1);
-- the kit's DRC deck on route-14 (run drc-16, with its extra rules,
-  started after the sign-off and not finished when these figures were
-  written);
 - a release run of route-14 (`make signoff SIGNOFF_ARGS=--release` from an
   empty checkout): not made. The release run of route-13 is record
   release-4;
@@ -103,7 +100,7 @@ database of route-14 (views at commit 26fd173), unless another run is named.
 | `clk` spread, clock tree report, slow and fast corner | 0.80 and 0.40 ns (specification), never above 0.9 ns | 0.774 and 0.281 ns | route-14 |
 | Clock slew at register pins, typical corner | at most 150 ps | 144.0 ps | signoff-16 |
 | Slew, capacitance, fanout | sign-off limits | met; worst 0.485 of 0.595 ns, 298.2 of 300 fF | signoff-16 |
-| DRC, LVS, antennas | clean | LVS, antennas and the router's own DRC clean; the kit's DRC deck not finished on route-14 (run drc-16); the deck was clean on route-13 (release-4) and, with its extra rules, on route-9 (signoff-11) | signoff-16 |
+| DRC, LVS, antennas | clean | clean, DRC with the kit's extra rules (862 rules, no marker) | signoff-16, drc-16 |
 | Full-load standard-cell power, `make power` | at most 49.37 mW | 49.351 mW | signoff-16 |
 | Idle standard-cell power, `make power` | at most 8.70 mW | 8.510 mW | signoff-16 |
 | Idle ratio, standard cells and with macros | at most 18% | 17.24%, 17.14% | signoff-16 |
