@@ -39,27 +39,22 @@ fitter's walk multiply has five stage gates, which took full load from
 49.565 to 46.6 mW (records power-8 and route-7, design review rows W1 to
 W4).
 
-The RTL of 2.0 was frozen at commit f481e2a and laid out in run route-9.
-Three design faults were then found and mended (design review rows F1 to
-F3): a held step of the dark level whose samples straddle LOW gave a
-single every few samples for good and never moved the baseline, and a
-core reset during a walk SRAM write could write another word (both at
-commit 2645b22); the mend of the first then let the tail of a legal
-full-rate pulse join the next pulse to the baseline run, which reloaded
-the baseline from that pulse and dropped almost every single on 6 of 16
-channels (commit a281a22). The baseline run now spans pulses and ends at
-a spaced pulse, one that starts 128 or more samples after the channel's
-previous start, so legal traffic is never reloaded (specification,
-Baseline recovery), and every register that reaches a walk SRAM's inputs
-or its clock gate's enable is reset at a clock edge from a clocked copy of
-the core reset (specification, Resets). Every locked case keeps its
+The RTL of 2.0 was frozen at commit f481e2a and carries the mends of
+design review rows F1 to F3 (commits 2645b22 and a281a22). The baseline
+follows a held step of the dark level whose samples straddle LOW, and
+legal full-rate pulses with long tails never reload it, because a baseline
+run spans pulses and ends at a spaced pulse, one that starts 128 or more
+samples after the channel's previous start (specification, Baseline
+recovery). Every register that reaches a walk SRAM's inputs or its clock
+gate's enable is reset at a clock edge from a clocked copy of the core
+reset (specification, Resets). Every locked case keeps its
 records. The extra bench `tests/sinu_tsp_extra_tb.sv` shows each fault on
 the RTL before its mend and passes after it (runs `dark_step`,
 `channel_steps`, `full_rate_tails` and `walk_reset_edge`), `held_levels`
 holds the straddling and returning levels that must still be followed,
 `long_tails`, `close_pulses` and `reload_spacing` hold the spacing rule at
-its bounds, and `make macro-reset` checks the final netlist for the second
-fault.
+its bounds, and `make macro-reset` checks the final netlist for the walk
+SRAM reset of row F2.
 
 The layout of the mended RTL is run route-14, from synthesis at commit
 a281a22, with one repair round. Its views are committed (commit 26fd173),
