@@ -44,12 +44,10 @@ for byte, run route-14), and the timing models are new (integration notes,
 Release 2.0 at 150 MHz). It is not released: at a release the locked bench
 alone counts for the mutant bars of 85% and 70% (24 of 30 and 9 of 20 in
 run signoff-16), and the coincidence window is 3.554 ns against the 4 ns of
-the requirements while the locked bench holds its clamp. No release run
-has been made on route-14. The release run of the layout before row F3
-(record release-4, route-13) rebuilt it exactly from an empty checkout and
-passed every own check and 29 sign-off groups with the release bars, and
-failed the mutant bar and the record, which it compared with 1.2's
-figures. Release 1.2 is built from commit e099f07 with the 133 MHz limits that it
+the requirements while the locked bench holds its clamp. Its release run
+(record release-5, commit b8d526c) rebuilt route-14 exactly from an empty
+checkout, passed every own check and 30 sign-off groups with the release
+bars, the record among them, and failed the mutant bars. Release 1.2 is built from commit e099f07 with the 133 MHz limits that it
 holds.
 
 Sinu-TSP 1.2

@@ -642,3 +642,12 @@ streamed or signed off, so its figures are the flow's own extraction.
      - n/a
      - 0
      - n/a
+   * - release-5
+     - b8d526c
+     - make signoff --release from an empty checkout: route-14 rebuilt exactly, every own check passes; 30 groups pass, record included; mutants failed at the release bars (locked bench 24 of 30, 9 of 20)
+     - +0.367
+     - 0.00
+     - +0.009
+     - 0
+     - 0
+     - 1,505,569

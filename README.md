@@ -72,9 +72,12 @@ signed off. Open:
 - the coincidence window, whose clamp of 546 LSB is 3.554 ns at 6.666 ns,
   under the 4 ns of the requirements, while the locked bench holds the
   clamp at 546 (pending list; design review row T1);
-- a release run of route-14 (`make signoff SIGNOFF_ARGS=--release` from an
-  empty checkout): not made. The release run of route-13 is record
-  release-4;
+- the release run of route-14 (record release-5, `make signoff
+  SIGNOFF_ARGS=--release` from an empty checkout of commit b8d526c)
+  rebuilt route-14 exactly, passed every own check and 30 sign-off groups,
+  `record` included, and failed only the mutant bars, which at a release
+  count the locked bench alone. The commits after b8d526c change documents
+  and records;
 - thin margins, all met: hold +0.009 ns at the fast corner, clock slew
   144.0 of 150 ps, one net at 298.2 of 300 fF, and full-load power
   0.019 mW under its bound, because the channels' age counts run at full
@@ -243,8 +246,8 @@ comparison (`make compare-views`) and the walk SRAM reset check on the
 final netlist (`make macro-reset`: no asynchronous clear or set reaches a
 walk SRAM's inputs or its clock gate's enable). The SDC sets no clock-path transition
 limit, so no own clock-slew check runs. `make signoff
-SIGNOFF_ARGS=--release` applies the release bars. It took about two hours
-in release-4 and runs outside CI. The figures of `runs/signoff.csv` are
+SIGNOFF_ARGS=--release` applies the release bars. It took 1 hour
+45 minutes in release-5 and runs outside CI. The figures of `runs/signoff.csv` are
 written by `signoff run signoff/sinu_tsp.toml --record` in a run of its
 own, since a release run only compares with them. `.ci/run` passed on a
 clean clone of commit b8d526c with an empty `HOME` in 24 minutes (run
