@@ -18,7 +18,7 @@ CORRECTION_MAX = 8191
 EDGE_SAMPLES = 6
 BASELINE_PERIOD = 16
 RELOAD_COUNT = 8
-PULSE_SPACING = 128
+PULSE_SPACING = 120
 HISTORY = 7
 WINDOW_MAX = 546
 
@@ -197,7 +197,7 @@ class Channel:
         high = configuration.high
 
         # baseline reload after a step of the DC level
-        # A pulse that starts at least 128 samples after the channel's previous start ends any run and
+        # A pulse that starts at least 120 samples after the channel's previous start ends any run and
         # is in range. One that starts sooner during a run is out of range in all its samples.
         in_run = self.out_of_range != 0 or self.run_seen
         starting = self.state == IDLE and height > low

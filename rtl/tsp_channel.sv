@@ -23,7 +23,7 @@ module tsp_channel #(
   localparam int FRONT_END_LATENCY = 4;
   localparam int BASELINE_PERIOD = 16;
   localparam int RELOAD_COUNT = 8;
-  localparam int PULSE_SPACING = 128;
+  localparam int PULSE_SPACING = 120;
 
   // bit 1 is set in the states whose sample is accumulated in the next cycle, so it
   // also opens the accumulator clock gate
@@ -150,9 +150,11 @@ module tsp_channel #(
 
   // baseline reload after a step of the DC level
   // A run ends at a step sample whose interval of 16 samples was wholly in range, so that a level which
-  // straddles LOW still reloads, or at the start of a pulse 128 or more samples after the previous one,
-  // which legal traffic keeps to. A pulse that starts sooner during a run counts as out of range in all
-  // its samples, and its start flag is taken while it is still in the sample register. The sample that
+  // straddles LOW still reloads, or at the start of a pulse 120 or more samples after the previous one.
+  // Legal pulses arrive 128 cycles apart, and a small pulse's first sample above LOW can lag its
+  // arrival by up to 8 samples, the longest edge that the fit can time. A pulse that starts sooner
+  // during a run counts as out of range in all its samples, and its start flag is taken while it is
+  // still in the sample register. The sample that
   // finishes a pulse is handled in the done state, while the state register still reads its last pulse
   // state, so that sample takes the done state's range test.
   assign recent = pulse_age != 7'd0;
@@ -185,8 +187,8 @@ module tsp_channel #(
     end
   end
 
-  // samples since the last pulse start, counted down from 127 to 0
-  // The counter stops at zero, so its clock runs only in the 128 cycles after each start.
+  // samples since the last pulse start, counted down from 119 to 0
+  // The counter stops at zero, so its clock runs only in the 120 cycles after each start.
   tsp_clock_gate u_age_gate (
     .clk       (clk),
     .enable    (recent || (state == IDLE && above_low)),

@@ -381,6 +381,61 @@ def test_full_rate_tails_never_reload(phase):
     assert max(baselines) <= 225
 
 
+def edge_pulse(height, length=128, lead=0.15):
+    # crosses the baseline lead samples before its first sample, rises linearly for 5 samples and falls
+    # with a time constant of 30 samples
+    import math
+    shape = []
+    for k in range(length):
+        t = k + lead
+        shape.append(round(height * t / 5 if t <= 5 else height * math.exp(-(t - 5) / 30)))
+    return shape
+
+
+def mixed_height_singles(heights, phase, lead=0.15):
+    samples = [200] * (64 + phase)
+    for height in heights:
+        samples += [200 + y for y in edge_pulse(height, lead=lead)]
+    samples += [200] * 256
+    channel = model.Channel(0, 200)
+    setup = configuration(low=40, high=900, gate=64)
+    candidates = []
+    baselines = set()
+    for cycle, sample in enumerate(samples):
+        candidate = channel.step(sample, cycle, setup)
+        if candidate:
+            candidates.append(candidate)
+        baselines.add(channel.baseline >> 6)
+    return candidates, baselines
+
+
+@pytest.mark.parametrize("phase", range(16))
+def test_mixed_heights_never_reload(phase):
+    # a 1,000 pulse first exceeds LOW at its second sample and a 2,000 pulse at its first, so a 2,000
+    # pulse after a 1,000 one starts 127 samples after it
+    assert edge_pulse(1000)[:6] == [30, 230, 430, 630, 830, 995]
+    assert edge_pulse(2000)[:2] == [60, 460]
+    heights = [1000, 1000, 1000, 2000] * 10
+    candidates, baselines = mixed_height_singles(heights, phase)
+    assert len(candidates) == len(heights)
+    # tail samples within LOW lift the baseline by up to 27, which can delay a start by one sample
+    assert all(0 <= c.start - 64 - phase - 128 * k <= 2 for k, c in enumerate(candidates))
+    assert min(baselines) == 200 and max(baselines) < 240
+    charges = {1000: sum(edge_pulse(1000)[1:65]), 2000: sum(edge_pulse(2000)[:64])}
+    assert all(0 <= charges[height] - c.charge < 64 * 40 for height, c in zip(heights, candidates))
+
+
+def test_random_heights_never_reload():
+    # heights from 150 to 2,000 and a random lead of the crossing, at every step phase
+    import random
+    generator = random.Random(32)
+    for trial in range(48):
+        heights = [generator.randint(150, 2000) for _ in range(40)]
+        candidates, baselines = mixed_height_singles(heights, trial % 16, lead=generator.random())
+        assert len(candidates) == len(heights)
+        assert min(baselines) == 200 and max(baselines) < 240
+
+
 @pytest.mark.parametrize("gate, tail, spacing", [(1, 112, 128), (4, 112, 128), (15, 112, 128), (16, 100, 128),
                                                  (32, 95, 128), (48, 79, 128), (64, 63, 128), (64, 17, 128),
                                                  (64, 31, 129), (17, 112, 143)])
@@ -401,9 +456,9 @@ def test_legal_traffic_never_reloads(gate, tail, spacing):
 
 
 def test_pulse_after_spacing_ends_run():
-    # the tail of the pulse at 16 begins a run at 24; the pulse at 144 starts 128 samples after it,
-    # ends the run and is in range, while one at 143 would have been out of range
-    for start, chained in [(144, False), (143, True)]:
+    # the tail of the pulse at 16 begins a run at 24; the pulse at 136 starts 120 samples after it,
+    # ends the run and is in range, while one at 135 would have been out of range
+    for start, chained in [(136, False), (135, True)]:
         samples = [300] * 16 + [400] * 8 + [380] * 100 + [300] * (start - 124) + [400] * 8 + [300] * 40
         channel = model.Channel(0, 300)
         setup = configuration(low=40, gate=8)
@@ -438,14 +493,14 @@ def returning_level_singles(period, phase, gate=16):
     return [c.start - 64 - phase for c in candidates]
 
 
-@pytest.mark.parametrize("period", [128, 129])
+@pytest.mark.parametrize("period", [120, 121, 127, 128, 129])
 def test_spaced_returning_level_is_not_reloaded(period):
-    # each pulse is followed by 111 or 112 out-of-range samples, as legal traffic can be
+    # each pulse is followed by 103 to 112 out-of-range samples, as legal traffic can be
     for phase in range(16):
-        assert returning_level_singles(period, phase) == [period * k for k in range(6000 // period + 1)]
+        assert returning_level_singles(period, phase) == [start for start in range(0, 6000 - 16 + 1, period)]
 
 
-@pytest.mark.parametrize("period, missed", [(19, 0), (100, 0), (127, 0), (130, 8), (132, 4), (136, 2), (144, 1),
+@pytest.mark.parametrize("period, missed", [(19, 0), (100, 0), (119, 0), (130, 8), (132, 4), (136, 2), (144, 1),
                                             (145, 0), (200, 0)])
 def test_returning_level_reload_by_phase(period, missed):
     never = 0
