@@ -171,6 +171,20 @@ module sinu_tsp_extra_tb;
   localparam int SHAPE_LENGTH = 240;
   localparam int TIME_TOLERANCE = 8192;
 
+  // mixed heights
+  // Both heights cross the baseline 0.15 sample before a sample, rise linearly for 5 samples and decay
+  // with a time constant of 30 samples. The first sample is 30 for a height of 1,000, within LOW, and
+  // 60 for 2,000, so the gate starts one sample later on the smaller pulse. The larger one is back
+  // within LOW 122 samples after it starts and is 34 when the next pulse comes.
+  localparam int MIXED_HIGH = 900;
+  localparam int MIXED_FRAMES = 40;
+  localparam int MIXED_SMALL = 1000;
+  localparam int MIXED_LARGE = 2000;
+  localparam int MIXED_CYCLE = 4;
+  localparam real MIXED_LEAD = 0.15;
+  localparam real MIXED_RISE = 5.0;
+  localparam real MIXED_TIME_CONSTANT = 30.0;
+
   // held levels
   localparam int HELD_CASES = 6;
   localparam int HELD_DELAY = 256;
@@ -274,6 +288,7 @@ module sinu_tsp_extra_tb;
   logic [21:0] pulse_time [PULSE_DEPTH];
   logic [3:0] pulse_channel [PULSE_DEPTH];
   int pulse_charge [PULSE_DEPTH];
+  int pulse_height [PULSE_DEPTH];
   int pulse_count = 0;
   int pulse_next = 0;
 
@@ -312,6 +327,7 @@ module sinu_tsp_extra_tb;
   logic shaped_pulses = 1'b0;
   int shape [SHAPE_LENGTH];
   int shape_index [CHANNELS];
+  int shape_height [CHANNELS];
 
   // pulses matched with their singles, in runs whose stepped channel gives singles of its own
   int next_pulse [CHANNELS];
@@ -372,6 +388,15 @@ module sinu_tsp_extra_tb;
     value = state ^ (state << 13);
     value = value ^ (value >> 17);
     return value ^ (value << 5);
+  endfunction
+
+  // sample k of a pulse of the given height, scaled from one shape
+  function automatic int scaled_shape(input int height, input int k);
+    real moment;
+    moment = real'(k) + MIXED_LEAD;
+    if (moment <= MIXED_RISE)
+      return $rtoi(real'(height) * moment / MIXED_RISE + 0.5);
+    return $rtoi(real'(height) * $exp(-(moment - MIXED_RISE) / MIXED_TIME_CONSTANT) + 0.5);
   endfunction
 
   // a reset edge that meets a clock edge is a race in zero-delay simulation, so keep it clear of both
@@ -470,15 +495,19 @@ module sinu_tsp_extra_tb;
         sample[12 * c +: 12] = 12'(int'(dark_level) + level_offset[c]);
       end
       while (pulse_next < pulse_count && pulse_time[pulse_next] == bench_time) begin
-        if (shaped_pulses)
+        if (shaped_pulses) begin
           shape_index[pulse_channel[pulse_next]] = 0;
-        else
+          shape_height[pulse_channel[pulse_next]] = pulse_height[pulse_next];
+        end else
           sample[12 * pulse_channel[pulse_next] +: 12] = dark_level + HEIGHT;
         pulse_next++;
       end
       for (int c = 0; c < CHANNELS; c++)
         if (shape_index[c] < SHAPE_LENGTH) begin
-          sample[12 * c +: 12] = 12'(int'(dark_level) + shape[shape_index[c]]);
+          if (shape_height[c] > 0)
+            sample[12 * c +: 12] = 12'(int'(dark_level) + scaled_shape(shape_height[c], shape_index[c]));
+          else
+            sample[12 * c +: 12] = 12'(int'(dark_level) + shape[shape_index[c]]);
           shape_index[c]++;
         end
       if (step_channel >= 0 && 22'(bench_time - step_start) < 22'(step_length)) begin
@@ -652,6 +681,7 @@ module sinu_tsp_extra_tb;
     pulse_time[pulse_count] = tc;
     pulse_channel[pulse_count] = 4'(channel);
     pulse_charge[pulse_count] = int'(HEIGHT);
+    pulse_height[pulse_count] = 0;
     pulse_count++;
     single_time[single_count] = pulse_single_time(tc, channel);
     single_channel[single_count] = 4'(channel);
@@ -669,6 +699,7 @@ module sinu_tsp_extra_tb;
       pulse_time[k] = pulse_time[k - 1];
       pulse_channel[k] = pulse_channel[k - 1];
       pulse_charge[k] = pulse_charge[k - 1];
+      pulse_height[k] = pulse_height[k - 1];
       single_time[k] = single_time[k - 1];
       single_channel[k] = single_channel[k - 1];
       k--;
@@ -676,6 +707,7 @@ module sinu_tsp_extra_tb;
     pulse_time[k] = tc;
     pulse_channel[k] = 4'(channel);
     pulse_charge[k] = charge;
+    pulse_height[k] = 0;
     single_time[k] = pulse_single_time(tc, channel);
     single_channel[k] = 4'(channel);
     pulse_count++;
@@ -1388,6 +1420,138 @@ module sinu_tsp_extra_tb;
              lowest_offset, highest_offset, lost, dropped, forced, late);
   endtask
 
+  // Every channel takes a shaped pulse in every 128-cycle frame, three of 1,000 and then one of 2,000.
+  // The tail of the larger pulse stays beyond LOW for 58 samples after its gate, and the step samples
+  // of the tails within LOW move the baseline up while the channel is idle. This is legal traffic at
+  // every step phase, so no baseline may be reloaded. Every pulse must give its single, with the
+  // charge of its gate less 64 times a rise of the baseline from the dark level below LOW. The rise
+  // also decides whether the first sample of the larger pulse is beyond LOW and starts its gate.
+  task automatic test_mixed_heights();
+    logic [21:0] first;
+    logic [31:0] lost;
+    logic [31:0] dropped;
+    logic [63:0] record;
+    string short_channels;
+    int gate_charge [2][LOW];
+    int heights [2] = '{MIXED_SMALL, MIXED_LARGE};
+    int stored;
+    int channel;
+    int pulse;
+    int size;
+    int rise;
+    int start;
+    int pairs;
+    int no_fits;
+    int wrong_charges;
+    int singles [CHANNELS];
+    int good_charges [CHANNELS];
+    int lowest_rise [CHANNELS];
+    int highest_rise [CHANNELS];
+    dark_level = DARK_LEVEL;
+    shaped_pulses = 1'b1;
+    set_watchdog_cycles(40000);
+    reset_at_start();
+    configure(10'd546, 8'd1);
+    write_register(ADDRESS_THRESHOLD, {4'd0, 12'(MIXED_HIGH), 4'd0, 12'(LOW)});
+    write_register(ADDRESS_GATE, 32'(TAIL_GATE - 1));
+
+    // the larger charge falls in bin 1, so every walk word is cleared
+    for (int word = 0; word < WALK_WORDS; word++)
+      write_register(walk_word_address(word), 32'h0);
+
+    // channel c at 8c in every frame
+    first = bench_time + 22'd200;
+    for (int frame = 0; frame < MIXED_FRAMES; frame++)
+      for (int c = 0; c < CHANNELS; c++) begin
+        schedule_pulse(first + 22'(128 * frame + 8 * c), c);
+        pulse_height[pulse_count - 1] = frame % MIXED_CYCLE == MIXED_CYCLE - 1 ? MIXED_LARGE : MIXED_SMALL;
+      end
+    wait_link_quiet();
+    read_register(ADDRESS_LOST_SINGLES, lost);
+    read_register(ADDRESS_DROPPED_RECORDS, dropped);
+
+    // charge of each height for each rise of the baseline
+    foreach (heights[h])
+      for (int r = 0; r < LOW; r++) begin
+        start = 0;
+        while (scaled_shape(heights[h], start) - r <= LOW)
+          start++;
+        gate_charge[h][r] = 0;
+        for (int k = start; k < start + TAIL_GATE; k++)
+          gate_charge[h][r] += scaled_shape(heights[h], k) - r;
+      end
+
+    // singles by channel
+    stored = received_count < RECORD_DEPTH ? received_count : RECORD_DEPTH;
+    for (int c = 0; c < CHANNELS; c++) begin
+      singles[c] = 0;
+      good_charges[c] = 0;
+      lowest_rise[c] = LOW;
+      highest_rise[c] = -1;
+    end
+    pairs = 0;
+    no_fits = 0;
+    wrong_charges = 0;
+    start_matching();
+    for (int i = 0; i < stored; i++) begin
+      record = received[i];
+      if (record[63:62] == 2'b01) begin
+        if (pairs < 3)
+          fail($sformatf("pair record from singles at least 8 cycles apart: %s", describe(record)));
+        pairs++;
+        continue;
+      end
+      if (record[63:62] != 2'b10)
+        continue;
+      channel = int'(record[61:58]);
+      match_near_single(i, pulse);
+      if (pulse < 0)
+        continue;
+      singles[channel]++;
+      if (record[56]) begin
+        if (no_fits < 3)
+          fail($sformatf("a pulse with two or more edge samples gives no fit: %s", describe(record)));
+        no_fits++;
+      end
+
+      // charge against a rise of the baseline, none before the first pulse
+      size = pulse_height[pulse] == MIXED_LARGE ? 1 : 0;
+      rise = -1;
+      for (int r = 0; r < LOW; r++)
+        if (int'(record[49:32]) == gate_charge[size][r] && rise < 0)
+          rise = r;
+      if (rise < 0 || (pulse < CHANNELS && rise != 0)) begin
+        if (wrong_charges < 5)
+          fail($sformatf("channel %0d: charge %0d of the %0d pulse at time base %0d, expected %0d less 64 times a rise of the baseline below %0d",
+                         channel, record[49:32], pulse_height[pulse], pulse_time[pulse], gate_charge[size][0], LOW));
+        wrong_charges++;
+        continue;
+      end
+      good_charges[channel]++;
+      if (rise < lowest_rise[channel])
+        lowest_rise[channel] = rise;
+      if (rise > highest_rise[channel])
+        highest_rise[channel] = rise;
+    end
+    finish_matching();
+
+    short_channels = "";
+    for (int c = 0; c < CHANNELS; c++) begin
+      $display("mixed heights: channel %0d gives %0d singles of %0d, %0d with a charge in range, baseline rise %0d to %0d", c,
+               singles[c], MIXED_FRAMES, good_charges[c], lowest_rise[c], highest_rise[c]);
+      if (singles[c] != MIXED_FRAMES || good_charges[c] != MIXED_FRAMES)
+        short_channels = {short_channels, $sformatf(" %0d (%0d singles, %0d charges in range)", c, singles[c], good_charges[c])};
+    end
+    if (short_channels != "")
+      fail($sformatf("channels without a single in range for each of their %0d pulses:%s", MIXED_FRAMES, short_channels));
+    if (lost != 0)
+      fail($sformatf("LOST_SINGLES reads %0d", lost));
+    if (dropped != 0)
+      fail($sformatf("DROPPED_RECORDS reads %0d", dropped));
+    $display("mixed heights: %0d singles for %0d pulses, %0d missing, %0d unmatched, %0d with a wrong charge, %0d no-fits, %0d pair records, %0d lost singles, %0d dropped records",
+             matched_pulses, pulse_count, missing_pulses, unmatched_singles, wrong_charges, no_fits, pairs, lost, dropped);
+  endtask
+
   // One channel at a time holds a level that lies mostly beyond LOW of its dark baseline, while the
   // other fifteen take full-rate pulses that must each give their single. The held channel must give no
   // single that starts later than 4,000 cycles after its step, and a bounded number before. After the
@@ -1806,6 +1970,7 @@ module sinu_tsp_extra_tb;
       skew_setting[c] = '0;
       offset_setting[c] = '0;
       shape_index[c] = SHAPE_LENGTH;
+      shape_height[c] = 0;
       level_count[c] = 0;
       level_next[c] = 0;
       level_offset[c] = 0;
@@ -1819,6 +1984,7 @@ module sinu_tsp_extra_tb;
       "channel_steps": test_channel_steps();
       "walk_reset_edge": test_walk_reset_edge();
       "full_rate_tails": test_full_rate_tails();
+      "mixed_heights": test_mixed_heights();
       "held_levels": test_held_levels();
       "long_tails": test_long_tails();
       "close_pulses": test_close_pulses();
