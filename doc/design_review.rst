@@ -466,14 +466,33 @@ their fixes went into a new layout.
        gate. The baseline was reloaded from a pulse sample and the pulse
        dropped, on 6 of 16 channels for 39 of every 40 pulses.
      - serious
-     - A pulse 128 or more samples after the channel's previous pulse
-       start is spaced: it ends any run and is in range. Legal traffic has
-       only spaced pulses and is never reloaded (specification, Baseline
-       recovery). Each channel counts down 128 samples after a start on a
-       clock gate of its own.
+     - A pulse that starts long enough after the channel's previous pulse
+       start (row F4) is spaced: it ends any run and is in range. Legal
+       traffic has only spaced pulses and is never reloaded (specification,
+       Baseline recovery). Each channel counts the samples after a start on
+       a clock gate of its own.
      - model tests of legal traffic at every step phase and of held levels;
        extra bench runs ``full_rate_tails`` and ``held_levels``; every
        locked case
+   * - F4
+     - Legal full-rate pulses of heights 1,000, 1,000, 1,000 and 2,000 in
+       turn, one every 128 cycles, LOW 40, HIGH 900 and a gate of 64
+       samples. A 1,000 pulse first exceeds LOW at its second sample and a
+       2,000 pulse at its first, so the 2,000 pulse started 127 samples
+       after the pulse before it. With the spacing of 128 of row F3 it was
+       not spaced, joined the run begun by the tail before it and was
+       dropped by a reload from one of its own samples. The baseline then
+       stayed about 430 above the input, and 4 to 6 channels gave 30 to 38
+       singles of 40, most of them with a wrong charge.
+     - serious
+     - A pulse is spaced from 120 samples after the previous start. The
+       fit times a crossing at most 8 cycles before the first edge sample,
+       so the first samples of legal pulses come more than 120 samples
+       apart (specification, Baseline recovery). Returning levels of
+       period 120 to 127, reloaded before, now count as legal traffic.
+     - model tests of 1,000 and 2,000 pulses at every step phase and of
+       random heights from 150 to 2,000; extra bench run
+       ``mixed_heights``; every locked case
 
 Open weaknesses
 ---------------
@@ -489,7 +508,7 @@ fixed.
   of +-30, gate 16), the channel gives 44 singles, the last one 1,483
   cycles after the step.
 
-- A held level whose pulses come 128 or more samples apart, each with fewer
+- A held level whose pulses come 120 or more samples apart, each with fewer
   than 113 out-of-range samples after it, is handled as legal traffic and
   never reloaded (specification, Baseline recovery). In the model, a level
   62 codes up with noise of +-10 that returns to 36 codes up once in 64

@@ -209,11 +209,17 @@ above the input for thousands of cycles. Each channel therefore reloads its
 baseline from the input once the input has stayed away from it for long
 enough.
 
-A pulse is spaced when its first sample comes 128 or more samples after the
+A pulse is spaced when its first sample comes 120 or more samples after the
 first sample of the channel's previous pulse, or when the channel has had no
 pulse since reset or since it was last enabled. Legal traffic has at most
-one pulse on each channel per 128 cycles, so every one of its pulses is
-spaced. A sample at which the baseline is reloaded starts no pulse.
+one pulse on each channel per 128 cycles. A pulse's first sample, its first
+sample above LOW, lags the pulse's baseline crossing by less than one sample
+for a steep edge and by more for a small or slow one. The fit times a
+crossing up to 8 cycles before the first edge sample (t0 down to -8192 LSB),
+so a pulse that the design can time has its first sample at most 8 samples
+after its crossing, and the first samples of two legal pulses come more
+than 120 samples apart. Every pulse of legal traffic is therefore spaced.
+A sample at which the baseline is reloaded starts no pulse.
 
 A sample of an enabled channel is out of range when it is handled in one of
 these ways:
@@ -240,8 +246,10 @@ A run lasts from its first out-of-range sample ``u`` to its eighth step
 sample, which comes at ``u + 112`` at the earliest, so a reload needs a run
 of at least 113 samples.
 
-Legal traffic is never reloaded, at any phase of the step samples. Let each
-pulse of a channel have a gate of up to 64 samples, let its tail fall back
+Legal traffic is never reloaded, at any phase of the step samples, whatever
+the heights of its pulses. Let the pulses of a channel cross the baseline
+128 or more cycles apart, each with its first sample at most 8 samples
+after its crossing. Let each pulse have a gate of up to 64 samples, let its tail fall back
 within LOW less than 113 samples after the gate ends and before the
 channel's next pulse starts, and let the idle samples lie within LOW. Each
 pulse is spaced, so it ends any run at its first sample and all its own
@@ -265,7 +273,7 @@ be the gate length of the pulse that is running or that the step starts.
   rise ends each pulse's done state at the first of them, and the next
   sample beyond LOW starts a pulse. The run begins with the first
   out-of-range sample ``u``, one beyond LOW in the done state (or below
-  -LOW in the idle state). A pulse that then starts less than 128 samples
+  -LOW in the idle state). A pulse that then starts less than 120 samples
   after the previous one is out of range in all its samples. The run holds
   while no interval of a step sample is wholly in range and no spaced pulse
   starts, and the reload is made with the first out-of-range step sample
@@ -273,7 +281,7 @@ be the gate length of the pulse that is running or that the step starts.
   independently of the others, the run begins after 1/(1 - q) pulses on
   average.
 
-A level whose pulses come 128 or more samples apart has only spaced pulses,
+A level whose pulses come 120 or more samples apart has only spaced pulses,
 so each pulse ends the run and a reload needs a run of 113 samples after one
 pulse alone. While each pulse is followed by fewer than 113 out-of-range
 samples, the level cannot be told from legal traffic, and it is never
@@ -282,9 +290,9 @@ samples after each pulse, the reload waits for a pulse whose run has its
 eighth step sample out of range, which for some periods and phases never
 comes. With 128 or more, the run after the first such pulse reloads. For
 example, a level above LOW that returns within LOW for one sample in every
-N, with a gate of 16 samples, is never reloaded for N of 128 or 129, and
+N, with a gate of 16 samples, is never reloaded for N from 120 to 129, and
 is reloaded at some phases only for N of 130, 132, 136 and 144. For N from
-19 to 127 and above 144 it gives no single that starts 128 or more samples
+19 to 119 and above 144 it gives no single that starts 128 or more samples
 after the step.
 
 After the reload the baseline equals one sample ``x`` of the new level. If
@@ -718,7 +726,7 @@ cycle. The configuration registers have their own gate, as do the
 configuration copies of each channel group, each fitter and the coincidence
 unit. Each channel's baseline accumulator and its out-of-range count share a
 gate that opens for the channel's step samples. Each channel's count of the
-128 samples after a pulse start (``pulse_age``) has a gate that opens with
+120 samples after a pulse start (``pulse_age``) has a gate that opens with
 ``(pulse_age != 0) | (state == IDLE) & above_low``, so it is shut at idle. Only the sample registers,
 the threshold comparisons, the channel states and the two run flags of the
 baseline reload, the time base, the idle state of the register bus, the
@@ -1486,7 +1494,7 @@ and the spread after routing was 0.805 ns.
 
 The tree's power at full load rises by 27%, against the 12.5% of the
 clock frequency, with the ten stage gates of the fitters, the 16 age gates
-of the channels (row F3) and their delay buffers, which run in 127 of 128
+of the channels (row F3) and their delay buffers, which run in about 120 of 128
 cycles at full load. Two leaves of the event buffer's record register are
 ``buf_16``, given by the repair for the clock slew limit at their
 registers. The figures come from the clock tree reports of each run's
