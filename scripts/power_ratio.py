@@ -230,7 +230,53 @@ def trace_window(binary, name, period_ns, work, timeout):
                                      f"+power_to_ns={window['end']}"], work / f"{name}_trace.log", timeout)
     if not vcd.is_file():
         raise ReportError(f"the {test} run wrote no {vcd}")
+    rename_hash_codes(vcd)
     return vcd, window
+
+
+def rename_hash_codes(vcd):
+    """Renames every identifier code that begins with '#', which is legal VCD."""
+    # OpenSTA's reader takes such a code after a vector or real value for a time stamp and stops
+    # (stoll), so each one gets a code of its own that begins with '~'.
+    codes = set()
+    renamed = {}
+    with vcd.open() as source:
+        for line in source:
+            if line.startswith("$enddefinitions"):
+                break
+            words = line.split()
+            if len(words) >= 5 and words[0] == "$var":
+                codes.add(words[3])
+    for code in sorted(code for code in codes if code.startswith("#")):
+        new = "~" + code
+        while new in codes:
+            new = "~" + new
+        codes.add(new)
+        renamed[code] = new
+    if not renamed:
+        return 0
+    temporary = vcd.with_suffix(".renamed")
+    with vcd.open() as source, temporary.open("w") as target:
+        header = True
+        for line in source:
+            if header:
+                words = line.split()
+                if len(words) >= 5 and words[0] == "$var" and words[3] in renamed:
+                    words[3] = renamed[words[3]]
+                    line = " ".join(words) + "\n"
+                elif line.startswith("$enddefinitions"):
+                    header = False
+            elif "#" in line[1:]:
+                body = line.rstrip("\n")
+                if line[0] in "bBrR":
+                    value, _, code = body.rpartition(" ")
+                    if code in renamed:
+                        line = f"{value} {renamed[code]}\n"
+                elif line[0] != "#" and body[1:] in renamed:
+                    line = f"{body[0]}{renamed[body[1:]]}\n"
+            target.write(line)
+    temporary.replace(vcd)
+    return len(renamed)
 
 
 def power_session(name, odb, spef, corner, work, threads, timeout):

@@ -114,3 +114,17 @@ def test_missing_database_fails(tmp_path):
     assert result.returncode == 1
     assert "10_final.odb is missing" in result.stdout
     assert result.stdout.rstrip().endswith("POWER FAIL")
+
+
+def test_hash_codes_are_renamed(tmp_path):
+    vcd = tmp_path / "window.vcd"
+    vcd.write_text("$var real 64 #b( RESET_MINIMUM_NS $end\n$var wire 1 ~#b( taken $end\n"
+                   "$var wire 4 #a bus [3:0] $end\n$var wire 1 ! clk $end\n$enddefinitions $end\n"
+                   "#100\nr160 #b(\n1~#b(\nb0101 #a\n0#a\n1!\n#200\n")
+    assert power_ratio.rename_hash_codes(vcd) == 2
+    lines = vcd.read_text().splitlines()
+    assert lines[0] == "$var real 64 ~~#b( RESET_MINIMUM_NS $end"
+    assert lines[1] == "$var wire 1 ~#b( taken $end"
+    assert lines[2] == "$var wire 4 ~#a bus [3:0] $end"
+    assert lines[5:] == ["#100", "r160 ~~#b(", "1~#b(", "b0101 ~#a", "0~#a", "1!", "#200"]
+    assert power_ratio.rename_hash_codes(vcd) == 0
