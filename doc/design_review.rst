@@ -545,33 +545,34 @@ fixed.
   gates are enabled from a flop and none of those flops drives its gate
   alone, so none moved. The gating checks pass without the move (+1.08 ns
   least on route-6).
-- In route-14 one net reaches 298.2 fF against its capacitance limit of
-  300 fF at the slow corner (``u_event_buffer.record_word[32]_reg/Q``, run
-  signoff-16). The repair judges capacitance with a margin on estimated
-  wires, and the extracted wire came within 0.6% of the limit.
-- Route-14 meets hold by +0.009 ns at the fast corner, with 144.0 ps of
-  the 150 ps clock slew limit used and the ``clk`` spread at 0.774 of
-  0.80 ns. The repair round is met at zero slack, and the second routing
-  of the repaired nets took 41 ps of the hold margin of 0.05 ns (record
-  route-14).
-- The age counts of row F3 run in 127 of 128 cycles at full load, each on
-  a gate with six balancing delay buffers, and took full-load power from
-  46.181 to 49.351 mW (records route-14 and signoff-16), 0.019 mW under
-  the bound of 49.37 mW, and ``power_mw`` from 17.013 to 18.082 mW against
-  its goal of 18.29 mW. A count of step samples with the start's phase
-  would give the same spacing test on the baseline gate's clock, without a
-  gate of its own, and was not built.
+- Route-15 meets hold by +0.031 ns at the fast corner, with the ``clk``
+  spread at 0.742 of 0.80 ns and 108.4 ps of the 150 ps clock slew limit
+  used (records route-15 and signoff-17). Route-14, from the same flow,
+  met hold by +0.009 ns with 144.0 ps of slew and one net at 298.2 of
+  300 fF, so these margins move by tens of picoseconds from one placement
+  to the next.
+- The ``clk`` tree of route-15 is two levels deeper than route-14's and
+  has 806 balancing delay buffers against 601. Full-load power is 50.180 mW
+  against the bound of 49.37 mW, idle 9.021 mW against 8.70 mW, and
+  ``power_mw`` 18.668 mW against its goal of 18.29 mW, while route-14 gave
+  49.351, 8.510 and 18.082 mW (records route-15, signoff-16 and
+  signoff-17). The three misses are on the pending list. The age counts
+  of rows F3 and F4 run in about 120 of 128 cycles at full load, each on a
+  gate with six balancing delay buffers. A count of step samples with the
+  start's phase would give the same spacing test on the baseline gate's
+  clock, without a gate of its own, and was not built.
 - A record that arrives in the cycle in which a loss record is written is
   dropped and counted in the next loss record, so the end of an overflow
   gives a short run of loss records with a count of 1 (the overflow run
   shows five).
-- The mutant check of the sign-off on the RTL of commit a281a22 (the
-  mended RTL of rows F1 to F3), with the extra bench of commit d60fa15,
-  catches 26 of 30 mutants over all modules (86.7%, bar 85%) and 13 of 20
-  in control logic (65%, bar 70%), one proved equivalent in each draw. The
-  locked bench alone, which is what binds at a release, catches 24 of 30
-  (80%) and 9 of 20 (45%) (run ci-15, the CI run of commit b8d526c).
-  Coverage is 100% of lines and 99.2% of branches (run signoff-16). The control bar is on the pending list.
+- The mutant check of the sign-off on the RTL of commit 84e525d (the
+  mended RTL of rows F1 to F4), with the extra bench and its run
+  ``mixed_heights``, catches 26 of 30 mutants over all modules (86.7%,
+  bar 85%) and 13 of 20 in control logic (65%, bar 70%), one proved
+  equivalent in each draw. The locked bench alone, which is what binds at
+  a release, catches 24 of 30 (80%) and 9 of 20 (45%) (run signoff-17).
+  Coverage is 100% of lines and 99.2% of branches (run signoff-17). The
+  control bar is on the pending list.
   Three control mutants of the age count and run of row F3 survived the
   extra bench of signoff-16 and are caught by its runs ``long_tails``,
   ``close_pulses`` and ``reload_spacing``. The survivors are listed in the

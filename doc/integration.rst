@@ -10,8 +10,8 @@ Release 2.0 at 150 MHz
 
 Release 2.0 runs ``clk`` at 150 MHz (6.666 ns) with the pins and outline of
 1.2, and ``views/`` holds its models, written by ``make views`` from the
-final layout of run route-14, the layout of the RTL with the mends of
-design review rows F1 to F3 (records route-14 and views-9). For the chip
+final layout of run route-15, the layout of the RTL with the mends of
+design review rows F1 to F4 (records route-15 and views-10). For the chip
 it changes the following:
 
 - The ADC buses keep their budget of 2.6 ns, so each converter must present
@@ -24,29 +24,29 @@ it changes the following:
   1.2, so the chip must bring each reset to its pin within 6.666 ns less the
   model's reset arc (see Timing models against the block).
 - The ``clk`` arrivals at the registers, with the SDC's driver, have a mean
-  of 2.512 ns at the slow corner and 0.922 ns at the fast corner (1.2: 2.461
-  and 1.004 ns in views-6), and the model's tree arcs span 1.962 to
-  2.699 ns and 0.811 to 1.107 ns. The SRAM clock pins are clocked ahead of
-  their capture registers, from 2.085 ns at the slow corner.
-- Standard-cell power at 150 MHz is 49.351 mW at full load and 8.510 mW at
-  idle (typical corner, record signoff-16), against 39.893 and 7.030 mW at
-  133 MHz.
+  of 2.638 ns at the slow corner and 0.971 ns at the fast corner (1.2: 2.461
+  and 1.004 ns in views-6), and the model's tree arcs span 2.091 to
+  2.798 ns and 0.850 to 1.126 ns. The SRAM clock pins are clocked ahead of
+  their capture registers, from 2.223 ns at the slow corner.
+- Standard-cell power at 150 MHz is 50.180 mW at full load and 9.021 mW at
+  idle (typical corner, record signoff-17), against 39.893 and 7.030 mW at
+  133 MHz. Both are above the bounds of 2.0 (49.37 and 8.70 mW).
 
-.. table:: ``clk`` and ``pclk`` mean arrival at the registers against the edge at the clock pin, without the driver's own delay (ns, ``make clock-edges`` on route-14)
+.. table:: ``clk`` and ``pclk`` mean arrival at the registers against the edge at the clock pin, without the driver's own delay (ns, ``make clock-edges`` on route-15)
 
    ======  =====  =====  ===========  ======  ======  ======
    Corner  Clock  Ideal  Driver edge  0.1 ns  0.2 ns  0.4 ns
    ======  =====  =====  ===========  ======  ======  ======
-   slow    clk    2.452  2.486        2.513   2.559   2.627
-   slow    pclk   0.823  0.877        0.884   0.929   0.996
-   fast    clk    0.902  0.911        0.939   0.962   0.992
-   fast    pclk   0.323  0.336        0.359   0.381   0.410
+   slow    clk    2.575  2.610        2.635   2.681   2.750
+   slow    pclk   0.805  0.860        0.866   0.911   0.978
+   fast    clk    0.951  0.960        0.987   1.010   1.041
+   fast    pclk   0.317  0.331        0.353   0.375   0.405
    ======  =====  =====  ===========  ======  ======  ======
 
-The SDC's ``sg13g2_buf_4`` gives an edge of 56 ps on ``clk`` and 86 ps on
-``pclk`` at the slow corner (24 and 35 ps at the fast corner), at which the
+The SDC's ``sg13g2_buf_4`` gives an edge of 58 ps on ``clk`` and 89 ps on
+``pclk`` at the slow corner (25 and 36 ps at the fast corner), at which the
 models are written. A sharper edge makes every register earlier by up to
-34 ps on ``clk`` and 54 ps on ``pclk`` at the slow corner, and a slower one
+35 ps on ``clk`` and 55 ps on ``pclk`` at the slow corner, and a slower one
 later by about 0.4 ns per ns of edge on ``clk``. The spread of the
 registers does not change with the edge. The chip should balance its tree
 to the mean arrival at its own edge rate, and the models hold at the edge
@@ -54,8 +54,8 @@ that they were written at.
 
 The clock periods, the reset bound and the reset arcs in the sections
 below are those of 2.0. Their other figures are those of release 1.2 where
-they name no other run. The model comparison of 2.0 is in record views-9,
-and its sign-off figures in record signoff-16.
+they name no other run. The model comparison of 2.0 is in record views-10,
+and its sign-off figures in record signoff-17.
 
 Views
 -----
@@ -379,7 +379,7 @@ Scan
 
 Scan is full, with every flop in one of eight chains. Chain i runs from
 ``scan_in[i]`` to ``scan_out[i]``. Shift runs at 25 MHz (40 ns) on both
-clocks, and the lengths below are from the chain report of run route-14
+clocks, and the lengths below are from the chain report of run route-15
 (release 2.0).
 
 .. table:: Scan chains
@@ -389,12 +389,12 @@ clocks, and the lengths below are from the chain report of run route-14
    =====  ========  ======  =============================================
    0      ``clk``   1,487   channel 0 sample, channel 15 baseline sum
    1      ``clk``   1,487   channel 0 edge sum, channel 14 candidate sum
-   2      ``clk``   1,487   channel 0 candidate sum, channel 14 candidate sum
-   3      ``clk``   1,487   fitter 0 numerator, fitter 1 divider divisor
+   2      ``clk``   1,487   channel 0 edge sum, channel 14 candidate sum
+   3      ``clk``   1,487   fitter 0 divider remainder, fitter 1 divider divisor
    4      ``clk``   1,487   fitter 0 walk multiplier, fitter 1 walk multiplier
-   5      ``clk``   1,487   fitter 0 walk table read data, fitter 1 walk multiplier
-   6      ``clk``   1,491   event-buffer bank 2 read data, event-buffer bank 1 read data
-   7      ``pclk``  91      APB side acknowledge synchronizer, APB read data
+   5      ``clk``   1,487   fitter 0 walk multiplier, fitter 1 walk table read data
+   6      ``clk``   1,491   event-buffer bank 2 read data, event-buffer bank 3 read data
+   7      ``pclk``  91      APB read data, APB held write data
    =====  ========  ======  =============================================
 
 A pattern needs 1,491 shift cycles for the longest chain. ``test_mode`` is
@@ -452,11 +452,11 @@ a bound as a setup arc less the clock insertion delay, which let the chip
 take that delay as credit (2.46 ns on ``rst_n`` and 0.76 ns on ``presetn``
 at the slow corner in the models of release 1.0). The reset arcs hold the
 block's own part of the bound instead. In the committed models, written
-from the final layout of run route-14 (record views-9), they are 0.649 ns on
-``rst_n`` and 0.421 ns on ``presetn`` at the slow corner, and 0.250 and
-0.162 ns at the fast corner. The chip must bring each reset to its pin
-within 6.666 ns less that figure, which is 6.017 ns on ``rst_n`` and
-6.245 ns on ``presetn`` at the slow corner. Timed as an ordinary setup check
+from the final layout of run route-15 (record views-10), they are 0.714 ns on
+``rst_n`` and 0.500 ns on ``presetn`` at the slow corner, and 0.268 and
+0.185 ns at the fast corner. The chip must bring each reset to its pin
+within 6.666 ns less that figure, which is 5.952 ns on ``rst_n`` and
+6.166 ns on ``presetn`` at the slow corner. Timed as an ordinary setup check
 against the clock pin, the arc is pessimistic by the insertion delay.
 
 OpenSTA folds the SDC's output loads into the reduced output nets when the

@@ -9,10 +9,11 @@ ports, pins and outline, under the locked limits of that grade (``clk`` at
 6.666 ns, crossings bounded by 6.666 ns). Its RTL shortens the paths that
 record measure-1 found too deep or too long for the period (specification,
 Timing at 150 MHz; design review rows T1 to T10), gates the fitters' new
-walk stages (rows W1 to W4), and mends three faults found after the first
-layout (rows F1 and F2, commit 2645b22, and row F3, commit a281a22): the
-baseline follows a held step of the dark level whose samples straddle LOW,
-legal full-rate pulses with long tails never reload it, and no input of a
+walk stages (rows W1 to W4), and mends four faults found after the first
+layout (rows F1 and F2, commit 2645b22, row F3, commit a281a22, and row F4,
+commit 84e525d): the baseline follows a held step of the dark level whose
+samples straddle LOW, legal full-rate pulses with long tails and any
+heights never reload it, and no input of a
 walk SRAM or of its clock gate moves when ``rst_n`` falls. The flow places each
 SRAM capture register under its pin, clocks the SRAMs ahead of it, puts the
 first buffer of each gated tree beside its gate, and repairs with strong
@@ -20,34 +21,37 @@ drivers on long wires and on clock leaves over the clock slew limit. The
 channel takes one cycle more (4 cycles from the last gate sample to its
 candidate); every other cycle figure of 1.2 stays.
 
-.. table:: Figures of release 2.0 (route-14, signoff-16) against 1.2
+.. table:: Figures of release 2.0 (route-15, signoff-17) against 1.2
 
    ===============================================  ==================  ==================
-   Figure                                           1.2 (release-3)     2.0 (signoff-16)
+   Figure                                           1.2 (release-3)     2.0 (signoff-17)
    ===============================================  ==================  ==================
    ``clk`` period                                   7.5 ns              6.666 ns
-   setup slack, slow corner, ``func``               +0.112 ns           +0.367 ns
-   hold slack, fast, typical and slow corners       +0.052, +0.082,     +0.009, +0.077,
-                                                    +0.114 ns           +0.130 ns
-   full-load standard-cell power, ``make power``    39.893 mW           49.351 mW
-   idle standard-cell power                         7.030 mW            8.510 mW
-   idle share, standard cells and with macros       17.62%, 17.51%      17.24%, 17.14%
-   ``clk`` spread, slow and fast                    0.717, 0.248 ns     0.774, 0.281 ns
-   ``clk`` mean arrival with the SDC's driver,      2.461, 1.004 ns     2.512, 0.922 ns
+   setup slack, slow corner, ``func``               +0.112 ns           +0.241 ns
+   hold slack, fast, typical and slow corners       +0.052, +0.082,     +0.031, +0.083,
+                                                    +0.114 ns           +0.126 ns
+   full-load standard-cell power, ``make power``    39.893 mW           50.180 mW
+   idle standard-cell power                         7.030 mW            9.021 mW
+   idle share, standard cells and with macros       17.62%, 17.51%      17.98%, 17.87%
+   ``clk`` spread, slow and fast                    0.717, 0.248 ns     0.742, 0.263 ns
+   ``clk`` mean arrival with the SDC's driver,      2.461, 1.004 ns     2.638, 0.971 ns
    slow and fast
    clock gate cells, flops                          118, 9,775          144, 10,504
-   placed cells                                     90,662              97,587
    ===============================================  ==================  ==================
 
 For the chip: the pins, the outline and the LEF are those of 1.2 (equal byte
-for byte, run route-14), and the timing models are new (integration notes,
-Release 2.0 at 150 MHz). It is not released: at a release the locked bench
-alone counts for the mutant bars of 85% and 70% (24 of 30 and 9 of 20 in
-run signoff-16), and the coincidence window is 3.554 ns against the 4 ns of
-the requirements while the locked bench holds its clamp. Its release run
-(record release-5, commit b8d526c) rebuilt route-14 exactly from an empty
-checkout, passed every own check and 30 sign-off groups with the release
-bars, the record among them, and failed the mutant bars. Release 1.2 is built from commit e099f07 with the 133 MHz limits that it
+for byte, run route-15), and the timing models are new (integration notes,
+Release 2.0 at 150 MHz). It is not released: the ``clk`` tree of route-15
+breaks the power bounds of 2.0 (50.180 against 49.37 mW at full load,
+9.021 against 8.70 mW at idle) and the ``power_mw`` goal (18.668 against
+18.29 mW), at a release the locked bench alone counts for the mutant bars
+of 85% and 70% (24 of 30 and 9 of 20 in run signoff-17), and the
+coincidence window is 3.554 ns against the 4 ns of the requirements while
+the locked bench holds its clamp. No release run has been made of
+route-15. The last one (record release-5, commit b8d526c) rebuilt route-14,
+the layout before row F4, exactly from an empty checkout, passed every own
+check and 30 sign-off groups with the release bars, and failed the mutant
+bars. Release 1.2 is built from commit e099f07 with the 133 MHz limits that it
 holds.
 
 Sinu-TSP 1.2

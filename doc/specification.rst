@@ -1472,32 +1472,33 @@ first buffer of each gated tree stands beside its gate. In run route-7,
 without that step, two gates drove 287 and 399 um of wire to their trees
 and the spread after routing was 0.805 ns.
 
-.. table:: ``clk`` tree, 1.2 (run route-5) against 2.0 (run route-14), extracted parasitics after repair
+.. table:: ``clk`` tree, 1.2 (run route-5) against 2.0 (run route-15), extracted parasitics after repair
 
    ==========================================  ====================  ====================
    Figure                                      1.2 at 7.5 ns         2.0 at 6.666 ns
    ==========================================  ====================  ====================
-   mean arrival, slow corner (tree stage)      2.584 ns (2.406)      2.512 ns (2.303)
-   spread, slow corner (tree stage)            0.717 ns (0.420)      0.774 ns (0.636)
-   mean arrival, fast corner (tree stage)      0.954 ns (0.964)      0.922 ns (0.926)
-   spread, fast corner (tree stage)            0.248 ns (0.190)      0.281 ns (0.297)
+   mean arrival, slow corner (tree stage)      2.584 ns (2.406)      2.638 ns (2.449)
+   spread, slow corner (tree stage)            0.717 ns (0.420)      0.742 ns (0.660)
+   mean arrival, fast corner (tree stage)      0.954 ns (0.964)      0.971 ns (0.986)
+   spread, fast corner (tree stage)            0.248 ns (0.190)      0.263 ns (0.293)
    spread budget, slow and fast                0.90 and 0.45 ns      0.80 and 0.40 ns
-   levels from the port to a register          12 to 17              10 to 16
-   trunk and leaf buffers                      1,932 ``buf_4``,      2,081 ``buf_4``,
-                                               531 ``buf_8``,        580 ``buf_8``,
-                                               1 ``buf_16``          3 ``buf_16``
-   delay buffers                               650                   601
+   levels from the port to a register          12 to 17              11 to 18
+   trunk and leaf buffers                      1,932 ``buf_4``,      2,071 ``buf_4``,
+                                               531 ``buf_8``,        594 ``buf_8``,
+                                               1 ``buf_16``          2 ``buf_16``
+   delay buffers                               650                   806
    clock gates on ``clk``                      117                   143
-   area of buffers and gates                   59,191 um2            62,334 um2
-   tree power at full load, typical corner     13.700 mW             17.332 mW
+   area of buffers and gates                   59,191 um2            67,367 um2
+   tree power at full load, typical corner     13.700 mW             18.262 mW
    ==========================================  ====================  ====================
 
-The tree's power at full load rises by 27%, against the 12.5% of the
+The tree's power at full load rises by 33%, against the 12.5% of the
 clock frequency, with the ten stage gates of the fitters, the 16 age gates
-of the channels (row F3) and their delay buffers, which run in about 120 of 128
-cycles at full load. Two leaves of the event buffer's record register are
-``buf_16``, given by the repair for the clock slew limit at their
-registers. The figures come from the clock tree reports of each run's
+of the channels (row F3) and their delay buffers, which run in about 120
+of 128 cycles at full load. The tree of route-15 is two levels deeper than
+that of route-14 (10 to 16 levels, 601 delay buffers, 17.332 mW) from the
+same flow, and its extra delay buffers break the power bounds of 2.0
+(record route-15). The figures come from the clock tree reports of each run's
 final layout (``make clock-tree``).
 
 Idle power

@@ -5,7 +5,7 @@ Each run that decided something has a record of its own beside this table.
 Slacks are at the slow corner in ``func`` with OCV and uncertainty, and
 before the clock tree they use ideal clocks. Hold before the clock tree is
 not meaningful and is given only for completeness. ``runs/signoff.csv`` holds
-the main figures of signoff-16 (release 2.0, route-14) and is written
+the main figures of signoff-17 (release 2.0, route-15) and is written
 by the sign-off itself (``signoff run signoff/sinu_tsp.toml --record``). The eco-round-2 run was not
 streamed or signed off, so its figures are the flow's own extraction.
 
@@ -651,3 +651,39 @@ streamed or signed off, so its figures are the flow's own extraction.
      - 0
      - 0
      - 1,505,569
+   * - route-15
+     - 84e525d
+     - the RTL of row F4 (spacing of 120 samples) from synthesis; one repair round met; clock slew 0.108 ns, spread 0.742 ns; the clk tree is two levels deeper than route-14's (806 delay buffers against 601)
+     - +0.241
+     - 0.00
+     - +0.031
+     - 0
+     - 0
+     - 1,979,366
+   * - views-10
+     - 9371418
+     - views of route-15, model comparison (both runs pass), clock edges
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - signoff-17
+     - 9371418 (database of route-15)
+     - every group but drc and frozen, with --record: 27 passed, goals failed (power_mw 18.668 of 18.29), mutants open (control 13 of 20); make power 50.180 and 9.021 mW, both bounds missed
+     - +0.241
+     - 0.00
+     - +0.031
+     - 0
+     - n/a
+     - 1,507,667
+   * - ci-16
+     - 9371418
+     - .ci/run on a clean clone with an empty HOME: passed in 22 minutes (mutants 26 of 30, 13 of 20, open)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

@@ -35,16 +35,16 @@ sinu_tsp,bench_lateness_lsb_order_skew1,16389
 sinu_tsp,bench_singles_per_kcycle,125
 sinu_tsp,bench_workload_end_ns,259631
 sinu_tsp,bench_workload_start_ns,191371
-sinu_tsp,cell_area_um2,1.50557e+06
+sinu_tsp,cell_area_um2,1.50767e+06
 sinu_tsp,core_area_um2,3.39474e+06
 sinu_tsp,die_area_um2,3.59339e+06
-sinu_tsp,excepted_endpoints,3372
+sinu_tsp,excepted_endpoints,3378
 sinu_tsp,exceptions,8
-sinu_tsp,hold_slack_ns,0.008903
+sinu_tsp,hold_slack_ns,0.031398
 sinu_tsp,max_delays_ns,6.666
 sinu_tsp,period_ns,6.666
-sinu_tsp,power_mw,18.0825
-sinu_tsp,setup_slack_ns,0.366665
-sinu_tsp,synth_cells,159301
-sinu_tsp,timed_endpoints,56919
-sinu_tsp,wire_length_um,4.97773e+06
+sinu_tsp,power_mw,18.6676
+sinu_tsp,setup_slack_ns,0.240551
+sinu_tsp,synth_cells,158749
+sinu_tsp,timed_endpoints,56922
+sinu_tsp,wire_length_um,4.90969e+06

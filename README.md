@@ -10,10 +10,10 @@ configuration port on its own clock. Release 1.2 runs at 133 MHz and is
 signed off; release 2.0, the 150 MHz speed grade with the same function,
 pins and outline, is on main and not signed off.
 
-![floorplan of the final layout](runs/route-14.png)
+![floorplan of the final layout](runs/route-15.png)
 
 The picture is drawn by `flow/picture.py` (as `make picture` runs it) from
-the final DEF of release 2.0 (run route-14). `runs/floorplan.png` shows
+the final DEF of release 2.0 (run route-15). `runs/floorplan.png` shows
 release 1.2 (run route-5), and `runs/route.png` that layout with every
 wire. Synthesis flattens the design, so only the registers,
 clock gates and macros keep their unit's instance name: they are drawn in
@@ -40,76 +40,77 @@ fitter's walk multiply has five stage gates, which took full load from
 W4).
 
 The RTL of 2.0 was frozen at commit f481e2a and carries the mends of
-design review rows F1 to F3 (commits 2645b22 and a281a22). The baseline
-follows a held step of the dark level whose samples straddle LOW, and
-legal full-rate pulses with long tails never reload it, because a baseline
-run spans pulses and ends at a spaced pulse, one that starts 128 or more
-samples after the channel's previous start (specification, Baseline
-recovery). Every register that reaches a walk SRAM's inputs or its clock
+design review rows F1 to F4 (commits 2645b22, a281a22 and 84e525d). The
+baseline follows a held step of the dark level whose samples straddle LOW,
+and legal full-rate pulses with long tails and any heights never reload it,
+because a baseline run spans pulses and ends at a spaced pulse, one that
+starts 120 or more samples after the channel's previous start, which
+covers a first sample up to 8 samples after the pulse's crossing
+(specification, Baseline recovery). Every register that reaches a walk SRAM's inputs or its clock
 gate's enable is reset at a clock edge from a clocked copy of the core
 reset (specification, Resets). Every locked case keeps its
 records. The extra bench `tests/sinu_tsp_extra_tb.sv` shows each fault on
 the RTL before its mend and passes after it (runs `dark_step`,
-`channel_steps`, `full_rate_tails` and `walk_reset_edge`), `held_levels`
+`channel_steps`, `full_rate_tails`, `mixed_heights` and `walk_reset_edge`), `held_levels`
 holds the straddling and returning levels that must still be followed,
 `long_tails`, `close_pulses` and `reload_spacing` hold the spacing rule at
 its bounds, and `make macro-reset` checks the final netlist for the walk
 SRAM reset of row F2.
 
-The layout of the mended RTL is run route-14, from synthesis at commit
-a281a22, with one repair round. Its views are committed (commit 26fd173),
+The layout of the mended RTL is run route-15, from synthesis at commit
+84e525d, with one repair round. Its views are committed (commit 9371418),
 and the LEF equals 1.2's byte for byte. No ECO script or patch was used
-for it or for route-13, the layout before row F3. Release 2.0 is not
-signed off. Open:
+for it or for the layouts before it (route-13 and route-14, the latter
+built from commit 3e080fa, before row F4). Release 2.0 is not signed off.
+Open:
 
-- the mutant bar: the control draw of the RTL of a281a22 catches 13 of 20
-  (65%, bar 70%) with the extra bench of commit d60fa15 (run ci-15), and the seven
-  survivors cannot reach a record under legal traffic (pending list;
-  design review, Open weaknesses). Signoff-16 ran with the bench before
-  the runs `long_tails`, `close_pulses` and `reload_spacing` and caught
-  10 of 20. At a release the locked bench alone counts: 24 of 30 (80%,
+- power: the `clk` tree of route-15 came out two levels deeper than
+  route-14's, with 806 balancing delay buffers against 601, so full-load
+  power is 50.180 mW against the bound of 49.37, idle 9.021 mW against
+  8.70, and the sign-off figure `power_mw` 18.668 against its goal of
+  18.29 (records route-15 and signoff-17; pending list). The idle share is
+  17.98%, under the 18% of the requirements by 0.02 points. Route-14 met
+  all three with the same flow;
+- the mutant bar: the control draw catches 13 of 20 (65%, bar 70%) with
+  the extra bench (signoff-17), and the seven survivors cannot reach a
+  record under legal traffic (pending list; design review, Open
+  weaknesses). At a release the locked bench alone counts: 24 of 30 (80%,
   bar 85%) and 9 of 20 (45%, bar 70%), and `tb/` is locked;
 - the coincidence window, whose clamp of 546 LSB is 3.554 ns at 6.666 ns,
   under the 4 ns of the requirements, while the locked bench holds the
   clamp at 546 (pending list; design review row T1);
-- the release run of route-14 (record release-5, `make signoff
-  SIGNOFF_ARGS=--release` from an empty checkout of commit b8d526c)
-  rebuilt route-14 exactly, passed every own check and 30 sign-off groups,
-  `record` included, and failed only the mutant bars, which at a release
-  count the locked bench alone. The commits after b8d526c change documents
-  and records;
-- thin margins, all met: hold +0.009 ns at the fast corner, clock slew
-  144.0 of 150 ps, one net at 298.2 of 300 fF, and full-load power
-  0.019 mW under its bound, because the channels' age counts run at full
-  load (records route-14 and signoff-16);
-- a held level whose pulses come 128 or more samples apart cannot be told
+- no release run (`make signoff SIGNOFF_ARGS=--release` from an empty
+  checkout) has been made of route-15. The last one, release-5, rebuilt
+  route-14 exactly from commit b8d526c;
+- a held level whose pulses come 120 or more samples apart cannot be told
   from legal traffic and is never reloaded (specification, Baseline
   recovery; design review, Open weaknesses).
 
-Figures are from run signoff-16 and the own checks of the same run, on the
-database of route-14 (views at commit 26fd173), unless another run is named.
+Figures are from run signoff-17 and the own checks of the same database
+(route-15, views at commit 9371418), with `make power` run again after the
+fix of commit 57a4d4a, unless another run is named.
 
 | Target of 2.0 | Limit | Measured | Run |
 |---|---|---|---|
-| `clk`, slow corner, `func`, 225 ps uncertainty, 5% OCV | 6.666 ns, setup slack >= 0 | +0.367 ns | signoff-16 |
-| Hold, every corner, both modes | >= 0 | +0.009 ns (fast), +0.077 (typical), +0.130 (slow) | signoff-16 |
-| Port budgets (ADC 2.6 ns, link 3.75 ns, APB 8 ns) | met at the mean clock arrival | met, port skew 0.331 ns | signoff-16 |
-| Gating checks of every clock gate | >= 0 | +1.380 ns least | route-14 |
-| `clk` spread, clock tree report, slow and fast corner | 0.80 and 0.40 ns (specification), never above 0.9 ns | 0.774 and 0.281 ns | route-14 |
-| Clock slew at register pins, typical corner | at most 150 ps | 144.0 ps | signoff-16 |
-| Slew, capacitance, fanout | sign-off limits | met; worst 0.485 of 0.595 ns, 298.2 of 300 fF | signoff-16 |
-| DRC, LVS, antennas | clean | clean, DRC with the kit's extra rules (862 rules, no marker) | signoff-16, drc-16 |
-| Full-load standard-cell power, `make power` | at most 49.37 mW | 49.351 mW | signoff-16 |
-| Idle standard-cell power, `make power` | at most 8.70 mW | 8.510 mW | signoff-16 |
-| Idle ratio, standard cells and with macros | at most 18% | 17.24%, 17.14% | signoff-16 |
-| Sign-off power figure `power_mw` | at most 18.29 mW (goal) | 18.082 mW | signoff-16 |
-| Static IR drop | at most 3% per rail | 0.033% (VDD), 0.033% (VSS) | signoff-16 |
-| Throughput, locked bench | at least 125 singles per 1,000 cycles | 125.0 | signoff-16 |
-| Sorter latency, locked sorter bench | at most 7 cycles | 6 cycles | signoff-16 (coverage check) |
-| Mutants | 85% of all, 70% of control | 86.7% (26 of 30), 65% (13 of 20, open) with the extra bench of d60fa15 (10 of 20 in signoff-16); locked bench alone 80% and 45% | signoff-16, ci-15 |
-| Outline, pins, pin order, sides | equal to 1.2 | LEF equal to 1.2's byte for byte | route-14 |
-| Models | `make compare-views` passes | passes, both runs | signoff-16 |
-| Own checks | pass | scan shift, reset x-check, floorplan (59 checks), quiet-period run, TopMetal2, clock reports, `make macro-reset` pass | signoff-16 |
+| `clk`, slow corner, `func`, 225 ps uncertainty, 5% OCV | 6.666 ns, setup slack >= 0 | +0.241 ns | signoff-17 |
+| Hold, every corner, both modes | >= 0 | +0.031 ns (fast), +0.083 (typical), +0.126 (slow) | signoff-17 |
+| Port budgets (ADC 2.6 ns, link 3.75 ns, APB 8 ns) | met at the mean clock arrival | met, port skew 0.250 ns | signoff-17 |
+| Gating checks of every clock gate | >= 0 | +1.301 ns least | route-15 |
+| `clk` spread, clock tree report, slow and fast corner | 0.80 and 0.40 ns (specification), never above 0.9 ns | 0.742 and 0.263 ns | route-15 |
+| Clock slew at register pins, typical corner | at most 150 ps | 108.4 ps | signoff-17 |
+| Slew, capacitance, fanout | sign-off limits | met; worst 0.473 of 0.595 ns, 287.5 of 300 fF | signoff-17 |
+| DRC, LVS, antennas | clean | LVS and antennas clean; DRC with the kit's extra rules: see drc-17 | signoff-17, drc-17 |
+| Full-load standard-cell power, `make power` | at most 49.37 mW | **50.180 mW, missed** (route-14: 49.351) | signoff-17 |
+| Idle standard-cell power, `make power` | at most 8.70 mW | **9.021 mW, missed** (route-14: 8.510) | signoff-17 |
+| Idle ratio, standard cells and with macros | at most 18% | 17.98%, 17.87% | signoff-17 |
+| Sign-off power figure `power_mw` | at most 18.29 mW (goal) | **18.668 mW, missed** (route-14: 18.082) | signoff-17 |
+| Static IR drop | at most 3% per rail | 0.032% (VDD), 0.037% (VSS) | signoff-17 |
+| Throughput, locked bench | at least 125 singles per 1,000 cycles | 125.0 | signoff-17 |
+| Sorter latency, locked sorter bench | at most 7 cycles | 6 cycles; the sorter is unchanged since | signoff-16 (coverage check) |
+| Mutants | 85% of all, 70% of control | 86.7% (26 of 30), 65% (13 of 20, open) with the extra bench; locked bench alone 80% and 45% | signoff-17 |
+| Outline, pins, pin order, sides | equal to 1.2 | LEF equal to 1.2's byte for byte | route-15 |
+| Models | `make compare-views` passes | passes, both runs | signoff-17 |
+| Own checks | pass | scan shift, reset x-check, floorplan (59 checks), quiet-period run, TopMetal2, clock reports, `make macro-reset` pass; `make power` fails its two bounds | signoff-17 |
 
 The models' sensitivity to the chip's clock edge is in the integration
 notes (`make clock-edges`, record views-9): the registers' mean `clk`
@@ -250,9 +251,8 @@ SIGNOFF_ARGS=--release` applies the release bars. It took 1 hour
 45 minutes in release-5 and runs outside CI. The figures of `runs/signoff.csv` are
 written by `signoff run signoff/sinu_tsp.toml --record` in a run of its
 own, since a release run only compares with them. `.ci/run` passed on a
-clean clone of commit b8d526c with an empty `HOME` in 24 minutes (run
-ci-15, beside a release run), with the mutant check at 26 of 30 and 13 of
-20. Release 1.2 is built by the
+clean clone of commit 9371418 with an empty `HOME` in 22 minutes (run
+ci-16), with the mutant check at 26 of 30 and 13 of 20. Release 1.2 is built by the
 same command from a checkout of commit e099f07, with the 133 MHz limits that
 it holds, and release 1.1 from commit c860d79.
 
