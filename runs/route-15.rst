@@ -104,9 +104,24 @@ of 2.0 (49.37 and 8.70 mW) and the ``power_mw`` goal (record signoff-17),
 while the idle share stays under 18% by 0.02 points. The age counts of row
 F4 run in about 120 of 128 cycles at full load against 127 before, so the
 RTL change cannot raise the power by itself (this was reasoned, not
-measured), and the rise comes from the tree that this placement gave. The tree stage and its settings are
-route-14's. Why the leaf trees came out deeper here was not traced, and no
-run was made to bring the tree back; the misses stand in the pending list.
+measured), and the rise comes from the tree that this placement gave.
+
+The tree stage and its settings are route-14's. Its log shows where the
+buffers came from::
+
+    route-14: [INFO CTS-0036]  inserted 119 delay buffers
+              66 delay buffers ahead of root gates alone replaced by 601 copies below them
+    route-15: [INFO CTS-0036]  inserted 141 delay buffers
+              85 delay buffers ahead of root gates alone replaced by 876 copies below them
+
+The tree builder's own balancing put 22 more delay buffers into this
+placement's tree, 19 more of them ahead of root gates, and the step that
+moves each such buffer below its gate, so that it stops at idle, gives it
+a copy in every branch under the gate. The repair later removed some of
+the copies (806 remain). A cap on the copies of one buffer, or a balance
+of the gated branches that does not start from the builder's delay
+buffers, was not tried, and no run was made to bring the tree back. The
+misses stand in the pending list.
 
 Detailed routing and the repair round ended with no violation and no
 antenna violation. The LEF of ``make views`` equals the committed one byte
