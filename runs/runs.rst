@@ -678,6 +678,15 @@ streamed or signed off, so its figures are the flow's own extraction.
      - 0
      - n/a
      - 1,507,667
+   * - drc-17
+     - 9371418 (GDS of route-15)
+     - the drc group alone, the kit's extra rules included: 862 rules, no marker (record signoff-17)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
    * - ci-16
      - 9371418
      - .ci/run on a clean clone with an empty HOME: passed in 22 minutes (mutants 26 of 30, 13 of 20, open)

@@ -64,3 +64,13 @@ route-15 measured::
 
 Both bounds of 2.0 are missed, and the idle ratio holds under 18% by 0.02
 points. The cause is the ``clk`` tree of route-15 (record route-15).
+
+The kit's DRC deck with its extra rules ran apart on the same GDS, as
+``signoff run signoff/sinu_tsp.toml --only drc`` (run drc-17, 61 minutes)::
+
+    PASS  drc          3 of 3 items passed, 3676 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
+            note: density was not checked
+
+It ran 862 KLayout rules with no marker, and the GDS holds every shape and
+cell of the database. The ``frozen`` group was not run, as in signoff-16.

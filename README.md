@@ -99,7 +99,7 @@ fix of commit 57a4d4a, unless another run is named.
 | `clk` spread, clock tree report, slow and fast corner | 0.80 and 0.40 ns (specification), never above 0.9 ns | 0.742 and 0.263 ns | route-15 |
 | Clock slew at register pins, typical corner | at most 150 ps | 108.4 ps | signoff-17 |
 | Slew, capacitance, fanout | sign-off limits | met; worst 0.473 of 0.595 ns, 287.5 of 300 fF | signoff-17 |
-| DRC, LVS, antennas | clean | LVS and antennas clean; DRC with the kit's extra rules: see drc-17 | signoff-17, drc-17 |
+| DRC, LVS, antennas | clean | clean, DRC with the kit's extra rules (862 rules, no marker) | signoff-17, drc-17 |
 | Full-load standard-cell power, `make power` | at most 49.37 mW | **50.180 mW, missed** (route-14: 49.351) | signoff-17 |
 | Idle standard-cell power, `make power` | at most 8.70 mW | **9.021 mW, missed** (route-14: 8.510) | signoff-17 |
 | Idle ratio, standard cells and with macros | at most 18% | 17.98%, 17.87% | signoff-17 |
