@@ -561,6 +561,11 @@ fixed.
   gate with six balancing delay buffers. A count of step samples with the
   start's phase would give the same spacing test on the baseline gate's
   clock, without a gate of its own, and was not built.
+- The extra bench run ``mixed_heights`` gives every channel the same
+  order of heights (1,000, 1,000, 1,000, 2,000) in the same frames, so it
+  meets every step phase in that one order only, and it checks times
+  within 8 cycles only. Random heights from 150 to 2,000 are covered by
+  the model tests alone.
 - A record that arrives in the cycle in which a loss record is written is
   dropped and counted in the next loss record, so the end of an overflow
   gives a short run of loss records with a count of 1 (the overflow run
