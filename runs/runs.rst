@@ -696,3 +696,12 @@ streamed or signed off, so its figures are the flow's own extraction.
      - n/a
      - n/a
      - n/a
+   * - ci-17
+     - b157ce5
+     - .ci/run on a clean clone with an empty HOME: passed in 24 minutes (mutants 26 of 30, 13 of 20, open)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

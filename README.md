@@ -251,8 +251,9 @@ SIGNOFF_ARGS=--release` applies the release bars. It took 1 hour
 45 minutes in release-5 and runs outside CI. The figures of `runs/signoff.csv` are
 written by `signoff run signoff/sinu_tsp.toml --record` in a run of its
 own, since a release run only compares with them. `.ci/run` passed on a
-clean clone of commit 9371418 with an empty `HOME` in 22 minutes (run
-ci-16), with the mutant check at 26 of 30 and 13 of 20. Release 1.2 is built by the
+clean clone of commit b157ce5 with an empty `HOME` in 24 minutes (run
+ci-17, and ci-16 on commit 9371418 in 22), with the mutant check at 26 of
+30 and 13 of 20. The commits after b157ce5 change documents and records. Release 1.2 is built by the
 same command from a checkout of commit e099f07, with the 133 MHz limits that
 it holds, and release 1.1 from commit c860d79.
 
